@@ -30,6 +30,10 @@ set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeregfile_*]
 # functional operation holds the scan enable and the test mode low
 set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports test_mode]
+# the tester clock is held low in functional operation. The test clock muxes
+# are built hazard-free, with a term that joins both clocks, and would
+# otherwise carry the scan_clk input into the clk_core and pclk trees.
+set_case_analysis 0 [get_ports scan_clk]
 
 # drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]

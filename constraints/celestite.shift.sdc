@@ -28,6 +28,9 @@ set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeregfile_*]
 # shift holds the scan enable and the test mode high
 set_case_analysis 1 [get_ports scan_en]
 set_case_analysis 1 [get_ports test_mode]
+# the functional clocks are held low while the tester shifts, so that the
+# test clock muxes' joining term carries only scan_clk
+set_case_analysis 0 [get_ports {clk_core pclk}]
 
 # drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]

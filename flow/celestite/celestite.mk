@@ -12,13 +12,14 @@ export CHANNEL_LEF ?= $(CHANNEL_RESULTS)/channel.lef
 export CHANNEL_SLOW_LIB ?= $(CHANNEL_RESULTS)/channel_slow.lib
 export CHANNEL_FAST_LIB ?= $(CHANNEL_RESULTS)/channel_fast.lib
 
-.PHONY: celestite-floorplan celestite-place celestite-bumps celestite-floorplan-checks
+.PHONY: celestite-floorplan celestite-place celestite-bumps celestite-floorplan-checks celestite-cts celestite-grt \
+  celestite-route celestite-final
 
 # a new netlist starts the layout again
 $(CELESTITE_RESULTS)/1_2_yosys.v: $(CELESTITE_SYNTH)/celestite.v
 	mkdir -p $(CELESTITE_RESULTS)
 	rm -f $(CELESTITE_RESULTS)/[1-6]_*
-	cp $(CELESTITE_SDC) $(CELESTITE_RESULTS)/1_2_yosys.sdc
+	sed -e '/^set_case_analysis .*\(scan_en\|test_mode\)/d' $(CELESTITE_SDC) > $(CELESTITE_RESULTS)/1_2_yosys.sdc
 	cp $< $@
 
 # top: die, partitions, SRAMs and their pin channels, pins, scan flops and
@@ -33,8 +34,8 @@ $(CELESTITE_RESULTS)/2_floorplan.odb: $(CELESTITE_RESULTS)/1_2_yosys.v $(CELESTI
 	rm -f $(CELESTITE_RESULTS)/2_* $(CELESTITE_RESULTS)/3_*
 	$(CELESTITE_FLOW) floorplan
 
-# top: placement
-$(CELESTITE_RESULTS)/3_3_place_gp.odb: $(CELESTITE_RESULTS)/2_floorplan.odb
+# top: placement, with the top's chains stitched after global placement
+$(CELESTITE_RESULTS)/3_3_place_gp.odb: $(CELESTITE_RESULTS)/2_floorplan.odb $(FLOW_DIR)/celestite/scan_stitch.tcl
 	rm -f $(CELESTITE_RESULTS)/3_*
 	$(CELESTITE_FLOW) 3_3_place_gp
 
@@ -72,3 +73,49 @@ celestite-floorplan-checks: $(CELESTITE_RESULTS)/3_place.odb
 	  CHECK_DB=3_place.odb CHECK_SDC=$(CELESTITE_SDC) TIMING_REPORT=$(CELESTITE_REPORTS)/3_place_timing.txt
 	$(CELESTITE_FLOW) run RUN_SCRIPT=$(FLOW_DIR)/celestite/estimate_hold.tcl RUN_LOG_NAME_STEM=3_place_hold \
 	  CHECK_DB=3_place.odb CHECK_SDC=$(CELESTITE_SDC)
+
+# top: timing of a stage in both modes at both corners
+define celestite_timing
+for mode in func shift; do for corner in slow fast; do \
+  $(CELESTITE_FLOW) run RUN_SCRIPT=$(FLOW_DIR)/common/report_timing.tcl RUN_LOG_NAME_STEM=$(1)_timing_$${mode}_$$corner \
+    CHECK_DB=$(1).odb CHECK_SDC=$(PROJECT_DIR)/constraints/celestite.$$mode.sdc TIMING_CORNER=$$corner \
+    TIMING_PROPAGATED=1 TIMING_SPEF=$(2) TIMING_REPORT=$(CELESTITE_REPORTS)/$(1)_timing_$${mode}_$$corner.txt || exit 1; \
+done; done
+head -n 3 $(CELESTITE_REPORTS)/$(1)_timing_*.txt
+endef
+
+# top: the clk_core trunk and the local trees, with setup and hold repaired
+# behind them
+$(CELESTITE_RESULTS)/4_cts.odb: $(CELESTITE_RESULTS)/3_place.odb $(PROJECT_DIR)/constraints/celestite.shift.sdc $(addprefix $(FLOW_DIR)/,celestite/pre_cts.tcl \
+  celestite/clock_root.tcl celestite/post_cts.tcl celestite/shift_hold.tcl celestite/write_lanes.tcl common/scan_reorder.tcl common/repair_after_cts.tcl)
+	rm -f $(CELESTITE_RESULTS)/4_* $(CELESTITE_RESULTS)/5_* $(CELESTITE_RESULTS)/6_*
+	$(CELESTITE_FLOW) cts
+	cp $(PROJECT_DIR)/constraints/celestite.shift.sdc $(CELESTITE_RESULTS)/4_shift.sdc
+	$(CELESTITE_FLOW) run RUN_SCRIPT=$(FLOW_DIR)/celestite/shift_hold.tcl RUN_LOG_NAME_STEM=4_2_shift_hold SHIFT_DB=4_cts.odb \
+	  SHIFT_SDC=4_shift.sdc
+
+celestite-cts: $(CELESTITE_RESULTS)/4_cts.odb
+	$(call celestite_timing,4_cts,)
+
+# top: global routing, where layouts are judged before detailed routing
+$(CELESTITE_RESULTS)/5_1_grt.odb: $(CELESTITE_RESULTS)/4_cts.odb
+	rm -f $(CELESTITE_RESULTS)/5_* $(CELESTITE_RESULTS)/6_*
+	$(CELESTITE_FLOW) grt
+
+celestite-grt: $(CELESTITE_RESULTS)/5_1_grt.odb
+	$(call celestite_timing,5_1_grt,)
+
+# top: detailed routing and filler cells
+$(CELESTITE_RESULTS)/5_route.odb: $(CELESTITE_RESULTS)/5_1_grt.odb
+	rm -f $(CELESTITE_RESULTS)/5_2_* $(CELESTITE_RESULTS)/5_3_* $(CELESTITE_RESULTS)/5_route* $(CELESTITE_RESULTS)/6_*
+	$(CELESTITE_FLOW) route
+
+celestite-route: $(CELESTITE_RESULTS)/5_route.odb
+
+# top: final database, extraction, DEF, netlist and GDS with the partition's
+$(CELESTITE_RESULTS)/6_final.odb: $(CELESTITE_RESULTS)/5_route.odb
+	rm -f $(CELESTITE_RESULTS)/6_*
+	$(CELESTITE_FLOW) finish
+
+celestite-final: $(CELESTITE_RESULTS)/6_final.odb
+	$(call celestite_timing,6_final,6_final.spef)

@@ -50,3 +50,31 @@ export PDN_TCL = $(FLOW_DIR)/celestite/pdn.tcl
 export PLACE_DENSITY = 0.55
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
+# the top's own four chains follow the partitions' 32 at the ports; they are
+# stitched by location once the cells have places
+export SCAN_FIRST_CHAIN = 32
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/celestite/scan_stitch.tcl
+
+# clock tree
+# an own trunk from the west port to one tap a column, with padding at the
+# root; the tree builder grows the local trees below the taps in LVT
+# buffers, within a bound on skew in ps that the tool layer passes on
+export MIN_CLK_ROUTING_LAYER = M5
+export CLOCK_ROOT_PADDING = 3
+export CLOCK_PADDING_CELL = BUFx4_ASAP7_75t_L
+export CTS_SKEW_BOUND = 25
+export CTS_ARGS = -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
+  -repair_clock_nets $(PNR_CTS_ARGS)
+export PRE_CTS_TCL = $(FLOW_DIR)/celestite/pre_cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_DIR)/celestite/post_cts.tcl
+export LAYOUT_SDC = $(RESULTS_DIR)/1_2_yosys.sdc
+
+# repair after the tree, at both corners
+export HOLD_SLACK_MARGIN = 15
+
+# final
+# the register files have no layout of their own, and the partition's GDS
+# goes into the top's
+export GDS_ALLOW_EMPTY = fakeregfile.*
+export ADDITIONAL_GDS = $(CHANNEL_VIEWS)/6_final.gds

@@ -59,11 +59,13 @@ proc leaf_of {inst} {
   return [$net getName]
 }
 
+set first_chain [expr {[info exists ::env(SCAN_FIRST_CHAIN)] ? $::env(SCAN_FIRST_CHAIN) : 0}]
 set moved 0
 set ::scan_isolated 0
 set chain_buffers {}
 foreach bterm [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [$block getBTerms]] {
-  if {![string match scan_in* [$bterm getName]]} {
+  # a top passes the partitions' chains through, and reorders only its own
+  if {![regexp {^scan_in\[(\d+)\]$} [$bterm getName] -> chain_index] || $chain_index < $first_chain} {
     continue
   }
 

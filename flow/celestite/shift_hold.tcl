@@ -1,0 +1,20 @@
+# in shift the tester clock reaches the APB registers through the pclk mux at
+# the east edge, some 300 ps after it reaches the core registers through the
+# trunk, so the paths between the two and from the reset ports are repaired
+# for hold from the shift constraints too, in a session of their own
+source $::env(SCRIPTS_DIR)/load.tcl
+set ::clock_tree_built 1
+load_design $::env(SHIFT_DB) $::env(SHIFT_SDC)
+set_propagated_clock [all_clocks]
+set_wire_rc -clock -layer $::env(MIN_CLK_ROUTING_LAYER)
+set_dont_use $::env(DONT_USE_CELLS)
+source $::env(FLOW_DIR)/celestite/write_lanes.tcl
+estimate_parasitics -placement
+report_worst_slack -min
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+report_worst_slack -min
+report_worst_slack -max
+write_db $::env(RESULTS_DIR)/$::env(SHIFT_DB)
