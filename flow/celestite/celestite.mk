@@ -113,7 +113,7 @@ $(CELESTITE_RESULTS)/5_route.odb: $(CELESTITE_RESULTS)/5_1_grt.odb
 celestite-route: $(CELESTITE_RESULTS)/5_route.odb
 
 # top: final database, extraction, DEF, netlist and GDS with the partition's
-$(CELESTITE_RESULTS)/6_final.odb: $(CELESTITE_RESULTS)/5_route.odb
+$(CELESTITE_RESULTS)/6_final.odb: $(CELESTITE_RESULTS)/5_route.odb $(FLOW_DIR)/celestite/pre_final_report.tcl
 	rm -f $(CELESTITE_RESULTS)/6_*
 	$(CELESTITE_FLOW) finish
 

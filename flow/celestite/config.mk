@@ -37,10 +37,11 @@ export MAX_ROUTING_LAYER = M7
 # macro placement and taps
 # the floorplan hooks place every macro and keep the SRAM pin channels with
 # soft blockages of their own, so the macro placer adds no halo; rows stop
-# half a micron short of a macro's side, which leaves a pin channel about
-# four microns of rows for hold buffers
+# two microns short of a macro's side, so that the router reaches the M4 pins
+# without cell pins beside them, and leave a pin channel of about three
+# microns of rows for hold buffers
 export MACRO_PLACE_HALO = 0 0
-export MACRO_ROWS_HALO_X = 0.54
+export MACRO_ROWS_HALO_X = 2.0
 export MACRO_ROWS_HALO_Y = 0.27
 
 # power grid
@@ -78,3 +79,4 @@ export HOLD_SLACK_MARGIN = 15
 # goes into the top's
 export GDS_ALLOW_EMPTY = fakeregfile.*
 export ADDITIONAL_GDS = $(CHANNEL_VIEWS)/6_final.gds
+export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/celestite/pre_final_report.tcl

@@ -83,7 +83,11 @@ foreach {group master pattern positions} $groups {
   foreach member [lsort -dictionary -index 0 $found] x $positions {
     set inst [lindex $member 1]
     set height [ord::dbu_to_microns [[$inst getMaster] getHeight]]
-    set x [expr {$core_x + round(($x - $core_x) / $site_width) * $site_width}]
+    # the pins are 24 nm wide on M4 at the west edge, so each macro stands
+    # with an M5 track over the middle of its pins, where the router drops
+    # its vias; off that grid it reaches some pins along M4 and breaks the
+    # spacing to the macro's own supply pins
+    set x [expr {(round(($x * 1000 - 12) / 48.0) * 48 + 12) / 1000.0}]
     set y [expr {$core_y + round(($strip_middle - $height / 2.0 - $core_y) / $row_height) * $row_height}]
     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation R0
     $inst setPlacementStatus FIRM
