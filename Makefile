@@ -3,7 +3,7 @@ BUILD_DIR ?= $(PROJECT_DIR)/build
 
 include $(PROJECT_DIR)/flow/flow.mk
 
-.PHONY: all bench model lint ci-flow early signoff-function
+.PHONY: all bench model lint ci-flow early signoff-function signoff checks checks-scan checks-reset checks-timing
 
 all: channel-place
 
@@ -27,3 +27,38 @@ doc/images/channel_final.png: $(CHANNEL_RESULTS)/6_final.gds scripts/layout_pict
 	klayout -zz -r scripts/layout_picture.py -rd layout=$< -rd png=$@ -rd width=700
 
 pictures: doc/images/channel_final.png
+
+# the project's own checks of the final netlists and layouts: scan shift
+# through every chain, the four-state reset check, and flat timing, clock
+# and lane reports across the hierarchy
+CHANNEL_FINAL_NETLIST = $(CHANNEL_RESULTS)/6_final.v
+CELESTITE_FINAL_NETLIST = $(CELESTITE_RESULTS)/6_final.v
+CHANNEL_CHAIN_LENGTH = 1060:1080
+CELESTITE_CHAIN_LENGTH = 1061:1081
+CELESTITE_OWN_CHAIN_LENGTH = 32-35=3100:3300
+
+checks: checks-scan checks-reset checks-timing
+
+checks-scan: $(CHANNEL_FINAL_NETLIST) $(CELESTITE_FINAL_NETLIST)
+	python3 scripts/scan_shift.py --level channel --netlist $(CHANNEL_FINAL_NETLIST) --length $(CHANNEL_CHAIN_LENGTH) \
+	  --out $(BUILD_DIR)/checks/scan/channel
+	python3 scripts/scan_shift.py --level celestite --netlist $(CELESTITE_FINAL_NETLIST) --length $(CELESTITE_CHAIN_LENGTH) \
+	  --length $(CELESTITE_OWN_CHAIN_LENGTH) --out $(BUILD_DIR)/checks/scan/celestite
+
+checks-reset: $(CHANNEL_FINAL_NETLIST) $(CELESTITE_FINAL_NETLIST)
+	python3 scripts/reset_xcheck.py --level channel --netlist $(CHANNEL_FINAL_NETLIST) --out $(BUILD_DIR)/checks/reset/channel
+	python3 scripts/reset_xcheck.py --level celestite --rtl --out $(BUILD_DIR)/checks/reset/celestite_rtl
+	python3 scripts/reset_xcheck.py --level celestite --netlist $(CELESTITE_FINAL_NETLIST) --out $(BUILD_DIR)/checks/reset/celestite
+
+checks-timing:
+	$(MAKE) -f tools/checks_sta.mk sta-checks
+
+# every level from a clean checkout to GDS and its views, the sign-off
+# command on each, and the project's own checks
+signoff:
+	$(MAKE) channel-final
+	$(MAKE) channel-views
+	$(MAKE) celestite-final
+	signoff run signoff/channel.toml
+	signoff run signoff/celestite.toml
+	$(MAKE) checks
