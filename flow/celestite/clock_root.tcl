@@ -34,6 +34,23 @@ proc place_beside_port {port_name} {
     $mux setLocation $x [$box yMin]
     $mux setPlacementStatus PLACED
     set ::clock_mux_$port_name $mux
+
+    # a buffer between the port and the mux
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx6f_ASAP7_75t_L] ${port_name}_port_buffer]
+    $buffer setOrient [$row getOrient]
+    $buffer setLocation $x [$box yMin]
+    $buffer setPlacementStatus PLACED
+    set port_net [$bterm getNet]
+    set buffered [odb::dbNet_create $block ${port_name}_buffered]
+    $buffered setSigType CLOCK
+    foreach iterm [$port_net getITerms] {
+      if {[$iterm getInst] eq $mux} {
+        $iterm disconnect
+        $iterm connect $buffered
+      }
+    }
+    [$buffer findITerm A] connect $port_net
+    [$buffer findITerm Y] connect $buffered
     puts [format "clock_root: %s (%s) beside %s at %.3f %.3f" [$mux getName] [[$mux getMaster] getName] $port_name \
       [ord::dbu_to_microns $x] [ord::dbu_to_microns [$box yMin]]]
     return

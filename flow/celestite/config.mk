@@ -63,6 +63,7 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/celestite/scan_stitch.tcl
 export MIN_CLK_ROUTING_LAYER = M5
 export CLOCK_ROOT_PADDING = 3
 export CLOCK_PADDING_CELL = BUFx4_ASAP7_75t_L
+export CLOCK_TEST_PADDING = 5
 export CTS_SKEW_BOUND = 25
 export CTS_ARGS = -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
   -repair_clock_nets $(PNR_CTS_ARGS)

@@ -95,8 +95,9 @@ foreach column {0 1 2 3} {
 
 # tester clock to the pclk mux
 # in shift the APB registers take scan_clk through the pclk mux at the east
-# edge, so scan_clk follows the trunk there through the same cells, and
-# reaches the mux when the core's tap of that column does
+# edge, so scan_clk follows the trunk there through the same cells. Extra
+# padding stands for the core's local trees below the taps, which are deeper
+# than the APB tree behind the mux.
 set mux_input ""
 foreach iterm [[[$block findBTerm scan_clk] getNet] getITerms] {
   if {[$iterm getInst] ne $::clock_mux_clk_core} {
@@ -107,7 +108,7 @@ foreach iterm $mux_input {
   $iterm disconnect
 }
 set net [[$block findBTerm scan_clk] getNet]
-for {set stage 0} {$stage < $::env(CLOCK_ROOT_PADDING)} {incr stage} {
+for {set stage 0} {$stage < $::env(CLOCK_ROOT_PADDING) + $::env(CLOCK_TEST_PADDING)} {incr stage} {
   set net [add_buffer clk_test_pad$stage $::env(CLOCK_PADDING_CELL) [expr {$core_x + 1.0 + 2.0 * $stage}] [expr {$trunk_y + 1.0}] $net]
 }
 set stages [list clk_test_root [expr {$core_x + 3.0 + 2.0 * $::env(CLOCK_ROOT_PADDING)}] \

@@ -137,7 +137,9 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   set order [concat [snake [lrange $band 0 [expr {$half - 1}]] $band_width x down] \
     [snake [lrange $band $half end] $band_width x up]]
   if {$chain == $chain_count - 1 && [dict exists $domains pclk]} {
-    lappend order lockup {*}[snake [dict get $domains pclk] $band_width x up]
+    set middle [expr {[llength $order] / 2}]
+    set order [concat [lrange $order 0 [expr {$middle - 1}]] [list lockup] \
+      [snake [dict get $domains pclk] $band_width x up] [list lockup] [lrange $order $middle end]]
   }
   lappend chains $order
 }
@@ -193,6 +195,10 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   set pin [[lindex [$output getBPins] 0] getBBox]
   set old [$output getNet]
   $output disconnect
+  # a constant net that took the port's name would clash with it in a netlist
+  if {$old ne "NULL" && [$old getName] eq [$output getName]} {
+    $old rename constant_scan_out$index
+  }
   if {$old ne "NULL"} {
     set tie [driver_of $old]
     if {$tie ne "" && [string match TIE* [[$tie getMaster] getName]] && [llength [$old getITerms]] == 1 && ![llength [$old getBTerms]]} {
@@ -211,9 +217,9 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
 }
 
 # partition chains
-# each partition's scan output is registered once in the top, about halfway
-# to the east edge, so that neither the way from the partition nor the way to
-# the port needs more than a period in functional operation
+# each partition's scan output and scan input is registered once in the top,
+# about halfway to the east edge, so that no way between a partition and the
+# scan ports needs more than a period in functional operation
 set core_clock [[[$block findInst u_ch0] findITerm clk_core] getNet]
 set east [$die xMax]
 set retimed 0
@@ -269,6 +275,32 @@ foreach bterm [$block getBTerms] {
   [$flop findITerm QN] connect $retimed_net
   incr retimed
 }
-puts $report "$retimed partition scan outputs retimed"
+
+# the partitions' scan inputs are registered the same way on their way in
+set retimed_inputs 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "channel"} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {![regexp {^scan_in\[\d+\]$} [[$iterm getMTerm] getName]]} {
+      continue
+    }
+    set net [$iterm getNet]
+    set box [$iterm getBBox]
+    set x [expr {([$box xMin] + $east) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set name scan_retime_in_[$inst getName]_[regsub -all {[^0-9]} [[$iterm getMTerm] getName] {}]
+    set flop [new_cell DFFHQNx2_ASAP7_75t_R $name $x $y]
+    $iterm disconnect
+    [$flop findITerm D] connect $net
+    [$flop findITerm CLK] connect $core_clock
+    set retimed_net [named_net ${name}_q]
+    [$flop findITerm QN] connect $retimed_net
+    $iterm connect $retimed_net
+    incr retimed_inputs
+  }
+}
+puts $report "$retimed partition scan outputs and $retimed_inputs partition scan inputs retimed"
 close $report
-puts "scan: $chain_count top chains stitched, $retimed partition scan outputs retimed"
+puts "scan: $chain_count top chains stitched, $retimed partition scan outputs and $retimed_inputs inputs retimed"
