@@ -107,6 +107,9 @@ if {![info exists ::clock_tree_built]} {
   set ::clock_tree_built 1
 }
 read_sdc [need_file [setting STA_SDC]]
+if {$block_netlist ne ""} {
+  read_sdc [need_file [setting STA_BLOCK_SDC]]
+}
 set_propagated_clock [all_clocks]
 
 # every net with loads must have parasitics; tie cells' nets are constant
