@@ -63,7 +63,8 @@ sta_views = STA_CORNER=$(2) STA_MODE=$(3) STA_TOP=celestite STA_NETLIST=$(STA_TO
 # $(call sta_flat,script,corner,mode,rows file)
 sta_flat = STA_CORNER=$(2) STA_MODE=$(3) STA_TOP=celestite STA_NETLIST=$(STA_TOP_NETLIST) STA_SPEF=$(STA_TOP_SPEF_$(2)) \
   STA_BLOCK_NETLIST=$(STA_CHANNEL_NETLIST) STA_BLOCK_SPEF=$(STA_CHANNEL_SPEF_$(2)) \
-  STA_SDC=$(PROJECT_DIR)/constraints/celestite.$(3).sdc STA_RUN='$(STA_RUN)' STA_ROWS=$(4) \
+  STA_SDC=$(PROJECT_DIR)/constraints/celestite.$(3).sdc STA_BLOCK_SDC=$(PROJECT_DIR)/constraints/celestite.partitions.$(3).sdc \
+  STA_RUN='$(STA_RUN)' STA_ROWS=$(4) \
   $(STA_SESSION) $(STA_SCRIPTS)/$(1).tcl > $(basename $(4)).log 2>&1; status=$$?; tail -n 1 $(basename $(4)).log
 
 # a table of runs/ from the rows of every session; each session runs even
