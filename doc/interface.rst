@@ -109,7 +109,10 @@ APB
 AMBA APB3 slave on ``pclk``: ``apb_sel``, ``apb_enable``, ``apb_write``,
 ``apb_addr[11:0]`` (byte address, bits 1:0 ignored), ``apb_wdata[31:0]``,
 ``apb_rdata[31:0]``, ``apb_ready`` and ``apb_slverr``. Wait states are
-inserted with ``apb_ready`` low. Byte strobes are not supported.
+inserted with ``apb_ready`` low. Byte strobes are not supported. A
+transfer starts in the setup cycle, on ``apb_sel`` alone, and ``apb_enable``
+is not read, because an APB3 master always follows the setup cycle with the
+access cycle of the same transfer.
 
 RLDRAM3 PHY, for each channel N (0 to 7)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

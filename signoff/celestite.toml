@@ -59,6 +59,16 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops replace the flip-flops after the floorplan, and the chains are stitched after placement"
 
+[[allow]]
+what = "unread_input"
+names = ["apb_addr[0]", "apb_addr[1]", "apb_enable"]
+reason = "registers are word-addressed, so the byte offset is not read, and a transfer starts on apb_sel alone, as the interface specifies"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup*"]
+reason = "DLLx1 lockup latches of the top's last chain where it passes between the clk_core tree and the pclk tree"
+
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_apb_regs.req*", "u_apb_regs.ack*", "u_apb_regs.init_done_q*"]
@@ -75,3 +85,16 @@ from = ["rst_n", "presetn"]
 to = ["u_core_reset_sync.*", "u_core_pclk_reset_sync.*", "u_apb_reset_sync.*", "u_apb_core_reset_sync.*"]
 modes = ["func"]
 reason = "rst_n and presetn assert each reset synchronizer at once and are released through its two stages"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_ch*.rst_n"]
+modes = ["func"]
+reason = "the synchronized core reset asserts each partition's lane reset synchronizers at once, and they release it through two rqk stages"
+
+[[crossing]]
+scheme = "static"
+from = ["u_ch*.cfg_rdata"]
+to = ["u_apb_regs.chain"]
+reason = "only bits 21 to 31 of each partition's register read data are found here, and those have no register behind them and read as zero; the other bits are timed on clk_core"
