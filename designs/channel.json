@@ -82,11 +82,11 @@
    "+test=full +seed=5",
    "+test=errors +seed=6",
    "+test=refresh +seed=7",
-   "+test=apb +seed=8",
+   "+test=apb +seed=8 +write_latency=20",
    "+test=resets +seed=9",
    "+test=bridge +seed=10",
-   "+test=mix +seed=11",
-   "+test=mix +seed=12"
+   "+test=mix +seed=11 +write_latency=4",
+   "+test=mix +seed=12 +write_latency=12"
   ]
  },
  "spec": "doc/specification.rst",

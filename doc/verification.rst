@@ -9,7 +9,9 @@ reference model. It was written from the interface document and the plan,
 not from the RTL. Each partition is tested where it stands, through the top.
 
 The bench runs in Verilator (``--binary --timing``) and in the four-state
-simulator, and is used unchanged for gate simulation. It reaches nothing
+simulator, and is used unchanged for gate simulation. Verilator drops the
+fraction of ``$realtime`` inside an integer cast, so the bench passes the
+time through a real variable first. It reaches nothing
 inside ``dut``, overrides no parameter, uses no DPI and writes no file.
 
 Structure
@@ -127,16 +129,24 @@ for every ``(bank, address)`` written.
 
 Each read lane has its own ``rqk`` clock. Its period starts within 0.8% of
 the ``clk_core`` period and wanders in steps of 0.05%, never beyond 0.9%.
-Data and valid change at a delay after each ``rqk`` rise that starts
-between 150 and 600 ps and wanders in 10 ps steps within that range. The
-read latency of each channel is drawn between 8 and 16 cycles for every
+Each edge is the ideal drifting edge moved to the nearest point of a grid
+of one sixteenth of the ``clk_core`` period, offset so that no point meets
+a ``clk_core`` edge. The sixteen lanes then share simulator time steps,
+which roughly halves the run time, while the mean period and its drift stay
+as drawn (the rounding moves an edge by at most 35 ps at 900 MHz). Data and
+valid change at the falling edge, half a period after the rise and so
+inside the 150 to 600 ps window. Without delays in the simulation only the
+order of events matters, so a separately wandering launch delay would only
+add events. The read latency of each channel is drawn between 8 and 16 cycles for every
 run. The burst of a READ is looked up one cycle before its first beat
 leaves, and both lanes of a channel start it at the first ``rqk`` rise
 after that time, so they stay within one cycle of each other. Bursts to
 back-to-back READs follow each other with no gap. A burst can be damaged
 on its way out (one bit, two bits, the parity bit and one more, three check
 bits whose positions add up past 287, or a valid code with the written flag
-clear).
+clear). Single-bit errors of a channel take the 288 codeword positions in
+turn from a random start, so that a few hundred reads correct an error at
+every position.
 
 Traffic manager port checks
 ---------------------------
@@ -165,6 +175,10 @@ design files come from the design description in ``designs/`` when it
 exists; ``RTL_FILES`` replaces them and ``BENCH_OUT`` moves the build
 folder. Logs are ``build/tb/run.NAME.log``.
 
+The twelve runs together simulate about 101,000 cycles and take about
+21 s in signoff's bench check (run ``tb2-ce-bench2``), against a limit of
+40 s.
+
 Every run prints its seed, ``FIGURE cycles`` and the counts of commands
 and cells, and ends with ``BENCH PASS`` or ``BENCH FAIL``. A watchdog ends
 every run.
@@ -184,16 +198,28 @@ every run.
        ``same_bank_write_requests``; the window as ``steady_start_ns`` and
        ``steady_end_ns`` for the power activity
    * - ``fills``
-     - as ``workload`` at fills of 512, 1024 and 3500 cells, read latency
-       16 on every channel, 1200 cycles each
-     - rate figures per fill
+     - as ``workload`` at fills of 512 and 1024 cells, read latency 16 on
+       every channel, 1200 cycles each, with a single-bit error in every
+       cell
+     - rate figures per fill; every codeword position corrected in some
+       channel (``single_error_positions_missing`` 0)
    * - ``one_queue``
      - one queue at full rate, then queues q and q+4 (one head/tail
        macro), then six queues of that macro, then all its 128 queues
      - rate figures per case, order within the queue
    * - ``order``
      - after initialization the queues 0, 128, 256 and 384 (and the next
-       three) enqueued back to back; slot recycling; refresh stopped for
+       three) enqueued back to back; one cell for every queue, then one
+       channel set to ``T_RC`` 31 and ``T_TA`` 15 while the heads there
+       are dequeued at full rate beside enqueues aimed at it, then every
+       enqueue to an empty queue there followed by a dequeue of its
+       queue after a drain, so that the channel's window holds about 20
+       requests, many of them eligible at once and many the WRITE and READ
+       of one slot; twelve rounds in which one to three
+       enqueues to other banks of one channel go zero to three cycles
+       ahead of the enqueue and next-cycle dequeue of an empty queue
+       there; refresh
+       stopped for
        eight dequeues of a freshly enqueued head on an idle bank; per round,
        an enqueue and dequeue of an empty queue in one cycle, a dequeue in
        the cycle after the enqueue, back-to-back dequeues past the last
@@ -203,7 +229,9 @@ every run.
        (``FIGURE deq_to_read_cycles``); at least one same-cycle and one
        next-cycle case reached
    * - ``full``
-     - enqueue to capacity; one dequeue; dequeue-heavy traffic with runs of
+     - read latency 16 on every channel and a single-bit error in every
+       cell; enqueue to capacity; one dequeue; the rate at a fill of 3500;
+       dequeue-heavy traffic with runs of
        four dequeues of one queue and half the heads in one channel; every
        head in the four channels of one reorder bank; parked dequeues
        followed by an enqueue of the same queue; one
@@ -217,7 +245,8 @@ every run.
        queues is followed by a dequeue of its queue
      - exactly 3584 cells accepted before ``tm_enq_ready`` stays low for
        400 cycles; exactly one more after one dequeue; at least one
-       next-cycle case on the slowed channel
+       next-cycle case on the slowed channel; ``fill3500_`` rate figures;
+       every codeword position corrected in some channel
    * - ``errors``
      - 2000 cells with 6% planned damage of every kind, drained with runs
        of dequeues and output backpressure; one more dequeue of each queue
@@ -241,9 +270,13 @@ every run.
        transfers back to back, twelve unmapped
        addresses, read-only writes, counter clears, field masks; a core
        reset; then random ``TIMING``, ``BASE`` (one near the 2^20 wrap)
-       and ``REF_INTERVAL`` under traffic with register reads alongside
+       and ``REF_INTERVAL`` under traffic with register reads alongside;
+       last, ``test_mode`` high with ``scan_en`` low, every clock port
+       driven by one 10 ns waveform, a core reset and traffic
      - values read back; slverr exactly on unmapped addresses; reset
-       values after ``rst_n``
+       values after ``rst_n``; in ``test_mode`` the ports ready after the
+       reset, taken in their first ready cycle, cells delivered and
+       registers read
    * - ``resets``
      - ``rst_n`` alone for 30 ns in mid-traffic with STATUS reads through
        reset and initialization; ``presetn`` alone for 30 ns in
@@ -267,9 +300,14 @@ every run.
        dequeue runs and single-bit errors
      - common checks
 
-Random ``TIMING`` values keep ``T_WL`` at most ``T_RC + 2``. With the
-shortest read latency the PHY model then has the data of a WRITE before a
-READ of the same bank needs it. The specification leaves that case open.
+Random ``TIMING`` values keep ``T_WL`` at most ``T_RC + 2``, raising
+``T_RC`` where needed. With the shortest read latency the PHY model then
+has the data of a WRITE before a READ of the same bank needs it. The
+specification leaves that case open. The plusarg ``+write_latency=N``
+gives channel c the write latency N + c, counted on from 4 past 20. The
+runs ``mix`` (N = 4 and 12) and ``apb`` (N = 20) so program every value
+from 4 to 20 in some channel, and each channel three of them, and the
+write lane check sees every tap of the write sequencer.
 
 Design review findings
 ----------------------
@@ -285,8 +323,10 @@ Design review findings
      - a dequeue overtakes the pending write of the cell it reads when its
        channel's write buffer is full
      - ``full``: slowed channel, queues emptied there enqueued and
-       dequeued in the next cycle; every READ must find an unread cell
-       written since reset, and every cell is compared
+       dequeued in the next cycle; ``order``: a WRITE just ahead holds the
+       bus while the READ of the next slot arrives, and the crowded window
+       of one slowed channel; every READ must find an unread cell written
+       since reset, and every cell is compared
    * - R2
      - link-cache misses stall every dequeue behind them
      - ``workload``, ``fills`` and the dequeue-heavy phase of ``full``, with
@@ -348,7 +388,15 @@ Figures
        ``undecided_truncations``, ``lost_cells``
      - what the drain of ``errors`` saw
    * - ``fill512_``, ``fill1024_``, ``fill3500_`` rates
-     - the same at other fills and read latency 16
+     - the same at other fills and read latency 16 (the last from ``full``)
+   * - ``single_error_positions_missing``,
+       ``single_error_positions_fewest_channel``
+     - codeword positions that no channel corrected (must be 0), and the
+       fewest positions corrected by one channel
+   * - ``write_ahead_rounds``
+     - rounds of ``order`` with a WRITE to another bank just ahead
+   * - ``tester_clock_cells``
+     - cells delivered in the ``test_mode`` phase of ``apb``
    * - ``one_queue_``, ``two_queue_``, ``six_queue_``, ``one_macro_``
        rates
      - the same for the queue sets of ``one_queue``
@@ -368,6 +416,54 @@ Figures
 The dequeue selection in the rate windows picks a uniform random queue
 among those holding cells, so that the delivered rate counts cells and not
 empty outputs. Empty outputs are covered by ``order`` and ``mix``.
+
+Mutants
+-------
+
+Signoff's mutants are drawn in ``channel`` (every instance carries the
+mutant) and in ``celestite``. The cases below were added for the classes
+that earlier runs left alive.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - class
+     - case
+   * - ``T_WL`` taps of the write sequencer
+     - ``+write_latency`` on ``mix`` and ``apb``: every latency from 4 to 20
+       in some channel, write lanes checked against each one
+   * - single-error correction at one codeword position
+     - the position sweep of ``fills`` and ``full``
+   * - ``test_mode`` bypass of the reset synchronizers, clock muxes
+     - the ``test_mode`` phase of ``apb``
+   * - age matrix, eligibility and same-bank blocking of the window
+     - the crowded windows and WRITE-ahead rounds of ``order``, the
+       slowed phases of ``full``
+
+Some mutants change nothing that the ports can show while the inputs keep
+to the interface document, so no case can catch them:
+
+* lane 0's empty flag, its synchronized write pointer and its FIFO depth
+  check: the common read pointer moves only when both lanes hold a beat,
+  and the data of lane 0 is already in its FIFO two ``clk_core`` edges
+  after lane 1's pointer moved, because the lanes are within one cycle;
+* the first stage of an ``rqk`` reset synchronizer left unreset, or its
+  ``test_mode`` select stuck: the lane leaves reset one or two ``rqk``
+  edges apart, while no beat can arrive until initialization has ended;
+* a missing reset of the write sequencer's delay line or of the
+  partition's credit registers: ``rst_n`` lasts at least 27 cycles, and
+  the delay line (18 stages) and the credit pulses empty themselves first;
+* a pool macro's read enable stuck high: its output is used only in the
+  cycle after an enabled read;
+* the early load of the bridge's read data register on a channel access:
+  it is loaded again before the acknowledge;
+* in-bank order between requests for different slots, which no data
+  shows.
+
+The tie rule of a response merge is not in that list. The reorder buffer
+restores the order, so only a partition refused for three cycles in a row
+with a burst behind could lose data, and no case has reached it.
 
 Checks seen to fail
 -------------------
@@ -393,7 +489,8 @@ Not covered
 * The link-cache hit rate, which is not visible at the ports, and the
   rate that the reference model would predict for other window depths.
 * Whether a valid depends combinationally on a ready inside the block.
-* ``test_mode``, ``scan_en`` and the scan chains, which stay at 0.
+* ``scan_en`` and the scan chains, which stay at 0, and ``test_mode``
+  outside the last phase of ``apb``.
 * Timing values outside the register fields' ranges, and changes of
   ``TIMING`` or ``BASE`` with traffic in flight.
 * The ``rqk`` clocks stopping, and lanes of one channel more than one

@@ -83,6 +83,9 @@ package bench_pkg;
   int close_write_pairs [8] = '{default: 0};
   int close_write_requests [8] = '{default: 0};
 
+  // codeword positions of the single errors read back, per channel
+  bit single_seen [8][288];
+
   // a lane fault asked for the next READ of a channel, and channels misaligned since
   bit lane_fault [8] = '{default: 0};
   bit lane_suspect [8] = '{default: 0};

@@ -9,8 +9,10 @@ module celestite_tb;
 
   // clocks, resets and test inputs
   logic clk_core = 1'b0;
-  logic pclk = 1'b0;
-  logic scan_clk = 1'b0;
+  logic pclk_free = 1'b0;
+  bit tester_clocks = 0;
+  wire pclk = tester_clocks ? clk_core : pclk_free;
+  wire scan_clk = tester_clocks ? clk_core : 1'b0;
   logic rst_n = 1'b0;
   logic presetn = 1'b0;
   logic test_mode = 1'b0;
@@ -279,8 +281,8 @@ module celestite_tb;
   initial begin
     real high;
     wait (configured);
-    high = $floor(core_period * 500.0 + 0.5) / 1000.0;
     forever begin
+      high = $floor(core_period * 500.0 + 0.5) / 1000.0;
       #(core_period - high);
       clk_core = 1'b1;
       #(high);
@@ -292,9 +294,9 @@ module celestite_tb;
     wait (configured);
     #(0.5 + 4.0 * random.fraction());
     forever begin
-      pclk = 1'b1;
+      pclk_free = 1'b1;
       #2.5;
-      pclk = 1'b0;
+      pclk_free = 1'b0;
       #2.5;
     end
   end
@@ -611,18 +613,56 @@ module celestite_tb;
     finish_run();
   endtask
 
-  // rate over the fill range at the longest read latency
+  // rate at low fills and the longest read latency, every cell with a
+  // single-bit error; the fill of 3500 is measured in the full buffer run
   task automatic test_fills();
     for (int channel = 0; channel < 8; channel++) begin
       read_latency[channel] = 16;
     end
-    start_run(40000.0);
+    start_run(30000.0);
     all_queues();
+    single_errors(1);
     measure("fill512_", 512, 1200);
     measure("fill1024_", 1024, 1200);
-    measure("fill3500_", 3500, 1200);
+    single_errors(0);
+    settle();
+    check_single_positions();
     finish_run();
   endtask
+
+  task automatic single_errors(bit on);
+    u_tm.error_percent = on ? 100 : 0;
+    u_tm.error_single_only = on;
+  endtask
+
+  // every codeword position must have been corrected in some channel
+  function automatic void check_single_positions();
+    int fewest;
+    int channel_count;
+    int missing;
+    fewest = 288;
+    missing = 0;
+    for (int position = 0; position < 288; position++) begin
+      bit any;
+      any = 0;
+      for (int channel = 0; channel < 8; channel++) begin
+        any = any || single_seen[channel][position];
+      end
+      missing += any ? 0 : 1;
+    end
+    for (int channel = 0; channel < 8; channel++) begin
+      channel_count = 0;
+      for (int position = 0; position < 288; position++) begin
+        channel_count += single_seen[channel][position] ? 1 : 0;
+      end
+      fewest = channel_count < fewest ? channel_count : fewest;
+    end
+    $display("FIGURE single_error_positions_missing %0d", missing);
+    $display("FIGURE single_error_positions_fewest_channel %0d", fewest);
+    if (missing != 0) begin
+      fail($sformatf("%0d codeword positions never carried a single-bit error", missing));
+    end
+  endfunction
 
   // one active queue, two queues of one head/tail macro, and one macro's 128 queues
   task automatic test_one_queue();
@@ -632,14 +672,14 @@ module celestite_tb;
     u_tm.queue_base = queue;
     u_tm.queue_count = 1;
     u_tm.queue_stride = 4;
-    measure("one_queue_", 32, 1500);
+    measure("one_queue_", 32, 1000);
     u_tm.queue_count = 2;
-    measure("two_queue_", 48, 1500);
+    measure("two_queue_", 48, 1000);
     u_tm.queue_count = 6;
-    measure("six_queue_", 96, 1000);
+    measure("six_queue_", 96, 800);
     u_tm.queue_base = queue % 4;
     u_tm.queue_count = 128;
-    measure("one_macro_", 1200, 1500);
+    measure("one_macro_", 1200, 1000);
     finish_run();
   endtask
 
@@ -666,14 +706,13 @@ module celestite_tb;
     end
     wait_outputs();
 
-    // recycle slots so that later cases meet slots with a previous life
-    u_tm.queue_base = 0;
-    u_tm.queue_count = 64;
-    u_tm.queue_stride = 1;
-    u_tm.deq_stored_only = 0;
-    set_traffic(70, 60, 70, -1, 400);
-    wait_cycles(1500);
-    settle();
+    // one cell for every queue, a window filled in one slowed channel, and
+    // a drain, so that later cases meet slots with a previous life
+    for (int queue = 0; queue < 512; queue++) begin
+      u_tm.add_step(STEP_ENQUEUE, queue);
+    end
+    wait_steps(3000);
+    fill_window();
     all_queues();
     set_traffic(0, 0, 100, -1, 1 << 30);
 
@@ -681,7 +720,7 @@ module celestite_tb;
     for (int channel = 0; channel < 8; channel++) begin
       write_ref_interval(channel, 0);
     end
-    wait_cycles(600);
+    wait_cycles(300);
     worst = 0;
     for (int sample = 0; sample < 8; sample++) begin
       queue = find_queue(0, -1);
@@ -716,6 +755,13 @@ module celestite_tb;
     for (int channel = 0; channel < 8; channel++) begin
       write_ref_interval(channel, 256);
     end
+
+    // one to three WRITEs to other banks of the channel just ahead, so that
+    // the bus holds the empty queue's WRITE back while its READ arrives
+    for (int round = 0; round < 12; round++) begin
+      write_then_read(1 + round / 4, round % 4);
+    end
+    $display("FIGURE write_ahead_rounds %0d", write_ahead_rounds);
 
     for (int round = 0; round < 12; round++) begin
       // same cycle: dequeue first, so empty, then the cell
@@ -772,6 +818,80 @@ module celestite_tb;
     finish_run();
   endtask
 
+  int write_ahead_rounds = 0;
+
+  task automatic write_then_read(int ahead_count, int gap);
+    int channel;
+    int queue;
+    int ahead [$];
+    int start;
+    int candidate;
+    channel = random.below(8);
+    queue = find_queue(0, channel);
+    start = random.below(512);
+    for (int step = 0; step < 512 && ahead.size() < ahead_count && queue >= 0; step++) begin
+      candidate = (start + step) % 512;
+      if (candidate != queue && u_tm.tail_in_channel(candidate, channel)
+          && ((tail_pointer[candidate] >> 5) % 16) != ((tail_pointer[queue] >> 5) % 16)) begin
+        ahead.push_back(candidate);
+      end
+    end
+    if (queue < 0 || ahead.size() < ahead_count) begin
+      return;
+    end
+    foreach (ahead[index]) begin
+      u_tm.add_step(STEP_ENQUEUE, ahead[index]);
+    end
+    if (gap > 0) begin
+      u_tm.add_step(STEP_IDLE, gap);
+    end
+    u_tm.add_step(STEP_ENQUEUE, queue);
+    u_tm.add_step(STEP_DEQUEUE, queue);
+    wait_outputs();
+    write_ahead_rounds++;
+  endtask
+
+  // With one fresh cell in every queue, most head links are cached. One
+  // channel is slowed and the heads there are dequeued at full rate beside
+  // enqueues aimed at it, so that its window fills and the turnaround holds
+  // many eligible requests at once.
+  task automatic fill_window();
+    int target;
+    target = random.below(8);
+    write_timing(target, 31, 15, 8);
+    u_tm.deq_stored_only = 1;
+    u_tm.enq_channel = target;
+    u_tm.enq_channel_percent = 100;
+    u_tm.deq_channels = 1 << target;
+    u_tm.deq_channel_percent = 100;
+    set_traffic(100, 100, 100, -1, 1 << 30);
+    wait_cycles(400);
+
+    // then, with every queue drained and its tail known and every channel
+    // slowed, every enqueue to an empty queue followed by a dequeue of its
+    // queue, so that the WRITE and READ of one slot meet in crowded windows
+    set_traffic(0, 0, 100, -1, 1 << 30);
+    u_tm.enq_channel = -1;
+    u_tm.deq_channels = 0;
+    drain();
+    for (int channel = 0; channel < 8; channel++) begin
+      if (channel != target) begin
+        write_timing(channel, 31, 15, 8);
+      end
+    end
+    u_tm.follow = 1;
+    u_tm.enq_empty_only = 1;
+    set_traffic(100, 0, 100, -1, 1 << 30);
+    wait_cycles(400);
+    u_tm.follow = 0;
+    u_tm.enq_empty_only = 0;
+    set_traffic(0, 0, 100, -1, 1 << 30);
+    settle();
+    for (int channel = 0; channel < 8; channel++) begin
+      write_timing(channel, 10, 2, 8);
+    end
+  endtask
+
   // buffer full, link-cache misses and one slowed channel
   task automatic test_full();
     int earlier;
@@ -781,7 +901,11 @@ module celestite_tb;
     int hits;
     int cells_in;
     int waited;
+    for (int index = 0; index < 8; index++) begin
+      read_latency[index] = 16;
+    end
     start_run(70000.0);
+    single_errors(1);
 
     fill_to_capacity();
     earlier = u_tm.enq_count;
@@ -795,6 +919,9 @@ module celestite_tb;
       fail($sformatf("%0d enqueues accepted after one dequeue of a full buffer", u_tm.enq_count - earlier));
     end
 
+    // rate near the top of the fill range, at the longest read latency
+    measure("fill3500_", 3500, 1200);
+
     // dequeue-heavy with back-to-back runs, most heads in one channel
     u_tm.deq_stored_only = 1;
     u_tm.deq_run_percent = 30;
@@ -803,8 +930,8 @@ module celestite_tb;
     u_tm.deq_channel_percent = 50;
     set_traffic(40, 100, 90, -1, CAPACITY);
     earlier = u_tm.cell_count;
-    wait_cycles(1000);
-    $display("FIGURE channel_heavy_deq_per_kcycle %0d", (u_tm.cell_count - earlier) * 1000 / 1000);
+    wait_cycles(800);
+    $display("FIGURE channel_heavy_deq_per_kcycle %0d", (u_tm.cell_count - earlier) * 1000 / 800);
 
     // heads in the four channels of one reorder bank, so that columns and partitions contend
     u_tm.deq_run_percent = 0;
@@ -812,8 +939,8 @@ module celestite_tb;
     u_tm.deq_channel_percent = 100;
     set_traffic(60, 100, 100, -1, CAPACITY);
     earlier = u_tm.cell_count;
-    wait_cycles(1000);
-    $display("FIGURE bank_heavy_deq_per_kcycle %0d", (u_tm.cell_count - earlier) * 1000 / 1000);
+    wait_cycles(800);
+    $display("FIGURE bank_heavy_deq_per_kcycle %0d", (u_tm.cell_count - earlier) * 1000 / 800);
     u_tm.deq_channels = 0;
     settle();
 
@@ -879,6 +1006,7 @@ module celestite_tb;
       fail($sformatf("only %0d bank hazard cases could be set up", attempts));
     end
 
+
     // the same under load: 64 queues drained, then every enqueue to them
     // followed by a dequeue of its queue, so that each cell's WRITE and READ
     // meet in a window that other such pairs keep busy
@@ -896,7 +1024,7 @@ module celestite_tb;
     earlier = u_tm.next_cycle_pairs;
     u_tm.follow = 1;
     set_traffic(100, 0, 100, -1, 1 << 30);
-    wait_cycles(1500);
+    wait_cycles(1000);
     $display("FIGURE follow_hazard_pairs %0d", u_tm.next_cycle_pairs - earlier);
     u_tm.follow = 0;
     all_queues();
@@ -904,6 +1032,8 @@ module celestite_tb;
     for (int other = 0; other < 8; other++) begin
       write_timing(other, 10, 2, 8);
     end
+    single_errors(0);
+    check_single_positions();
     finish_run();
   endtask
 
@@ -1178,18 +1308,18 @@ module celestite_tb;
     end
     write_ref_interval(6, 20);
     write_ref_interval(7, 0);
-    wait_cycles(600);
+    wait_cycles(300);
     for (int channel = 0; channel < 8; channel++) begin
       max_refresh_gap[channel] = 0;
     end
     all_queues();
     u_tm.deq_stored_only = 1;
     set_traffic(100, 100, 90, 600, 900);
-    wait_cycles(2500);
+    wait_cycles(1500);
     settle();
     write_ref_interval(7, 48);
     set_traffic(100, 100, 90, 600, 900);
-    wait_cycles(1200);
+    wait_cycles(1000);
     settle();
     worst = 0;
     for (int channel = 0; channel < 6; channel++) begin
@@ -1222,7 +1352,7 @@ module celestite_tb;
     logic [31:0] value;
     bit error;
     logic [11:0] unmapped [$];
-    start_run(30000.0);
+    start_run(45000.0);
 
     // reset values
     expect_register(REG_ID, ID_VALUE);
@@ -1323,9 +1453,8 @@ module celestite_tb;
 
     // traffic under random timing and base values, with reads alongside
     for (int channel = 0; channel < 8; channel++) begin
-      // T_WL at most T_RC + 2, so that a WRITE's data is in before a READ of its bank needs it
       t_rc[channel] = random.range(4, 31);
-      write_timing(channel, t_rc[channel], random.range(1, 15), random.range(4, t_rc[channel] + 2 > 20 ? 20 : t_rc[channel] + 2));
+      random_timing(channel, 15);
       write_base(channel, channel == 0 ? 32'hFFFF0 : random.below(1 << 20));
       write_ref_interval(channel, random.range(40, 400));
     end
@@ -1338,7 +1467,7 @@ module celestite_tb;
     fork
       background_reads();
     join_none
-    wait_cycles(1500);
+    wait_cycles(1000);
     background_stop = 1;
     settle();
     wait (background_done);
@@ -1347,7 +1476,40 @@ module celestite_tb;
       expect_register(channel_register(channel, REG_BASE), 32'(base[channel]));
       expect_register(channel_register(channel, REG_REF_INTERVAL), 32'(ref_interval[channel]));
     end
+    tester_clock_phase();
     finish_run();
+  endtask
+
+  // test_mode with scan_en low: scan_clk, at the tester's 10 ns, clocks the
+  // core and the APB slave, and rst_n reaches the logic without its
+  // synchronizers. Every clock port carries that one waveform, and the
+  // switch is made while all of them are low.
+  task automatic tester_clock_phase();
+    int cells_before;
+    settle();
+    @(negedge clk_core);
+    #0.1;
+    test_mode = 1'b1;
+    tester_clocks = 1;
+    core_period = 10.0;
+    wait_cycles(4);
+    rst_n = 1'b0;
+    wait_cycles(30);
+    rst_n = 1'b1;
+    u_tm.queue_count = 512;
+    u_tm.deq_stored_only = 0;
+    set_traffic(100, 100, 100, -1, 150);
+    wait_ready(INIT_LIMIT + 50);
+    wait_cycles(2);
+    check_first_transfers();
+    expect_register(REG_ID, ID_VALUE);
+    expect_register(channel_register(5, REG_TIMING), TIMING_RESET);
+    cells_before = u_tm.cell_count;
+    wait_cycles(200);
+    $display("FIGURE tester_clock_cells %0d", u_tm.cell_count - cells_before);
+    if (u_tm.cell_count == cells_before) begin
+      fail("no cell came out under scan_clk in test_mode");
+    end
   endtask
 
   // STATUS reads from a core reset until the first one without slverr
@@ -1401,7 +1563,7 @@ module celestite_tb;
     all_queues();
     u_tm.deq_stored_only = 0;
     set_traffic(100, 100, 80, 300, 700);
-    wait_cycles(800);
+    wait_cycles(400);
 
     // rst_n alone in mid-traffic, with APB reads through reset and initialization
     #(random.fraction() * core_period);
@@ -1414,7 +1576,7 @@ module celestite_tb;
     wait_cycles(2);
     check_first_transfers();
     expect_register(REG_ID, ID_VALUE);
-    wait_cycles(600);
+    wait_cycles(300);
 
     // presetn alone in mid-traffic: traffic goes on, a transfer in the first cycle after it works
     @(posedge pclk);
@@ -1428,7 +1590,7 @@ module celestite_tb;
     expect_register(REG_ID, ID_VALUE);
     write_ref_interval(3, 200);
     expect_register(channel_register(3, REG_REF_INTERVAL), 200);
-    wait_cycles(400);
+    wait_cycles(300);
 
     // both together
     #(random.fraction() * core_period);
@@ -1443,7 +1605,7 @@ module celestite_tb;
     wait_cycles(2);
     check_first_transfers();
     expect_register(channel_register(3, REG_REF_INTERVAL), REF_INTERVAL_RESET);
-    wait_cycles(400);
+    wait_cycles(300);
 
     // rst_n again while initialization runs
     pulse_rst_n();
@@ -1456,7 +1618,7 @@ module celestite_tb;
     wait_ready(INIT_LIMIT + 50);
     wait_cycles(2);
     check_first_transfers();
-    wait_cycles(600);
+    wait_cycles(300);
     finish_run();
   endtask
 
@@ -1548,6 +1710,22 @@ module celestite_tb;
     finish_run();
   endtask
 
+  // T_WL at most T_RC + 2, so that a WRITE's data is in before a READ of
+  // its bank needs it; +write_latency=N gives channel c the latency N + c,
+  // counted on from 4 past 20, so that runs can share out every value
+  int write_latency_first = 0;
+
+  task automatic random_timing(int channel, int turnaround_most);
+    int latency;
+    if (write_latency_first >= 4) begin
+      latency = 4 + (write_latency_first - 4 + channel) % 17;
+      t_rc[channel] = t_rc[channel] < latency - 2 ? latency - 2 : t_rc[channel];
+    end else begin
+      latency = random.range(4, t_rc[channel] + 2 > 20 ? 20 : t_rc[channel] + 2);
+    end
+    write_timing(channel, t_rc[channel], random.range(1, turnaround_most), latency);
+  endtask
+
   // random timing, register values and traffic shapes, with corrected errors
   task automatic test_mix();
     int shape;
@@ -1555,7 +1733,7 @@ module celestite_tb;
     start_run(40000.0);
     for (int channel = 0; channel < 8; channel++) begin
       t_rc[channel] = random.range(6, 24);
-      write_timing(channel, t_rc[channel], random.range(1, 10), random.range(4, t_rc[channel] + 2 > 20 ? 20 : t_rc[channel] + 2));
+      random_timing(channel, 10);
       write_base(channel, random.below(1 << 20));
       write_ref_interval(channel, random.range(48, 400));
     end
@@ -1584,6 +1762,9 @@ module celestite_tb;
     end
     if (!$value$plusargs("seed=%d", run_seed)) begin
       run_seed = 1;
+    end
+    if (!$value$plusargs("write_latency=%d", write_latency_first)) begin
+      write_latency_first = 0;
     end
     if (!$value$plusargs("period_ns=%f", core_period)) begin
       core_period = 1.111;

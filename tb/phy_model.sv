@@ -83,6 +83,9 @@ module phy_model #(
 
   random_source damage_random;
 
+  // single errors step through the 288 codeword positions in turn
+  int single_position;
+
   assign rqk0 = rqk_q[0];
   assign rqk1 = rqk_q[1];
   assign rd0_valid = rd_valid_q[0];
@@ -113,6 +116,7 @@ module phy_model #(
     end
     wait (configured);
     damage_random = new(run_seed * 977 + CHANNEL);
+    single_position = damage_random.below(288);
   end
 
   // write capture
@@ -262,7 +266,9 @@ module phy_model #(
     int second;
     case (kind)
       ERROR_SINGLE: begin
-        burst = flip(burst, damage_random.below(288));
+        burst = flip(burst, single_position);
+        single_seen[CHANNEL][single_position] = 1;
+        single_position = (single_position + 1) % 288;
       end
       ERROR_DOUBLE: begin
         first = damage_random.range(1, 287);
@@ -501,25 +507,51 @@ module phy_model #(
     close_write_requests[CHANNEL] = count_close_requests();
   end
 
-  // read lane with its own drifting clock
+  // Lane edges are the ideal drifting edges moved to the nearest point of a
+  // grid of 1/16 of the clk_core period, offset so that no point meets a
+  // clk_core edge. The sixteen lanes then share simulator time steps; the
+  // rounding adds at most 35 ps at 900 MHz to each edge, and the mean
+  // period and its drift stay as drawn.
+  function automatic longint grid_point(real ideal_ps);
+    longint period_ps;
+    longint index;
+    period_ps = longint'(core_period * 1000.0);
+    index = longint'((ideal_ps * 16.0 - real'(period_ps / 2)) / real'(period_ps));
+    return (index * period_ps + period_ps / 2) / 16;
+  endfunction
+
+  // the simulator drops the fraction of $realtime inside an integer cast,
+  // so the time goes through a real first
+  task automatic wait_until(longint time_ps);
+    real now;
+    longint now_ps;
+    now = $realtime;
+    now_ps = longint'(now * 1000.0);
+    if (time_ps > now_ps) begin
+      #(real'(time_ps - now_ps) / 1000.0);
+    end
+  endtask
+
+  // read lane with its own drifting clock; data and valid change at the
+  // falling edge, half a period after the rise and so inside the 150 to
+  // 600 ps window, because without delays only the order of events counts
   task automatic run_lane(int lane);
     random_source lane_random;
     real offset;
-    real delay;
     real period;
     real high;
-    real low;
+    real ideal_ps;
     bit next_valid;
     logic [35:0] next_data;
     logic [63:0] noise;
     lane_random = new(run_seed * 131 + CHANNEL * 2 + lane);
     offset = (lane_random.fraction() - 0.5) * 0.016;
-    delay = 0.15 + 0.45 * lane_random.fraction();
-    #(lane_random.fraction() * core_period);
+    ideal_ps = $realtime;
+    ideal_ps = ideal_ps * 1000.0 + lane_random.fraction() * core_period * 1000.0;
     forever begin
       period = core_period * (1.0 + offset);
       high = period / 2.0;
-      low = period - high;
+      wait_until(grid_point(ideal_ps));
       rqk_q[lane] = 1'b1;
       if (lane_beat[lane] < 0 && lane_due[lane].size() > 0 && lane_due[lane][0] <= $realtime + high) begin
         lane_current[lane] = lane_burst[lane].pop_front();
@@ -539,30 +571,16 @@ module phy_model #(
         next_valid = 1'b0;
         next_data = noise[35:0];
       end
-      if (delay < high) begin
-        #(delay);
-        rd_valid_q[lane] = next_valid;
-        rd_data_q[lane] = next_data;
-        #(high - delay);
-        rqk_q[lane] = 1'b0;
-        #(low);
-      end else begin
-        #(high);
-        rqk_q[lane] = 1'b0;
-        #(delay - high);
-        rd_valid_q[lane] = next_valid;
-        rd_data_q[lane] = next_data;
-        #(low - (delay - high));
-      end
+      wait_until(grid_point(ideal_ps + high * 1000.0));
+      rqk_q[lane] = 1'b0;
+      rd_valid_q[lane] = next_valid;
+      rd_data_q[lane] = next_data;
+      ideal_ps = ideal_ps + period * 1000.0;
 
-      // slow wander of period and launch delay
+      // slow wander of the period
       if (lane_random.below(32) == 0) begin
         offset = offset + (lane_random.percent(50) ? 0.0005 : -0.0005);
         offset = offset > 0.009 ? 0.009 : (offset < -0.009 ? -0.009 : offset);
-      end
-      if (lane_random.below(16) == 0) begin
-        delay = delay + (lane_random.percent(50) ? 0.01 : -0.01);
-        delay = delay > 0.59 ? 0.59 : (delay < 0.16 ? 0.16 : delay);
       end
     end
   endtask

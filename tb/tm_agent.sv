@@ -38,6 +38,7 @@ module tm_agent (
   int enq_channel = -1;
   int enq_channel_percent = 0;
   bit follow = 0;
+  bit enq_empty_only = 0;
   int error_percent = 0;
   bit error_single_only = 0;
 
@@ -174,7 +175,8 @@ module tm_agent (
       start = random.below(queue_count);
       for (int step = 0; step < queue_count; step++) begin
         queue = queue_from_set((start + step) % queue_count);
-        if (tail_in_channel(queue, enq_channel) && !doubt[queue] && pending_failures[queue] == 0) begin
+        if (tail_in_channel(queue, enq_channel) && !doubt[queue] && pending_failures[queue] == 0
+            && (!enq_empty_only || queue_length(queue) == 0)) begin
           return queue;
         end
       end
@@ -182,7 +184,7 @@ module tm_agent (
     start = random.below(queue_count);
     for (int step = 0; step < queue_count; step++) begin
       queue = queue_from_set((start + step) % queue_count);
-      if (!doubt[queue] && pending_failures[queue] == 0) begin
+      if (!doubt[queue] && pending_failures[queue] == 0 && (!enq_empty_only || queue_length(queue) == 0)) begin
         return queue;
       end
     end

@@ -12,11 +12,11 @@ runs='+test=workload +seed=1
 +test=full +seed=5
 +test=errors +seed=6
 +test=refresh +seed=7
-+test=apb +seed=8
++test=apb +seed=8 +write_latency=20
 +test=resets +seed=9
 +test=bridge +seed=10
-+test=mix +seed=11
-+test=mix +seed=12'
++test=mix +seed=11 +write_latency=4
++test=mix +seed=12 +write_latency=12'
 bench="model/reference_model.sv tb/bench_pkg.sv tb/phy_model.sv tb/tm_agent.sv tb/apb_driver.sv tb/celestite_tb.sv"
 
 # runs and sources from the design description when it exists
