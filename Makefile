@@ -26,7 +26,10 @@ include $(PROJECT_DIR)/flow/celestite/celestite.mk
 doc/images/channel_final.png: $(CHANNEL_RESULTS)/6_final.gds scripts/layout_picture.py
 	klayout -zz -r scripts/layout_picture.py -rd layout=$< -rd png=$@ -rd width=700
 
-pictures: doc/images/channel_final.png
+doc/images/celestite_final.png: $(CELESTITE_RESULTS)/6_final.gds scripts/layout_picture.py
+	klayout -zz -r scripts/layout_picture.py -rd layout=$< -rd png=$@ -rd width=900
+
+pictures: doc/images/channel_final.png doc/images/celestite_final.png
 
 # the project's own checks of the final netlists and layouts: scan shift
 # through every chain, the four-state reset check, and flat timing, clock
@@ -51,7 +54,7 @@ checks-reset: $(CHANNEL_FINAL_NETLIST) $(CELESTITE_FINAL_NETLIST)
 	python3 scripts/reset_xcheck.py --level celestite --netlist $(CELESTITE_FINAL_NETLIST) --out $(BUILD_DIR)/checks/reset/celestite
 
 checks-timing:
-	$(MAKE) -f tools/checks_sta.mk sta-checks
+	$(MAKE) -k -f tools/checks_sta.mk sta-checks
 
 # every level from a clean checkout to GDS and its views, the sign-off
 # command on each, and the project's own checks

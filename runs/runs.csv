@@ -19,3 +19,6 @@ checks-02,2026-12-23,channel,checks,-,-,-,-,-,-,-,the floorplan check fails on a
 top-02,2026-12-23,celestite,detailed placement,-174.4,-15425.8,4.9,-,-,11948.4,35927,explicit clock gates; routed partition views; 40 ps assigned at partition clock pins for the report
 ch-08-signoff,2026-12-23,channel,sign-off,87.3,0.0,5.0,0,0,2925.5,17419,whole signoff of ch-08: 24 passed and FAIL on mutants and gatesim only; IR 0.41%; DRC 0; figures recorded in runs/signoff.csv
 top-03,2026-12-23,celestite,detailed placement,-53.3,-3212.8,-,-,-,12058.3,37294,top paths only; partition scan_out to ports -244.0 and write lanes -7.3 before the tree
+top-04,2026-12-23,celestite,sign-off,3.1,0.0,13.5,0,0,10779.5,37264,own clk_core trunk; routed clean after the macros went on the M5 track grid; whole signoff FAIL on 11 checks; IR 2.81%
+top-05,2026-12-23,celestite,sign-off,10.4,0.0,15.4,0,-,-,37264,clock port buffers and retimed partition scan ports; signoff slack and electrical pass; clk_core flat 511.4 to 587.6 ps at SS; 36 chains shift
+ch-09-signoff,2026-12-23,channel,sign-off,87.3,0.0,5.0,0,0,2925.5,17419,layout of ch-08 with the faster bench; 24 passed; gate simulation passes on both netlists; mutants 23 of 30 open; figures in runs/signoff.csv

@@ -87,7 +87,7 @@ modes = ["func"]
 reason = "rst_n and presetn assert each reset synchronizer at once and are released through its two stages"
 
 [[crossing]]
-scheme = "reset"
+scheme = "other"
 from = ["core_rst_n"]
 to = ["u_ch*.rst_n"]
 modes = ["func"]
