@@ -123,4 +123,9 @@ Own checks on top-05
   12.6 ps with the views at SS, at write lane outputs against the tester.
 - The port check at 595 ps fails hold on the traffic manager and command
   outputs at FF, where the tree's mean is 332 ps.
-- The lane report was not run on top-05.
+- Lane report (``runs/lanes.rst``), all 32 read and 32 write lanes of the
+  eight placements at SS and FF, from the top ports: rqk insertion at most
+  75.4 ps (SS), spread at most 2.9 ps, capture setup at least 178.5 ps and
+  hold at least 131.0 ps; write data minus wck -17.4 to +4.3 ps, setup at
+  least 44.3 ps and hold at least 52.4 ps against the 400 ps window. Every
+  lane passes.
