@@ -178,6 +178,41 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   }
 }
 
+# the other constant outputs get a tie cell each beside their pins, since
+# the top connects them to nets of their own and one shared tie net would
+# short those nets together
+set core [$block getCoreArea]
+set ties 0
+foreach output [$block getBTerms] {
+  set shared [$output getNet]
+  if {$shared eq "NULL" || [$output getIoType] ne "OUTPUT" || [llength [$shared getBTerms]] < 2} {
+    continue
+  }
+  set tie [driver_of $shared]
+  if {$tie eq "" || ![string match TIE* [[$tie getMaster] getName]]} {
+    continue
+  }
+  $output disconnect
+  if {[$shared getName] eq [$output getName]} {
+    $shared rename constant_outputs
+  }
+  set pin [[lindex [$output getBPins] 0] getBBox]
+  set x [expr {min(max([$pin xMin], [$core xMin]), [$core xMax] - [[$tie getMaster] getWidth])}]
+  set y [expr {min(max([$pin yMin], [$core yMin]), [$core yMax] - [[$tie getMaster] getHeight])}]
+  set own [odb::dbInst_create $block [$tie getMaster] constant_tie$ties]
+  $own setLocation $x $y
+  $own setPlacementStatus PLACED
+  set net [named_net [$output getName]]
+  foreach iterm [$shared getITerms] {
+    if {[$iterm getInst] eq $tie} {
+      [$own findITerm [[$iterm getMTerm] getName]] connect $net
+    }
+  }
+  $output connect $net
+  incr ties
+}
+puts "scan: $ties constant outputs given tie cells of their own"
+
 # each chain from an input buffer at scan_in to an output buffer at scan_out
 # a DLLx1 lockup latch on the launching flop's clock, open while that clock
 # is low, gives half a period of hold where the chain changes tree
