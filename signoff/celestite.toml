@@ -54,10 +54,10 @@ driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0
 
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, "u_ch*/scan_in*" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops replace the flip-flops after the floorplan, and the chains are stitched after placement"
+reason = "scan flops replace the flip-flops after the floorplan, and the chains are stitched after placement; each partition's scan inputs are registered in the top after placement and are read only while scan_en is high, so they are held in the functional comparison"
 
 [[allow]]
 what = "unread_input"
