@@ -45,8 +45,19 @@ set tester_budget 4000
 # the functional clock ports reach only the clock muxes, which test_mode
 # holds on scan_clk, so they take the tester's budget like its other inputs
 set tester_inputs [get_ports -filter "direction == input" {tm_* apb_* ch*_rd* rst_n presetn scan_in[*] clk_core pclk}]
-set tester_outputs [get_ports -filter "direction == output" {tm_* apb_* ch*_ca_* ch*_wr* scan_out[*]}]
+set tester_outputs [get_ports -filter "direction == output" {tm_* apb_* ch*_ca_* scan_out[*]}]
 set_input_delay {*}$tester_clock -max $tester_budget $tester_inputs
 set_input_delay {*}$tester_clock -min 0 $tester_inputs
 set_output_delay {*}$tester_clock -max $tester_budget $tester_outputs
 set_output_delay {*}$tester_clock -min 0 $tester_outputs
+
+# write lanes
+# the write data leaves with its forwarded wck in every mode, so it keeps the
+# PHY's window around wck at the pins, as in the functional constraints
+foreach channel {0 1 2 3 4 5 6 7} {
+  foreach lane {0 1} {
+    set write_lane [get_ports "ch${channel}_wr${lane}_data[*] ch${channel}_wr${lane}_en"]
+    set_output_delay -clock ch${channel}_wck$lane -max 400 $write_lane
+    set_output_delay -clock ch${channel}_wck$lane -min -400 $write_lane
+  }
+}

@@ -44,6 +44,14 @@ name = "scan_out*"
 modes = ["func"]
 output_ns = [0.0, 0.444]
 
+# write lanes keep the PHY's window around wck in shift too
+[[timing.port]]
+name = "ch*_wr*"
+modes = ["shift"]
+output_ns = [-0.4, 0.4]
+against = "pin"
+load_ff = 4.0
+
 # the tester's budget in shift, 40% of its period each way
 [[timing.port]]
 name = "*"
