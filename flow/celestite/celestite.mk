@@ -119,3 +119,36 @@ $(CELESTITE_RESULTS)/6_final.odb: $(CELESTITE_RESULTS)/5_route.odb $(FLOW_DIR)/c
 
 celestite-final: $(CELESTITE_RESULTS)/6_final.odb
 	$(call celestite_timing,6_final,6_final.spef)
+
+# top: abstract and timing views for the chip, one session a corner, from the
+# functional constraints without the input drivers
+CELESTITE_VIEW_SDC = $(CELESTITE_RESULTS)/celestite_views.sdc
+CELESTITE_VIEW_TYP_LIBS = $(CHANNEL_RESULTS)/channel_typ.lib $(CELESTITE_MACRO_LIBS)
+
+.PHONY: celestite-views handoff
+
+celestite-views: $(CELESTITE_RESULTS)/6_final.odb
+	sed -e '/^set_driving_cell/d' $(CELESTITE_SDC) > $(CELESTITE_VIEW_SDC)
+	for corner in slow typ fast; do \
+	  $(CELESTITE_FLOW) run RUN_SCRIPT=$(FLOW_DIR)/common/write_views.tcl RUN_LOG_NAME_STEM=6_final_views_$$corner \
+	    VIEW_DB=6_final.odb VIEW_SPEF=6_final.spef VIEW_SDC=$(CELESTITE_VIEW_SDC) VIEW_CORNER=$$corner \
+	    VIEW_TYP_MACRO_LIBS='$(CELESTITE_VIEW_TYP_LIBS)' VIEW_LEF=$$([ $$corner = slow ] && echo 1 || echo 0) || exit 1; \
+	done
+
+# hand-off: GDS, LEF, Liberty a corner, netlist, SPEF and the constraints of
+# each mode, for the partition and the top
+HANDOFF_DIR = $(BUILD_DIR)/handoff
+
+handoff: channel-views celestite-views
+	for level in channel celestite; do \
+	  results=$$([ $$level = channel ] && echo $(CHANNEL_RESULTS) || echo $(CELESTITE_RESULTS)); \
+	  mkdir -p $(HANDOFF_DIR)/$$level; \
+	  cp $$results/6_final.gds $(HANDOFF_DIR)/$$level/$$level.gds; \
+	  cp $$results/6_final.v $(HANDOFF_DIR)/$$level/$$level.v; \
+	  cp $$results/6_final.spef $(HANDOFF_DIR)/$$level/$$level.spef; \
+	  cp $$results/$$level.lef $$results/$${level}_slow.lib $$results/$${level}_typ.lib $$results/$${level}_fast.lib \
+	    $(HANDOFF_DIR)/$$level/; \
+	  cp $(PROJECT_DIR)/constraints/$$level.func.sdc $(PROJECT_DIR)/constraints/$$level.shift.sdc $(HANDOFF_DIR)/$$level/; \
+	done
+	cp $(PROJECT_DIR)/runs/lanes.rst $(HANDOFF_DIR)/
+	ls -l $(HANDOFF_DIR)/*

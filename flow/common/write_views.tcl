@@ -1,7 +1,11 @@
 # one corner a session: with several corners loaded, every view takes the
 # slow corner's clock-to-output
 set corner $::env(VIEW_CORNER)
-set libraries [dict get [list slow $::env(SLOW_LIB_FILES) typ $::env(TC_NLDM_LIB_FILES) fast $::env(FAST_LIB_FILES)] $corner]
+set typical $::env(TC_NLDM_LIB_FILES)
+if {[info exists ::env(VIEW_TYP_MACRO_LIBS)]} {
+  lappend typical {*}$::env(VIEW_TYP_MACRO_LIBS)
+}
+set libraries [dict get [list slow $::env(SLOW_LIB_FILES) typ $typical fast $::env(FAST_LIB_FILES)] $corner]
 foreach lib $libraries {
   read_liberty $lib
 }
@@ -19,8 +23,9 @@ if {$routed} {
   estimate_parasitics -placement
 }
 
-write_timing_model -library_name channel_$corner -cell_name channel $::env(RESULTS_DIR)/channel_$corner.lib
+set name $::env(DESIGN_NAME)
+write_timing_model -library_name ${name}_$corner -cell_name $name $::env(RESULTS_DIR)/${name}_$corner.lib
 
 if {[info exists ::env(VIEW_LEF)] && $::env(VIEW_LEF)} {
-  write_abstract_lef -bloat_occupied_layers $::env(RESULTS_DIR)/channel.lef
+  write_abstract_lef -bloat_occupied_layers $::env(RESULTS_DIR)/$name.lef
 }
