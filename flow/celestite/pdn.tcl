@@ -6,26 +6,28 @@ add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# M9 straps, 16 um a net, so that one runs under every bump column of its net
+# M9 straps every 6 um a net, at the kit's widest, so that several run under
+# every bump pad of their net; 48 um of bump pitch is eight strap pitches
 set vdd_column 1e9
 foreach site [bump_sites] {
   if {[lindex $site 0] eq "VDD"} {
     set vdd_column [expr {min($vdd_column, [lindex $site 1])}]
   }
 }
-set m9_pitch 16.0
-set m9_width 1.6
+set m9_pitch 6.0
+set m9_width 1.92
 set m9_offset [expr {fmod($vdd_column - $m9_pitch / 2 - $m9_width / 2, $m9_pitch)}]
 
 # rows and the top's own straps
-# M8 carries no signals, so its straps run at 8 um a net over the whole die
+# M8 carries no signals, so its straps are as wide and dense as the rules
+# allow, for the SRAM row's current between the bump rows
 define_pdn_grid -name core -voltage_domains CORE -pins {M9}
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 1.0
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 2.4 -pitch 8.0 -offset 2.4
+add_pdn_stripe -grid core -layer M8 -width 1.92 -spacing 1.08 -pitch 6.0 -offset 1.0
 add_pdn_stripe -grid core -layer M9 -width $m9_width -spacing [expr {$m9_pitch / 2 - $m9_width}] \
   -pitch $m9_pitch -offset $m9_offset -starts_with GROUND
 add_pdn_connect -grid core -layers {M1 M2}
