@@ -95,6 +95,32 @@ foreach name [concat $top $block_names all] {
 
 # port check: the traffic manager and command/address budgets of the
 # constraints, against an outside clock whose latency is the insertion cap
+# the outside trees are balanced to the cap at SS, and at another corner
+# they are taken as faster in the ratio of this tree's mean insertion,
+# because they are built from the same cells on the same die
+set outside_latency $insertion_high
+if {$corner ne "slow" && $top ne $block_name} {
+  set reference [setting STA_PORT_REFERENCE]
+  if {$reference eq "" || ![file exists $reference]} {
+    give_up "no clock rows of the slow corner to scale the outside clock from"
+  }
+  set slow_mean ""
+  set reference_channel [open $reference]
+  foreach line [split [read $reference_channel] \n] {
+    if {[lindex $line 0] eq "latency" && [lindex $line 2] eq "slow" && [lindex $line 3] eq "all"} {
+      set slow_mean [lindex $line 6]
+    }
+  }
+  close $reference_channel
+  if {$slow_mean eq ""} {
+    give_up "no slow-corner insertion of every sink in $reference"
+  }
+  lassign [spread [lmap pin [dict get $times all] {lindex $pin 1}]] low_here mean_here
+  set outside_latency [expr {$insertion_high * $mean_here / $slow_mean}]
+}
+if {$top ne $block_name} {
+  puts $rows [list outside_clock $level $corner $outside_latency]
+}
 set sdc_text [split [read [set sdc_channel [open $::env(STA_SDC)]]] \n]
 close $sdc_channel
 set groups {}
@@ -112,9 +138,9 @@ foreach line $sdc_text {
   }
   set ports [subst $objects]
   if {$direction eq "input"} {
-    set_input_delay -clock clk_core -$side [expr {$budget + $insertion_high}] $ports
+    set_input_delay -clock clk_core -$side [expr {$budget + $outside_latency}] $ports
   } else {
-    set_output_delay -clock clk_core -$side [expr {$budget - $insertion_high}] $ports
+    set_output_delay -clock clk_core -$side [expr {$budget - $outside_latency}] $ports
   }
   dict lappend groups $group $ports
 }

@@ -95,11 +95,17 @@ switch $kind {
         lassign $row session corner name pin time
         list $name $corner $pin [ps $time]
       }]]
-    append text "Ports against an outside clock of $high ps insertion\n-----------------------------------------------------\n\n"
-    append text [csv_table {"port group" corner check "slack ps" startpoint endpoint result} \
+    append text "Ports against an outside clock balanced to $high ps at SS\n---------------------------------------------------------\n\n"
+    append text "At FF the outside clock is the cap scaled by the ratio of the flat mean insertion at FF to that at SS.\n\n"
+    set outside_clock {}
+    foreach row [rows_of outside_clock] {
+      lassign $row session corner latency
+      dict set outside_clock $corner $latency
+    }
+    append text [csv_table {"port group" corner "outside clock ps" check "slack ps" startpoint endpoint result} \
       [lmap row [rows_of port] {
         lassign $row session corner group side slack start end result
-        list $group $corner [dict get {max setup min hold} $side] [ps $slack] $start $end $result
+        list $group $corner [ps [dict get $outside_clock $corner]] [dict get {max setup min hold} $side] [ps $slack] $start $end $result
       }]]
     append text "SLVT share of the cells with a timing model (limit $slvt%)\n----------------------------------------------------------\n\n"
     append text [csv_table {level cells SLVT LVT RVT "SLVT %" result} [lsort -unique -index 0 [lmap row [rows_of slvt] {
