@@ -90,6 +90,9 @@ sta-flat: $(STA_TOP_INPUTS)
 	$(call sta_table,flat,$(STA_DIR)/flat_*.rows,$(PROJECT_DIR)/runs/flat_timing.rst) || failed=1; \
 	exit $$failed
 
+# the fast corner's port check scales the outside clock from the slow rows
+export STA_PORT_REFERENCE = $(STA_DIR)/clocks_top_slow.rows
+
 sta-clocks: $(STA_TOP_INPUTS)
 	@mkdir -p $(STA_DIR); rm -f $(STA_DIR)/clocks_*.rows; failed=0; \
 	$(foreach corner,$(STA_CORNERS),\
