@@ -61,7 +61,7 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/celestite/scan_stitch.tcl
 # root; the tree builder grows the local trees below the taps in LVT
 # buffers, within a bound on skew in ps that the tool layer passes on
 export MIN_CLK_ROUTING_LAYER = M5
-export CLOCK_ROOT_PADDING = 3
+export CLOCK_ROOT_PADDING = 2
 export CLOCK_PADDING_CELL = BUFx4_ASAP7_75t_L
 export CLOCK_TEST_PADDING = 5
 export CTS_SKEW_BOUND = 25
