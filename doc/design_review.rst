@@ -214,7 +214,8 @@ These cases were found by reading the plan after the first review.
        to 400 to 450 ps, and port constraints assumed equal latency.
      - The tree is built to a mean near 550 ps within 495 to 595 ps, and
        an own port check times the traffic manager and command ports
-       against an external clock at 595 ps.
+       against an external clock at 595 ps at SS, scaled with the tree at
+       FF.
      - Port check at SS and FF on the routed top.
    * - S6
      - medium
@@ -322,13 +323,18 @@ Results
        with 1723 nets longer than 20 um across x = 110 um.
      - topfp-01, topfp-05
    * - R10
-     - Lane trees reach 69 to 75 ps from the partition pin with at most
-       5.9 ps of spread; the top's port buffer is not yet in the figure.
-     - ch-07
+     - From the top ports, every ``rqk`` sink of the 32 lanes is reached at
+       SS and FF within the 150 ps limit and well inside the 20 ps spread;
+       the lane report gives each lane.
+     - top-06, lane report
    * - R11
      - 1.02% worst static drop with the SRAM powers and bump sites, an
-       estimate before routing.
-     - topfp-05
+       estimate before routing. On the routed top sign-off read 2.82%,
+       because it adds the register files' Liberty power to the
+       specification's share (about 7 mW a macro). M8 and M9 straps at the
+       rules' widest and 6 um a net took it to 1.31% on VDD and 1.19% on
+       VSS.
+     - topfp-05, top-05, ce-06
    * - R12
      - 35,927 cells after synthesis with explicit clock gates; hold repair
        after the tree is not run yet.
@@ -352,9 +358,10 @@ Results
        a counterexample with RETURN_SEES_PARKING off.
      - pipeline model; bench ``fills``
    * - S5
-     - Not built yet: the top's clock tree and the port check at 595 ps
-       come with the clock tree.
-     -
+     - The flat tree reaches every sink within the cap at SS. The port
+       check passes at SS against 595 ps, and at FF against the cap scaled
+       by the ratio of the flat mean insertion at FF to that at SS.
+     - top-06, own script
    * - S6
      - The pointer step assertion passes on the lane code and fails on a
        code whose wrap changes three bits.

@@ -182,11 +182,11 @@ Clocking
 Insertion of ``clk_core``
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The PHY and traffic manager clock trees are balanced to 595 ps, so the
-registers at the ports of this block should be clocked near that time. The
-tree is therefore built to a mean insertion of about 550 ps with every flop
-and SRAM between 495 and 595 ps, which meets the cap of 595 ps and the skew
-limit of 100 ps. The trunk takes about 230 ps from the port to the farthest
+The PHY and traffic manager clock trees are balanced to 595 ps at SS, so
+the registers at the ports of this block should be clocked near that time.
+The tree is therefore built to a mean insertion of about 530 to 550 ps at SS
+with every flop and SRAM between 495 and 595 ps, which meets the cap of
+595 ps and the skew limit of 100 ps. The trunk takes about 230 ps from the port to the farthest
 tap (400 um of buffered M5/M6 wire in LVT buffers), the partition pin about
 20 ps and the partition's own tree 150 to 200 ps. The top's local trees are
 padded to the partitions' insertion, and the remaining 100 ps or so is
@@ -197,7 +197,10 @@ With the external trees at 595 ps and the mean at 550 ps, an output gains
 about 45 ps of setup and loses 45 ps of hold against the external register,
 and an input loses 45 ps of setup. A port check of the project's own times
 the traffic manager and command ports against an external clock with
-595 ps latency at each corner, to keep the difference visible.
+595 ps latency at SS, to keep the difference visible. At FF the external
+trees are faster in the same ratio as this block's tree, because they are
+built from the same cells on the same die, so the check takes 595 ps times
+the ratio of the flat mean insertion at FF to that at SS.
 
 Read lanes
 ~~~~~~~~~~
