@@ -116,16 +116,33 @@ for every ``(bank, address)`` written.
        data and queue number of a cell enqueued since reset, written once
    * - linking
      - each cell written at the slot named by the next pointer of the cell
-       enqueued before it on the same queue
+       enqueued before it on the same queue, so a WRITE to another bank or
+       address fails when its burst completes
+   * - bank order
+     - the WRITEs of each bank in the enqueue order of their cells
    * - read order
      - a READ only of an address written since reset and holding a cell
        not read since; a WRITE never over a cell not yet read
+   * - read target
+     - a READ only of a cell whose dequeue was accepted in an earlier cycle
    * - reset
      - only NOP and every ``wrL_en`` low from the fourth rising edge after
        ``rst_n`` falls, because the partitions take their reset through the
        top's reset register; no READ or WRITE until the ports become ready
    * - unknown values
      - no X or Z on the command bus once the reset has acted
+
+The bank order rule holds exactly at the ports. Write requests of one
+channel enter its window in enqueue order, because a write that waits for
+credit holds the channel's only holding register and no later write to the
+channel is taken meanwhile (request spine, section Ordering, of the
+specification). The scheduler never lets a request pass an older one of its
+bank (channel partition, section Scheduler). Reads have no such order at the
+ports, because a parked dequeue or one waiting in the resolve buffer can
+reach the window after later ones. For reads the bench checks only that a
+READ serves an accepted dequeue and never passes the WRITE of its own slot.
+Which of several eligible requests of different banks issues first is not
+checked, because the entry cycles of requests are not visible at the ports.
 
 Each read lane has its own ``rqk`` clock. Its period starts within 0.8% of
 the ``clk_core`` period and wanders in steps of 0.05%, never beyond 0.9%.
@@ -175,9 +192,10 @@ design files come from the design description in ``designs/`` when it
 exists; ``RTL_FILES`` replaces them and ``BENCH_OUT`` moves the build
 folder. Logs are ``build/tb/run.NAME.log``.
 
-The twelve runs together simulate about 101,000 cycles and take about
-21 s in signoff's bench check (run ``tb2-ce-bench2``), against a limit of
-40 s.
+The twelve runs together simulate about 119,000 cycles and take 24.7 s,
+the sum of their run times in signoff's bench check (run ``tb3-ce-bench``),
+against a limit of 40 s. Before the window cases of ``order`` were added
+they took 21.0 s (run ``tb2-ce-bench2``).
 
 Every run prints its seed, ``FIGURE cycles`` and the counts of commands
 and cells, and ends with ``BENCH PASS`` or ``BENCH FAIL``. A watchdog ends
@@ -215,19 +233,19 @@ every run.
        enqueue to an empty queue there followed by a dequeue of its
        queue after a drain, so that the channel's window holds about 20
        requests, many of them eligible at once and many the WRITE and READ
-       of one slot; twelve rounds in which one to three
-       enqueues to other banks of one channel go zero to three cycles
-       ahead of the enqueue and next-cycle dequeue of an empty queue
-       there; refresh
-       stopped for
-       eight dequeues of a freshly enqueued head on an idle bank; per round,
-       an enqueue and dequeue of an empty queue in one cycle, a dequeue in
-       the cycle after the enqueue, back-to-back dequeues past the last
-       cell, and dequeues and enqueues of two queues of one macro at
-       offsets of one to four cycles
+       of one slot; the window cases below in every channel; refresh
+       stopped for eight dequeues of a freshly enqueued head on an idle
+       bank; twelve rounds in which one to three enqueues to other banks
+       of one channel go zero to three cycles ahead of the enqueue and
+       next-cycle dequeue of an empty queue there; per round, an enqueue
+       and dequeue of an empty queue in one cycle, a dequeue in the cycle
+       after the enqueue, back-to-back dequeues past the last cell, and
+       dequeues and enqueues of two queues of one macro at offsets of one
+       to four cycles
      - READ within 8 cycles of the dequeue's acceptance edge
        (``FIGURE deq_to_read_cycles``); at least one same-cycle and one
-       next-cycle case reached
+       next-cycle case reached; ``held_read_rounds`` and
+       ``busy_bank_rounds``
    * - ``full``
      - read latency 16 on every channel and a single-bit error in every
        cell; enqueue to capacity; one dequeue; the rate at a fill of 3500;
@@ -308,6 +326,50 @@ gives channel c the write latency N + c, counted on from 4 past 20. The
 runs ``mix`` (N = 4 and 12) and ``apb`` (N = 20) so program every value
 from 4 to 20 in some channel, and each channel three of them, and the
 write lane check sees every tap of the write sequencer.
+
+Window cases
+~~~~~~~~~~~~
+
+The window has 24 entries (``WINDOW_DEPTH``), and a new request takes the
+lowest free one. Faults in the scheduler of one entry or one pair of
+entries show only when that entry is reached and a younger request there
+becomes a candidate while an older one of its bank is held back. The cases
+below reach them from the ports. Each works on one channel set to
+``T_RC`` 31 and ``T_TA`` 15, with queues chosen by the bank of their
+known tail or head, and puts the channel back to the default timing
+afterwards.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 52 30
+
+   * - case
+     - drives
+     - aimed at
+   * - full window, every channel in turn
+     - The empty queues whose tail lies in the channel are split in two
+       halves, and one half gets a cell. Sixteen of these heads are
+       dequeued back to back, and the others follow, mixed with enqueues
+       of the other half, each followed by a dequeue of its queue. The
+       dequeues fill all 24 entries, and the WRITE and READ of one slot
+       meet at every index of a full window.
+     - stored bank of entry 23, bus rule of entry 22, age pairs (0, 11),
+       (8, 10) and (16, 19)
+   * - held READ (``held_read_rounds``), up to eight rounds
+     - Two heads of one bank are dequeued, then an enqueue to that bank and
+       four enqueues to other banks, whose WRITEs hold the bus in the write
+       direction. After a gap of 12 to 33 cycles a second enqueue to the
+       bank follows, whose WRITE finds the bank free.
+     - a new WRITE that passes an older READ and WRITE of its bank
+   * - busy banks (``busy_bank_rounds``), up to 16 rounds
+     - READs to four (or six) banks make them busy, and seven (or fifteen)
+       further heads of those banks then fill the lowest entries. An empty
+       queue with its tail in another bank is enqueued while the bus
+       refuses WRITEs, and its queue is dequeued next, or after three
+       further heads, so that the WRITE of the slot lands in entry 7 (or
+       15) and its READ in entry 8 (or 19) with nothing else to issue.
+     - the bank test of entry 7 for a new READ, the same-bank pair
+       (15, 19)
 
 Design review findings
 ----------------------
@@ -395,6 +457,9 @@ Figures
        fewest positions corrected by one channel
    * - ``write_ahead_rounds``
      - rounds of ``order`` with a WRITE to another bank just ahead
+   * - ``held_read_rounds``, ``busy_bank_rounds``
+     - window cases of ``order`` that found enough queues in their channel
+       and ran
    * - ``tester_clock_cells``
      - cells delivered in the ``test_mode`` phase of ``apb``
    * - ``one_queue_``, ``two_queue_``, ``six_queue_``, ``one_macro_``
@@ -421,8 +486,77 @@ Mutants
 -------
 
 Signoff's mutants are drawn in ``channel`` (every instance carries the
-mutant) and in ``celestite``. The cases below were added for the classes
-that earlier runs left alive.
+mutant) and in ``celestite``. The draws and their results are these.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 12 26 26 20
+
+   * - level
+     - draw
+     - before (run)
+     - after (run)
+     - required
+   * - ``channel``
+     - all
+     - 23 of 30 (``tb2-ch-mut4``)
+     - 28 of 30 (``tb3-ch-mut2``)
+     - 26 of 30
+   * - ``channel``
+     - control
+     - 17 of 20 (``tb2-ch-mut4``)
+     - 20 of 20 (``tb3-ch-mut2``)
+     - 14 of 20
+   * - ``celestite``
+     - all
+     - 26 of 30 (``tb2-ce-mut2``)
+     - 26 of 30 (``tb3-ce-mut``)
+     - 26 of 30
+   * - ``celestite``
+     - control
+     - 15 of 20 (``tb2-ce-mut2``)
+     - 15 of 20 (``tb3-ce-mut``)
+     - 14 of 20
+
+The partition's survivors of ``tb2-ch-mut4`` in the window were caught in
+``tb3-ch-mut2`` as follows. The entry numbers come from the mutated
+netlist, not from the source line alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 46 46
+
+   * - mutant
+     - change
+     - caught by
+   * - 17
+     - entry 7 of the bank test of a new READ inverted
+     - busy banks case, ``order``: READ of a slot before its WRITE
+       (read order)
+   * - 21
+     - bank bit 1 of a WRITE stored in entry 23 stuck at 1
+     - full window, ``order``: linking
+   * - 25
+     - the same-bank test of entries 15 and 19 reads entry 14
+     - busy banks case with three heads between, ``order``: read order
+   * - 28
+     - entry 10 always older than entry 8 in the select
+     - full window, ``order``: a READ with no entry chosen, bank cycle
+   * - 29
+     - a new WRITE eligible only while its bank has an older entry
+     - ``full``: bank order; the held READ case of ``order`` also catches
+       it with the other window cases left out (a trial build)
+   * - 95
+     - entry 22 takes the WRITE bus rule inverted
+     - full window, ``order``: command spacing
+   * - 105
+     - age of entries 16 and 19 updated only when neither is new
+     - full window, ``order``: bank cycle
+   * - 106
+     - age of entries 0 and 11 updated only when neither is new
+     - full window, ``order``: read target
+
+The cases below were added for the classes that earlier runs left alive.
 
 .. list-table::
    :header-rows: 1
@@ -438,8 +572,8 @@ that earlier runs left alive.
    * - ``test_mode`` bypass of the reset synchronizers, clock muxes
      - the ``test_mode`` phase of ``apb``
    * - age matrix, eligibility and same-bank blocking of the window
-     - the crowded windows and WRITE-ahead rounds of ``order``, the
-       slowed phases of ``full``
+     - the window cases and WRITE-ahead rounds of ``order``, the slowed
+       phases of ``full``, the bank order and read target checks
 
 Some mutants change nothing that the ports can show while the inputs keep
 to the interface document, so no case can catch them:
@@ -447,7 +581,12 @@ to the interface document, so no case can catch them:
 * lane 0's empty flag, its synchronized write pointer and its FIFO depth
   check: the common read pointer moves only when both lanes hold a beat,
   and the data of lane 0 is already in its FIFO two ``clk_core`` edges
-  after lane 1's pointer moved, because the lanes are within one cycle;
+  after lane 1's pointer moved, because the lanes are within one cycle.
+  A stage of lane 0's pointer synchronizer held at its reset value
+  (partition mutant 2) makes lane 0 look empty for a cycle in mid-burst
+  with one beat held. The pop then waits for the next beat of the burst,
+  which always comes, and the response leaves a cycle later, which no
+  port check can see;
 * the first stage of an ``rqk`` reset synchronizer left unreset, or its
   ``test_mode`` select stuck: the lane leaves reset one or two ``rqk``
   edges apart, while no beat can arrive until initialization has ended;
@@ -458,8 +597,11 @@ to the interface document, so no case can catch them:
   cycle after an enabled read;
 * the early load of the bridge's read data register on a channel access:
   it is loaded again before the acknowledge;
-* in-bank order between requests for different slots, which no data
-  shows.
+* in-bank order between a READ and another request for a different
+  slot, which neither data nor the bank order of WRITEs shows;
+* the age of entries 22 and 23 kept when entry 22 is written (top mutant
+  104), which matters only when both hold requests of one bank and the
+  window is full, and which no case has reached.
 
 The tie rule of a response merge is not in that list. The reorder buffer
 restores the order, so only a partition refused for three cycles in a row
@@ -477,7 +619,9 @@ addresses, a cell output in place of an empty one, and an initialization
 of 1150 cycles. Each was caught by the check named for it above. On the
 RTL, the reset check caught ready outputs still high at the second rising
 edge after ``rst_n`` fell, and the unknown-value check caught an unknown
-``tm_deq_ready`` in the four-state simulator.
+``tm_deq_ready`` in the four-state simulator. The bank order check was
+first seen to fail on partition mutant 29 and the read target check on
+mutants 0 and 106, all in run ``tb3-ch-mut2``.
 
 Not covered
 -----------

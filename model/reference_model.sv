@@ -52,6 +52,7 @@ package reference_model_pkg;
   int cell_location [int];
   int cell_next [int];
   int cell_read_cycle [int];
+  int cell_dequeue_cycle [int];
   bit cell_failed [int];
   bit cell_lane_suspect [int];
 
@@ -162,6 +163,7 @@ package reference_model_pkg;
       cell_id = NO_CELL;
       if (queue_cells[dequeue_queue].size() > 0) begin
         cell_id = queue_cells[dequeue_queue].pop_front();
+        cell_dequeue_cycle[cell_id] = cycle;
         stored--;
         if (planned_failure(cell_id)) begin
           pending_failures[dequeue_queue]++;

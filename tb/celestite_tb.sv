@@ -716,6 +716,22 @@ module celestite_tb;
     all_queues();
     set_traffic(0, 0, 100, -1, 1 << 30);
 
+    // full windows, then requests held behind busy banks and the bus
+    for (int round = 0; round < 8; round++) begin
+      crowd_window((run_seed + 3 * round) % 8);
+    end
+    for (int round = 0; round < 8; round++) begin
+      held_read_round(round, 12 + 3 * round);
+    end
+    $display("FIGURE held_read_rounds %0d", held_read_rounds);
+    for (int round = 0; round < 8; round++) begin
+      busy_bank_round(round, 4, 7, 0, 6 + 3 * (round % 3), 2 + round);
+    end
+    for (int round = 0; round < 8; round++) begin
+      busy_bank_round(round, 6, 15, 3, 2 + round % 5, 1 + (3 * round) % 5);
+    end
+    $display("FIGURE busy_bank_rounds %0d", busy_bank_rounds);
+
     // dequeue to READ with the link cached and the bank idle, refresh stopped
     for (int channel = 0; channel < 8; channel++) begin
       write_ref_interval(channel, 0);
@@ -890,6 +906,189 @@ module celestite_tb;
     for (int channel = 0; channel < 8; channel++) begin
       write_timing(channel, 10, 2, 8);
     end
+  endtask
+
+  // The empty queues whose tail lies in one channel are split in two
+  // halves. One half gets a cell at the default timing. The channel is then
+  // slowed and sixteen of those heads are dequeued back to back, so that its
+  // window fills. The other heads follow, mixed with enqueues of the other
+  // half that are each followed by a dequeue of their queue, so that the
+  // WRITE and READ of one slot meet at every entry index of a full window.
+  task automatic crowd_window(int channel);
+    int heads [$];
+    int empties [$];
+    int start;
+    int queue;
+    start = random.below(512);
+    for (int step = 0; step < 512; step++) begin
+      queue = (start + step) % 512;
+      if (u_tm.tail_in_channel(queue, channel) && queue_length(queue) == 0) begin
+        empties.push_back(queue);
+      end
+    end
+    while (heads.size() < empties.size()) begin
+      queue = empties.pop_front();
+      heads.push_back(queue);
+      u_tm.add_step(STEP_ENQUEUE, queue);
+    end
+    wait_steps(2000);
+    settle();
+
+    write_timing(channel, 31, 15, 8);
+    for (int index = 0; index < 16 && heads.size() > 0; index++) begin
+      u_tm.add_step(STEP_DEQUEUE, heads.pop_front());
+    end
+    while (heads.size() > 0 || empties.size() > 0) begin
+      if (empties.size() > 0 && (heads.size() == 0 || random.percent(50))) begin
+        queue = empties.pop_front();
+        u_tm.add_step(STEP_ENQUEUE, queue);
+        u_tm.add_step(STEP_DEQUEUE, queue);
+      end else begin
+        u_tm.add_step(STEP_DEQUEUE, heads.pop_front());
+      end
+    end
+    wait_steps(6000);
+    wait_outputs();
+    settle();
+    write_timing(channel, 10, 2, 8);
+  endtask
+
+  // empty queues whose tail is in the channel, by the bank of the tail
+  function automatic void empty_tails(int channel, ref int bank_tails [16][$]);
+    for (int queue = 0; queue < 512; queue++) begin
+      if (u_tm.tail_in_channel(queue, channel) && queue_length(queue) == 0) begin
+        bank_tails[(tail_pointer[queue] >> 5) % 16].push_back(queue);
+      end
+    end
+  endfunction
+
+  // dequeues of up to count heads, taken in turn from the given banks
+  function automatic void dequeue_heads(ref int banks [$], ref int bank_tails [16][$], input int count);
+    bit found;
+    found = 1;
+    for (int added = 0; added < count && found; ) begin
+      found = 0;
+      foreach (banks[index]) begin
+        if (added < count && bank_tails[banks[index]].size() > 0) begin
+          u_tm.add_step(STEP_DEQUEUE, bank_tails[banks[index]].pop_front());
+          added++;
+          found = 1;
+        end
+      end
+    end
+  endfunction
+
+  int held_read_rounds = 0;
+
+  // Two heads of one bank are dequeued, and four WRITEs to other banks then
+  // hold the bus in the write direction. The first READ makes the bank busy
+  // and the second waits behind it. Of two enqueues to that bank, the first
+  // arrives while the bank is busy and the second after a gap, so that the
+  // second WRITE finds its bank free and must still wait behind the READ and
+  // the first WRITE.
+  task automatic held_read_round(int channel, int gap);
+    int bank_tails [16][$];
+    int others [$];
+    int bank;
+    empty_tails(channel, bank_tails);
+    bank = 0;
+    for (int index = 1; index < 16; index++) begin
+      bank = bank_tails[index].size() > bank_tails[bank].size() ? index : bank;
+    end
+    for (int index = 1; index < 16 && others.size() < 4; index++) begin
+      if (bank_tails[(bank + index) % 16].size() > 0) begin
+        others.push_back(bank_tails[(bank + index) % 16][0]);
+      end
+    end
+    if (bank_tails[bank].size() < 4 || others.size() < 4) begin
+      return;
+    end
+
+    u_tm.add_step(STEP_ENQUEUE, bank_tails[bank][0]);
+    u_tm.add_step(STEP_ENQUEUE, bank_tails[bank][1]);
+    wait_steps(500);
+    settle();
+    write_timing(channel, 31, 15, 8);
+    wait_cycles(40);
+
+    u_tm.add_step(STEP_DEQUEUE, bank_tails[bank][0]);
+    u_tm.add_step(STEP_DEQUEUE, bank_tails[bank][1]);
+    u_tm.add_step(STEP_IDLE, 2);
+    u_tm.add_step(STEP_ENQUEUE, bank_tails[bank][2]);
+    u_tm.add_step(STEP_IDLE, 2);
+    foreach (others[index]) begin
+      u_tm.add_step(STEP_ENQUEUE, others[index]);
+    end
+    u_tm.add_step(STEP_IDLE, gap);
+    u_tm.add_step(STEP_ENQUEUE, bank_tails[bank][3]);
+    wait_steps(500);
+    wait_outputs();
+    settle();
+    write_timing(channel, 10, 2, 8);
+    held_read_rounds++;
+  endtask
+
+  int busy_bank_rounds = 0;
+
+  // READs to a few banks make them busy for T_RC, and more heads of those
+  // banks then fill the lowest entries of the window. An empty queue whose
+  // tail is in another bank is enqueued while the bus still refuses WRITEs,
+  // and its WRITE takes the next entry. The dequeue of that queue follows,
+  // after the given number of further heads, so that its READ lands that
+  // many entries higher and finds nothing else to issue, but must still wait
+  // for the WRITE of its slot.
+  task automatic busy_bank_round(int channel, int bank_count, int wait_count, int between, int first_gap, int second_gap);
+    int bank_tails [16][$];
+    int banks [$];
+    int best;
+    int spare;
+    int waiting;
+    empty_tails(channel, bank_tails);
+    for (int pick = 0; pick < bank_count; pick++) begin
+      best = -1;
+      for (int bank = 0; bank < 16; bank++) begin
+        if (!(bank inside {banks}) && (best < 0 || bank_tails[bank].size() > bank_tails[best].size())) begin
+          best = bank;
+        end
+      end
+      banks.push_back(best);
+    end
+    spare = -1;
+    waiting = 0;
+    for (int bank = 0; bank < 16; bank++) begin
+      if (bank inside {banks}) begin
+        waiting += bank_tails[bank].size() - 1;
+      end else if (bank_tails[bank].size() > 0) begin
+        spare = bank_tails[bank][0];
+      end
+    end
+    if (spare < 0 || waiting < wait_count + between) begin
+      return;
+    end
+
+    foreach (banks[index]) begin
+      foreach (bank_tails[banks[index]][entry]) begin
+        u_tm.add_step(STEP_ENQUEUE, bank_tails[banks[index]][entry]);
+      end
+    end
+    wait_steps(500);
+    settle();
+    write_timing(channel, 31, 15, 8);
+    wait_cycles(40);
+
+    dequeue_heads(banks, bank_tails, bank_count);
+    u_tm.add_step(STEP_IDLE, first_gap);
+    dequeue_heads(banks, bank_tails, wait_count);
+    u_tm.add_step(STEP_IDLE, second_gap);
+    u_tm.add_step(STEP_ENQUEUE, spare);
+    dequeue_heads(banks, bank_tails, between);
+    u_tm.add_step(STEP_DEQUEUE, spare);
+    dequeue_heads(banks, bank_tails, waiting);
+    wait_steps(1000);
+    wait_outputs();
+    settle();
+    write_timing(channel, 10, 2, 8);
+    busy_bank_rounds++;
   endtask
 
   // buffer full, link-cache misses and one slowed channel

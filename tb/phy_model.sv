@@ -48,6 +48,9 @@ module phy_model #(
   bit wck_phase_reported;
   int write_accept_cycles [16][$];
 
+  // newest cell written to each bank
+  int newest_write [16];
+
   // REFRESH commands counted from the last reset or REF_INTERVAL change
   int refresh_count;
   int refresh_reference;
@@ -147,6 +150,7 @@ module phy_model #(
     write_bank.delete();
     write_address.delete();
     pending_write.delete();
+    newest_write = '{default: 0};
     written.delete();
     live_cell.delete();
     foreach (read_quiet[index]) begin
@@ -195,6 +199,15 @@ module phy_model #(
     if (assembly[255:0] != cell_data(id)) begin
       fail($sformatf("channel %0d: WRITE burst of cell %0d carries other data", CHANNEL, id));
     end
+
+    // Cells are numbered in enqueue order. The writes of a channel enter its
+    // window in that order and never pass an older request of their bank,
+    // so each bank is written in that order too.
+    if (in_life(id) && id < newest_write[bank]) begin
+      fail($sformatf("channel %0d: WRITE of cell %0d to bank %0d after the WRITE of cell %0d, which was enqueued later", CHANNEL, id, bank, newest_write[bank]));
+    end
+    newest_write[bank] = id > newest_write[bank] ? id : newest_write[bank];
+
     if (cell_accept_cycle.exists(id)) begin
       write_accept_cycles[bank].push_back(cell_accept_cycle[id]);
     end
@@ -316,6 +329,12 @@ module phy_model #(
         fail($sformatf("channel %0d: READ of bank %0d address %05h, whose cell %0d was read before", CHANNEL, key >> 20, key % (1 << 20), int'(burst[31:0])));
       end else begin
         live_cell.delete(key);
+
+        // every READ serves a dequeue accepted before it
+        id = int'(burst[31:0]);
+        if (in_life(id) && !(cell_dequeue_cycle.exists(id) && cell_dequeue_cycle[id] < command_cycle)) begin
+          fail($sformatf("channel %0d: READ of cell %0d in cycle %0d, before its dequeue was accepted", CHANNEL, id, command_cycle));
+        end
       end
       id = int'(burst[31:0]);
       kind = in_life(id) ? planned_error(id) : ERROR_NONE;
