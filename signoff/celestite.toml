@@ -49,7 +49,6 @@ output_ns = [0.0, 0.444]
 name = "ch*_wr*"
 modes = ["shift"]
 output_ns = [-0.4, 0.4]
-against = "pin"
 load_ff = 4.0
 
 # the tester's budget in shift, 40% of its period each way
