@@ -326,7 +326,7 @@ Results
      - From the top ports, every ``rqk`` sink of the 32 lanes is reached at
        SS and FF within the 150 ps limit and well inside the 20 ps spread;
        the lane report gives each lane.
-     - top-06, lane report
+     - top-07, lane report
    * - R11
      - 1.02% worst static drop with the SRAM powers and bump sites, an
        estimate before routing. On the routed top sign-off read 2.82%,
@@ -361,7 +361,7 @@ Results
      - The flat tree reaches every sink within the cap at SS. The port
        check passes at SS against 595 ps, and at FF against the cap scaled
        by the ratio of the flat mean insertion at FF to that at SS.
-     - top-06, own script
+     - top-07, own script
    * - S6
      - The pointer step assertion passes on the lane code and fails on a
        code whose wrap changes three bits.

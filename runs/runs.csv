@@ -22,3 +22,6 @@ top-03,2026-12-23,celestite,detailed placement,-53.3,-3212.8,-,-,-,12058.3,37294
 top-04,2026-12-23,celestite,sign-off,3.1,0.0,13.5,0,0,10779.5,37264,own clk_core trunk; routed clean after the macros went on the M5 track grid; whole signoff FAIL on 11 checks; IR 2.81%
 top-05,2026-12-23,celestite,sign-off,10.4,0.0,15.4,0,-,-,37264,clock port buffers and retimed partition scan ports; signoff slack and electrical pass; clk_core flat 511.4 to 587.6 ps at SS; 36 chains shift
 ch-09-signoff,2026-12-23,channel,sign-off,87.3,0.0,5.0,0,0,2925.5,17419,layout of ch-08 with the faster bench; 24 passed; gate simulation passes on both netlists; mutants 23 of 30 open; figures in runs/signoff.csv
+ch-10-signoff,2026-12-23,channel,sign-off,70.2,0.0,7.0,0,0,2927.8,17437,tie cell per constant output; bench with the window order checks; SIGNOFF PASS with 26 checks; mutants 28 of 30 and 20 of 20; IR 0.47%
+top-06,2026-12-23,celestite,sign-off,37.9,0.0,13.7,0,0,10821,37264,three root padding cells; M8 and M9 straps 1.92 um at 6 um; runs ce-06 and ce-06d: LVS equiv rtl crossings DRC pass; IR 1.31%; flat insertion 596.4 ps at SS over the cap
+top-07,2026-12-23,celestite,sign-off,38.4,0.0,16.7,0,0,10729.1,37264,two root padding cells; whole signoff 28 passed; levels and record failed on stale pending rows only; IR 1.32%; DRC 0; mutants 86.7% and 75%; flat insertion 491.4 to 564.9 ps at SS
