@@ -91,3 +91,17 @@ min = 750
 [[goal]]
 figure = "bench_deq_per_kcycle"
 min = 750
+
+# rate with the buffer near full
+[[goal]]
+figure = "bench_fill3500_enq_per_kcycle"
+min = 750
+
+[[goal]]
+figure = "bench_fill3500_deq_per_kcycle"
+min = 750
+
+# outline of the eight partitions, their channels and the middle strip, frozen with the RTL
+[[goal]]
+figure = "die_area_um2"
+max = 89516

@@ -61,3 +61,8 @@ name = "ca_*"
 modes = ["func"]
 output_ns = [0.0, 0.45]
 load_ff = 4.0
+
+# outline at 58% utilization, frozen with the RTL
+[[goal]]
+figure = "die_area_um2"
+max = 5434
