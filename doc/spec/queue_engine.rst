@@ -26,7 +26,7 @@ rest of the top over the contract ports listed in the first table.
      - four head/tail SRAMs, the register cache, the return buffer, the
        macro arbitration, the enqueue take and the merged head/tail write
    * - ``link_cache``
-     - two link SRAMs, the miss table, matching of ``ret_*`` against it
+     - two link SRAMs, the miss flags, matching of ``ret_*`` against them
    * - ``dequeue``
      - dequeue pipeline control, the waiting flags, the parked table and
        the resolve buffer
@@ -86,10 +86,10 @@ Sizes and word formats
      - 15 flops
      - the lane of the link write in the cycle of a lookup, and whether it
        is the looked-up entry
-   * - miss table
-     - 64 x 13 flops
-     - indexed by the order index of the dequeue that missed; valid and
-       the pointer H whose burst ends the wait
+   * - miss flags
+     - 256 flops
+     - flag i is set while the dequeue of order index i has missed and the
+       return of its burst, which ends the wait, has not arrived
    * - parked table
      - 4 entries
      - queue, order index, committed tail, resumable and forced-empty
@@ -99,9 +99,10 @@ Sizes and word formats
      - order index, pointer and empty bit of resolved dequeues; the copy
        holds the one shown on ``resolve_*``
 
-The miss table needs no allocation and cannot overflow, because a
+The miss flags need no allocation and cannot overflow, because a
 dequeue's order index stays unique until its cell has left the reorder
-buffer, and its ``ret_*`` arrives before that. The truncated flag is the
+buffer, and its ``ret_*``, which carries the index as ``ret_index``, arrives
+before that. The truncated flag is the
 only flag in a head/tail word. The waiting state is held in flops so that
 it can be read and changed without a table access.
 
@@ -178,7 +179,7 @@ acceptance order.
        The lane of H gives ``{valid, tag, next}``; a hit needs valid and
        tag = H[11:10]. A non-empty, unparked dequeue writes head = next
        on a hit and head = H on a miss, and on a miss sets the waiting
-       flag and miss table entry. The result is written into the resolve
+       flag and the miss flag. The result is written into the resolve
        buffer (pointer H, or empty) or the parked table.
    * - E4
      - The resolve buffer shows one entry on ``resolve_*``.
@@ -306,8 +307,8 @@ Waiting, parking and link returns
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
 A dequeue that misses in E3 resolves normally with its pointer H, writes
-head = H, sets the waiting flag of its queue and the miss table entry of
-its order index. Every later dequeue of the queue parks: it goes to the
+head = H, sets the waiting flag of its queue and the miss flag of its
+order index. Every later dequeue of the queue parks: it goes to the
 parked table with its order index and the tail it saw in E2 (its committed
 tail), and releases no resolve. The dequeue port stalls when the parked
 table or the order buffer is full, for head/tail table conflicts, and
@@ -324,9 +325,9 @@ applied to it, so that the 512 flags need one read port instead of three.
 Assertions in ``dequeue`` compare the carried flags with the flags of
 their queues.
 
-``ret_*`` is registered (R1), compared in R1 with the 64 miss table
-entries, and the pointer is released to the allocator. A matching entry is
-cleared and its effect applied in R2:
+``ret_*`` is registered (R1), the miss flag at ``ret_index`` is read in R1,
+and the pointer is released to the allocator. A return whose flag is set
+matches: the flag is cleared and its effect applied in R2:
 
 .. list-table::
    :header-rows: 1
@@ -511,9 +512,8 @@ reset has the reset in its gate's enable.
        (22), the written fields of each head/tail macro (28)
      - 25
    * - ``link_cache``
-     - registered return (34), return to the table and dequeue (22), each
-       miss table entry (12)
-     - 66
+     - registered return (42), return to the table and dequeue (22)
+     - 2
    * - ``dequeue``
      - E2 (33), E3 (45), queue, order index and committed tail of each
        parked entry (27), each resolve buffer entry (19), the copy of the
@@ -603,7 +603,7 @@ Assertions
        flag of the queue; the copy of the shown resolve entry equals the
        entry
    * - ``link_cache``
-     - a miss never finds its miss table entry valid
+     - a miss never finds its miss flag set
    * - ``alloc``
      - a release never finds its bank pool full; no slot is taken when none
        is offered; a pool never reads and writes in one cycle; a channel
@@ -628,15 +628,14 @@ Unit bench
 ^^^^^^^^^^
 
 The bench in ``tests/unit/queue_engine`` drives the ports from a reference
-of per-queue cell lists, and stands in for the reorder unit (64 order
+of per-queue cell lists, and stands in for the reorder unit (256 order
 entries, 32 reorder slots a channel, returns after a set latency) and the
 request spine (a burst memory, throttled ``wr_ok``). It checks every
 output against the reference, every write against the slot's state, the
 contract's take conditions, and at the end that every slot is free, a
 tail, a held cell or a lost one. Every register starts from a random value
-before the reset. The bench also checks that a miss table entry changes
-only at a miss of its order index, which is what its clock gate's enable
-must ensure.
+before the reset. The bench also checks that a miss flag is set only
+at a miss of its order index and cleared only by the return of that index.
 
 .. list-table::
    :header-rows: 1
@@ -693,8 +692,8 @@ forwarding, forwarding for any lane of the word, the miss term dropped
 from the waiting flag carried into E2 and into E3, a refill in the cycle
 of a release to its channel, a wrong non-empty flag after a refill, the
 free-slot count's and ``trunc_queue``'s gates closed in reset, an
-enqueue entry's gate open for every enqueue, a miss table entry's gate
-open without a miss, a resolve entry's gate open on every take, a parked
+enqueue entry's gate open for every enqueue, a miss flag set
+without a miss, a resolve entry's gate open on every take, a parked
 entry's gate closed on a shift, a cache tail not loaded on a take, a cache
 head not loaded on a link return, the take's head written without the
 truncated flag, and the wrong return buffer entry merged into an E3

@@ -27,8 +27,8 @@ those of the interface specification. All logic runs on the internal
      - beside the reorder bank of the column
    * - ``rob``
      - ``u_rob``
-     - order buffer, read tags and their table, reorder banks W and E,
-       pointer return, release
+     - order buffer of 256 places, read tags of each channel and their
+       table, reorder banks W and E, return queue, pointer return, release
      - bank W 90 to 145, bank E 315 to 370, order buffer between
    * - ``tm_egress``
      - ``u_tm_egress``
@@ -142,19 +142,17 @@ Response merge
 --------------
 
 Each column has one merge for its two partitions, north (channel m) and south
-(channel m + 4). The merge holds one column register (tag, order index, cell,
-next pointer and the two error flags, 281 bits), which the bank selection of
-the reorder buffer writes into its bank. A partition holds its own response
+(channel m + 4). The merge holds one column register (tag, word, cell, next
+pointer and the two error flags, 281 bits), which the bank selection of the
+reorder buffer writes into its bank. A partition holds its own response
 until ``rsp_ready``, so the merge keeps no second copy. The column register is
 free when it is empty or is being written into the bank in the same cycle, and
 a free register is loaded with the response of one presenting partition.
 
-The order index is looked up in the tag table of the reorder buffer with the
-tag being loaded (``load_tag``, answered by ``load_index``) and is loaded with
-the response, so the word address of the bank write comes from a register. A
-tag table entry is written one cycle after its resolve and stays unchanged
-while its tag is busy, so the index loaded is the one that the bank write
-would have read.
+The column register's word field (``column_word``, 6 bits) is
+``{south, tag}``, where ``south`` is high for the response of channel m + 4,
+so the word address of the bank write comes from a register and needs no
+table lookup.
 
 .. list-table:: Response handshake and arbitration
    :header-rows: 1
@@ -180,8 +178,8 @@ would have read.
 
 Only registers feed the selections, so ``rsp_ready`` depends on the two
 partitions' ``rsp_valid`` and on registers. The comparison of the two refusal
-counts is registered from their next values, so the load selection and the
-tag table lookup behind it start from flip-flops. The bank selection steers
+counts is registered from their next values, so the load selection starts
+from flip-flops. The bank selection steers
 the cell and the word address into macros along the strip, so the reorder
 buffer registers it, computed from the next column valid flags and column
 waits that each merge presents (``column_valid_next``, ``column_wait_next``)
@@ -205,24 +203,33 @@ of the cell, from the flip-flops' inverted outputs (see Register polarity).
 Reorder buffer
 --------------
 
+The reorder buffer holds up to 256 cells in flight, 32 for each channel, in
+the 256 words of its two banks. Every dequeue takes a place in the order
+buffer when it is accepted. A non-empty dequeue takes a read tag of its
+channel when it is resolved, and the tag names the word that will hold its
+cell. Cells leave in order of their places, and a tag is free again once its
+cell has left.
+
 Order buffer
 ~~~~~~~~~~~~
 
-The order buffer is a circular buffer of 64 entries in registers, with a tail
-pointer, a head pointer (``oldest_index``) and a count. ``order_push`` comes
-straight from the dequeue port through the queue engine, so the push and its
-queue are registered at the buffer and the entry is appended at the tail in
-the next cycle. The pending push holds the index at the tail, so
+The order buffer is a circular buffer of 256 entries in registers, with a
+tail pointer, a head pointer (``oldest_index``) and a count, so the order
+index is 8 bits wide everywhere. ``order_push`` comes straight from the
+dequeue port through the queue engine, so the push and its queue are
+registered at the buffer and the entry is appended at the tail in the next
+cycle. The pending push holds the index at the tail, so
 ``order_push_index`` is the tail, plus one while a push is pending.
-``order_full`` is registered and is high while the next state holds 64
+``order_full`` is registered and is high while the next state holds 256
 entries, the pending push included, and ``order_push`` only selects between
 comparisons prepared from registers. Every write to an entry is decoded from
-its index, and the queue field of each entry sits behind its own clock gate.
-The queue field is written in time even for a resolve in the cycle after
-``order_push``, because the resolve is recorded a cycle later and the field
-is read only at the pointer return and at release. The later append adds no
-cycle to any path seen at the ports, and none of the registers described in
-this section adds one to the dequeue-to-READ path or to the release pipeline.
+its index, and the queue field and the word field of each entry sit behind
+clock gates of their own. The queue field is written in time even for a
+resolve in the cycle after ``order_push``, because the resolve is recorded a
+cycle later and the field is read only at the pointer return and at release.
+The later append adds no cycle to any path seen at the ports, and none of
+the registers described in this section adds one to the dequeue-to-READ path
+or to the release pipeline.
 
 .. list-table:: Order entry
    :header-rows: 1
@@ -233,9 +240,12 @@ this section adds one to the dequeue-to-READ path or to the release pipeline.
    * - queue
      - 9
      - push
-   * - empty, bank
-     - 2
+   * - empty
+     - 1
      - resolve
+   * - word ``{channel, tag}``
+     - 8
+     - resolve of a non-empty dequeue
    * - error
      - 1
      - return of the entry's pointer
@@ -246,13 +256,12 @@ this section adds one to the dequeue-to-READ path or to the release pipeline.
 Read tags
 ~~~~~~~~~
 
-Each reorder bank has 32 read tags, shared by its four channels. A
-non-empty resolve takes a tag of its channel's bank, and the partition hands
-the tag back with the response. A tag is free again when the pointer return
-of its response is picked, so a bank has at most 32 reads in flight. For
-each bank the buffer registers a candidate
-tag (a free tag chosen a cycle ahead) and two flags: two or more tags free,
-and one or more free.
+Each channel has 32 read tags, one for each of its 32 words. A non-empty
+resolve takes a tag of its channel, and the partition hands the tag back with
+the response. A tag is busy from its resolve until its cell is released, so a
+channel has at most 32 cells in flight and the two banks at most 256. For each
+channel the buffer registers a candidate tag (a free tag chosen a cycle
+ahead) and two flags: two or more tags free, and one or more free.
 
 .. list-table:: Read permissions, registered
    :header-rows: 1
@@ -260,88 +269,99 @@ and one or more free.
    * - output
      - condition
    * - ``read_ok[c]``
-     - two or more tags of channel c's bank free, and the spine's
-       read-allowed flag
+     - two or more tags of channel c free, and the spine's read-allowed flag
    * - ``read_ok_reserved[c]``
-     - one or more tags of channel c's bank free, and the spine's
-       read-allowed flag
+     - one or more tags of channel c free, and the spine's read-allowed flag
 
-Only one resolve is taken per cycle, so a younger dequeue can never take the
-last free tag of a bank, and that tag stays reserved for the dequeue at
-``oldest_index``. Tags come back with the responses, which need nothing from
-younger dequeues, so the reservation cannot be blocked.
+``read_ok_reserved`` applies only to the resolve of the dequeue at
+``oldest_index``. Only one resolve is taken per cycle, so a younger dequeue
+never takes the last free tag of a channel, and while the oldest dequeue
+holds no tag of channel c, at least one tag of c is free. The oldest dequeue
+therefore always finds a tag, and its cell needs nothing from younger
+dequeues to arrive and leave. When it leaves, its own tag is freed, so the
+next oldest finds a free tag of every channel in its turn. Without the
+reservation, younger dequeues can hold all 32 tags of a channel while the
+oldest waits for one of them, and no cell can leave.
 
-A non-empty resolve for channel c takes the candidate tag of c's bank
-(channel bit 1), and the same cycle's read request goes to the spine with
-``req_rd_slot`` equal to the pointer's low nine bits and ``req_rd_tag`` equal
-to the tag. The resolve is registered, and one cycle later the order entry
-records the empty and bank flags and the tag table entry records the order
-index and the pointer, so that the resolve nets from the queue engine drive
-only the read request and the tag choice.
+A non-empty resolve for channel c takes the candidate tag of c, and the same
+cycle's read request goes to the spine with ``req_rd_slot`` equal to the
+pointer's low nine bits and ``req_rd_tag`` equal to the tag. The resolve is
+registered, and one cycle later the order entry records the empty flag and the
+word, and the tag table entry records the order index and the pointer, so
+that the resolve nets from the queue engine drive only the read request and
+the tag choice.
 
-The next candidate of each bank is the lowest tag that is neither busy nor
+The next candidate of each channel is the lowest tag that is neither busy nor
 taken in the current cycle. A tag freed in cycle t is therefore a candidate in
 cycle t + 2 at the earliest, and the two free flags leave out the frees of
 their own cycle for the same reason, so a flag never promises a tag that the
 candidate does not yet show. Both possible next candidates, and both values of
 each free flag, are prepared from registers, and the resolve only selects
-between them.
+between them. At most one tag is taken and one freed in a cycle.
 
 Tag table
 ~~~~~~~~~
 
-The tag table has one entry for each tag of each bank, 64 entries in all.
-An entry holds the order index (6 bits) and the pointer without its bank bit
-(11 bits), written from the registered resolve, and the next pointer and the
-uncorrectable flag of the response (13 bits), written in the cycle in which
-the response is written into the bank. Each of the two groups has its own
-clock gate, and every write is decoded from the bank and tag, so the table
-needs no search over the order entries. A response flag for each tag marks
-the responses whose pointer return is still to be sent.
+The tag table has one entry for each tag of each channel, 256 in all. An
+entry holds the order index (8 bits) and the pointer without its channel bits
+(9 bits), written from the registered resolve behind the entry's own clock
+gate. Each write is decoded from the channel and tag, so the table needs no
+search over the order entries. The entry stays unchanged while its tag is
+busy.
 
 Reorder banks
 ~~~~~~~~~~~~~
 
 Each bank is four ``fakeregfile_128x64`` macros side by side behind the
 ``sram_128x64`` wrapper, forming 128 words of 256 bits. Macro k holds bits
-64k + 63 to 64k of the cell. The cell of order entry i is written into word i
-of its channel's bank, so each bank uses words 0 to 63, and a cell stays in
-its word until the entry is released. Only the cell is stored, as the
-complement that the merges deliver. The flags and pointers of each response
-are kept in the tag table and the order entry.
+64k + 63 to 64k of the cell. Bank W holds channels 0, 1, 4 and 5 and bank E
+channels 2, 3, 6 and 7, so a channel's bank is its channel bit 1. The cell of
+tag t of channel c is written into word ``{c[2], c[0], t}`` of its bank, every
+word of both banks belongs to exactly one tag, and a cell stays in its word
+until it is released. Only the cell is stored, as the complement that the
+merges deliver.
 
 Each bank writes at most one response per cycle, chosen by the bank selection
-of the response merge section. The word address is the order index that the
-column register holds. A word is read only after its pointer return has been
-sent, at least three cycles after its write, so the wrappers are instantiated
-without forwarding (``FORWARD`` 0), and an assertion checks that no word is
-read in the cycle it is written. The bank write also gives one-cycle pulses
-for the CORRECTED and UNCORRECTABLE counters in the next cycle, one per bank.
+of the response merge section, and only while the return queue has room for
+two entries. The word address is ``{column_word[5], column, column_word[4:0]}``
+with ``column`` the chosen column's bit 0. A word is read only after its
+pointer return has been sent, at least three cycles after its write, so the
+wrappers are instantiated without forwarding (``FORWARD`` 0), and an
+assertion checks that no word is read in the cycle it is written. The bank
+write also gives one-cycle pulses for the CORRECTED and UNCORRECTABLE counters
+in the next cycle, one per bank.
 
 Pointer return
 ~~~~~~~~~~~~~~
 
-The ``ret_*`` outputs are registers. In each cycle the lowest tag with a
-response flag is picked, bank W before bank E, and the pick frees the tag and
-clears its flag. The pick register holds the bank, the tag and the order index
-read from the tag table in the pick cycle. In the next cycle the picked entry
-of the tag table gives the pointer, next pointer and error flag, the order
-entry at the registered index gives the queue, and all of them are loaded into
-the return register with ``ret_valid``. In that cycle the order entry also
+Every bank write puts its channel, tag, next pointer and uncorrectable flag
+into the return queue, a first-in first-out buffer of 16 entries that takes up
+to two writes a cycle (bank W before bank E) and gives one return a cycle.
+Its room flag is registered and is high while at least two entries will be
+free after the current cycle, the current cycle's return included, so a
+response in the column register waits rather than be lost. Returns leave at
+one a cycle while responses arrive at 0.75 a cycle at the sustained rate, so
+the queue holds a few entries at most in normal operation.
+
+The ``ret_*`` outputs are registers. In each cycle the oldest entry of the
+return queue is taken, and the pick register holds its channel, tag, next
+pointer and error flag, and the order index read from the tag table in that
+cycle. In the next cycle the tag table entry at the registered channel and
+tag gives the pointer, the order entry at the registered index gives the
+queue, and all of them are loaded into the return register with ``ret_valid``
+and ``ret_index``, the order index. In that cycle the order entry also
 receives the error flag and becomes ready. The tag table entry cannot change
-between the pick and the return, because its tag is allocated again two cycles
-after the pick at the earliest. Both banks can write in one cycle while only
-one return leaves per cycle, so returns wait in the tag table, which never
-overflows. A response written into the bank in cycle t shows ``ret_valid`` in
-cycle t + 3 at the earliest, and its entry can be released in cycle t + 3 at
-the earliest, so the return always leaves before the order index can be used
-again.
+between the pick and the return, because its tag stays busy until the entry
+is released, which is later. A response written into the bank in cycle t
+shows ``ret_valid`` in cycle t + 3 at the earliest, and its entry can be
+released in cycle t + 3 at the earliest, so the return always leaves before
+the order index can be used again.
 
 In-order release
 ~~~~~~~~~~~~~~~~
 
 The head entry is released when it is ready and the cell output has room.
-The ready, empty and bank flags of the head entry are kept in registers,
+The ready and empty flags and the word of the head entry are kept in registers,
 loaded each cycle with the flags of the next head (the same entry, or the
 following one on a release), including a resolve or a return recorded in
 that cycle. The bank read enables, which run to both ends of the strip, then
@@ -354,8 +374,9 @@ the following.
    * - cycle
      - action
    * - t
-     - head entry released, read of word ``head`` issued in its bank for a
-       non-empty entry, head advanced, cell output credit spent
+     - head entry released, read of the head entry's word issued in its
+       bank for a non-empty entry, its tag freed, head advanced, cell output
+       credit spent
    * - t + 1
      - bank read data out; cell data, queue and flags loaded into the
        release register (data zero for an empty entry), placed between the
@@ -624,11 +645,11 @@ the reset, so the reset reaches it while the gate would otherwise be closed.
      - column register (281)
      - 1
    * - ``rob``
-     - queue field of each order entry (9), pending push (9), resolve half
-       (17) and response half (13) of each tag table entry, registered
-       resolve (24), pick register (12), return register (34), release stage
-       (12), release register (267)
-     - 198
+     - queue field (9) and word field (8) of each order entry, pending
+       push (9), each tag table entry (17), registered resolve (25), pick
+       register (34), return register (42), release stage (12), release
+       register (267)
+     - 774
    * - ``tm_egress``
      - output register (267), each skid entry (267)
      - 4
