@@ -53,7 +53,7 @@ $(CHANNEL_RESULTS)/1_2_yosys.v: $(CHANNEL_SYNTH)/channel.v $(CHANNEL_SDC)
 
 # channel: floorplan, pins, scan flops, lane regions, power grid
 CHANNEL_FLOORPLAN_INPUTS = $(FLOW_DIR)/channel/config.mk $(FLOW_DIR)/common/asap7.mk \
-  $(addprefix $(FLOW_DIR)/common/,size_core.tcl scan_rules.tcl scan_swap.tcl pin_rows.tcl) \
+  $(addprefix $(FLOW_DIR)/common/,scan_rules.tcl scan_swap.tcl pin_rows.tcl) \
   $(addprefix $(FLOW_DIR)/channel/,pins.tcl post_floorplan.tcl lane_regions.tcl pdn.tcl)
 
 channel-floorplan: $(CHANNEL_RESULTS)/2_floorplan.odb

@@ -6,10 +6,13 @@ import re
 import sys
 
 # targets of the floorplan and scan, by level; pin groups run west to east
+# the die, core and middle strip are frozen with the RTL, in microns
 PLANS = {
     "channel": {
+        "die": (104.274, 52.110),
+        "core": (1.080, 1.080, 103.194, 51.030),
+        "strip": None,
         "utilization_pct": (40.0, 58.0),
-        "aspect": 2.0,
         "top_layer": "M6",
         "supply_pin_layer": "M6",
         "edges": {
@@ -35,11 +38,16 @@ PLANS = {
         },
         "macros": {},
         "chains": 4,
-        "settings": {"MAX_ROUTING_LAYER": "M6", "FINAL_UTILIZATION": "58", "DIE_ASPECT_RATIO": "0.5"},
+        "settings": {"MAX_ROUTING_LAYER": "M6"},
     },
     "celestite": {
-        "utilization_pct": None,
-        "aspect": None,
+        "die": (448.632, 199.530),
+        "core": (0.540, 0.540, 448.092, 198.990),
+        "strip": {"south": "u_ch[4-7]", "north": "u_ch[0-3]", "from": 54.810, "to": 144.720},
+        # the partitions and SRAMs hold 55.5% of the core, and the range lets
+        # the placed cells of run ce-base (10.9% with the taps) halve or grow
+        # by half
+        "utilization_pct": (60.9, 71.8),
         "top_layer": "M7",
         "supply_pin_layer": "M9",
         "edges": {
@@ -159,25 +167,64 @@ def layer_number(layer):
     return int(re.sub(r"\D", "", layer) or 0)
 
 
+def same(values, figures):
+    return all(abs(value - figure) < 0.0005 for value, figure in zip(values, figures))
+
+
+def check_strip(design, strip, sizes):
+    edges = {}
+    for row, pattern in (("south", strip["south"]), ("north", strip["north"])):
+        blocks = [c for name, c in design["components"].items() if fnmatch.fnmatchcase(name, pattern)]
+        if not blocks or any(c["place"] is None or c["master"] not in sizes for c in blocks):
+            return [f"the middle strip cannot be measured: the {row} row {pattern} is missing, unplaced or without a LEF size"]
+        if row == "south":
+            edges[row] = max(c["place"][1] + sizes[c["master"]][1 if c["orient"] in ("N", "S", "FN", "FS") else 0] for c in blocks)
+        else:
+            edges[row] = min(c["place"][1] for c in blocks)
+    print(f"middle strip {edges['south']:.3f} to {edges['north']:.3f} um")
+    if not same((edges["south"], edges["north"]), (strip["from"], strip["to"])):
+        return [f"middle strip {edges['south']:.3f} to {edges['north']:.3f} um, the frozen strip is {strip['from']:.3f} to {strip['to']:.3f} um"]
+    return []
+
+
 def check(design, plan, settings, sizes, stitched):
     misses = []
     die = design["die"]
     width = die[2] - die[0]
     height = die[3] - die[1]
 
-    # flow settings
+    # flow settings, and the frozen outline as the settings give it
     for name, value in plan["settings"].items():
         if settings.get(name) != value:
             misses.append(f"setting {name} is {settings.get(name)!r}, the plan has {value!r}")
+    outline = {"DIE_AREA": (0.0, 0.0) + plan["die"], "CORE_AREA": plan["core"]}
+    if plan["strip"]:
+        outline["MIDDLE_STRIP"] = (plan["strip"]["from"], plan["strip"]["to"])
+    for name, figures in outline.items():
+        try:
+            given = tuple(float(value) for value in settings.get(name, "").split())
+        except ValueError:
+            given = ()
+        if len(given) != len(figures) or not same(given, figures):
+            misses.append(f"setting {name} is {settings.get(name)!r}, the frozen outline has {' '.join(f'{value:.3f}' for value in figures)}")
 
-    # die and utilization
-    if plan["aspect"] and abs(width / height - plan["aspect"]) > 0.01 * plan["aspect"]:
-        misses.append(f"die {width:.2f} x {height:.2f} um is {width / height:.3f}:1, the plan has {plan['aspect']}:1")
+    # die, core and middle strip
+    if not same((die[0], die[1], width, height), (0.0, 0.0) + plan["die"]):
+        misses.append(f"die {width:.3f} x {height:.3f} um at ({die[0]:.3f}, {die[1]:.3f}), "
+                      f"the frozen die is {plan['die'][0]:.3f} x {plan['die'][1]:.3f} um at the origin")
     core = None
     if design["rows"]:
         row_height = sizes[design["rows"][0][0]][1]
         core = (min(r[1] for r in design["rows"]), min(r[2] for r in design["rows"]),
                 max(r[1] + r[3] for r in design["rows"]), max(r[2] for r in design["rows"]) + row_height)
+        if not same(core, plan["core"]):
+            misses.append(f"rows span a core of ({core[0]:.3f}, {core[1]:.3f}) to ({core[2]:.3f}, {core[3]:.3f}), "
+                          f"the frozen core is ({plan['core'][0]:.3f}, {plan['core'][1]:.3f}) to "
+                          f"({plan['core'][2]:.3f}, {plan['core'][3]:.3f})")
+    elif plan["utilization_pct"]:
+        misses.append("no rows, so neither the core nor the utilization can be measured")
+    if plan["strip"]:
+        misses.extend(check_strip(design, plan["strip"], sizes))
     used = 0.0
     unplaced = []
     for name, component in design["components"].items():

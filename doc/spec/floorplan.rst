@@ -13,8 +13,14 @@ topfp-05, with the partition of run ch-02 and the first top netlist.
 Die and columns
 ---------------
 
-The die follows the partition's size, which the partition's own flow sets
-from its synthesized area. With the partition at 99.414 x 49.680 um:
+The outline was derived as below from the partition's size, and was frozen
+with the RTL at the partition's 104.274 x 52.110 um: a die of 448.632 x
+199.530 um (89,515.5 um2) with the core 0.54 um inside it and the middle
+strip from y = 54.810 to 144.720 um (333 rows, 89.91 um). The settings give
+these as fixed figures (``DIE_AREA``, ``CORE_AREA``, ``CHANNEL_SIZE``,
+``MIDDLE_STRIP``), the hook ``floorplan.tcl`` stops on a partition LEF of
+another size, and the floorplan check fails on any other die or strip. The
+derivation, with the partition of run ch-02 at 99.414 x 49.680 um:
 
 .. list-table::
    :header-rows: 1

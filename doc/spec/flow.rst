@@ -13,13 +13,13 @@ window depth of 24.
 Partition floorplan
 ~~~~~~~~~~~~~~~~~~~
 
-The die is a 2:1 rectangle whose core is sized from the synthesized cells
-for 58% utilization at the end of the flow. The hook ``size_core.tcl`` reads
-the netlist at the start of the floorplan step, adds the area that the scan
-flops will take, allows for the growth from there to a routed layout, and
-solves for the die height with the core margin on all four sides. Heights
-are rounded up to whole rows (0.27 um) and widths to whole sites
-(0.054 um).
+The die is a 2:1 rectangle of 104.274 x 52.110 um (1931 sites by 193 rows),
+with a core margin of 1.08 um (4 rows, 20 sites) on all four sides. It was
+sized from the synthesized cells for 58% utilization at the end of the flow,
+as the table below derives, and was frozen with the RTL. The settings now
+give the die and the core as fixed figures (``DIE_AREA``, ``CORE_AREA``), so
+that a rebuilt netlist or an ECO cannot move the pins on which the top's
+floorplan rests, and the floorplan check fails on any other die.
 
 .. list-table:: Size of the partition, run ch-08
    :header-rows: 1
@@ -41,7 +41,7 @@ are rounded up to whole rows (0.27 um) and widths to whole sites
      - final cells at 58%
    * - core margin
      - 1.08 um (4 rows, 20 sites)
-     - ``CORE_MARGIN``
+     - ``CORE_AREA``
    * - die
      - 104.274 x 52.110 um
      - 2:1 around the core
@@ -52,9 +52,9 @@ are rounded up to whole rows (0.27 um) and widths to whole sites
      - 57.8% (17,419 cells, 2925.5 um2, and the taps)
      - ``scripts/check_floorplan.py`` on ``6_final.def``
 
-The growth allowance ``CELL_GROWTH`` is the measured one. With the first
+The growth allowance of the sizing was the measured one. With a first
 allowance of 15%, run ch-06 grew by 9.5% from the scan netlist to the routed
-layout and ended at 55.2%, so the allowance is now 10%. The signal pins lie
+layout and ended at 55.2%, so the die was sized with 10%. The signal pins lie
 in the core margin, where the M5 straps of the grid do not reach.
 
 The PHY edge is south. The write path lies in the west half, the read path
@@ -482,8 +482,8 @@ Flow by stage
        none in the read lanes
      - ``tools/synth.tcl``, ``constraints/channel.func.sdc``
    * - floorplan
-     - die and core from the netlist, pins, scan flops, lane regions
-     - ``flow/common/size_core.tcl``, ``flow/channel/pins.tcl``,
+     - the frozen die and core, pins, scan flops, lane regions
+     - ``flow/channel/config.mk``, ``flow/channel/pins.tcl``,
        ``flow/common/scan_swap.tcl``, ``flow/channel/lane_regions.tcl``
    * - taps
      - tap cells every 25 um

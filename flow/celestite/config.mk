@@ -25,9 +25,17 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(CHANNEL_FAST_LIB) \
   $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib
 
 # floorplan
-# the die follows the partition's LEF and the height of the middle strip,
-# which the count of nets across it sets
-export STRIP_HEIGHT = 90
+# the outline is frozen with the RTL, so that a rebuilt netlist or an ECO
+# cannot move the partitions, the SRAMs or the pins
+# four columns of the partition 10 um apart with four spare sites at each
+# side, and from south to north eight rows of I/O strip, a partition, the
+# middle strip of 333 rows, a partition and eight rows, in a margin of ten
+# sites and two rows
+export DIE_AREA = 0 0 448.632 199.530
+export CORE_AREA = 0.540 0.540 448.092 198.990
+export CHANNEL_SIZE = 104.274 52.110
+export MIDDLE_STRIP = 54.810 144.720
+# the hook stops on a partition LEF of another size
 export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/celestite/floorplan.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/celestite/post_floorplan.tcl
 export IO_CONSTRAINTS = $(FLOW_DIR)/celestite/pins.tcl

@@ -9,13 +9,12 @@ export DESIGN_NAME = channel
 export SDC_FILE = $(PROJECT_DIR)/constraints/channel.func.sdc
 
 # floorplan
-# a 2:1 die sized from the synthesized cells, the scan flops and the growth
-# from there to a routed layout, for 58% utilization at the end
-export FINAL_UTILIZATION = 58
-export CELL_GROWTH = 10
-export DIE_ASPECT_RATIO = 0.5
-export CORE_MARGIN = 1.08
-export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/common/size_core.tcl
+# the outline is frozen with the RTL: a 2:1 die of 1931 sites by 193 rows,
+# first sized for 58% utilization at the end of the flow (run ch-07), with
+# 20 sites and 4 rows between die and core, so that a rebuilt netlist or an
+# ECO cannot move the pins that the top's floorplan rests on
+export DIE_AREA = 0 0 104.274 52.110
+export CORE_AREA = 1.080 1.080 103.194 51.030
 # the pins are placed by script in the floorplan step, which also keeps the
 # flow's own pin placer from moving them later
 export FOOTPRINT_TCL = $(FLOW_DIR)/channel/pins.tcl

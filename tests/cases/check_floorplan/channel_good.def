@@ -4,139 +4,295 @@ DIVIDERCHAR "/" ;
 BUSBITCHARS "[]" ;
 DESIGN channel ;
 UNITS DISTANCE MICRONS 1000 ;
-DIEAREA ( 0 0 ) ( 20000 10000 ) ;
-ROW ROW_0 asap7sc7p5t 1080 1080 N DO 330 BY 1 STEP 54 0 ;
-ROW ROW_1 asap7sc7p5t 1080 1350 FS DO 330 BY 1 STEP 54 0 ;
-ROW ROW_2 asap7sc7p5t 1080 1620 N DO 330 BY 1 STEP 54 0 ;
-ROW ROW_3 asap7sc7p5t 1080 1890 FS DO 330 BY 1 STEP 54 0 ;
-ROW ROW_4 asap7sc7p5t 1080 2160 N DO 330 BY 1 STEP 54 0 ;
-ROW ROW_5 asap7sc7p5t 1080 2430 FS DO 330 BY 1 STEP 54 0 ;
-ROW ROW_6 asap7sc7p5t 1080 2700 N DO 330 BY 1 STEP 54 0 ;
-ROW ROW_7 asap7sc7p5t 1080 2970 FS DO 330 BY 1 STEP 54 0 ;
-ROW ROW_8 asap7sc7p5t 1080 3240 N DO 330 BY 1 STEP 54 0 ;
-ROW ROW_9 asap7sc7p5t 1080 3510 FS DO 330 BY 1 STEP 54 0 ;
-ROW ROW_10 asap7sc7p5t 1080 3780 N DO 330 BY 1 STEP 54 0 ;
-ROW ROW_11 asap7sc7p5t 1080 4050 FS DO 330 BY 1 STEP 54 0 ;
-ROW ROW_12 asap7sc7p5t 1080 4320 N DO 330 BY 1 STEP 54 0 ;
-ROW ROW_13 asap7sc7p5t 1080 4590 FS DO 330 BY 1 STEP 54 0 ;
-ROW ROW_14 asap7sc7p5t 1080 4860 N DO 330 BY 1 STEP 54 0 ;
-ROW ROW_15 asap7sc7p5t 1080 5130 FS DO 330 BY 1 STEP 54 0 ;
-ROW ROW_16 asap7sc7p5t 1080 5400 N DO 330 BY 1 STEP 54 0 ;
-ROW ROW_17 asap7sc7p5t 1080 5670 FS DO 330 BY 1 STEP 54 0 ;
-ROW ROW_18 asap7sc7p5t 1080 5940 N DO 330 BY 1 STEP 54 0 ;
-ROW ROW_19 asap7sc7p5t 1080 6210 FS DO 330 BY 1 STEP 54 0 ;
-ROW ROW_20 asap7sc7p5t 1080 6480 N DO 330 BY 1 STEP 54 0 ;
-ROW ROW_21 asap7sc7p5t 1080 6750 FS DO 330 BY 1 STEP 54 0 ;
-ROW ROW_22 asap7sc7p5t 1080 7020 N DO 330 BY 1 STEP 54 0 ;
-ROW ROW_23 asap7sc7p5t 1080 7290 FS DO 330 BY 1 STEP 54 0 ;
-ROW ROW_24 asap7sc7p5t 1080 7560 N DO 330 BY 1 STEP 54 0 ;
-ROW ROW_25 asap7sc7p5t 1080 7830 FS DO 330 BY 1 STEP 54 0 ;
-ROW ROW_26 asap7sc7p5t 1080 8100 N DO 330 BY 1 STEP 54 0 ;
-ROW ROW_27 asap7sc7p5t 1080 8370 FS DO 330 BY 1 STEP 54 0 ;
-ROW ROW_28 asap7sc7p5t 1080 8640 N DO 330 BY 1 STEP 54 0 ;
+DIEAREA ( 0 0 ) ( 104274 52110 ) ;
+ROW ROW_0 asap7sc7p5t 1080 1080 N DO 1891 BY 1 STEP 54 0 ;
+ROW ROW_1 asap7sc7p5t 1080 1350 FS DO 1891 BY 1 STEP 54 0 ;
+ROW ROW_2 asap7sc7p5t 1080 1620 N DO 1891 BY 1 STEP 54 0 ;
+ROW ROW_3 asap7sc7p5t 1080 1890 FS DO 1891 BY 1 STEP 54 0 ;
+ROW ROW_4 asap7sc7p5t 1080 2160 N DO 1891 BY 1 STEP 54 0 ;
+ROW ROW_5 asap7sc7p5t 1080 2430 FS DO 1891 BY 1 STEP 54 0 ;
+ROW ROW_6 asap7sc7p5t 1080 2700 N DO 1891 BY 1 STEP 54 0 ;
+ROW ROW_7 asap7sc7p5t 1080 2970 FS DO 1891 BY 1 STEP 54 0 ;
+ROW ROW_8 asap7sc7p5t 1080 3240 N DO 1891 BY 1 STEP 54 0 ;
+ROW ROW_9 asap7sc7p5t 1080 3510 FS DO 1891 BY 1 STEP 54 0 ;
+ROW ROW_10 asap7sc7p5t 1080 3780 N DO 1891 BY 1 STEP 54 0 ;
+ROW ROW_11 asap7sc7p5t 1080 4050 FS DO 1891 BY 1 STEP 54 0 ;
+ROW ROW_12 asap7sc7p5t 1080 4320 N DO 1891 BY 1 STEP 54 0 ;
+ROW ROW_13 asap7sc7p5t 1080 4590 FS DO 1891 BY 1 STEP 54 0 ;
+ROW ROW_14 asap7sc7p5t 1080 4860 N DO 1891 BY 1 STEP 54 0 ;
+ROW ROW_15 asap7sc7p5t 1080 5130 FS DO 1891 BY 1 STEP 54 0 ;
+ROW ROW_16 asap7sc7p5t 1080 5400 N DO 1891 BY 1 STEP 54 0 ;
+ROW ROW_17 asap7sc7p5t 1080 5670 FS DO 1891 BY 1 STEP 54 0 ;
+ROW ROW_18 asap7sc7p5t 1080 5940 N DO 1891 BY 1 STEP 54 0 ;
+ROW ROW_19 asap7sc7p5t 1080 6210 FS DO 1891 BY 1 STEP 54 0 ;
+ROW ROW_20 asap7sc7p5t 1080 6480 N DO 1891 BY 1 STEP 54 0 ;
+ROW ROW_21 asap7sc7p5t 1080 6750 FS DO 1891 BY 1 STEP 54 0 ;
+ROW ROW_22 asap7sc7p5t 1080 7020 N DO 1891 BY 1 STEP 54 0 ;
+ROW ROW_23 asap7sc7p5t 1080 7290 FS DO 1891 BY 1 STEP 54 0 ;
+ROW ROW_24 asap7sc7p5t 1080 7560 N DO 1891 BY 1 STEP 54 0 ;
+ROW ROW_25 asap7sc7p5t 1080 7830 FS DO 1891 BY 1 STEP 54 0 ;
+ROW ROW_26 asap7sc7p5t 1080 8100 N DO 1891 BY 1 STEP 54 0 ;
+ROW ROW_27 asap7sc7p5t 1080 8370 FS DO 1891 BY 1 STEP 54 0 ;
+ROW ROW_28 asap7sc7p5t 1080 8640 N DO 1891 BY 1 STEP 54 0 ;
+ROW ROW_29 asap7sc7p5t 1080 8910 FS DO 1891 BY 1 STEP 54 0 ;
+ROW ROW_30 asap7sc7p5t 1080 9180 N DO 1891 BY 1 STEP 54 0 ;
+ROW ROW_31 asap7sc7p5t 1080 9450 FS DO 1891 BY 1 STEP 54 0 ;
+ROW ROW_32 asap7sc7p5t 1080 9720 N DO 1891 BY 1 STEP 54 0 ;
+ROW ROW_33 asap7sc7p5t 1080 9990 FS DO 1891 BY 1 STEP 54 0 ;
+ROW ROW_34 asap7sc7p5t 1080 10260 N DO 1891 BY 1 STEP 54 0 ;
+ROW ROW_35 asap7sc7p5t 1080 10530 FS DO 1891 BY 1 STEP 54 0 ;
+ROW ROW_36 asap7sc7p5t 1080 10800 N DO 1891 BY 1 STEP 54 0 ;
+ROW ROW_37 asap7sc7p5t 1080 11070 FS DO 1891 BY 1 STEP 54 0 ;
+ROW ROW_38 asap7sc7p5t 1080 11340 N DO 1891 BY 1 STEP 54 0 ;
+ROW ROW_39 asap7sc7p5t 1080 11610 FS DO 1891 BY 1 STEP 54 0 ;
+ROW ROW_40 asap7sc7p5t 1080 11880 N DO 1891 BY 1 STEP 54 0 ;
+ROW ROW_41 asap7sc7p5t 1080 12150 FS DO 1891 BY 1 STEP 54 0 ;
+ROW ROW_42 asap7sc7p5t 1080 12420 N DO 1891 BY 1 STEP 54 0 ;
+ROW ROW_43 asap7sc7p5t 1080 12690 FS DO 1891 BY 1 STEP 54 0 ;
+ROW ROW_44 asap7sc7p5t 1080 12960 N DO 1891 BY 1 STEP 54 0 ;
+ROW ROW_45 asap7sc7p5t 1080 13230 FS DO 1891 BY 1 STEP 54 0 ;
+ROW ROW_46 asap7sc7p5t 1080 13500 N DO 1891 BY 1 STEP 54 0 ;
+ROW ROW_47 asap7sc7p5t 1080 13770 FS DO 1891 BY 1 STEP 54 0 ;
+ROW ROW_48 asap7sc7p5t 1080 14040 N DO 1891 BY 1 STEP 54 0 ;
+ROW ROW_49 asap7sc7p5t 1080 14310 FS DO 1891 BY 1 STEP 54 0 ;
+ROW ROW_50 asap7sc7p5t 1080 14580 N DO 1891 BY 1 STEP 54 0 ;
+ROW ROW_51 asap7sc7p5t 1080 14850 FS DO 1891 BY 1 STEP 54 0 ;
+ROW ROW_52 asap7sc7p5t 1080 15120 N DO 1891 BY 1 STEP 54 0 ;
+ROW ROW_53 asap7sc7p5t 1080 15390 FS DO 1891 BY 1 STEP 54 0 ;
+ROW ROW_54 asap7sc7p5t 1080 15660 N DO 1891 BY 1 STEP 54 0 ;
+ROW ROW_55 asap7sc7p5t 1080 15930 FS DO 1891 BY 1 STEP 54 0 ;
+ROW ROW_56 asap7sc7p5t 1080 16200 N DO 1891 BY 1 STEP 54 0 ;
+ROW ROW_57 asap7sc7p5t 1080 16470 FS DO 1891 BY 1 STEP 54 0 ;
+ROW ROW_58 asap7sc7p5t 1080 16740 N DO 1891 BY 1 STEP 54 0 ;
+ROW ROW_59 asap7sc7p5t 1080 17010 FS DO 1891 BY 1 STEP 54 0 ;
+ROW ROW_60 asap7sc7p5t 1080 17280 N DO 1891 BY 1 STEP 54 0 ;
+ROW ROW_61 asap7sc7p5t 1080 17550 FS DO 1891 BY 1 STEP 54 0 ;
+ROW ROW_62 asap7sc7p5t 1080 17820 N DO 1891 BY 1 STEP 54 0 ;
+ROW ROW_63 asap7sc7p5t 1080 18090 FS DO 1891 BY 1 STEP 54 0 ;
+ROW ROW_64 asap7sc7p5t 1080 18360 N DO 1891 BY 1 STEP 54 0 ;
+ROW ROW_65 asap7sc7p5t 1080 18630 FS DO 1891 BY 1 STEP 54 0 ;
+ROW ROW_66 asap7sc7p5t 1080 18900 N DO 1891 BY 1 STEP 54 0 ;
+ROW ROW_67 asap7sc7p5t 1080 19170 FS DO 1891 BY 1 STEP 54 0 ;
+ROW ROW_68 asap7sc7p5t 1080 19440 N DO 1891 BY 1 STEP 54 0 ;
+ROW ROW_69 asap7sc7p5t 1080 19710 FS DO 1891 BY 1 STEP 54 0 ;
+ROW ROW_70 asap7sc7p5t 1080 19980 N DO 1891 BY 1 STEP 54 0 ;
+ROW ROW_71 asap7sc7p5t 1080 20250 FS DO 1891 BY 1 STEP 54 0 ;
+ROW ROW_72 asap7sc7p5t 1080 20520 N DO 1891 BY 1 STEP 54 0 ;
+ROW ROW_73 asap7sc7p5t 1080 20790 FS DO 1891 BY 1 STEP 54 0 ;
+ROW ROW_74 asap7sc7p5t 1080 21060 N DO 1891 BY 1 STEP 54 0 ;
+ROW ROW_75 asap7sc7p5t 1080 21330 FS DO 1891 BY 1 STEP 54 0 ;
+ROW ROW_76 asap7sc7p5t 1080 21600 N DO 1891 BY 1 STEP 54 0 ;
+ROW ROW_77 asap7sc7p5t 1080 21870 FS DO 1891 BY 1 STEP 54 0 ;
+ROW ROW_78 asap7sc7p5t 1080 22140 N DO 1891 BY 1 STEP 54 0 ;
+ROW ROW_79 asap7sc7p5t 1080 22410 FS DO 1891 BY 1 STEP 54 0 ;
+ROW ROW_80 asap7sc7p5t 1080 22680 N DO 1891 BY 1 STEP 54 0 ;
+ROW ROW_81 asap7sc7p5t 1080 22950 FS DO 1891 BY 1 STEP 54 0 ;
+ROW ROW_82 asap7sc7p5t 1080 23220 N DO 1891 BY 1 STEP 54 0 ;
+ROW ROW_83 asap7sc7p5t 1080 23490 FS DO 1891 BY 1 STEP 54 0 ;
+ROW ROW_84 asap7sc7p5t 1080 23760 N DO 1891 BY 1 STEP 54 0 ;
+ROW ROW_85 asap7sc7p5t 1080 24030 FS DO 1891 BY 1 STEP 54 0 ;
+ROW ROW_86 asap7sc7p5t 1080 24300 N DO 1891 BY 1 STEP 54 0 ;
+ROW ROW_87 asap7sc7p5t 1080 24570 FS DO 1891 BY 1 STEP 54 0 ;
+ROW ROW_88 asap7sc7p5t 1080 24840 N DO 1891 BY 1 STEP 54 0 ;
+ROW ROW_89 asap7sc7p5t 1080 25110 FS DO 1891 BY 1 STEP 54 0 ;
+ROW ROW_90 asap7sc7p5t 1080 25380 N DO 1891 BY 1 STEP 54 0 ;
+ROW ROW_91 asap7sc7p5t 1080 25650 FS DO 1891 BY 1 STEP 54 0 ;
+ROW ROW_92 asap7sc7p5t 1080 25920 N DO 1891 BY 1 STEP 54 0 ;
+ROW ROW_93 asap7sc7p5t 1080 26190 FS DO 1891 BY 1 STEP 54 0 ;
+ROW ROW_94 asap7sc7p5t 1080 26460 N DO 1891 BY 1 STEP 54 0 ;
+ROW ROW_95 asap7sc7p5t 1080 26730 FS DO 1891 BY 1 STEP 54 0 ;
+ROW ROW_96 asap7sc7p5t 1080 27000 N DO 1891 BY 1 STEP 54 0 ;
+ROW ROW_97 asap7sc7p5t 1080 27270 FS DO 1891 BY 1 STEP 54 0 ;
+ROW ROW_98 asap7sc7p5t 1080 27540 N DO 1891 BY 1 STEP 54 0 ;
+ROW ROW_99 asap7sc7p5t 1080 27810 FS DO 1891 BY 1 STEP 54 0 ;
+ROW ROW_100 asap7sc7p5t 1080 28080 N DO 1891 BY 1 STEP 54 0 ;
+ROW ROW_101 asap7sc7p5t 1080 28350 FS DO 1891 BY 1 STEP 54 0 ;
+ROW ROW_102 asap7sc7p5t 1080 28620 N DO 1891 BY 1 STEP 54 0 ;
+ROW ROW_103 asap7sc7p5t 1080 28890 FS DO 1891 BY 1 STEP 54 0 ;
+ROW ROW_104 asap7sc7p5t 1080 29160 N DO 1891 BY 1 STEP 54 0 ;
+ROW ROW_105 asap7sc7p5t 1080 29430 FS DO 1891 BY 1 STEP 54 0 ;
+ROW ROW_106 asap7sc7p5t 1080 29700 N DO 1891 BY 1 STEP 54 0 ;
+ROW ROW_107 asap7sc7p5t 1080 29970 FS DO 1891 BY 1 STEP 54 0 ;
+ROW ROW_108 asap7sc7p5t 1080 30240 N DO 1891 BY 1 STEP 54 0 ;
+ROW ROW_109 asap7sc7p5t 1080 30510 FS DO 1891 BY 1 STEP 54 0 ;
+ROW ROW_110 asap7sc7p5t 1080 30780 N DO 1891 BY 1 STEP 54 0 ;
+ROW ROW_111 asap7sc7p5t 1080 31050 FS DO 1891 BY 1 STEP 54 0 ;
+ROW ROW_112 asap7sc7p5t 1080 31320 N DO 1891 BY 1 STEP 54 0 ;
+ROW ROW_113 asap7sc7p5t 1080 31590 FS DO 1891 BY 1 STEP 54 0 ;
+ROW ROW_114 asap7sc7p5t 1080 31860 N DO 1891 BY 1 STEP 54 0 ;
+ROW ROW_115 asap7sc7p5t 1080 32130 FS DO 1891 BY 1 STEP 54 0 ;
+ROW ROW_116 asap7sc7p5t 1080 32400 N DO 1891 BY 1 STEP 54 0 ;
+ROW ROW_117 asap7sc7p5t 1080 32670 FS DO 1891 BY 1 STEP 54 0 ;
+ROW ROW_118 asap7sc7p5t 1080 32940 N DO 1891 BY 1 STEP 54 0 ;
+ROW ROW_119 asap7sc7p5t 1080 33210 FS DO 1891 BY 1 STEP 54 0 ;
+ROW ROW_120 asap7sc7p5t 1080 33480 N DO 1891 BY 1 STEP 54 0 ;
+ROW ROW_121 asap7sc7p5t 1080 33750 FS DO 1891 BY 1 STEP 54 0 ;
+ROW ROW_122 asap7sc7p5t 1080 34020 N DO 1891 BY 1 STEP 54 0 ;
+ROW ROW_123 asap7sc7p5t 1080 34290 FS DO 1891 BY 1 STEP 54 0 ;
+ROW ROW_124 asap7sc7p5t 1080 34560 N DO 1891 BY 1 STEP 54 0 ;
+ROW ROW_125 asap7sc7p5t 1080 34830 FS DO 1891 BY 1 STEP 54 0 ;
+ROW ROW_126 asap7sc7p5t 1080 35100 N DO 1891 BY 1 STEP 54 0 ;
+ROW ROW_127 asap7sc7p5t 1080 35370 FS DO 1891 BY 1 STEP 54 0 ;
+ROW ROW_128 asap7sc7p5t 1080 35640 N DO 1891 BY 1 STEP 54 0 ;
+ROW ROW_129 asap7sc7p5t 1080 35910 FS DO 1891 BY 1 STEP 54 0 ;
+ROW ROW_130 asap7sc7p5t 1080 36180 N DO 1891 BY 1 STEP 54 0 ;
+ROW ROW_131 asap7sc7p5t 1080 36450 FS DO 1891 BY 1 STEP 54 0 ;
+ROW ROW_132 asap7sc7p5t 1080 36720 N DO 1891 BY 1 STEP 54 0 ;
+ROW ROW_133 asap7sc7p5t 1080 36990 FS DO 1891 BY 1 STEP 54 0 ;
+ROW ROW_134 asap7sc7p5t 1080 37260 N DO 1891 BY 1 STEP 54 0 ;
+ROW ROW_135 asap7sc7p5t 1080 37530 FS DO 1891 BY 1 STEP 54 0 ;
+ROW ROW_136 asap7sc7p5t 1080 37800 N DO 1891 BY 1 STEP 54 0 ;
+ROW ROW_137 asap7sc7p5t 1080 38070 FS DO 1891 BY 1 STEP 54 0 ;
+ROW ROW_138 asap7sc7p5t 1080 38340 N DO 1891 BY 1 STEP 54 0 ;
+ROW ROW_139 asap7sc7p5t 1080 38610 FS DO 1891 BY 1 STEP 54 0 ;
+ROW ROW_140 asap7sc7p5t 1080 38880 N DO 1891 BY 1 STEP 54 0 ;
+ROW ROW_141 asap7sc7p5t 1080 39150 FS DO 1891 BY 1 STEP 54 0 ;
+ROW ROW_142 asap7sc7p5t 1080 39420 N DO 1891 BY 1 STEP 54 0 ;
+ROW ROW_143 asap7sc7p5t 1080 39690 FS DO 1891 BY 1 STEP 54 0 ;
+ROW ROW_144 asap7sc7p5t 1080 39960 N DO 1891 BY 1 STEP 54 0 ;
+ROW ROW_145 asap7sc7p5t 1080 40230 FS DO 1891 BY 1 STEP 54 0 ;
+ROW ROW_146 asap7sc7p5t 1080 40500 N DO 1891 BY 1 STEP 54 0 ;
+ROW ROW_147 asap7sc7p5t 1080 40770 FS DO 1891 BY 1 STEP 54 0 ;
+ROW ROW_148 asap7sc7p5t 1080 41040 N DO 1891 BY 1 STEP 54 0 ;
+ROW ROW_149 asap7sc7p5t 1080 41310 FS DO 1891 BY 1 STEP 54 0 ;
+ROW ROW_150 asap7sc7p5t 1080 41580 N DO 1891 BY 1 STEP 54 0 ;
+ROW ROW_151 asap7sc7p5t 1080 41850 FS DO 1891 BY 1 STEP 54 0 ;
+ROW ROW_152 asap7sc7p5t 1080 42120 N DO 1891 BY 1 STEP 54 0 ;
+ROW ROW_153 asap7sc7p5t 1080 42390 FS DO 1891 BY 1 STEP 54 0 ;
+ROW ROW_154 asap7sc7p5t 1080 42660 N DO 1891 BY 1 STEP 54 0 ;
+ROW ROW_155 asap7sc7p5t 1080 42930 FS DO 1891 BY 1 STEP 54 0 ;
+ROW ROW_156 asap7sc7p5t 1080 43200 N DO 1891 BY 1 STEP 54 0 ;
+ROW ROW_157 asap7sc7p5t 1080 43470 FS DO 1891 BY 1 STEP 54 0 ;
+ROW ROW_158 asap7sc7p5t 1080 43740 N DO 1891 BY 1 STEP 54 0 ;
+ROW ROW_159 asap7sc7p5t 1080 44010 FS DO 1891 BY 1 STEP 54 0 ;
+ROW ROW_160 asap7sc7p5t 1080 44280 N DO 1891 BY 1 STEP 54 0 ;
+ROW ROW_161 asap7sc7p5t 1080 44550 FS DO 1891 BY 1 STEP 54 0 ;
+ROW ROW_162 asap7sc7p5t 1080 44820 N DO 1891 BY 1 STEP 54 0 ;
+ROW ROW_163 asap7sc7p5t 1080 45090 FS DO 1891 BY 1 STEP 54 0 ;
+ROW ROW_164 asap7sc7p5t 1080 45360 N DO 1891 BY 1 STEP 54 0 ;
+ROW ROW_165 asap7sc7p5t 1080 45630 FS DO 1891 BY 1 STEP 54 0 ;
+ROW ROW_166 asap7sc7p5t 1080 45900 N DO 1891 BY 1 STEP 54 0 ;
+ROW ROW_167 asap7sc7p5t 1080 46170 FS DO 1891 BY 1 STEP 54 0 ;
+ROW ROW_168 asap7sc7p5t 1080 46440 N DO 1891 BY 1 STEP 54 0 ;
+ROW ROW_169 asap7sc7p5t 1080 46710 FS DO 1891 BY 1 STEP 54 0 ;
+ROW ROW_170 asap7sc7p5t 1080 46980 N DO 1891 BY 1 STEP 54 0 ;
+ROW ROW_171 asap7sc7p5t 1080 47250 FS DO 1891 BY 1 STEP 54 0 ;
+ROW ROW_172 asap7sc7p5t 1080 47520 N DO 1891 BY 1 STEP 54 0 ;
+ROW ROW_173 asap7sc7p5t 1080 47790 FS DO 1891 BY 1 STEP 54 0 ;
+ROW ROW_174 asap7sc7p5t 1080 48060 N DO 1891 BY 1 STEP 54 0 ;
+ROW ROW_175 asap7sc7p5t 1080 48330 FS DO 1891 BY 1 STEP 54 0 ;
+ROW ROW_176 asap7sc7p5t 1080 48600 N DO 1891 BY 1 STEP 54 0 ;
+ROW ROW_177 asap7sc7p5t 1080 48870 FS DO 1891 BY 1 STEP 54 0 ;
+ROW ROW_178 asap7sc7p5t 1080 49140 N DO 1891 BY 1 STEP 54 0 ;
+ROW ROW_179 asap7sc7p5t 1080 49410 FS DO 1891 BY 1 STEP 54 0 ;
+ROW ROW_180 asap7sc7p5t 1080 49680 N DO 1891 BY 1 STEP 54 0 ;
+ROW ROW_181 asap7sc7p5t 1080 49950 FS DO 1891 BY 1 STEP 54 0 ;
+ROW ROW_182 asap7sc7p5t 1080 50220 N DO 1891 BY 1 STEP 54 0 ;
+ROW ROW_183 asap7sc7p5t 1080 50490 FS DO 1891 BY 1 STEP 54 0 ;
+ROW ROW_184 asap7sc7p5t 1080 50760 N DO 1891 BY 1 STEP 54 0 ;
 PINS 43 ;
     - wr0_data[0] + NET wr0_data[0] + DIRECTION OUTPUT + USE SIGNAL
-      + PORT + LAYER M5 ( -12 -60 ) ( 12 60 ) + PLACED ( 500 0 ) N ;
+      + PORT + LAYER M5 ( -12 -60 ) ( 12 60 ) + PLACED ( 2000 0 ) N ;
     - wr0_data[1] + NET wr0_data[1] + DIRECTION OUTPUT + USE SIGNAL
-      + PORT + LAYER M5 ( -12 -60 ) ( 12 60 ) + PLACED ( 900 0 ) N ;
+      + PORT + LAYER M5 ( -12 -60 ) ( 12 60 ) + PLACED ( 2400 0 ) N ;
     - wr0_en + NET wr0_en + DIRECTION OUTPUT + USE SIGNAL
-      + PORT + LAYER M5 ( -12 -60 ) ( 12 60 ) + PLACED ( 1300 0 ) N ;
+      + PORT + LAYER M5 ( -12 -60 ) ( 12 60 ) + PLACED ( 2800 0 ) N ;
     - wck0 + NET wck0 + DIRECTION OUTPUT + USE SIGNAL
-      + PORT + LAYER M5 ( -12 -60 ) ( 12 60 ) + PLACED ( 1700 0 ) N ;
+      + PORT + LAYER M5 ( -12 -60 ) ( 12 60 ) + PLACED ( 3200 0 ) N ;
     - wr0_data[2] + NET wr0_data[2] + DIRECTION OUTPUT + USE SIGNAL
-      + PORT + LAYER M5 ( -12 -60 ) ( 12 60 ) + PLACED ( 2100 0 ) N ;
+      + PORT + LAYER M5 ( -12 -60 ) ( 12 60 ) + PLACED ( 3600 0 ) N ;
     - wr0_data[3] + NET wr0_data[3] + DIRECTION OUTPUT + USE SIGNAL
-      + PORT + LAYER M5 ( -12 -60 ) ( 12 60 ) + PLACED ( 2500 0 ) N ;
+      + PORT + LAYER M5 ( -12 -60 ) ( 12 60 ) + PLACED ( 4000 0 ) N ;
     - wr1_data[0] + NET wr1_data[0] + DIRECTION OUTPUT + USE SIGNAL
-      + PORT + LAYER M5 ( -12 -60 ) ( 12 60 ) + PLACED ( 4500 0 ) N ;
+      + PORT + LAYER M5 ( -12 -60 ) ( 12 60 ) + PLACED ( 22000 0 ) N ;
     - wr1_data[1] + NET wr1_data[1] + DIRECTION OUTPUT + USE SIGNAL
-      + PORT + LAYER M5 ( -12 -60 ) ( 12 60 ) + PLACED ( 4900 0 ) N ;
+      + PORT + LAYER M5 ( -12 -60 ) ( 12 60 ) + PLACED ( 22400 0 ) N ;
     - wr1_en + NET wr1_en + DIRECTION OUTPUT + USE SIGNAL
-      + PORT + LAYER M5 ( -12 -60 ) ( 12 60 ) + PLACED ( 5300 0 ) N ;
+      + PORT + LAYER M5 ( -12 -60 ) ( 12 60 ) + PLACED ( 22800 0 ) N ;
     - wck1 + NET wck1 + DIRECTION OUTPUT + USE SIGNAL
-      + PORT + LAYER M5 ( -12 -60 ) ( 12 60 ) + PLACED ( 5700 0 ) N ;
+      + PORT + LAYER M5 ( -12 -60 ) ( 12 60 ) + PLACED ( 23200 0 ) N ;
     - wr1_data[2] + NET wr1_data[2] + DIRECTION OUTPUT + USE SIGNAL
-      + PORT + LAYER M5 ( -12 -60 ) ( 12 60 ) + PLACED ( 6100 0 ) N ;
+      + PORT + LAYER M5 ( -12 -60 ) ( 12 60 ) + PLACED ( 23600 0 ) N ;
     - wr1_data[3] + NET wr1_data[3] + DIRECTION OUTPUT + USE SIGNAL
-      + PORT + LAYER M5 ( -12 -60 ) ( 12 60 ) + PLACED ( 6500 0 ) N ;
+      + PORT + LAYER M5 ( -12 -60 ) ( 12 60 ) + PLACED ( 24000 0 ) N ;
     - ca_cmd[0] + NET ca_cmd[0] + DIRECTION OUTPUT + USE SIGNAL
-      + PORT + LAYER M5 ( -12 -60 ) ( 12 60 ) + PLACED ( 8500 0 ) N ;
+      + PORT + LAYER M5 ( -12 -60 ) ( 12 60 ) + PLACED ( 42000 0 ) N ;
     - ca_cmd[1] + NET ca_cmd[1] + DIRECTION OUTPUT + USE SIGNAL
-      + PORT + LAYER M5 ( -12 -60 ) ( 12 60 ) + PLACED ( 8900 0 ) N ;
+      + PORT + LAYER M5 ( -12 -60 ) ( 12 60 ) + PLACED ( 42400 0 ) N ;
     - rd0_data[0] + NET rd0_data[0] + DIRECTION INPUT + USE SIGNAL
-      + PORT + LAYER M5 ( -12 -60 ) ( 12 60 ) + PLACED ( 12500 0 ) N ;
+      + PORT + LAYER M5 ( -12 -60 ) ( 12 60 ) + PLACED ( 62000 0 ) N ;
     - rd0_data[1] + NET rd0_data[1] + DIRECTION INPUT + USE SIGNAL
-      + PORT + LAYER M5 ( -12 -60 ) ( 12 60 ) + PLACED ( 12900 0 ) N ;
+      + PORT + LAYER M5 ( -12 -60 ) ( 12 60 ) + PLACED ( 62400 0 ) N ;
     - rd0_valid + NET rd0_valid + DIRECTION INPUT + USE SIGNAL
-      + PORT + LAYER M5 ( -12 -60 ) ( 12 60 ) + PLACED ( 13300 0 ) N ;
+      + PORT + LAYER M5 ( -12 -60 ) ( 12 60 ) + PLACED ( 62800 0 ) N ;
     - rqk0 + NET rqk0 + DIRECTION INPUT + USE SIGNAL
-      + PORT + LAYER M5 ( -12 -60 ) ( 12 60 ) + PLACED ( 13700 0 ) N ;
+      + PORT + LAYER M5 ( -12 -60 ) ( 12 60 ) + PLACED ( 63200 0 ) N ;
     - rd0_data[2] + NET rd0_data[2] + DIRECTION INPUT + USE SIGNAL
-      + PORT + LAYER M5 ( -12 -60 ) ( 12 60 ) + PLACED ( 14100 0 ) N ;
+      + PORT + LAYER M5 ( -12 -60 ) ( 12 60 ) + PLACED ( 63600 0 ) N ;
     - rd0_data[3] + NET rd0_data[3] + DIRECTION INPUT + USE SIGNAL
-      + PORT + LAYER M5 ( -12 -60 ) ( 12 60 ) + PLACED ( 14500 0 ) N ;
+      + PORT + LAYER M5 ( -12 -60 ) ( 12 60 ) + PLACED ( 64000 0 ) N ;
     - rd1_data[0] + NET rd1_data[0] + DIRECTION INPUT + USE SIGNAL
-      + PORT + LAYER M5 ( -12 -60 ) ( 12 60 ) + PLACED ( 16500 0 ) N ;
+      + PORT + LAYER M5 ( -12 -60 ) ( 12 60 ) + PLACED ( 82000 0 ) N ;
     - rd1_data[1] + NET rd1_data[1] + DIRECTION INPUT + USE SIGNAL
-      + PORT + LAYER M5 ( -12 -60 ) ( 12 60 ) + PLACED ( 16900 0 ) N ;
+      + PORT + LAYER M5 ( -12 -60 ) ( 12 60 ) + PLACED ( 82400 0 ) N ;
     - rd1_valid + NET rd1_valid + DIRECTION INPUT + USE SIGNAL
-      + PORT + LAYER M5 ( -12 -60 ) ( 12 60 ) + PLACED ( 17300 0 ) N ;
+      + PORT + LAYER M5 ( -12 -60 ) ( 12 60 ) + PLACED ( 82800 0 ) N ;
     - rqk1 + NET rqk1 + DIRECTION INPUT + USE SIGNAL
-      + PORT + LAYER M5 ( -12 -60 ) ( 12 60 ) + PLACED ( 17700 0 ) N ;
+      + PORT + LAYER M5 ( -12 -60 ) ( 12 60 ) + PLACED ( 83200 0 ) N ;
     - rd1_data[2] + NET rd1_data[2] + DIRECTION INPUT + USE SIGNAL
-      + PORT + LAYER M5 ( -12 -60 ) ( 12 60 ) + PLACED ( 18100 0 ) N ;
+      + PORT + LAYER M5 ( -12 -60 ) ( 12 60 ) + PLACED ( 83600 0 ) N ;
     - rd1_data[3] + NET rd1_data[3] + DIRECTION INPUT + USE SIGNAL
-      + PORT + LAYER M5 ( -12 -60 ) ( 12 60 ) + PLACED ( 18500 0 ) N ;
+      + PORT + LAYER M5 ( -12 -60 ) ( 12 60 ) + PLACED ( 84000 0 ) N ;
     - req_wr_valid + NET req_wr_valid + DIRECTION INPUT + USE SIGNAL
-      + PORT + LAYER M5 ( -12 -60 ) ( 12 60 ) + PLACED ( 2000 10000 ) N ;
+      + PORT + LAYER M5 ( -12 -60 ) ( 12 60 ) + PLACED ( 2000 52110 ) N ;
     - req_wr_data[0] + NET req_wr_data[0] + DIRECTION INPUT + USE SIGNAL
-      + PORT + LAYER M5 ( -12 -60 ) ( 12 60 ) + PLACED ( 3000 10000 ) N ;
+      + PORT + LAYER M5 ( -12 -60 ) ( 12 60 ) + PLACED ( 8000 52110 ) N ;
     - req_rd_valid + NET req_rd_valid + DIRECTION INPUT + USE SIGNAL
-      + PORT + LAYER M5 ( -12 -60 ) ( 12 60 ) + PLACED ( 4000 10000 ) N ;
+      + PORT + LAYER M5 ( -12 -60 ) ( 12 60 ) + PLACED ( 14000 52110 ) N ;
     - cfg_sel + NET cfg_sel + DIRECTION INPUT + USE SIGNAL
-      + PORT + LAYER M5 ( -12 -60 ) ( 12 60 ) + PLACED ( 5000 10000 ) N ;
+      + PORT + LAYER M5 ( -12 -60 ) ( 12 60 ) + PLACED ( 20000 52110 ) N ;
     - clk_core + NET clk_core + DIRECTION INPUT + USE SIGNAL
-      + PORT + LAYER M5 ( -12 -60 ) ( 12 60 ) + PLACED ( 6000 10000 ) N ;
+      + PORT + LAYER M5 ( -12 -60 ) ( 12 60 ) + PLACED ( 26000 52110 ) N ;
     - credit_win + NET credit_win + DIRECTION OUTPUT + USE SIGNAL
-      + PORT + LAYER M5 ( -12 -60 ) ( 12 60 ) + PLACED ( 7000 10000 ) N ;
+      + PORT + LAYER M5 ( -12 -60 ) ( 12 60 ) + PLACED ( 32000 52110 ) N ;
     - cfg_rdata[0] + NET cfg_rdata[0] + DIRECTION OUTPUT + USE SIGNAL
-      + PORT + LAYER M5 ( -12 -60 ) ( 12 60 ) + PLACED ( 8000 10000 ) N ;
+      + PORT + LAYER M5 ( -12 -60 ) ( 12 60 ) + PLACED ( 38000 52110 ) N ;
     - stat_lane_error + NET stat_lane_error + DIRECTION OUTPUT + USE SIGNAL
-      + PORT + LAYER M5 ( -12 -60 ) ( 12 60 ) + PLACED ( 9000 10000 ) N ;
+      + PORT + LAYER M5 ( -12 -60 ) ( 12 60 ) + PLACED ( 44000 52110 ) N ;
     - rst_n + NET rst_n + DIRECTION INPUT + USE SIGNAL
-      + PORT + LAYER M5 ( -12 -60 ) ( 12 60 ) + PLACED ( 10000 10000 ) N ;
+      + PORT + LAYER M5 ( -12 -60 ) ( 12 60 ) + PLACED ( 50000 52110 ) N ;
     - test_mode + NET test_mode + DIRECTION INPUT + USE SIGNAL
-      + PORT + LAYER M5 ( -12 -60 ) ( 12 60 ) + PLACED ( 11000 10000 ) N ;
+      + PORT + LAYER M5 ( -12 -60 ) ( 12 60 ) + PLACED ( 56000 52110 ) N ;
     - scan_en + NET scan_en + DIRECTION INPUT + USE SIGNAL
-      + PORT + LAYER M5 ( -12 -60 ) ( 12 60 ) + PLACED ( 12000 10000 ) N ;
+      + PORT + LAYER M5 ( -12 -60 ) ( 12 60 ) + PLACED ( 62000 52110 ) N ;
     - scan_in[0] + NET scan_in[0] + DIRECTION INPUT + USE SIGNAL
-      + PORT + LAYER M5 ( -12 -60 ) ( 12 60 ) + PLACED ( 13000 10000 ) N ;
+      + PORT + LAYER M5 ( -12 -60 ) ( 12 60 ) + PLACED ( 68000 52110 ) N ;
     - scan_out[0] + NET scan_out[0] + DIRECTION OUTPUT + USE SIGNAL
-      + PORT + LAYER M5 ( -12 -60 ) ( 12 60 ) + PLACED ( 14000 10000 ) N ;
+      + PORT + LAYER M5 ( -12 -60 ) ( 12 60 ) + PLACED ( 74000 52110 ) N ;
     - rsp_valid + NET rsp_valid + DIRECTION OUTPUT + USE SIGNAL
-      + PORT + LAYER M5 ( -12 -60 ) ( 12 60 ) + PLACED ( 15000 10000 ) N ;
+      + PORT + LAYER M5 ( -12 -60 ) ( 12 60 ) + PLACED ( 80000 52110 ) N ;
     - rsp_data[0] + NET rsp_data[0] + DIRECTION OUTPUT + USE SIGNAL
-      + PORT + LAYER M5 ( -12 -60 ) ( 12 60 ) + PLACED ( 16000 10000 ) N ;
+      + PORT + LAYER M5 ( -12 -60 ) ( 12 60 ) + PLACED ( 86000 52110 ) N ;
     - VDD + NET VDD + SPECIAL + DIRECTION INOUT + USE POWER
-      + PORT + LAYER M6 ( 0 -144 ) ( 20000 144 ) + FIXED ( 0 5000 ) N ;
+      + PORT + LAYER M6 ( 0 -144 ) ( 104274 144 ) + FIXED ( 0 26000 ) N ;
     - VSS + NET VSS + SPECIAL + DIRECTION INOUT + USE GROUND
-      + PORT + LAYER M6 ( 0 -144 ) ( 20000 144 ) + FIXED ( 0 5000 ) N ;
+      + PORT + LAYER M6 ( 0 -144 ) ( 104274 144 ) + FIXED ( 0 26000 ) N ;
 END PINS
 REGIONS 4 ;
-    - u_wr_lane0 ( 500 1080 ) ( 3500 2160 ) ;
-    - u_wr_lane1 ( 4500 1080 ) ( 7500 2160 ) ;
-    - u_rd_lane0 ( 12500 1080 ) ( 15500 2160 ) ;
-    - u_rd_lane1 ( 16500 1080 ) ( 19500 2160 ) ;
+    - u_wr_lane0 ( 1500 1080 ) ( 4500 2160 ) ;
+    - u_wr_lane1 ( 21500 1080 ) ( 24500 2160 ) ;
+    - u_rd_lane0 ( 61500 1080 ) ( 64500 2160 ) ;
+    - u_rd_lane1 ( 81500 1080 ) ( 84500 2160 ) ;
 END REGIONS
-COMPONENTS 203 ;
-    - u_wr_lane0.data\[0\] SDFHx1_ASAP7_75t_R + PLACED ( 500 1080 ) N ;
-    - u_wr_lane0.data\[1\] SDFHx1_ASAP7_75t_R + PLACED ( 500 1350 ) N ;
-    - u_wr_lane1.data\[0\] SDFHx1_ASAP7_75t_R + PLACED ( 4500 1080 ) N ;
-    - u_wr_lane1.data\[1\] SDFHx1_ASAP7_75t_R + PLACED ( 4500 1350 ) N ;
-    - u_rd_lane0.data\[0\] SDFHx1_ASAP7_75t_R + PLACED ( 12500 1080 ) N ;
-    - u_rd_lane0.data\[1\] SDFHx1_ASAP7_75t_R + PLACED ( 12500 1350 ) N ;
-    - u_rd_lane1.data\[0\] SDFHx1_ASAP7_75t_R + PLACED ( 16500 1080 ) N ;
-    - u_rd_lane1.data\[1\] SDFHx1_ASAP7_75t_R + PLACED ( 16500 1350 ) N ;
+COMPONENTS 211 ;
+    - u_wr_lane0.data\[0\] SDFHx1_ASAP7_75t_R + PLACED ( 1500 1080 ) N ;
+    - u_wr_lane0.data\[1\] SDFHx1_ASAP7_75t_R + PLACED ( 1500 1350 ) N ;
+    - u_wr_lane1.data\[0\] SDFHx1_ASAP7_75t_R + PLACED ( 21500 1080 ) N ;
+    - u_wr_lane1.data\[1\] SDFHx1_ASAP7_75t_R + PLACED ( 21500 1350 ) N ;
+    - u_rd_lane0.data\[0\] SDFHx1_ASAP7_75t_R + PLACED ( 61500 1080 ) N ;
+    - u_rd_lane0.data\[1\] SDFHx1_ASAP7_75t_R + PLACED ( 61500 1350 ) N ;
+    - u_rd_lane1.data\[0\] SDFHx1_ASAP7_75t_R + PLACED ( 81500 1080 ) N ;
+    - u_rd_lane1.data\[1\] SDFHx1_ASAP7_75t_R + PLACED ( 81500 1350 ) N ;
     - word\[8\] SDFHx1_ASAP7_75t_R + PLACED ( 1080 2700 ) N ;
     - word\[9\] SDFHx1_ASAP7_75t_R + PLACED ( 2430 2700 ) N ;
     - word\[10\] SDFHx1_ASAP7_75t_R + PLACED ( 3780 2700 ) N ;
@@ -332,6 +488,14 @@ COMPONENTS 203 ;
     - word\[200\] SDFHx1_ASAP7_75t_R + PLACED ( 14580 6480 ) N ;
     - word\[201\] SDFHx1_ASAP7_75t_R + PLACED ( 15930 6480 ) N ;
     - word\[202\] SDFHx1_ASAP7_75t_R + PLACED ( 17280 6480 ) N ;
+    - logic\[0\] fakeregfile_128x64 + PLACED ( 2000 10000 ) N ;
+    - logic\[1\] fakeregfile_128x64 + PLACED ( 14500 10000 ) N ;
+    - logic\[2\] fakeregfile_128x64 + PLACED ( 27000 10000 ) N ;
+    - logic\[3\] fakeregfile_128x64 + PLACED ( 39500 10000 ) N ;
+    - logic\[4\] fakeregfile_128x64 + PLACED ( 52000 10000 ) N ;
+    - logic\[5\] fakeregfile_128x64 + PLACED ( 64500 10000 ) N ;
+    - logic\[6\] fakeregfile_128x64 + PLACED ( 77000 10000 ) N ;
+    - logic\[7\] fakeregfile_128x64 + PLACED ( 89500 10000 ) N ;
 END COMPONENTS
 GROUPS 4 ;
     - u_wr_lane0 u_wr_lane0.data\[0\] u_wr_lane0.data\[1\] + REGION u_wr_lane0 ;

@@ -1,10 +1,6 @@
 #!/usr/bin/env python3
-# writes beside this file: channel_good.def, a small 20 x 10 um floorplan
-# that keeps the partition's plan with a few pins of each group; the same
-# with the wck0 pin moved to the north edge; the same with one scan chain
-# that passes from the clk_core tree to a read lane's rqk0 tree without a
-# lockup latch; and a top of eight small blocks (channel_block.lef) in their
-# rows, once as planned and once with a north block left unmirrored
+# writes the floorplan check's cases beside this file, each level at its
+# frozen outline with a few pins of each group
 import pathlib
 
 HERE = pathlib.Path(__file__).parent
@@ -14,24 +10,44 @@ SITE = 0.054
 FLOP = ("SDFHx1_ASAP7_75t_R", 1.35)
 OUTPUTS = ("wr0_", "wr1_", "wck", "ca_", "credit_", "cfg_rdata", "stat_", "scan_out", "rsp_valid", "rsp_data")
 
+CHANNEL_DIE = (104.274, 52.110)
+CHANNEL_CORE = (1.080, 1.080, 1891, 185)
+TOP_DIE = (448.632, 199.530)
+TOP_CORE = (0.540, 0.540, 8288, 735)
+PARTITION = (104.274, 52.110)
+COLUMNS = (0.768, 115.056, 229.344, 343.632)
+SOUTH_ROW = 2.700
+NORTH_ROW = 144.720
+
 
 def um(value):
     return round(value * SCALE)
+
+
+def escape(name):
+    return name.replace("[", "\\[").replace("]", "\\]")
+
+
+def header(design, die):
+    return ["# written by make_cases.py", "VERSION 5.8 ;", 'DIVIDERCHAR "/" ;', 'BUSBITCHARS "[]" ;', f"DESIGN {design} ;",
+            f"UNITS DISTANCE MICRONS {SCALE} ;", f"DIEAREA ( 0 0 ) ( {um(die[0])} {um(die[1])} ) ;"]
+
+
+def rows(core):
+    x, y, sites, count = core
+    return [f"ROW ROW_{row} asap7sc7p5t {um(x)} {um(y + row * ROW)} {'N' if row % 2 == 0 else 'FS'} DO {sites} BY 1 STEP {um(SITE)} 0 ;"
+            for row in range(count)]
 
 
 def lane(prefix, clock, control):
     return [f"{prefix}_data[0]", f"{prefix}_data[1]", control, clock, f"{prefix}_data[2]", f"{prefix}_data[3]"]
 
 
-def write(path, moved_clock, chain=False):
-    die = (20.0, 10.0)
-    core = (1.08, 1.08, 1.08 + 330 * SITE, 1.08 + 29 * ROW)
-    lines = ["# written by make_cases.py", "VERSION 5.8 ;", 'DIVIDERCHAR "/" ;', 'BUSBITCHARS "[]" ;', "DESIGN channel ;",
-             f"UNITS DISTANCE MICRONS {SCALE} ;", f"DIEAREA ( 0 0 ) ( {um(die[0])} {um(die[1])} ) ;"]
-    for row in range(29):
-        lines.append(f"ROW ROW_{row} asap7sc7p5t {um(core[0])} {um(core[1] + row * ROW)} {'N' if row % 2 == 0 else 'FS'} "
-                     f"DO 330 BY 1 STEP {um(SITE)} 0 ;")
+def write(path, moved_clock=False, chain=False, die=CHANNEL_DIE):
+    core = CHANNEL_CORE
+    lines = header("channel", die) + rows(core)
 
+    # pins
     south = [lane("wr0", "wck0", "wr0_en"), lane("wr1", "wck1", "wr1_en"), ["ca_cmd[0]", "ca_cmd[1]"],
              lane("rd0", "rqk0", "rd0_valid"), lane("rd1", "rqk1", "rd1_valid")]
     north = ["req_wr_valid", "req_wr_data[0]", "req_rd_valid", "cfg_sel", "clk_core", "credit_win", "cfg_rdata[0]",
@@ -39,10 +55,10 @@ def write(path, moved_clock, chain=False):
     pins = []
     for slot, group in enumerate(south):
         for index, name in enumerate(group):
-            x = slot * 4.0 + 0.5 + index * 0.4
+            x = slot * 20.0 + 2.0 + index * 0.4
             pins.append((name, x, 0.0) if not (moved_clock and name == "wck0") else (name, x, die[1]))
     for index, name in enumerate(north):
-        pins.append((name, 2.0 + index * 1.0, die[1]))
+        pins.append((name, 2.0 + index * 6.0, die[1]))
     lines.append(f"PINS {len(pins) + 2} ;")
     for name, x, y in pins:
         direction = "OUTPUT" if name.startswith(OUTPUTS) else "INPUT"
@@ -50,28 +66,32 @@ def write(path, moved_clock, chain=False):
         lines.append(f"      + PORT + LAYER M5 ( -12 -60 ) ( 12 60 ) + PLACED ( {um(x)} {um(y)} ) N ;")
     for name, use in (("VDD", "POWER"), ("VSS", "GROUND")):
         lines.append(f"    - {name} + NET {name} + SPECIAL + DIRECTION INOUT + USE {use}")
-        lines.append(f"      + PORT + LAYER M6 ( 0 -144 ) ( {um(die[0])} 144 ) + FIXED ( 0 {um(5.0)} ) N ;")
+        lines.append(f"      + PORT + LAYER M6 ( 0 -144 ) ( {um(die[0])} 144 ) + FIXED ( 0 {um(26.0)} ) N ;")
     lines.append("END PINS")
 
-    regions = {"u_wr_lane0": 0.5, "u_wr_lane1": 4.5, "u_rd_lane0": 12.5, "u_rd_lane1": 16.5}
+    # lane regions over their pins
+    regions = {"u_wr_lane0": 1.5, "u_wr_lane1": 21.5, "u_rd_lane0": 61.5, "u_rd_lane1": 81.5}
     lines.append(f"REGIONS {len(regions)} ;")
     for name, x in regions.items():
         lines.append(f"    - {name} ( {um(x)} {um(core[1])} ) ( {um(x + 3.0)} {um(core[1] + 4 * ROW)} ) ;")
     lines.append("END REGIONS")
 
+    # flops, and eight register files that stand in for the logic, so that
+    # the case keeps the plan's utilization at the frozen core
     components = []
     for name, x in regions.items():
         for index in range(2):
-            components.append((f"{name}.data[{index}]", x, core[1] + index * ROW))
+            components.append((f"{name}.data[{index}]", FLOP[0], x, core[1] + index * ROW))
     row = 6
     while len(components) < 192:
         for column in range(13):
-            components.append((f"word[{len(components)}]", core[0] + column * FLOP[1], core[1] + row * ROW))
+            components.append((f"word[{len(components)}]", FLOP[0], core[0] + column * FLOP[1], core[1] + row * ROW))
         row += 1
+    for index in range(8):
+        components.append((f"logic[{index}]", "fakeregfile_128x64", 2.0 + index * 12.5, 10.0))
     lines.append(f"COMPONENTS {len(components)} ;")
-    for name, x, y in components:
-        escaped = name.replace("[", "\\[").replace("]", "\\]")
-        lines.append(f"    - {escaped} {FLOP[0]} + PLACED ( {um(x)} {um(y)} ) N ;")
+    for name, master, x, y in components:
+        lines.append(f"    - {escape(name)} {master} + PLACED ( {um(x)} {um(y)} ) N ;")
     lines.append("END COMPONENTS")
 
     lines.append(f"GROUPS {len(regions)} ;")
@@ -91,57 +111,96 @@ def write(path, moved_clock, chain=False):
                 ("scan_out[0]", [(lane_flop, "QN"), ("PIN", "scan_out[0]")])]
         lines.append(f"NETS {len(nets)} ;")
         for name, ends in nets:
-            lines.append(f"    - {name.replace('[', chr(92) + '[').replace(']', chr(92) + ']')} "
-                         + " ".join(f"( {instance} {pin} )" for instance, pin in ends) + " ;")
+            lines.append(f"    - {escape(name)} " + " ".join(f"( {instance} {pin} )" for instance, pin in ends) + " ;")
         lines.append("END NETS")
     lines.append("END DESIGN")
     path.write_text("\n".join(lines) + "\n")
 
 
-def write_top(path, unmirrored):
-    die = (60.0, 30.0)
-    block = (10.0, 5.0)
-    lines = ["# written by make_cases.py", "VERSION 5.8 ;", 'DIVIDERCHAR "/" ;', 'BUSBITCHARS "[]" ;', "DESIGN celestite ;",
-             f"UNITS DISTANCE MICRONS {SCALE} ;", f"DIEAREA ( 0 0 ) ( {um(die[0])} {um(die[1])} ) ;"]
+# the SRAM row as the floorplan hooks place it, by master, first west edge and count
+SRAMS = [
+    ("u_queue_engine.u_queue_table.g_table[{}].u_table.u_macro", "fakeregfile_128x64", 15.996, 4, 82.896),
+    ("u_queue_engine.u_link_cache.g_link[{}].u_link.u_macro", "fakeregfile_128x64", 69.996, 2, 82.896),
+    ("u_rob.gen_bank[{}].u_bank_w.u_macro", "fakeregfile_128x64", 96.012, 4, 82.896),
+    ("u_queue_engine.u_alloc.g_pool[{}].u_pool.u_macro", "fakeregfile_64x64", 155.004, 8, 85.872),
+    ("u_rob.gen_bank[{}].u_bank_e.u_macro", "fakeregfile_128x64", 316.716, 4, 82.896),
+]
 
-    pins = [("tm_enq_valid", 0.0, 14.0), ("clk_core", 0.0, 15.0),
-            ("apb_sel", die[0], 14.0), ("pclk", die[0], 15.0), ("rst_n", die[0], 16.0), ("scan_in[0]", die[0], 17.0)]
-    for column in range(4):
-        pins.append((f"ch{column}_ca_cmd[0]", 4.0 + 14.0 * column, die[1]))
-        pins.append((f"ch{column + 4}_ca_cmd[0]", 4.0 + 14.0 * column, 0.0))
+
+def write_top(path, unmirrored=False, north_row=NORTH_ROW):
+    die = TOP_DIE
+    lines = header("celestite", die) + rows(TOP_CORE)
+
+    middle = (SOUTH_ROW + PARTITION[1] + NORTH_ROW) / 2
+    pins = [("tm_enq_valid", 0.0, middle + 1.0), ("clk_core", 0.0, middle),
+            ("apb_sel", die[0], middle + 1.0), ("pclk", die[0], middle + 2.0), ("rst_n", die[0], middle + 3.0),
+            ("scan_in[0]", die[0], middle - 1.0)]
+    for column, x in enumerate(COLUMNS):
+        pins.append((f"ch{column}_ca_cmd[0]", x + 52.0, die[1]))
+        pins.append((f"ch{column + 4}_ca_cmd[0]", x + 52.0, 0.0))
     lines.append(f"PINS {len(pins) + 2} ;")
     for name, x, y in pins:
         lines.append(f"    - {name} + NET {name} + DIRECTION INPUT + USE SIGNAL")
         lines.append(f"      + PORT + LAYER M5 ( -12 -60 ) ( 12 60 ) + PLACED ( {um(x)} {um(y)} ) N ;")
     for name, use in (("VDD", "POWER"), ("VSS", "GROUND")):
         lines.append(f"    - {name} + NET {name} + SPECIAL + DIRECTION INOUT + USE {use}")
-        lines.append(f"      + PORT + LAYER M9 ( 0 -400 ) ( {um(die[0])} 400 ) + FIXED ( 0 {um(15.0)} ) N ;")
+        lines.append(f"      + PORT + LAYER M9 ( 0 -800 ) ( {um(die[0])} 800 ) + FIXED ( 0 {um(middle)} ) N ;")
     lines.append("END PINS")
 
-    # channels 0 to 3 on the north edge, mirrored, and 4 to 7 on the south edge
-    lines.append("COMPONENTS 8 ;")
-    for column in range(4):
-        x = um(1.0 + 14.0 * column)
+    # channels 0 to 3 in the north row, mirrored, and 4 to 7 in the south row
+    components = []
+    for column, x in enumerate(COLUMNS):
         north = "N" if unmirrored and column == 1 else "FS"
-        lines.append(f"    - u_ch{column} channel + FIXED ( {x} {um(die[1] - 1.0 - block[1])} ) {north} ;")
-        lines.append(f"    - u_ch{column + 4} channel + FIXED ( {x} {um(1.0)} ) N ;")
+        components.append((f"u_ch{column}", "channel", "FIXED", x, north_row, north))
+        components.append((f"u_ch{column + 4}", "channel", "FIXED", x, SOUTH_ROW, "N"))
+    for pattern, master, first, count, y in SRAMS:
+        for index in range(count):
+            components.append((pattern.format(index), master, "FIXED", round(first + index * 13.5, 3), y, "N"))
+
+    # one block the size of the placed top's cells stands in for them
+    components.append(("u_logic", "strip_logic", "PLACED", 4.0, 58.0, "N"))
+    lines.append(f"COMPONENTS {len(components)} ;")
+    for name, master, status, x, y, orient in components:
+        lines.append(f"    - {escape(name)} {master} + {status} ( {um(x)} {um(y)} ) {orient} ;")
     lines.append("END COMPONENTS")
     lines.append("END DESIGN")
     path.write_text("\n".join(lines) + "\n")
 
 
-LEF = """# written by make_cases.py
+LEF = f"""# written by make_cases.py
 VERSION 5.8 ;
 MACRO channel
   CLASS BLOCK ;
-  SIZE 10 BY 5 ;
+  SIZE {PARTITION[0]:.3f} BY {PARTITION[1]:.3f} ;
 END channel
+MACRO strip_logic
+  CLASS BLOCK ;
+  SIZE 440 BY 22 ;
+END strip_logic
 END LIBRARY
 """
 
-write(HERE / "channel_good.def", moved_clock=False)
+# the partition's settings as they were before the outline was frozen, with
+# the die sized from the netlist
+SIZED_SETTINGS = """# written by make_cases.py
+export MAX_ROUTING_LAYER = M6
+export FINAL_UTILIZATION = 58
+export CELL_GROWTH = 10
+export DIE_ASPECT_RATIO = 0.5
+export CORE_MARGIN = 1.08
+"""
+
+# partition: as planned, wck0 on the north edge, a chain across clock trees
+# without a lockup latch, and a die one site wider
+write(HERE / "channel_good.def")
 write(HERE / "channel_clock_north.def", moved_clock=True)
-write(HERE / "channel_chain_no_lockup.def", moved_clock=False, chain=True)
+write(HERE / "channel_chain_no_lockup.def", chain=True)
+write(HERE / "channel_die_wide.def", die=(CHANNEL_DIE[0] + SITE, CHANNEL_DIE[1]))
+(HERE / "channel_sized.mk").write_text(SIZED_SETTINGS)
+
+# top: as planned, a north partition unmirrored, and the north row one row
+# lower, which narrows the middle strip
 (HERE / "channel_block.lef").write_text(LEF)
-write_top(HERE / "celestite_good.def", unmirrored=False)
+write_top(HERE / "celestite_good.def")
 write_top(HERE / "celestite_north_unmirrored.def", unmirrored=True)
+write_top(HERE / "celestite_strip_narrow.def", north_row=NORTH_ROW - ROW)
