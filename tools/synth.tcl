@@ -40,6 +40,21 @@ if {$env(SYNTH_UNGATED) ne ""} {
 set_clock_gating -cells ICGx1_ASAP7_75t_R -min_bits 8 -max_bits 32 {*}$ungated
 set_thread_count $env(SYNTH_THREADS)
 
+# hierarchy
+# SYNTH_HIERARCHY=units keeps every module, with logic optimised across the
+# borders and each cell grouped into its module, for a count of cells by
+# unit; the layout always takes the flat netlist
+set hierarchy [expr {[info exists env(SYNTH_HIERARCHY)] ? $env(SYNTH_HIERARCHY) : ""}]
+switch -- $hierarchy {
+  "" {}
+  units {
+    set_keep_hierarchy -all -across
+  }
+  default {
+    error "SYNTH_HIERARCHY is $hierarchy, and only units or nothing is known"
+  }
+}
+
 # design
 set blackboxes {}
 foreach module $env(SYNTH_BLACKBOXES) {

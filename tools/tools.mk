@@ -14,12 +14,13 @@ PNR_THREADS ?= 4
 
 # synthesis of one level
 # $(call synthesize,top,sdc,output folder,rtl files,macro liberty files,black boxes,ungated instances,forwarded clocks)
-# SYNTH_VT names the threshold flavours, RVT first
+# SYNTH_VT names the threshold flavours, RVT first, and SYNTH_HIERARCHY=units
+# keeps the modules for a count of cells by unit
 define synthesize
 mkdir -p $(3)
 SYNTH_TOP='$(1)' SYNTH_SDC='$(2)' SYNTH_OUT='$(3)' SYNTH_RTL='$(4)' \
 SYNTH_MACRO_LIBS='$(5)' SYNTH_BLACKBOXES='$(6)' SYNTH_UNGATED='$(7)' SYNTH_FORWARDED_CLOCKS='$(8)' \
-SYNTH_VT='$(SYNTH_VT)' SYNTH_THREADS=$(SYNTH_THREADS) \
+SYNTH_VT='$(SYNTH_VT)' SYNTH_HIERARCHY='$(SYNTH_HIERARCHY)' SYNTH_THREADS=$(SYNTH_THREADS) \
 $(GATESYN) $(TOOLS_DIR)/synth.tcl > $(3)/synth.log 2>&1 || { tail -n 30 $(3)/synth.log; exit 1; }
 endef
 
