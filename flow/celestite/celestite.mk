@@ -15,6 +15,21 @@ export CHANNEL_FAST_LIB ?= $(CHANNEL_RESULTS)/channel_fast.lib
 .PHONY: celestite-floorplan celestite-place celestite-bumps celestite-floorplan-checks celestite-cts celestite-grt \
   celestite-route celestite-final
 
+# cells of the top by unit, from a synthesis that keeps the modules, beside
+# the flat netlist that the layout takes
+CELESTITE_UNITS = $(CELESTITE_WORK)/units
+
+.PHONY: celestite-unit-counts
+
+$(CELESTITE_UNITS)/celestite.v: SYNTH_HIERARCHY = units
+$(CELESTITE_UNITS)/celestite.v: $(CELESTITE_RTL) $(CELESTITE_SDC) $(TOOLS_DIR)/synth.tcl
+	$(call synthesize,celestite,$(CELESTITE_SDC),$(CELESTITE_UNITS),$(CELESTITE_RTL),$(CELESTITE_MACRO_LIBS),channel,,$(CELESTITE_FORWARDED))
+
+celestite-unit-counts: $(CELESTITE_UNITS)/celestite.v $(CELESTITE_SYNTH)/celestite.v $(PROJECT_DIR)/scripts/unit_counts.py
+	$(PYTHON) $(PROJECT_DIR)/scripts/unit_counts.py --top celestite --netlist $(CELESTITE_UNITS)/celestite.v \
+	  --flat $(CELESTITE_SYNTH)/celestite.v --expand queue_engine --out $(CELESTITE_UNITS)/unit_counts.rst
+	cat $(CELESTITE_UNITS)/unit_counts.rst
+
 # a new netlist starts the layout again
 $(CELESTITE_RESULTS)/1_2_yosys.v: $(CELESTITE_SYNTH)/celestite.v
 	mkdir -p $(CELESTITE_RESULTS)
