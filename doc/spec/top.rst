@@ -28,7 +28,7 @@ those of the interface specification. All logic runs on the internal
    * - ``rob``
      - ``u_rob``
      - order buffer of 256 places, read tags of each channel and their
-       table, reorder banks W and E, return queue, pointer return, release
+       table, reorder banks W and E, pointer return, release
      - bank W 90 to 145, bank E 315 to 370, order buffer between
    * - ``tm_egress``
      - ``u_tm_egress``
@@ -304,10 +304,13 @@ Tag table
 
 The tag table has one entry for each tag of each channel, 256 in all. An
 entry holds the order index (8 bits) and the pointer without its channel bits
-(9 bits), written from the registered resolve behind the entry's own clock
-gate. Each write is decoded from the channel and tag, so the table needs no
-search over the order entries. The entry stays unchanged while its tag is
-busy.
+(9 bits), written from the registered resolve, and the next pointer and the
+uncorrectable flag of the response (13 bits), written in the cycle in which
+the response is written into the bank. Each of the two groups has its own
+clock gate, and every write is decoded from the channel and tag, so the table
+needs no search over the order entries. A response flag for each tag marks
+the responses whose pointer return is still to be sent. The resolve half of
+an entry stays unchanged while its tag is busy.
 
 Reorder banks
 ~~~~~~~~~~~~~
@@ -322,10 +325,10 @@ until it is released. Only the cell is stored, as the complement that the
 merges deliver.
 
 Each bank writes at most one response per cycle, chosen by the bank selection
-of the response merge section, and only while the return queue has room for
-two entries. The word address is ``{column_word[5], column, column_word[4:0]}``
+of the response merge section, and a bank write is never held back, so the
+merges' bound on ``rsp_ready`` holds at any load. The word address is ``{column_word[5], column, column_word[4:0]}``
 with ``column`` the chosen column's bit 0. A word is read only after its
-pointer return has been sent, at least three cycles after its write, so the
+pointer return has been sent, at least four cycles after its write, so the
 wrappers are instantiated without forwarding (``FORWARD`` 0), and an
 assertion checks that no word is read in the cycle it is written. The bank
 write also gives one-cycle pulses for the CORRECTED and UNCORRECTABLE counters
@@ -334,28 +337,36 @@ in the next cycle, one per bank.
 Pointer return
 ~~~~~~~~~~~~~~
 
-Every bank write puts its channel, tag, next pointer and uncorrectable flag
-into the return queue, a first-in first-out buffer of 16 entries that takes up
-to two writes a cycle (bank W before bank E) and gives one return a cycle.
-Its room flag is registered and is high while at least two entries will be
-free after the current cycle, the current cycle's return included, so a
-response in the column register waits rather than be lost. Returns leave at
-one a cycle while responses arrive at 0.75 a cycle at the sustained rate, so
-the queue holds a few entries at most in normal operation.
+The ``ret_*`` outputs are registers. Returns leave at one a cycle, while
+both banks can write in one cycle, so returns wait in the tag table, whose
+response flags never overflow. The return runs in three cycles.
 
-The ``ret_*`` outputs are registers. In each cycle the oldest entry of the
-return queue is taken, and the pick register holds its channel, tag, next
-pointer and error flag, and the order index read from the tag table in that
-cycle. In the next cycle the tag table entry at the registered channel and
-tag gives the pointer, the order entry at the registered index gives the
-queue, and all of them are loaded into the return register with ``ret_valid``
-and ``ret_index``, the order index. In that cycle the order entry also
-receives the error flag and becomes ready. The tag table entry cannot change
-between the pick and the return, because its tag stays busy until the entry
-is released, which is later. A response written into the bank in cycle t
-shows ``ret_valid`` in cycle t + 3 at the earliest, and its entry can be
-released in cycle t + 3 at the earliest, so the return always leaves before
-the order index can be used again.
+.. list-table:: Return pipeline
+   :header-rows: 1
+
+   * - cycle
+     - action
+   * - p
+     - the lowest tag with a response flag is picked, channel 0 first, from
+       the flags as registered; the pick frees the flag, and the pick
+       register holds the channel and the tag
+   * - p + 1
+     - the tag table entry at the pick gives the order index, the pointer,
+       the next pointer and the error flag, which are registered
+   * - p + 2
+     - the order entry at the registered index gives the queue; the return
+       register is loaded with ``ret_valid``, ``ret_index``, the pointer,
+       the next pointer, the queue and the error flag, and the order entry
+       receives the error flag and becomes ready
+
+The 256 response flags are picked in two levels from registers: a flag for
+each group of 32 tags (one channel) selects the channel, and the lowest flag
+of that channel gives the tag. The tag table entry cannot change between the
+pick and the return, because its tag stays busy until the entry is released,
+which follows the return. A response written into the bank in cycle t shows
+``ret_valid`` in cycle t + 4 at the earliest, and its entry can be released in
+cycle t + 4 at the earliest, so the return always leaves before the order
+index can be used again.
 
 In-order release
 ~~~~~~~~~~~~~~~~
@@ -646,10 +657,11 @@ the reset, so the reset reaches it while the gate would otherwise be closed.
      - 1
    * - ``rob``
      - queue field (9) and word field (8) of each order entry, pending
-       push (9), each tag table entry (17), registered resolve (25), pick
-       register (34), return register (42), release stage (12), release
-       register (267)
-     - 774
+       push (9), resolve half (17) and response half (13) of each tag table
+       entry, registered resolve (25), pick register (8), lookup register
+       (38), return register (42), release stage (12), release register
+       (267)
+     - 1,031
    * - ``tm_egress``
      - output register (267), each skid entry (267)
      - 4
