@@ -12,6 +12,7 @@ package celestite_pkg;
   localparam int POINTER_BITS = 12;
   localparam int SLOT_BITS = 9;
   localparam int TAG_BITS = 5;
+  localparam int ORDER_BITS = 8;
   localparam int NUM_CHANNELS = 8;
   localparam int NUM_BANKS = 16;
 

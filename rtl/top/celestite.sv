@@ -173,6 +173,7 @@ module celestite
   // resets
   logic core_sync_n;
   logic core_rst_n;
+  logic [3:0] column_rst_n;
   logic ports_open;
   logic core_in_pclk_n;
   logic preset_pclk_n;
@@ -186,20 +187,21 @@ module celestite
   // queue engine and rob
   logic                           order_push;
   logic [QUEUE_BITS-1:0]          order_push_queue;
-  logic [5:0]                     order_push_index;
+  logic [ORDER_BITS-1:0]          order_push_index;
   logic                           order_full;
   logic                           resolve_valid;
-  logic [5:0]                     resolve_index;
+  logic [ORDER_BITS-1:0]          resolve_index;
   logic                           resolve_empty;
   logic [POINTER_BITS-1:0]        resolve_pointer;
   logic [NUM_CHANNELS-1:0]        read_ok;
   logic [NUM_CHANNELS-1:0]        read_ok_reserved;
-  logic [5:0]                     oldest_index;
+  logic [ORDER_BITS-1:0]          oldest_index;
   logic                           ret_valid;
   logic [POINTER_BITS-1:0]        ret_pointer;
   logic [POINTER_BITS-1:0]        ret_next;
   logic [QUEUE_BITS-1:0]          ret_queue;
   logic                           ret_error;
+  logic [ORDER_BITS-1:0]          ret_index;
   logic                           trunc_valid;
   logic [QUEUE_BITS-1:0]          trunc_queue;
   logic                           init_done;
@@ -241,11 +243,8 @@ module celestite
   logic [NUM_CHANNELS-1:0]                   rsp_uncorrectable;
 
   // column responses
-  logic [3:0][TAG_BITS-1:0]       column_load_tag;
-  logic [3:0][5:0]                column_load_index;
   logic [3:0]                     column_valid;
-  logic [3:0][TAG_BITS-1:0]       column_tag;
-  logic [3:0][5:0]                column_index;
+  logic [3:0][TAG_BITS:0]         column_word;
   logic [3:0][CELL_BITS-1:0]      column_data_n;
   logic [3:0][POINTER_BITS-1:0]   column_next;
   logic [3:0]                     column_corrected;
@@ -327,6 +326,13 @@ module celestite
     core_rst_n <= core_sync_n;
   end
 
+  // the partitions take the reset from copies of that register, one for
+  // each column, so that the reset reaches the far columns from a register
+  // beside them rather than across the die
+  always_ff @(posedge core_clk) begin
+    column_rst_n <= {4{core_sync_n}};
+  end
+
   // the handshakes close at the first edge after rst_n falls, one edge ahead
   // of the synchronous reset behind the core reset register; the register is
   // a copy of that one, kept apart so that it can sit at the ports
@@ -372,6 +378,7 @@ module celestite
     .ret_next(ret_next),
     .ret_queue(ret_queue),
     .ret_error(ret_error),
+    .ret_index(ret_index),
     .trunc_valid(trunc_valid),
     .trunc_queue(trunc_queue),
     .init_done(init_done)
@@ -423,11 +430,8 @@ module celestite
     .south_next(rsp_next[4]),
     .south_corrected(rsp_corrected[4]),
     .south_uncorrectable(rsp_uncorrectable[4]),
-    .load_tag(column_load_tag[0]),
-    .load_index(column_load_index[0]),
     .column_valid(column_valid[0]),
-    .column_tag(column_tag[0]),
-    .column_index(column_index[0]),
+    .column_word(column_word[0]),
     .column_data_n(column_data_n[0]),
     .column_next(column_next[0]),
     .column_corrected(column_corrected[0]),
@@ -455,11 +459,8 @@ module celestite
     .south_next(rsp_next[5]),
     .south_corrected(rsp_corrected[5]),
     .south_uncorrectable(rsp_uncorrectable[5]),
-    .load_tag(column_load_tag[1]),
-    .load_index(column_load_index[1]),
     .column_valid(column_valid[1]),
-    .column_tag(column_tag[1]),
-    .column_index(column_index[1]),
+    .column_word(column_word[1]),
     .column_data_n(column_data_n[1]),
     .column_next(column_next[1]),
     .column_corrected(column_corrected[1]),
@@ -487,11 +488,8 @@ module celestite
     .south_next(rsp_next[6]),
     .south_corrected(rsp_corrected[6]),
     .south_uncorrectable(rsp_uncorrectable[6]),
-    .load_tag(column_load_tag[2]),
-    .load_index(column_load_index[2]),
     .column_valid(column_valid[2]),
-    .column_tag(column_tag[2]),
-    .column_index(column_index[2]),
+    .column_word(column_word[2]),
     .column_data_n(column_data_n[2]),
     .column_next(column_next[2]),
     .column_corrected(column_corrected[2]),
@@ -519,11 +517,8 @@ module celestite
     .south_next(rsp_next[7]),
     .south_corrected(rsp_corrected[7]),
     .south_uncorrectable(rsp_uncorrectable[7]),
-    .load_tag(column_load_tag[3]),
-    .load_index(column_load_index[3]),
     .column_valid(column_valid[3]),
-    .column_tag(column_tag[3]),
-    .column_index(column_index[3]),
+    .column_word(column_word[3]),
     .column_data_n(column_data_n[3]),
     .column_next(column_next[3]),
     .column_corrected(column_corrected[3]),
@@ -555,11 +550,8 @@ module celestite
     .rd_valid(rd_valid),
     .rd_pointer(rd_pointer),
     .rd_tag(rd_tag),
-    .column_load_tag(column_load_tag),
-    .column_load_index(column_load_index),
     .column_valid(column_valid),
-    .column_tag(column_tag),
-    .column_index(column_index),
+    .column_word(column_word),
     .column_data_n(column_data_n),
     .column_next(column_next),
     .column_corrected(column_corrected),
@@ -572,6 +564,7 @@ module celestite
     .ret_next(ret_next),
     .ret_queue(ret_queue),
     .ret_error(ret_error),
+    .ret_index(ret_index),
     .cell_valid(cell_valid),
     .cell_queue(cell_queue),
     .cell_data(cell_data),
@@ -638,7 +631,7 @@ module celestite
     .clk_core(core_clk),
     .rqk0(ch0_rqk0),
     .rqk1(ch0_rqk1),
-    .rst_n(core_rst_n),
+    .rst_n(column_rst_n[0]),
     .test_mode(test_mode),
     .scan_en(scan_en),
     .scan_in(scan_in[3:0]),
@@ -686,7 +679,7 @@ module celestite
     .clk_core(core_clk),
     .rqk0(ch1_rqk0),
     .rqk1(ch1_rqk1),
-    .rst_n(core_rst_n),
+    .rst_n(column_rst_n[1]),
     .test_mode(test_mode),
     .scan_en(scan_en),
     .scan_in(scan_in[7:4]),
@@ -734,7 +727,7 @@ module celestite
     .clk_core(core_clk),
     .rqk0(ch2_rqk0),
     .rqk1(ch2_rqk1),
-    .rst_n(core_rst_n),
+    .rst_n(column_rst_n[2]),
     .test_mode(test_mode),
     .scan_en(scan_en),
     .scan_in(scan_in[11:8]),
@@ -782,7 +775,7 @@ module celestite
     .clk_core(core_clk),
     .rqk0(ch3_rqk0),
     .rqk1(ch3_rqk1),
-    .rst_n(core_rst_n),
+    .rst_n(column_rst_n[3]),
     .test_mode(test_mode),
     .scan_en(scan_en),
     .scan_in(scan_in[15:12]),
@@ -830,7 +823,7 @@ module celestite
     .clk_core(core_clk),
     .rqk0(ch4_rqk0),
     .rqk1(ch4_rqk1),
-    .rst_n(core_rst_n),
+    .rst_n(column_rst_n[0]),
     .test_mode(test_mode),
     .scan_en(scan_en),
     .scan_in(scan_in[19:16]),
@@ -878,7 +871,7 @@ module celestite
     .clk_core(core_clk),
     .rqk0(ch5_rqk0),
     .rqk1(ch5_rqk1),
-    .rst_n(core_rst_n),
+    .rst_n(column_rst_n[1]),
     .test_mode(test_mode),
     .scan_en(scan_en),
     .scan_in(scan_in[23:20]),
@@ -926,7 +919,7 @@ module celestite
     .clk_core(core_clk),
     .rqk0(ch6_rqk0),
     .rqk1(ch6_rqk1),
-    .rst_n(core_rst_n),
+    .rst_n(column_rst_n[2]),
     .test_mode(test_mode),
     .scan_en(scan_en),
     .scan_in(scan_in[27:24]),
@@ -974,7 +967,7 @@ module celestite
     .clk_core(core_clk),
     .rqk0(ch7_rqk0),
     .rqk1(ch7_rqk1),
-    .rst_n(core_rst_n),
+    .rst_n(column_rst_n[3]),
     .test_mode(test_mode),
     .scan_en(scan_en),
     .scan_in(scan_in[31:28]),

@@ -7,7 +7,7 @@ module dequeue
 
   input  logic                    port_valid,
   input  logic [QUEUE_BITS-1:0]   port_queue,
-  input  logic [5:0]              port_index,
+  input  logic [ORDER_BITS-1:0]   port_index,
   input  logic                    port_blocked,
 
   output logic                    e1_valid,
@@ -30,20 +30,19 @@ module dequeue
   output logic [POINTER_BITS-1:0] head_write_pointer,
 
   output logic                    miss_valid,
-  output logic [5:0]              miss_index,
-  output logic [POINTER_BITS-1:0] miss_pointer,
+  output logic [ORDER_BITS-1:0]   miss_index,
 
   input  logic                    return_valid,
   input  logic [QUEUE_BITS-1:0]   return_queue,
   input  logic                    return_error,
 
   output logic                    resolve_valid,
-  output logic [5:0]              resolve_index,
+  output logic [ORDER_BITS-1:0]   resolve_index,
   output logic                    resolve_empty,
   output logic [POINTER_BITS-1:0] resolve_pointer,
   input  logic [NUM_CHANNELS-1:0] read_ok,
   input  logic [NUM_CHANNELS-1:0] read_ok_reserved,
-  input  logic [5:0]              oldest_index,
+  input  logic [ORDER_BITS-1:0]   oldest_index,
 
   output logic                    trunc_valid,
   output logic [QUEUE_BITS-1:0]   trunc_queue,
@@ -60,7 +59,7 @@ module dequeue
   // parked table, entry 0 oldest
   logic [PARKED-1:0]       parked_valid;
   logic [QUEUE_BITS-1:0]   parked_queue [PARKED];
-  logic [5:0]              parked_index [PARKED];
+  logic [ORDER_BITS-1:0]   parked_index [PARKED];
   logic [POINTER_BITS-1:0] parked_tail [PARKED];
   logic [PARKED-1:0]       parked_ready;
   logic [PARKED-1:0]       parked_forced;
@@ -93,7 +92,7 @@ module dequeue
   logic [1:0]              resume_next_position;
 
   // E1
-  logic [5:0]              e1_index;
+  logic [ORDER_BITS-1:0]   e1_index;
   logic                    e1_resumed;
   logic [POINTER_BITS-1:0] e1_tail;
   logic                    e1_forced;
@@ -109,7 +108,7 @@ module dequeue
   logic                    e2_clk;
   logic                    d2_valid;
   logic [QUEUE_BITS-1:0]   d2_queue;
-  logic [5:0]              d2_index;
+  logic [ORDER_BITS-1:0]   d2_index;
   logic                    d2_resumed;
   logic [POINTER_BITS-1:0] d2_tail;
   logic                    d2_forced;
@@ -126,7 +125,7 @@ module dequeue
   logic                    e3_clk;
   logic                    d3_valid;
   logic [QUEUE_BITS-1:0]   d3_queue;
-  logic [5:0]              d3_index;
+  logic [ORDER_BITS-1:0]   d3_index;
   logic [POINTER_BITS-1:0] d3_head;
   logic [POINTER_BITS-1:0] d3_tail;
   logic                    d3_flagged;
@@ -143,7 +142,7 @@ module dequeue
 
   // resolve buffer
   logic [RESOLVES-1:0]     resolve_held;
-  logic [5:0]              held_index [RESOLVES];
+  logic [ORDER_BITS-1:0]   held_index [RESOLVES];
   logic [POINTER_BITS-1:0] held_pointer [RESOLVES];
   logic [RESOLVES-1:0]     held_empty;
   logic [1:0]              shown;
@@ -151,14 +150,14 @@ module dequeue
   logic                    taken;
   logic [RESOLVES-1:0]     resolve_insert;
   logic [RESOLVES-1:0]     resolve_held_next;
-  logic [5:0]              index_next [RESOLVES];
+  logic [ORDER_BITS-1:0]   index_next [RESOLVES];
   logic [POINTER_BITS-1:0] pointer_next [RESOLVES];
   logic [RESOLVES-1:0]     empty_next;
   logic [1:0]              shown_next;
   logic                    shown_held;
   logic                    shown_load;
   logic                    shown_clk;
-  logic [5:0]              shown_index;
+  logic [ORDER_BITS-1:0]   shown_index;
   logic [POINTER_BITS-1:0] shown_pointer;
   logic                    shown_empty;
 
@@ -228,7 +227,6 @@ module dequeue
   assign head_write_pointer = lookup_hit ? lookup_next : d3_head;
   assign miss_valid = miss;
   assign miss_index = d3_index;
-  assign miss_pointer = d3_head;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -383,7 +381,7 @@ module dequeue
   for (genvar entry = 0; entry < PARKED; entry++) begin : g_parked
     logic                    entry_clk;
     logic [QUEUE_BITS-1:0]   entry_queue;
-    logic [5:0]              entry_index;
+    logic [ORDER_BITS-1:0]   entry_index;
     logic [POINTER_BITS-1:0] entry_tail;
 
     clock_gate u_gate (
@@ -514,7 +512,7 @@ module dequeue
 
   for (genvar entry = 0; entry < RESOLVES; entry++) begin : g_resolve
     logic                    entry_clk;
-    logic [5:0]              entry_index;
+    logic [ORDER_BITS-1:0]   entry_index;
     logic [POINTER_BITS-1:0] entry_pointer;
     logic                    entry_empty;
 

@@ -18,14 +18,14 @@ module link_cache
   input  logic [POINTER_BITS-1:0] write_next,
 
   input  logic                    miss_valid,
-  input  logic [5:0]              miss_index,
-  input  logic [POINTER_BITS-1:0] miss_pointer,
+  input  logic [ORDER_BITS-1:0]   miss_index,
 
   input  logic                    ret_valid,
   input  logic [POINTER_BITS-1:0] ret_pointer,
   input  logic [POINTER_BITS-1:0] ret_next,
   input  logic [QUEUE_BITS-1:0]   ret_queue,
   input  logic                    ret_error,
+  input  logic [ORDER_BITS-1:0]   ret_index,
 
   output logic                    release_valid,
   output logic [POINTER_BITS-1:0] release_pointer,
@@ -36,7 +36,7 @@ module link_cache
   output logic                    return_error
 );
 
-  localparam int MISS_ENTRIES = 64;
+  localparam int ORDER_DEPTH = 2 ** ORDER_BITS;
 
   // link memories
   logic [1:0]              link_read;
@@ -52,9 +52,11 @@ module link_cache
   logic                    forward;
   logic [13:0]             forward_lane;
 
-  // miss table and returns
-  logic [MISS_ENTRIES-1:0] miss_held;
-  logic [MISS_ENTRIES-1:0] miss_match;
+  // miss flags and returns
+  logic [ORDER_DEPTH-1:0]  miss_flag;
+  logic [ORDER_DEPTH-1:0]  miss_set;
+  logic [ORDER_DEPTH-1:0]  miss_clear;
+  logic                    match;
   logic                    held_valid;
   logic                    held_clk;
   logic                    return_clk;
@@ -62,6 +64,7 @@ module link_cache
   logic [POINTER_BITS-1:0] held_next;
   logic [QUEUE_BITS-1:0]   held_queue;
   logic                    held_error;
+  logic [ORDER_BITS-1:0]   held_index;
 
   // entry i = pointer[9:0] in macro i[9], word i[8:2], lane i[1:0]
   assign link_read[0] = lookup_valid && !lookup_pointer[9];
@@ -125,7 +128,7 @@ module link_cache
   assign lookup_hit = lookup_lane[14] && (lookup_lane[13:12] == lookup_upper[2:1]);
   assign lookup_next = lookup_lane[11:0];
 
-  // returns are registered, then matched against the pointers that queues wait on
+  // returns are registered, then matched against the flag of their order index
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       held_valid <= 1'b0;
@@ -146,25 +149,17 @@ module link_cache
     held_next <= ret_next;
     held_queue <= ret_queue;
     held_error <= ret_error;
+    held_index <= ret_index;
   end
 
-  // miss table, indexed by order index
-  for (genvar entry = 0; entry < MISS_ENTRIES; entry++) begin : g_miss
-    logic                    entry_clk;
-    logic [POINTER_BITS-1:0] entry_wait;
+  // miss flags, one for each order index
+  assign match = held_valid && miss_flag[held_index];
 
-    clock_gate u_gate (
-      .clk(clk),
-      .enable(miss_valid && miss_index == 6'(entry)),
-      .scan_en(scan_en),
-      .gated_clk(entry_clk)
-    );
-
-    always_ff @(posedge entry_clk) begin
-      entry_wait <= miss_pointer;
+  always_comb begin
+    for (int index = 0; index < ORDER_DEPTH; index++) begin
+      miss_set[index] = miss_valid && miss_index == ORDER_BITS'(index);
+      miss_clear[index] = match && held_index == ORDER_BITS'(index);
     end
-
-    assign miss_match[entry] = held_valid && miss_held[entry] && (entry_wait == held_pointer);
   end
 
   assign release_valid = held_valid;
@@ -172,14 +167,11 @@ module link_cache
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      miss_held <= '0;
+      miss_flag <= '0;
       return_valid <= 1'b0;
     end else begin
-      miss_held <= miss_held & ~miss_match;
-      if (miss_valid) begin
-        miss_held[miss_index] <= 1'b1;
-      end
-      return_valid <= |miss_match;
+      miss_flag <= (miss_flag & ~miss_clear) | miss_set;
+      return_valid <= match;
     end
   end
 
@@ -207,10 +199,8 @@ module link_cache
 
   always_ff @(posedge clk) begin
     if (rst_n && checks_on) begin
-      assert (!miss_valid || !miss_held[miss_index])
-        else $error("link_cache: miss of order index %0d while its entry waits", miss_index);
-      assert ($countones(miss_match) <= 1)
-        else $error("link_cache: return of %03x matches two waiting entries", held_pointer);
+      assert (!miss_valid || !miss_flag[miss_index])
+        else $error("link_cache: miss of order index %0d while its flag is set", miss_index);
       assert (!(clear_valid && (write_valid || lookup_valid)))
         else $error("link_cache: access during the clear");
     end

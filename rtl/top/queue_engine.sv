@@ -15,16 +15,16 @@ module queue_engine
 
   output logic                    order_push,
   output logic [QUEUE_BITS-1:0]   order_push_queue,
-  input  logic [5:0]              order_push_index,
+  input  logic [ORDER_BITS-1:0]   order_push_index,
   input  logic                    order_full,
 
   output logic                    resolve_valid,
-  output logic [5:0]              resolve_index,
+  output logic [ORDER_BITS-1:0]   resolve_index,
   output logic                    resolve_empty,
   output logic [POINTER_BITS-1:0] resolve_pointer,
   input  logic [NUM_CHANNELS-1:0] read_ok,
   input  logic [NUM_CHANNELS-1:0] read_ok_reserved,
-  input  logic [5:0]              oldest_index,
+  input  logic [ORDER_BITS-1:0]   oldest_index,
 
   output logic                    wr_valid,
   output logic [POINTER_BITS-1:0] wr_pointer,
@@ -38,6 +38,7 @@ module queue_engine
   input  logic [POINTER_BITS-1:0] ret_next,
   input  logic [QUEUE_BITS-1:0]   ret_queue,
   input  logic                    ret_error,
+  input  logic [ORDER_BITS-1:0]   ret_index,
 
   output logic                    trunc_valid,
   output logic [QUEUE_BITS-1:0]   trunc_queue,
@@ -76,7 +77,7 @@ module queue_engine
   // dequeue pipeline
   logic                    deq_head_valid;
   logic [QUEUE_BITS-1:0]   deq_head_queue;
-  logic [5:0]              deq_head_index;
+  logic [ORDER_BITS-1:0]   deq_head_index;
   logic                    deq_head_blocked;
   logic                    deq_e1_valid;
   logic [QUEUE_BITS-1:0]   deq_e1_queue;
@@ -95,8 +96,7 @@ module queue_engine
   logic [QUEUE_BITS-1:0]   head_write_queue;
   logic [POINTER_BITS-1:0] head_write_pointer;
   logic                    miss_valid;
-  logic [5:0]              miss_index;
-  logic [POINTER_BITS-1:0] miss_pointer;
+  logic [ORDER_BITS-1:0]   miss_index;
 
   // link returns
   logic                    return_valid;
@@ -224,12 +224,12 @@ module queue_engine
     .write_next(link_write_next),
     .miss_valid(miss_valid),
     .miss_index(miss_index),
-    .miss_pointer(miss_pointer),
     .ret_valid(ret_valid),
     .ret_pointer(ret_pointer),
     .ret_next(ret_next),
     .ret_queue(ret_queue),
     .ret_error(ret_error),
+    .ret_index(ret_index),
     .release_valid(release_valid),
     .release_pointer(release_pointer),
     .return_valid(return_valid),
@@ -263,7 +263,6 @@ module queue_engine
     .head_write_pointer(head_write_pointer),
     .miss_valid(miss_valid),
     .miss_index(miss_index),
-    .miss_pointer(miss_pointer),
     .return_valid(return_valid),
     .return_queue(return_queue),
     .return_error(return_error),

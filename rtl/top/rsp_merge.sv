@@ -21,12 +21,8 @@ module rsp_merge
   input  logic                    south_corrected,
   input  logic                    south_uncorrectable,
 
-  output logic [TAG_BITS-1:0]     load_tag,
-  input  logic [5:0]              load_index,
-
   output logic                    column_valid,
-  output logic [TAG_BITS-1:0]     column_tag,
-  output logic [5:0]              column_index,
+  output logic [TAG_BITS:0]       column_word,
   output logic [CELL_BITS-1:0]    column_data_n,
   output logic [POINTER_BITS-1:0] column_next,
   output logic                    column_corrected,
@@ -71,8 +67,7 @@ module rsp_merge
   // a count is non-zero only while its partition still presents, so the
   // higher count tells the bank selection who waits behind the register;
   // the reorder buffer registers its selection from these next values, and
-  // the load choice, which steers the tag table lookup, starts from
-  // registered comparisons
+  // the load choice starts from registered comparisons
   assign column_valid_next = load || (column_valid && !column_take);
   assign column_wait_next = (refused_next[1] > refused_next[0]) ? refused_next[1] : refused_next[0];
 
@@ -96,10 +91,8 @@ module rsp_merge
     end
   end
 
-  // column register; the order index of the loaded tag comes back from the
-  // reorder buffer's tag table, so the bank write address starts at a register
-  assign load_tag = load_south ? south_tag : north_tag;
-
+  // column register; the word field {south, tag} is the bank's word address
+  // less the column bit, so the bank write needs no lookup
   clock_gate u_column_gate (
     .clk(clk),
     .enable(load),
@@ -108,14 +101,14 @@ module rsp_merge
   );
 
   always_ff @(posedge column_clk) begin
-    column_tag <= load_tag;
-    column_index <= load_index;
     if (load_south) begin
+      column_word <= {1'b1, south_tag};
       column_data <= south_data;
       column_next <= south_next;
       column_corrected <= south_corrected;
       column_uncorrectable <= south_uncorrectable;
     end else begin
+      column_word <= {1'b0, north_tag};
       column_data <= north_data;
       column_next <= north_next;
       column_corrected <= north_corrected;

@@ -16,7 +16,7 @@ module tm_ingress
   input  logic [QUEUE_BITS-1:0]   tm_deq_queue,
   output logic                    order_push,
   output logic [QUEUE_BITS-1:0]   order_push_queue,
-  input  logic [5:0]              order_push_index,
+  input  logic [ORDER_BITS-1:0]   order_push_index,
   input  logic                    order_full,
   input  logic                    parked_full,
   input  logic [POINTER_BITS:0]   free_slots,
@@ -31,7 +31,7 @@ module tm_ingress
 
   output logic                    deq_head_valid,
   output logic [QUEUE_BITS-1:0]   deq_head_queue,
-  output logic [5:0]              deq_head_index,
+  output logic [ORDER_BITS-1:0]   deq_head_index,
   output logic                    deq_head_blocked,
   input  logic                    deq_head_advance
 );
@@ -58,7 +58,7 @@ module tm_ingress
   // dequeue buffer
   logic [DEQ_DEPTH-1:0]  deq_held;
   logic [QUEUE_BITS-1:0] deq_queue [DEQ_DEPTH];
-  logic [5:0]            deq_index [DEQ_DEPTH];
+  logic [ORDER_BITS-1:0] deq_index [DEQ_DEPTH];
   logic [ENQ_DEPTH-1:0]  deq_older [DEQ_DEPTH];
   logic                  deq_write;
   logic                  deq_read;
@@ -210,7 +210,7 @@ module tm_ingress
   for (genvar entry = 0; entry < DEQ_DEPTH; entry++) begin : g_deq_entry
     logic                  entry_clk;
     logic [QUEUE_BITS-1:0] entry_queue;
-    logic [5:0]            entry_index;
+    logic [ORDER_BITS-1:0] entry_index;
 
     clock_gate u_gate (
       .clk(clk),
