@@ -522,6 +522,8 @@ module celestite_tb;
 
   realtime window_start = 0.0;
   realtime window_end = 0.0;
+  int enq_per_kcycle = 0;
+  int deq_per_kcycle = 0;
 
   // sustained rate over a window, with the fill held in a band
   task automatic measure(string name, int fill, int window);
@@ -552,8 +554,10 @@ module celestite_tb;
     window_start = $realtime;
     wait_cycles(window);
     window_end = $realtime;
-    $display("FIGURE %s %0d", {name, "enq_per_kcycle"}, (u_tm.enq_count - enq_before) * 1000 / window);
-    $display("FIGURE %s %0d", {name, "deq_per_kcycle"}, (u_tm.cell_count - cell_before) * 1000 / window);
+    enq_per_kcycle = (u_tm.enq_count - enq_before) * 1000 / window;
+    deq_per_kcycle = (u_tm.cell_count - cell_before) * 1000 / window;
+    $display("FIGURE %s %0d", {name, "enq_per_kcycle"}, enq_per_kcycle);
+    $display("FIGURE %s %0d", {name, "deq_per_kcycle"}, deq_per_kcycle);
     $display("rate at fill %0d: %0d cells in and %0d out in %0d cycles", fill, u_tm.enq_count - enq_before, u_tm.cell_count - cell_before, window);
   endtask
 
@@ -613,17 +617,29 @@ module celestite_tb;
     finish_run();
   endtask
 
-  // rate at low fills and the longest read latency, every cell with a
-  // single-bit error; the fill of 3500 is measured in the full buffer run
+  task automatic measure_fill(int fill);
+    measure($sformatf("fill%0d_", fill), fill, 3000);
+    if (enq_per_kcycle < 750 || deq_per_kcycle < 750) begin
+      fail($sformatf("at a fill of %0d, %0d enqueues and %0d dequeues per 1000 cycles, 750 required", fill, enq_per_kcycle,
+                     deq_per_kcycle));
+    end
+  endtask
+
+  // rate over the fill range at the longest read latency, every cell with a single-bit error
   task automatic test_fills();
     for (int channel = 0; channel < 8; channel++) begin
       read_latency[channel] = 16;
     end
-    start_run(30000.0);
+    start_run(40000.0);
     all_queues();
     single_errors(1);
-    measure("fill512_", 512, 1200);
-    measure("fill1024_", 1024, 1200);
+    measure_fill(512);
+    measure_fill(1024);
+    measure_fill(2048);
+
+    // top of the range, from a full buffer
+    fill_to_capacity();
+    measure_fill(3500);
     single_errors(0);
     settle();
     check_single_positions();
@@ -1117,9 +1133,6 @@ module celestite_tb;
     if (u_tm.enq_count - earlier != 1) begin
       fail($sformatf("%0d enqueues accepted after one dequeue of a full buffer", u_tm.enq_count - earlier));
     end
-
-    // rate near the top of the fill range, at the longest read latency
-    measure("fill3500_", 3500, 1200);
 
     // dequeue-heavy with back-to-back runs, most heads in one channel
     u_tm.deq_stored_only = 1;

@@ -1,7 +1,7 @@
 module queue_engine_tb;
   import celestite_pkg::*;
 
-  localparam int ORDER_DEPTH = 64;
+  localparam int ORDER_DEPTH = 1 << ORDER_BITS;
   localparam int ROB_SLOTS = 32;
   localparam int INIT_LIMIT = 1100;
   localparam int MAX_CELLS = 3584;
@@ -21,15 +21,15 @@ module queue_engine_tb;
   logic [QUEUE_BITS-1:0]   tm_deq_queue = '0;
   logic                    order_push;
   logic [QUEUE_BITS-1:0]   order_push_queue;
-  logic [5:0]              order_push_index;
+  logic [ORDER_BITS-1:0]   order_push_index;
   logic                    order_full;
   logic                    resolve_valid;
-  logic [5:0]              resolve_index;
+  logic [ORDER_BITS-1:0]   resolve_index;
   logic                    resolve_empty;
   logic [POINTER_BITS-1:0] resolve_pointer;
   logic [NUM_CHANNELS-1:0] read_ok = '0;
   logic [NUM_CHANNELS-1:0] read_ok_reserved = '0;
-  logic [5:0]              oldest_index;
+  logic [ORDER_BITS-1:0]   oldest_index;
   logic                    wr_valid;
   logic [POINTER_BITS-1:0] wr_pointer;
   logic [POINTER_BITS-1:0] wr_next;
@@ -41,6 +41,7 @@ module queue_engine_tb;
   logic [POINTER_BITS-1:0] ret_next = '0;
   logic [QUEUE_BITS-1:0]   ret_queue = '0;
   logic                    ret_error = 1'b0;
+  logic [ORDER_BITS-1:0]   ret_index = '0;
   logic                    trunc_valid;
   logic [QUEUE_BITS-1:0]   trunc_queue;
   logic                    init_done;
@@ -78,6 +79,7 @@ module queue_engine_tb;
     .ret_next(ret_next),
     .ret_queue(ret_queue),
     .ret_error(ret_error),
+    .ret_index(ret_index),
     .trunc_valid(trunc_valid),
     .trunc_queue(trunc_queue),
     .init_done(init_done)
@@ -167,9 +169,9 @@ module queue_engine_tb;
   end
 
   always @(negedge clk) begin
-    order_push_index <= 6'(order_tail);
+    order_push_index <= ORDER_BITS'(order_tail);
     order_full <= order_count == ORDER_DEPTH;
-    oldest_index <= 6'(order_head);
+    oldest_index <= ORDER_BITS'(order_head);
   end
 
   function automatic int channel_of(input logic [POINTER_BITS-1:0] pointer);
@@ -194,7 +196,7 @@ module queue_engine_tb;
       entry.valid = 1'b1;
       entry.queue = tm_deq_queue;
       entry.accepted = cycle;
-      if (!order_push || order_push_queue != tm_deq_queue || order_push_index != 6'(order_tail)) begin
+      if (!order_push || order_push_queue != tm_deq_queue || order_push_index != ORDER_BITS'(order_tail)) begin
         fail("order push does not match the accepted dequeue");
       end
       order[order_tail] = entry;
@@ -353,6 +355,7 @@ module queue_engine_tb;
         ret_next <= burst_next[pointer];
         ret_queue <= burst_queue[pointer];
         ret_error <= order[index].error;
+        ret_index <= ORDER_BITS'(index);
         if (burst_queue[pointer] != order[index].queue) begin
           fail($sformatf("slot %03x holds a cell of queue %0d, read for queue %0d", pointer, burst_queue[pointer],
                          order[index].queue));
@@ -427,20 +430,58 @@ module queue_engine_tb;
     end
   end
 
-  // a miss table entry changes only at a miss of its order index, so its clock gate is closed otherwise
-  for (genvar entry = 0; entry < ORDER_DEPTH; entry++) begin : g_miss_check
-    logic [POINTER_BITS-1:0] last_wait;
-    bit                      loaded = 1'b0;
-    bit                      armed = 1'b0;
+  // a miss flag rises only at a miss of its order index and falls only at the return of that index, and a
+  // return of an index whose flag is set clears it
+  logic [ORDER_DEPTH-1:0] flags_before = '0;
+  logic [ORDER_DEPTH-1:0] missed [3] = '{default: '0};
+  logic [ORDER_DEPTH-1:0] returned [3] = '{default: '0};
+  logic [ORDER_DEPTH-1:0] flags_at_return [3] = '{default: '0};
+  bit                     flags_armed = 1'b0;
+  int                     flag_sets = 0;
+  int                     flag_clears = 0;
 
-    always @(posedge clk) begin
-      if (armed && !loaded && dut.u_link_cache.g_miss[entry].entry_wait != last_wait) begin
-        fail($sformatf("miss table entry %0d changed without a miss", entry));
+  always @(posedge clk) begin
+    logic [ORDER_DEPTH-1:0] flags;
+    logic [ORDER_DEPTH-1:0] miss_now;
+    logic [ORDER_DEPTH-1:0] return_now;
+    flags = dut.u_link_cache.miss_flag;
+    if (flags_armed) begin
+      for (int index = 0; index < ORDER_DEPTH; index++) begin
+        if (flags[index] && !flags_before[index]) begin
+          flag_sets++;
+          if (!(missed[0][index] || missed[1][index])) begin
+            fail($sformatf("miss flag %0d set without a miss of its order index", index));
+          end
+        end
+        if (!flags[index] && flags_before[index]) begin
+          flag_clears++;
+          if (!(returned[0][index] || returned[1][index] || returned[2][index])) begin
+            fail($sformatf("miss flag %0d cleared without a return of its order index", index));
+          end
+        end
+        if (flags[index] && flags_at_return[2][index] && !(missed[0][index] || missed[1][index] || missed[2][index])) begin
+          fail($sformatf("miss flag %0d still set three cycles after the return of its order index", index));
+        end
       end
-      last_wait = dut.u_link_cache.g_miss[entry].entry_wait;
-      loaded = dut.u_link_cache.miss_valid && dut.u_link_cache.miss_index == 6'(entry);
-      armed = rst_n && init_done;
     end
+    miss_now = '0;
+    if (dut.u_link_cache.miss_valid) begin
+      miss_now[dut.u_link_cache.miss_index] = 1'b1;
+    end
+    return_now = '0;
+    if (ret_valid) begin
+      return_now[ret_index] = 1'b1;
+    end
+    for (int age = 2; age > 0; age--) begin
+      missed[age] = missed[age - 1];
+      returned[age] = returned[age - 1];
+      flags_at_return[age] = flags_at_return[age - 1];
+    end
+    missed[0] = miss_now;
+    returned[0] = return_now;
+    flags_at_return[0] = return_now & flags;
+    flags_before = flags;
+    flags_armed = rst_n && init_done;
   end
 
   task automatic run_cycles(input int count);
@@ -915,6 +956,10 @@ module queue_engine_tb;
     endcase
 
     run_cycles(10);
+    $display("FIGURE miss_flags set %0d cleared %0d", flag_sets, flag_clears);
+    if (dut.u_link_cache.miss_flag != '0 && order_count == 0) begin
+      fail($sformatf("%0d miss flags still set with no dequeue open", $countones(dut.u_link_cache.miss_flag)));
+    end
     if (errors == 0) begin
       $display("PASS %s seed %0d", test_name, seed);
     end else begin

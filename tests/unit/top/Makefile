@@ -8,7 +8,9 @@ THREADS ?= 4
 UNITS = rtl/top/req_spine.sv rtl/top/rsp_merge.sv rtl/top/rob.sv rtl/top/tm_egress.sv rtl/top/apb_regs.sv
 COMMON = rtl/celestite_pkg.sv rtl/common/sram_128x64.sv rtl/common/sync_bit.sv rtl/common/reset_sync.sv \
          rtl/common/clock_gate.sv models/sram/fakeregfile_128x64.sv tests/unit/top/icg_model.sv
-BENCHES = tm_egress_tb req_spine_tb rsp_merge_tb rob_tb apb_regs_tb
+SIMPLE_BENCHES = tm_egress_tb req_spine_tb rsp_merge_tb apb_regs_tb
+BENCHES = $(SIMPLE_BENCHES) rob_tb
+ROB_CASES = mixes release_reservation one_channel all_channels parked empties uncorrectable both_banks release_order reset
 
 # the whole top, with the kit's clock gate model from the platform
 CHANNEL_PACKAGES = $(wildcard rtl/channel/*_pkg.sv)
@@ -20,7 +22,7 @@ CELL_MODELS = $(CELL_DIR)/asap7sc7p5t_SEQ_RVT_TT_220101.v $(BUILD)/invbuf_lvt.v
 
 VERILATOR_FLAGS = --binary --timing --timescale 1ns/1ps --assert -j $(THREADS) -Wno-fatal -Wno-UNUSEDPARAM
 
-.PHONY: all lint run misses $(BENCHES)
+.PHONY: all lint run misses $(BENCHES) $(addprefix rob_tb.,$(ROB_CASES))
 
 all: lint run
 
@@ -41,14 +43,27 @@ lint: $(BUILD)/invbuf_lvt.v
 
 run: $(BENCHES)
 
-$(BENCHES):
+$(SIMPLE_BENCHES):
 	@mkdir -p $(BUILD)
 	verilator $(VERILATOR_FLAGS) --top-module $@ -Mdir $(BUILD)/$@ -o $@ \
 	  $(COMMON) $(UNITS) tests/unit/top/$@.sv
 	$(BUILD)/$@/$@ +seed=$(SEED)
 
+$(BUILD)/rob_tb/rob_tb: $(COMMON) $(UNITS) tests/unit/top/rob_tb.sv tests/unit/top/Makefile
+	@mkdir -p $(BUILD)
+	verilator $(VERILATOR_FLAGS) --top-module rob_tb -Mdir $(BUILD)/rob_tb -o rob_tb \
+	  $(COMMON) $(UNITS) tests/unit/top/rob_tb.sv > $(BUILD)/rob_tb.build.log 2>&1 || { tail -n 30 $(BUILD)/rob_tb.build.log; exit 1; }
+
+rob_tb: $(addprefix rob_tb.,$(ROB_CASES))
+
+# every case runs on its own and passes only on its PASS line; the error limit lets a case go on past
+# a unit's assertion, which still fails it, so that the bench's own checks are reported as well
+$(addprefix rob_tb.,$(ROB_CASES)): rob_tb.%: $(BUILD)/rob_tb/rob_tb
+	@$(BUILD)/rob_tb/rob_tb +seed=$(SEED) +case=$* +verilator+error+limit+1000000 > $(BUILD)/rob_tb.$*.log 2>&1; \
+	  grep -E "^(ERROR|PASS|FAIL)|^rob_tb:|%Error" $(BUILD)/rob_tb.$*.log | head -n 40; \
+	  grep -q "^PASS $*" $(BUILD)/rob_tb.$*.log && ! grep -q "%Error" $(BUILD)/rob_tb.$*.log
+
 # known misses, listed in the report: expected to fail until the design changes
-misses: rsp_merge_tb rob_tb
+misses: rsp_merge_tb
 	! $(BUILD)/rsp_merge_tb/rsp_merge_tb +seed=$(SEED) +saturated
 	! $(BUILD)/rsp_merge_tb/rsp_merge_tb +seed=$(SEED) +drift
-	! $(BUILD)/rob_tb/rob_tb +seed=$(SEED) +release_reservation

@@ -14,11 +14,8 @@ module rsp_merge_tb;
   logic [POINTER_BITS-1:0] next [PARTITIONS];
   logic                    corrected [PARTITIONS];
   logic                    uncorrectable [PARTITIONS];
-  logic [TAG_BITS-1:0]     load_tag [2];
-  logic [5:0]              load_index [2];
   logic                    column_valid [2];
-  logic [TAG_BITS-1:0]     column_tag [2];
-  logic [5:0]              column_index [2];
+  logic [TAG_BITS:0]       column_word [2];
   logic [CELL_BITS-1:0]    column_data_n [2];
   logic [POINTER_BITS-1:0] column_next [2];
   logic                    column_corrected [2];
@@ -48,11 +45,8 @@ module rsp_merge_tb;
       .south_next(next[column + 2]),
       .south_corrected(corrected[column + 2]),
       .south_uncorrectable(uncorrectable[column + 2]),
-      .load_tag(load_tag[column]),
-      .load_index(load_index[column]),
       .column_valid(column_valid[column]),
-      .column_tag(column_tag[column]),
-      .column_index(column_index[column]),
+      .column_word(column_word[column]),
       .column_data_n(column_data_n[column]),
       .column_next(column_next[column]),
       .column_corrected(column_corrected[column]),
@@ -64,21 +58,6 @@ module rsp_merge_tb;
   end
 
   always #0.5555 clk = ~clk;
-
-  // tag table stand-in whose contents change every cycle, so an order index
-  // taken at any other time than the load is seen
-  logic [5:0] table_scramble = '0;
-  logic [5:0] loaded_index [2];
-
-  always_comb begin
-    for (int column = 0; column < 2; column++) begin
-      load_index[column] = 6'(load_tag[column]) ^ table_scramble ^ 6'(column);
-    end
-  end
-
-  always @(negedge clk) begin
-    table_scramble <= table_scramble + 6'd23;
-  end
 
   // knobs
   int unsigned spacing;
@@ -136,7 +115,6 @@ module rsp_merge_tb;
   logic                    bank_took;
   int unsigned             took_partition;
   logic [TAG_BITS-1:0]     took_tag;
-  logic [5:0]              took_index;
   logic [CELL_BITS-1:0]    took_data;
   logic [POINTER_BITS-1:0] took_next;
   logic                    took_corrected;
@@ -161,9 +139,6 @@ module rsp_merge_tb;
     end
     for (int partition = 0; partition < PARTITIONS; partition++) begin
       took[partition] = rst_n && valid[partition] && ready[partition];
-      if (took[partition]) begin
-        loaded_index[partition % 2] <= load_index[partition % 2];
-      end
       if (rst_n && !ready[partition]) begin
         low_run[partition]++;
         if (low_run[partition] > longest_low) begin
@@ -183,10 +158,11 @@ module rsp_merge_tb;
     if (bank_took && took_partition % 2 != column) begin
       $fatal(1, "rsp_merge_tb: column %0d delivered a response of partition %0d", column, took_partition);
     end
-    took_tag = column_tag[column];
-    took_index = column_index[column];
-    if (bank_took && took_index != loaded_index[column]) begin
-      $fatal(1, "rsp_merge_tb: column %0d holds order index %0d, loaded %0d", column, took_index, loaded_index[column]);
+    // word is {south, tag}
+    took_tag = column_word[column][TAG_BITS-1:0];
+    if (bank_took && column_word[column][TAG_BITS] != (took_partition >= 2)) begin
+      $fatal(1, "rsp_merge_tb: column %0d marks a response of partition %0d as south %0b", column, took_partition,
+             column_word[column][TAG_BITS]);
     end
     took_next = column_next[column];
     took_corrected = column_corrected[column];
