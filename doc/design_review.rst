@@ -273,6 +273,125 @@ no hang and confirmed that the case of S1 can no longer occur.
        empty output always has ``tm_cell_error`` low.
      - Bench runs with errors and empty dequeues in one run.
 
+Review of the 256-cell order buffer
+-----------------------------------
+
+For R15 the order buffer was rebuilt over all 256 words of the reorder
+banks, with 32 read tags for each channel that stay busy until the cell
+leaves. One reviewer who had no part in the change received the requirements
+and the changed reorder section (response merge, reorder buffer, and the
+miss flags and link returns of the queue engine) and worked the cases below
+through it. The extract ended in the middle of the queue engine's parking
+rules, so findings F2, F3, F4 and F6 were worked without the rest of that
+section. Where that section already answers a case, the table says so.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 30 22
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - test or run
+   * - F1
+     - high
+     - The first version sent returns through a 16-entry return queue that
+       held the bank writes back when nearly full. All eight partitions
+       returning a burst every four cycles give two responses a cycle
+       against one return, and a simulated burst of six responses a
+       partition held ``rsp_ready`` low for seven to eight cycles, past the
+       merges' two-cycle bound, so a lane FIFO could overflow.
+     - The tag table keeps each response's next pointer and error flag
+       with a response flag, as the 64-place design did, and a bank write
+       is never held back. The return is picked over the 256 flags in
+       three registered cycles.
+     - Reorder unit bench, responses on both banks in every cycle; the
+       merges' assertion in every bench run.
+   * - F2
+     - high
+     - A dequeue already in E2 when a link return is processed would clear
+       its carried waiting flag and overtake the parked dequeues of its
+       queue.
+     - None needed: the queue engine section keeps a queue waiting while it
+       has parked entries, and a dequeue in E2 at the return parks with the
+       bits that apply at its landing.
+     - Pipeline model (RETURN_SEES_PARKING); bench ``order``.
+   * - F3
+     - high
+     - A second resumed dequeue of a queue could read the same head as the
+       first when the first misses again.
+     - None needed: resumes of one queue run one at a time in age order,
+       and a resumed dequeue that misses again makes the remaining entries
+       wait again (queue engine section).
+     - Pipeline model; bench ``order`` and ``fills``.
+   * - F4
+     - high
+     - The oldest dequeue could be stuck behind a younger one that holds
+       E1 while it waits for a tag of a full channel.
+     - None needed: a dequeue that cannot make its read request waits in
+       the resolve buffer, which keeps one place for the oldest dequeue,
+       and the oldest is never a waiting parked dequeue (queue engine
+       section, Resolve buffer and the oldest dequeue).
+     - Message model with RESERVE_LAST_SLOT; reorder unit bench, one
+       channel's storage full; bench ``fills`` at 3500 cells.
+   * - F5
+     - high
+     - The section gave no reset behaviour, and a burst in flight at a core
+       reset could reach a stale tag table entry.
+     - None needed in the section: ``rst_n`` resets the core, every
+       ``rqk`` domain and the partitions together, for at least 27
+       ``clk_core`` cycles, and read lane beats are discarded during reset
+       and initialization (interface specification, Resets). The reorder
+       unit's flags, pointers and counts have synchronous resets.
+     - Bench ``resets`` in mid-traffic; reorder unit bench, reset in
+       mid-traffic.
+   * - F6
+     - medium
+     - The parked table's full flag could ignore dequeues already between
+       the port and the parking point.
+     - None needed: the queue engine counts them (a dequeue parks only with
+       a reserved place, by assertion).
+     - Every bench run (assertion in ``dequeue``).
+   * - F7
+     - medium
+     - An empty dequeue reusing an order entry could show the error flag of
+       the entry's previous cell.
+     - The resolve clears the entry's error flag, and the release reads it
+       only for a non-empty entry.
+     - Bench ``errors``; reorder unit bench, uncorrectable responses.
+   * - F8
+     - medium
+     - The change adds about 13,000 registers and readout cells to the
+       top, far past the estimate.
+     - Measured: the top synthesizes to 56,904 cells against 37,294 before
+       and the bar of 45,000, and the size item stays open with the units
+       that grew. No function is cut.
+     - Cell count by unit (Sizes in the specification).
+   * - F9
+     - low
+     - The return queue's head fed the 256-way tag table lookup in the pick
+       cycle.
+     - Gone with F1: the pick, the lookup and the return register are
+       three cycles, each from registers.
+     - Timing of the routed top.
+   * - F10
+     - medium
+     - The extract ended in the middle of the parking rules.
+     - The full queue engine section holds them; see F2 to F4 and F6.
+     - None.
+   * - F11
+     - low
+     - The column register stored the tag twice.
+     - The register holds the word alone (276 bits).
+     - Unit bench of the merge.
+   * - F12
+     - low
+     - The section did not say where the stored complement is inverted.
+     - None needed: the release register holds the complement and its
+       inverted outputs give the cell (Register polarity).
+     - Every bench run compares cell data.
+
 Results
 -------
 

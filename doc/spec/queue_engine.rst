@@ -501,7 +501,7 @@ reset has the reset in its gate's enable.
      - gated groups (bits)
      - gates
    * - ``tm_ingress``
-     - each enqueue buffer entry (265), each dequeue buffer entry (15)
+     - each enqueue buffer entry (265), each dequeue buffer entry (17)
      - 5
    * - ``alloc``
      - free-slot count (13, with reset)
@@ -515,9 +515,9 @@ reset has the reset in its gate's enable.
      - registered return (42), return to the table and dequeue (22)
      - 2
    * - ``dequeue``
-     - E2 (33), E3 (45), queue, order index and committed tail of each
-       parked entry (27), each resolve buffer entry (19), the copy of the
-       shown entry (19), ``trunc_queue`` (9, with reset)
+     - E2 (35), E3 (47), queue, order index and committed tail of each
+       parked entry (29), each resolve buffer entry (21), the copy of the
+       shown entry (21), ``trunc_queue`` (9, with reset)
      - 12
    * - ``init``
      - clear count (8, with reset), queue count (10, with reset), first

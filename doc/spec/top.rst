@@ -142,8 +142,8 @@ Response merge
 --------------
 
 Each column has one merge for its two partitions, north (channel m) and south
-(channel m + 4). The merge holds one column register (tag, word, cell, next
-pointer and the two error flags, 281 bits), which the bank selection of the
+(channel m + 4). The merge holds one column register (word, cell, next pointer
+and the two error flags, 276 bits), which the bank selection of the
 reorder buffer writes into its bank. A partition holds its own response
 until ``rsp_ready``, so the merge keeps no second copy. The column register is
 free when it is empty or is being written into the bank in the same cycle, and
@@ -223,8 +223,8 @@ cycle. The pending push holds the index at the tail, so
 ``order_full`` is registered and is high while the next state holds 256
 entries, the pending push included, and ``order_push`` only selects between
 comparisons prepared from registers. Every write to an entry is decoded from
-its index, and the queue field and the word field of each entry sit behind
-clock gates of their own. The queue field is written in time even for a
+its index, and the queue field and the empty and word fields of each entry
+sit behind clock gates of their own. The queue field is written in time even for a
 resolve in the cycle after ``order_push``, because the resolve is recorded a
 cycle later and the field is read only at the pointer return and at release.
 The later append adds no cycle to any path seen at the ports, and none of
@@ -245,10 +245,11 @@ or to the release pipeline.
      - resolve
    * - word ``{channel, tag}``
      - 8
-     - resolve of a non-empty dequeue
+     - resolve; not read for an empty entry
    * - error
      - 1
-     - return of the entry's pointer
+     - cleared by the resolve, set by the return of an uncorrectable
+       response
    * - ready
      - 1
      - resolve of an empty dequeue, or the return; cleared by release
@@ -653,7 +654,7 @@ the reset, so the reset reaches it while the gate would otherwise be closed.
        (286), read bus payload (14)
      - 10
    * - ``rsp_merge``, each of four
-     - column register (281)
+     - column register (276)
      - 1
    * - ``rob``
      - queue field (9) and word field (8) of each order entry, pending
