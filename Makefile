@@ -22,12 +22,21 @@ signoff-function:
 
 include $(PROJECT_DIR)/flow/celestite/celestite.mk
 
-# layout pictures for the documents, from the final GDS
-doc/images/channel_final.png: $(CHANNEL_RESULTS)/6_final.gds scripts/layout_picture.py
-	klayout -zz -r scripts/layout_picture.py -rd layout=$< -rd png=$@ -rd width=700
+# pictures of the placement for the documents, from the final DEF: cells
+# coloured by unit, macros and partitions grey, the partition's lane regions
+# outlined; the power grid and the fill are left out
+PICTURE_LEFS = $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7_tech_1x_201209.lef asap7sc7p5t_28_R_1x_220121a.lef \
+  asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef fakeregfile_128x64.lef fakeregfile_64x64.lef) \
+  $(CHANNEL_RESULTS)/channel.lef
 
-doc/images/celestite_final.png: $(CELESTITE_RESULTS)/6_final.gds scripts/layout_picture.py
-	klayout -zz -r scripts/layout_picture.py -rd layout=$< -rd png=$@ -rd width=900
+doc/images/channel_final.png: $(CHANNEL_RESULTS)/6_final.def scripts/placement_picture.py
+	klayout -zz -r scripts/placement_picture.py -rd def=$< -rd lefs="$(PICTURE_LEFS)" -rd png=$@ -rd width=700 -rd regions=1
+	rm -f $@.oas
+
+doc/images/celestite_final.png: $(CELESTITE_RESULTS)/6_final.def scripts/placement_picture.py
+	klayout -zz -r scripts/placement_picture.py -rd def=$< -rd lefs="$(PICTURE_LEFS)" -rd png=$@ -rd width=900 \
+	  -rd expand=u_queue_engine
+	rm -f $@.oas
 
 pictures: doc/images/channel_final.png doc/images/celestite_final.png
 
