@@ -120,10 +120,12 @@ $(CELESTITE_RESULTS)/5_1_grt.odb: $(CELESTITE_RESULTS)/4_cts.odb
 celestite-grt: $(CELESTITE_RESULTS)/5_1_grt.odb
 	$(call celestite_timing,5_1_grt,)
 
-# top: detailed routing and filler cells
-$(CELESTITE_RESULTS)/5_route.odb: $(CELESTITE_RESULTS)/5_1_grt.odb
+# top: detailed routing and filler cells, then the cleanup of what the
+# router left
+$(CELESTITE_RESULTS)/5_route.odb: $(CELESTITE_RESULTS)/5_1_grt.odb $(FLOW_DIR)/celestite/route_cleanup.tcl
 	rm -f $(CELESTITE_RESULTS)/5_2_* $(CELESTITE_RESULTS)/5_3_* $(CELESTITE_RESULTS)/5_route* $(CELESTITE_RESULTS)/6_*
 	$(CELESTITE_FLOW) route
+	$(CELESTITE_FLOW) run RUN_SCRIPT=$(FLOW_DIR)/celestite/route_cleanup.tcl RUN_LOG_NAME_STEM=5_4_route_cleanup
 
 celestite-route: $(CELESTITE_RESULTS)/5_route.odb
 

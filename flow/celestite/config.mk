@@ -56,7 +56,10 @@ export MACRO_ROWS_HALO_Y = 0.27
 export PDN_TCL = $(FLOW_DIR)/celestite/pdn.tcl
 
 # placement
-export PLACE_DENSITY = 0.55
+# the 256-place order buffer fills most of the strip east of the queue
+# tables; at 0.55 the router left 31 violations around reorder bank W and
+# the queue tables (run top-11), at 0.50 none (top-12)
+export PLACE_DENSITY = 0.50
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 # the top's own four chains follow the partitions' 32 at the ports; they are
