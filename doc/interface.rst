@@ -286,7 +286,7 @@ initialization. Afterwards:
   register is already occupied, and head/tail table conflicts).
 * An enqueue is accepted only with the slot for its successor already
   reserved, so ``tm_enq_ready`` counts that slot.
-* ``tm_deq_ready`` falls while the order buffer (64 outstanding dequeues),
+* ``tm_deq_ready`` falls while the order buffer (256 outstanding dequeues),
   the parked table (four dequeues of queues that wait on a link) or the
   resolve buffer (four dequeues whose read waits for a reorder slot or a
   window credit) is full, and for head/tail table conflicts. It may fall

@@ -216,10 +216,12 @@ every run.
        ``same_bank_write_requests``; the window as ``steady_start_ns`` and
        ``steady_end_ns`` for the power activity
    * - ``fills``
-     - as ``workload`` at fills of 512 and 1024 cells, read latency 16 on
-       every channel, 1200 cycles each, with a single-bit error in every
+     - as ``workload`` at fills of 512, 1024 and 2048 cells, then filled to
+       capacity and measured at 3500, read latency 16 on every channel,
+       3000 cycles each, with a single-bit error in every
        cell
-     - rate figures per fill; every codeword position corrected in some
+     - rate figures per fill (``fill512_`` to ``fill3500_``), each at
+       least 750 in and 750 out; every codeword position corrected in some
        channel (``single_error_positions_missing`` 0)
    * - ``one_queue``
      - one queue at full rate, then queues q and q+4 (one head/tail
@@ -248,7 +250,7 @@ every run.
        ``busy_bank_rounds``
    * - ``full``
      - read latency 16 on every channel and a single-bit error in every
-       cell; enqueue to capacity; one dequeue; the rate at a fill of 3500;
+       cell; enqueue to capacity; one dequeue;
        dequeue-heavy traffic with runs of
        four dequeues of one queue and half the heads in one channel; every
        head in the four channels of one reorder bank; parked dequeues
@@ -263,7 +265,7 @@ every run.
        queues is followed by a dequeue of its queue
      - exactly 3584 cells accepted before ``tm_enq_ready`` stays low for
        400 cycles; exactly one more after one dequeue; at least one
-       next-cycle case on the slowed channel; ``fill3500_`` rate figures;
+       next-cycle case on the slowed channel;
        every codeword position corrected in some channel
    * - ``errors``
      - 2000 cells with 6% planned damage of every kind, drained with runs
@@ -606,6 +608,46 @@ to the interface document, so no case can catch them:
 The tie rule of a response merge is not in that list. The reorder buffer
 restores the order, so only a partition refused for three cycles in a row
 with a burst behind could lose data, and no case has reached it.
+
+Unit benches of the reorder buffer
+----------------------------------
+
+``tests/unit/top/rob_tb.sv`` drives the reorder buffer alone and checks every
+output against a model of its own in every cycle: the order indexes,
+``order_full`` and ``oldest_index``, the read permissions and the tag taken,
+the bank writes and the bank selection, the return pick and every ``ret_*``
+field, and the release with its data and flags. Each case runs alone
+(``make -f tests/unit/top/Makefile run``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - what it sets up
+   * - ``one_channel``
+     - dequeues of one channel until younger ones stop at 31 tags and the
+       oldest takes the 32nd
+   * - ``all_channels``
+     - every channel full at once: 256 order places, 249 words in flight
+   * - ``parked``, ``empties``
+     - unresolved places ahead of resolved ones; empty dequeues among full
+       ones
+   * - ``uncorrectable``
+     - uncorrectable responses, their error flags at return and release
+   * - ``both_banks``
+     - responses on both banks in every cycle; ``rsp_ready`` low at most two
+       cycles in a row
+   * - ``release_order``, ``release_reservation``, ``mixes``, ``reset``
+     - in-order release against output credit, the reserved tag, random
+       mixes, and a reset in mid-traffic
+
+Eleven faults seeded into a copy of the RTL by
+``tests/cases/reorder_benches/faults.py`` each make these benches or the
+queue engine's fail. All 256 words cannot be in flight at once: only the
+oldest dequeue may take a channel's last tag, so at most one channel holds
+32 cells and the others 31. The return pick takes the lowest channel first
+and gives no bound on a return's wait; the longest seen was 218 cycles in the
+``both_banks`` burst.
 
 Checks seen to fail
 -------------------
