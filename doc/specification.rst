@@ -338,9 +338,32 @@ checks the row before routing.
 Sizes
 -----
 
-The estimates of the requirements are 24,000 cells for the partition and
-15,000 for the top plus its SRAMs. The top's listed units need about 5,600
-flops, and the SRAM input hold buffers and the repeaters of the cross-die
-buses add several thousand cells, so the top may reach 20,000 to 25,000
-cells after repair. The first synthesis and placement give the figures,
-which are recorded in the run table.
+The requirements estimated 24,000 cells for the partition and 15,000 for
+the top plus its SRAMs. The tables give the measured counts of synthesis,
+made by ``make channel-unit-counts`` and ``make celestite-unit-counts``,
+which synthesize with the modules kept and logic optimised across their
+borders, so that the cells of the flat netlist are counted unit by unit. The
+layout adds the clock trees, the hold and repair buffers and the taps (run
+table, cells column).
+
+The partition synthesizes to 14,564 cells at ``WINDOW_DEPTH`` 24, the top of
+its accepted range, and places at 17,437 (run ch-11), below the estimate.
+The window is the largest unit, with 5,616 cells.
+
+.. include:: sizes/channel_units.rst
+
+The top synthesizes to 56,931 cells with the partitions as black boxes. The
+design review (R12) put the listed units at about 5,600 flops; the top holds
+22,807 registers. The reorder buffer over all 256 words, which review
+finding R15 asked for, holds 13,859 of them: 256 order entries of 20 bits,
+a tag table of 256 entries of 30 bits and their flags, each read through
+256-way selections. Before that change (commit b6f3d02) the top had 37,294
+cells, 8,864 of them in ``rob``. The request spine's 2,719 registers hold a
+286-bit request for each channel. The size bar of sign-off (1.5 times the
+limit's 30,000) is missed and listed in ``signoff/pending``.
+
+.. include:: sizes/celestite_units.rst
+
+Before the change of the order buffer:
+
+.. include:: sizes/celestite_units_before.rst

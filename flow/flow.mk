@@ -42,6 +42,20 @@ channel-synth: $(CHANNEL_SYNTH)/channel.v
 $(CHANNEL_SYNTH)/channel.v: $(CHANNEL_RTL) $(CHANNEL_SDC) $(TOOLS_DIR)/synth.tcl
 	$(call synthesize,channel,$(CHANNEL_SDC),$(CHANNEL_SYNTH),$(CHANNEL_RTL),,,$(CHANNEL_UNGATED),wck0 wck1)
 
+# cells of the partition by unit, from a synthesis that keeps the modules
+CHANNEL_UNITS = $(CHANNEL_WORK)/units
+
+.PHONY: channel-unit-counts
+
+$(CHANNEL_UNITS)/channel.v: SYNTH_HIERARCHY = units
+$(CHANNEL_UNITS)/channel.v: $(CHANNEL_RTL) $(CHANNEL_SDC) $(TOOLS_DIR)/synth.tcl
+	$(call synthesize,channel,$(CHANNEL_SDC),$(CHANNEL_UNITS),$(CHANNEL_RTL),,,$(CHANNEL_UNGATED),wck0 wck1)
+
+channel-unit-counts: $(CHANNEL_UNITS)/channel.v $(CHANNEL_SYNTH)/channel.v $(PROJECT_DIR)/scripts/unit_counts.py
+	$(PYTHON) $(PROJECT_DIR)/scripts/unit_counts.py --top channel --netlist $(CHANNEL_UNITS)/channel.v \
+	  --flat $(CHANNEL_SYNTH)/channel.v --out $(CHANNEL_UNITS)/unit_counts.rst
+	cat $(CHANNEL_UNITS)/unit_counts.rst
+
 # a new netlist or new constraints start the layout again
 # the layout's constraints leave scan_en and test_mode free, so that repair
 # also fixes the shift paths, which sign-off then times in their own mode
