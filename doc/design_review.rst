@@ -468,7 +468,7 @@ Results
        registers; rates as for R2.
      - bench ``fills``
    * - S1, C2
-     - With RESERVE_LAST_SLOT off the message model deadlocks in 20 steps.
+     - With RESERVE_LAST_SLOT off the message model deadlocks in 21 steps.
        The model has the per-channel slots of the plan; the read tags of
        the changed reorder unit were reviewed, not model-checked.
      - message model; reorder unit bench

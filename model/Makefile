@@ -8,11 +8,12 @@ FAULT_FLAGS := --threads 1 --deadlock-detection stuttering
 CC_FLAGS := -std=c11 -O2 -mcx16
 TIME_LIMIT := 300
 
-# message model, also at one channel of six slots for the reorder-slot case
+# message model, also at one channel of six slots for the read-tag case
 ONE_CHANNEL := -e 's/^  CHANNELS: 2;/  CHANNELS: 1;/' -e 's/^  SLOTS: 3;/  SLOTS: 6;/' \
                -e 's/^  POINTERS: 5;/  POINTERS: 6;/' -e 's/^  MAX_CELLS: 3;/  MAX_CELLS: 4;/'
 
-MESSAGE_FAULTS := READ_WAITS_FOR_HOLD PARK_RECORDS_TAIL TRUNCATION_EMPTIES_PARKED TRUNCATE_ON_ERROR
+MESSAGE_FAULTS := READ_WAITS_FOR_HOLD PARK_RECORDS_TAIL TRUNCATION_EMPTIES_PARKED TRUNCATE_ON_ERROR \
+                  TAG_BUSY_UNTIL_RELEASE READY_AT_RETURN
 ONE_CHANNEL_FAULTS := RESERVE_LAST_SLOT
 PIPELINE_FAULTS := FORWARD_LINK_WRITE BYPASS_E2 ARBITRATE_BY_MACRO IN_ORDER_ADMISSION \
                    READ_WAITS_FOR_HOLD E2_WRITE_TAKES_RETURN RETURN_SEES_PARKING \

@@ -10,8 +10,9 @@ module rate_model;
   localparam int LINK_ENTRIES = 1024;
   localparam int WBUF_DEPTH = 6;
   localparam int PARKED_DEPTH = 4;
-  localparam int ORDER_DEPTH = 64;
-  localparam int ROB_SLOTS = 32;
+  localparam int ORDER_DEPTH = 256;
+  localparam int TAGS = 32;
+  localparam int RETURN_DEPTH = 16;
 
   // default timing
   localparam int T_RC = 10;
@@ -28,6 +29,8 @@ module rate_model;
   localparam int CREDIT_RETURN = 2;
   localparam int BURST = 4;
   localparam int RESPONSE_PATH = 8;
+  localparam int PICK_TO_RETURN = 2;
+  localparam int RETURN_TO_HEAD = 2;
 
   // run length
   localparam int WARM_CYCLES = 20000;
@@ -115,7 +118,7 @@ module rate_model;
   dequeue_op_t e2_dequeue;
   bit dequeue_first;
 
-  // parked table, order buffer, reorder slots
+  // parked table, order buffer, read tags
   int parked_queue[$];
   int parked_order[$];
   int resume_queue[$];
@@ -124,7 +127,12 @@ module rate_model;
   bit order_done[ORDER_DEPTH];
   bit order_cell[ORDER_DEPTH];
   int order_channel[ORDER_DEPTH];
-  int rob_free[CHANNELS];
+  int free_tags[CHANNELS];
+
+  // return queue, then the pick and return registers, then the head write in the queue engine
+  response_t return_queue[$];
+  response_t returns[$];
+  response_t link_returns[$];
 
   // requests waiting at the top
   int read_slot[CHANNELS][$];
@@ -231,7 +239,7 @@ module rate_model;
       end
       pool_count[c] = BANKS * SLOTS;
       bank_turn[c] = 0;
-      rob_free[c] = ROB_SLOTS;
+      free_tags[c] = TAGS;
       read_slot[c].delete();
       read_order[c].delete();
       read_link_queue[c].delete();
@@ -267,6 +275,9 @@ module rate_model;
     parked_queue.delete();
     parked_order.delete();
     resume_queue.delete();
+    return_queue.delete();
+    returns.delete();
+    link_returns.delete();
     order_base = 0;
     order_count = 0;
     spine.delete();
@@ -359,6 +370,7 @@ module rate_model;
     int channel;
     int oldest;
     int oldest_channel;
+    bit room;
     bit write_bus_busy;
     bit enqueue_stalls;
     bit take_enqueue;
@@ -367,24 +379,50 @@ module rate_model;
     int resume_entry;
     int port_dequeues;
 
-    // responses reach the reorder buffer; the link field ends a wait
-    for (int c = 0; c < CHANNELS; c++) begin
-      while (responses[c].size() > 0 && responses[c][0].arrival <= now) begin
-        response = responses[c].pop_front();
-        queue = response.link_queue;
-        order_done[order_slot(response.order)] = 1;
-        release_slot(response.slot);
-        if (queue >= 0) begin
-          head[queue] = next_pointer[response.slot];
-          resume_next(queue);
-        end
+    // a link return writes the head two cycles after ret_valid
+    while (link_returns.size() > 0 && link_returns[0].arrival <= now) begin
+      response = link_returns.pop_front();
+      head[response.link_queue] = next_pointer[response.slot];
+      resume_next(response.link_queue);
+    end
+
+    // ret_valid: the entry becomes ready and the slot goes back to its pool
+    while (returns.size() > 0 && returns[0].arrival <= now) begin
+      response = returns.pop_front();
+      order_done[order_slot(response.order)] = 1;
+      release_slot(response.slot);
+      if (response.link_queue >= 0) begin
+        response.arrival = now + RETURN_TO_HEAD;
+        link_returns.push_back(response);
+      end
+    end
+
+    // one pick a cycle from the return queue, of an entry written in an earlier cycle
+    room = RETURN_DEPTH - return_queue.size() >= 2;
+    if (return_queue.size() > 0 && return_queue[0].arrival <= now) begin
+      response = return_queue.pop_front();
+      response.arrival = now + PICK_TO_RETURN;
+      returns.push_back(response);
+    end
+
+    // each bank writes the oldest waiting response of its four channels, while the queue has room
+    for (int bank = 0; bank < 2 && room; bank++) begin
+      channel = -1;
+      for (int c = 0; c < CHANNELS; c++) begin
+        if ((c / 2) % 2 == bank && responses[c].size() > 0 && responses[c][0].arrival <= now
+            && (channel < 0 || responses[c][0].arrival < responses[channel][0].arrival)) channel = c;
+      end
+      if (channel >= 0) begin
+        response = responses[channel].pop_front();
+        response.arrival = now + 1;
+        return_queue.push_back(response);
       end
     end
 
     // cell output in acceptance order
     if (order_count > 0 && order_done[order_slot(order_base)]) begin
       if (order_cell[order_slot(order_base)]) begin
-        rob_free[order_channel[order_slot(order_base)]]++;
+        free_tags[order_channel[order_slot(order_base)]]++;
         delivered++;
       end
       order_done[order_slot(order_base)] = 0;
@@ -428,14 +466,14 @@ module rate_model;
       end
     end
 
-    // one read request a cycle, oldest first; the last reorder slot of a channel is kept for
-    // the oldest unreleased dequeue
+    // one read request a cycle, oldest first; the last free tag of a channel is kept for the
+    // oldest unreleased dequeue
     oldest = -1;
     oldest_channel = -1;
     for (int c = 0; c < CHANNELS; c++) begin
       if (read_slot[c].size() > 0 && window_credit[c] > 0
           && !(hold_valid[c] && hold_slot[c] == read_slot[c][0])
-          && (rob_free[c] > 1 || (rob_free[c] == 1 && read_order[c][0] == order_base))) begin
+          && (free_tags[c] > 1 || (free_tags[c] == 1 && read_order[c][0] == order_base))) begin
         if (oldest < 0 || read_order[c][0] < oldest) begin
           oldest = read_order[c][0];
           oldest_channel = c;
@@ -449,7 +487,7 @@ module rate_model;
       request.link_queue = read_link_queue[oldest_channel].pop_front();
       request.arrival = now + SPINE;
       window_credit[oldest_channel]--;
-      rob_free[oldest_channel]--;
+      free_tags[oldest_channel]--;
       spine.push_back(request);
     end
 
@@ -610,6 +648,10 @@ module rate_model;
     int start_hits;
     int start_misses;
     real hit_rate;
+    longint order_sum;
+    int order_max;
+    int tags_max;
+    int return_max;
     seed = 32'h1234_5678 + window_depth * 7919 + cells;
     reset_state(window_depth);
     prefill(cells);
@@ -617,6 +659,10 @@ module rate_model;
     delivered = 0;
     hits = 0;
     misses = 0;
+    order_sum = 0;
+    order_max = 0;
+    tags_max = 0;
+    return_max = 0;
     for (now = 0; now < WARM_CYCLES + MEASURE_CYCLES; now++) begin
       if (now == WARM_CYCLES) begin
         start_enqueued = enqueued;
@@ -626,13 +672,23 @@ module rate_model;
       end
       top_cycle(fill < cells + FILL_BAND, fill > cells - FILL_BAND);
       partition_cycle();
+
+      // occupancy of the reorder buffer over the measurement
+      if (now >= WARM_CYCLES) begin
+        order_sum += longint'(order_count);
+        order_max = order_count > order_max ? order_count : order_max;
+        return_max = return_queue.size() > return_max ? return_queue.size() : return_max;
+        for (int c = 0; c < CHANNELS; c++) tags_max = TAGS - free_tags[c] > tags_max ? TAGS - free_tags[c] : tags_max;
+      end
     end
     hit_rate = real'(hits - start_hits) / real'(hits - start_hits + misses - start_misses);
-    $display("RATE window_depth %0d fill %0d enq_per_kcycle %0d deq_per_kcycle %0d link_hit_rate %.3f",
-             window_depth, cells,
-             (enqueued - start_enqueued) * 1000 / MEASURE_CYCLES,
-             (delivered - start_delivered) * 1000 / MEASURE_CYCLES,
-             hit_rate);
+    $write("RATE window_depth %0d fill %0d enq_per_kcycle %0d deq_per_kcycle %0d link_hit_rate %.3f",
+           window_depth, cells,
+           (enqueued - start_enqueued) * 1000 / MEASURE_CYCLES,
+           (delivered - start_delivered) * 1000 / MEASURE_CYCLES,
+           hit_rate);
+    $display(" order_mean %.1f order_max %0d tags_max %0d return_max %0d",
+             real'(order_sum) / MEASURE_CYCLES, order_max, tags_max, return_max);
   endtask
 
   initial begin

@@ -34,10 +34,10 @@ slot also has a reference owner. The checks are listed below.
      - Per-queue order follows from the data check. Outputs leave in
        acceptance order and are checked again against the reference.
    * - unexpected messages
-     - A write, read, response, link return or release that the receiving
-       state does not expect fails an assertion (for example a response
-       into a free reorder slot, or a link return to a queue that is not
-       waiting).
+     - A write, read, response, pointer return, link return or release that
+       the receiving state does not expect fails an assertion (for example
+       a response or a pointer return for a free read tag, or a link return
+       to a queue that is not waiting).
    * - deadlock
      - A state with no move other than back to itself is an error. Every
        move that is not a port offer makes progress and the offers stop
@@ -52,10 +52,11 @@ Message model
 
 ``model/murphi/messages.m`` has rules for the enqueue and dequeue at the
 ports, the write and read requests with their credits, the holding
-register, the command issue in the partition with the response and slot
-release, the link-cache hit and miss, the link return, the uncorrectable
-response with its truncation, the parked dequeue and its resume, the
-reorder-slot allocation and the cell output. Every rule is atomic.
+register, the command issue in the partition with the response, the
+pointer return with the slot release and the link return, the link-cache
+hit and miss, the uncorrectable response with its truncation, the parked
+dequeue and its resume, the read-tag allocation and the release in order.
+Every rule is atomic.
 
 Slots are a symmetric set, and a slot's channel is chosen when it is
 allocated, by round robin over the channels with free slots. The link
@@ -63,6 +64,22 @@ cache holds the link of a cell until an enqueue evicts it. Which link an
 enqueue evicts is left free, which covers every eviction pattern of a
 direct-mapped cache. Each channel has one bank, so its window is a FIFO,
 and a read's response reaches the reorder buffer when the read is issued.
+
+The reorder buffer has the structure of the design at a smaller size.
+Every dequeue takes a place in the order buffer when it is accepted. A
+non-empty dequeue takes the lowest free read tag of its channel with its
+read request, and the tag stays busy until its entry is released. Only the
+oldest entry may take the last free tag of a channel. A response stores
+the cell in the word of its tag, which the release reads, and queues a
+pointer return for the tag. The pointer return finds the order index in
+the tag table, makes the entry ready, releases the slot and, when the miss
+flag of that index is set, clears it and returns the link to the queue of
+the entry. A dequeue that misses sets the miss flag of its own order index.
+Pointer returns are taken in any order, which includes the design's pick
+of the lowest responded tag. Order indices are counted from the
+oldest entry and move down by one at each release, so an index that
+outlived its entry would fall on the entry that takes its place, as with
+the circular index of the design.
 
 .. list-table::
    :header-rows: 1
@@ -73,19 +90,22 @@ and a read's response reaches the reorder buffer when the read is issued.
      - time
    * - ``messages``
      - 2 queues, 2 channels of up to 3 slots with 5 slots in all, link
-       cache of 1 entry, 2 reorder slots a channel, order buffer of 4,
-       parked table of 1, window of 1, write buffer of 1
-     - 14,985,482
-     - 214 s
+       cache of 1 entry, 2 read tags a channel, order buffer of 3, parked
+       table of 1, window of 1, write buffer of 1
+     - 4,311,488
+     - 79 s
    * - ``messages_one_channel``
      - as ``messages`` with 1 channel of 6 slots
-     - 3,386,918
-     - 74 s
+     - 1,348,488
+     - 37 s
 
-The second run exists because the reorder-slot case needs three dequeued
+The order buffer has one place more than a channel has tags. This is the
+smallest size at which younger dequeues can hold every tag of a channel
+while the oldest waits, and an order index is used again after three
+dequeues. The second run exists because that case needs three dequeued
 cells in one channel besides the two tails, one for the oldest dequeue and
-two for the younger ones that take both reorder slots, and the two-channel
-run cannot hold six slots within five minutes.
+two for the younger ones that take both tags, and the two-channel run
+cannot hold six slots within five minutes.
 
 Pipeline model
 ~~~~~~~~~~~~~~
@@ -122,12 +142,13 @@ The only stalls and bypasses are those listed under Decisions.
        window of 1, write buffer of 1 with its credit returned late in
        channel 0
      - 2,445,301
-     - 219 s
+     - 247 s
 
-The runs were made with ``make -C model``, which generates each checker
-with 4 threads, compiles it with ``gcc -O2 -mcx16``, and fails a run that
-finds an error, leaves a cover unreached or passes five minutes. Each run
-reached every cover. ``make -C model -j2`` runs two at a time.
+The figures are from one run of ``make -C model`` on the present models,
+which generates each checker with 4 threads, compiles it with
+``gcc -O2 -mcx16``, and fails a run that finds an error, leaves a cover
+unreached or passes five minutes. Each run reached every cover.
+``make -C model -j2`` runs two at a time.
 
 Decisions
 ~~~~~~~~~
@@ -219,13 +240,29 @@ under Counterexamples.
        return waits in its partition.
      - ``TRUNCATION_EMPTIES_PARKED``, ``TRUNCATE_ON_ERROR``
    * - ``rob``
-     - The dequeue pipeline does not stall for a reorder slot or a window
+     - The dequeue pipeline does not stall for a read tag or a window
        credit. A dequeue that cannot make its read request keeps its slot
        in its order-buffer entry, and the request is made from there. The
-       last free reorder slot of a channel goes only to the oldest
-       unreleased dequeue, whether the older dequeues wait for a link or
-       for a credit.
+       last free read tag of a channel goes only to the oldest unreleased
+       dequeue, whether the older dequeues wait for a link or for a
+       credit.
      - ``RESERVE_LAST_SLOT``
+   * - ``rob``
+     - A read tag is busy from the read request until its entry is
+       released, because the tag names the word that holds the cell until
+       then.
+     - ``TAG_BUSY_UNTIL_RELEASE``
+   * - ``rob``
+     - An entry with a cell becomes ready at its pointer return, not when
+       the cell is stored, so its tag and its order index are used again
+       only after the return that names them.
+     - ``READY_AT_RETURN``
+   * - ``link_cache``
+     - A miss sets the flag of its own order index, and a pointer return
+       applies its link only when the flag at its index is set. A miss
+       never finds its flag set, and an entry is never released with its
+       flag set.
+     -
    * - ``queue_table``
      - With arbitration by macro the register cache changes no outcome.
        The pipeline model checks at every E1 read that a hit returns the
@@ -274,7 +311,7 @@ output against the reference model.
        parks while A holds only X. An enqueue of A is accepted after it.
        When X's link returns, the parked dequeue compares with the current
        tail and takes the new cell, where it should be empty (message
-       model, 9 steps; pipeline model, 11 cycles).
+       model, 10 steps; pipeline model, 11 cycles).
      - Evict the link of a queue's only cell, dequeue it twice, enqueue
        one cell to the queue before the burst returns, and check that the
        second output is empty and a third dequeue gets the new cell.
@@ -283,7 +320,7 @@ output against the reference model.
        then A is enqueued again. X's burst is uncorrectable, so the head
        becomes the tail. The parked dequeue resumes against its recorded
        tail and takes the new tail slot as a cell (message model,
-       9 steps).
+       10 steps).
      - Inject a double-bit error into the burst of a cell whose link was
        evicted, with a parked dequeue of its queue and a later enqueue,
        and check that the parked dequeue returns empty and every slot is
@@ -291,19 +328,36 @@ output against the reference model.
    * - ``TRUNCATE_ON_ERROR``
      - The link of an uncorrectable burst is ignored, so the queue waits
        for ever, its next dequeue fills the parked table and the dequeue
-       port stops (message model, deadlock in 13 steps).
+       port stops (message model, deadlock in 14 steps).
      - As above without a parked dequeue, then dequeue the queue and
        check that the port keeps accepting and the queue returns empty.
    * - ``RESERVE_LAST_SLOT``
      - The oldest dequeue's read is held up (in the shortest case by the
        window credit) while two younger dequeues of the same channel make
-       their reads and take both reorder slots. Neither can leave before
-       the oldest, which can never make its read (one-channel run,
-       deadlock in 20 steps). A parked dequeue, whose channel is known
-       only when it resumes, meets the same case.
-     - Hold every free reorder slot of one channel with dequeues of other
+       their reads and take both read tags. Their cells return, but
+       neither can leave before the oldest, which can never take a tag
+       (one-channel run, deadlock in 21 steps). A parked dequeue, whose
+       channel is known only when it resumes, meets the same case.
+     - Hold every free read tag of one channel with dequeues of other
        queues behind a parked dequeue whose head is in that channel, and
        check that every output arrives.
+   * - ``TAG_BUSY_UNTIL_RELEASE``
+     - Two cells of queue A in channel 0 are dequeued. The pointer return
+       of the first read frees its tag, the second read takes the same
+       tag, and its response is written into the word that still holds
+       the first cell, which has not left (message model, 11 steps).
+     - Hold the cell output back and dequeue more than 32 cells of one
+       channel, then let the output go and check every cell.
+   * - ``READY_AT_RETURN``
+     - Queue A holds X and Y, and X's link is evicted. A dequeue of A
+       misses on X, and its entry becomes ready when the response is
+       stored. It is released before its pointer return, and its order
+       index leaves with the miss flag set, so the dequeue that takes the
+       index next would receive A's link (message model, 7 steps).
+     - Evict the link of a queue's head cell, dequeue it with the cell
+       output free, then dequeue 256 more so that its order index and tag
+       are used again, under an assertion that no entry is released while
+       its tag's response flag is set, and check every output.
    * - ``FORWARD_LINK_WRITE``
      - Slot T's link entry from an earlier life is still valid with T's
        tag. With queue A empty at T, enqueues of A at cycles t and t+1
@@ -361,12 +415,20 @@ What the models leave out
 
 The message model has one bank a channel, no bank timing or refresh, and
 credits that return when a request is issued. It delivers a response with
-its command, and its link cache is the free eviction described above. Its
-two-channel run has five slots, not six, to finish within five minutes.
+its command, takes the pointer returns in any order with no bound on their
+queue, and has no response merge and a cell output that is always ready.
+Its link cache is the free eviction described above. Both runs have an
+order buffer of three places, where the design has as many places as the
+channels have tags (four at this size), and the two-channel run has five
+slots, not six, to finish within five minutes. With ``ORDER_DEPTH`` set to
+4, the two-channel run found no error in 19,203,844 states but took
+394 s.
 
 The pipeline model puts both queues in one macro, so the case of two
-macros is not exercised. It has two cells at most and no reorder slots
-(reads wait only for window credit and the holding register). Only
+macros is not exercised. It has two cells at most and no read tags (reads
+wait only for window credit and the holding register). It keeps the miss
+flag in the order entry and finds the entry of a link return by the slot
+read, which names one entry just as the order index does. Only
 channel 0 returns its write-buffer credit late, which was needed to keep
 the run under five minutes. The cell output is always ready, and the read
 request leaves from the order buffer in the cycle after E2 rather than
@@ -384,11 +446,20 @@ holds the 512 linked lists, the pools with the allocator's channel and bank
 rotation, the 1024-entry direct-mapped link cache indexed by
 ``pointer[9:0]``, the E0 to E2 pipeline with arbitration by macro and in
 acceptance order, the holding registers, the parked table of four with
-its rules, the order buffer of 64, 32 reorder slots a channel with the
-last one reserved, and in each partition the window of ``WINDOW_DEPTH``
-with the oldest-first scheduler, six write-buffer entries, ``T_RC`` 10,
-``T_TA`` 2, ``T_WL`` 8, a read latency of 14 to 16 cycles, refresh every
-256 cycles, and at most one READ and one WRITE every four cycles.
+its rules, and in each partition the window of ``WINDOW_DEPTH`` with the
+oldest-first scheduler, six write-buffer entries, ``T_RC`` 10, ``T_TA`` 2,
+``T_WL`` 8, a read latency of 14 to 16 cycles, refresh every 256 cycles,
+and at most one READ and one WRITE every four cycles.
+
+Its reorder buffer has the order buffer of 256 places and 32 read tags a
+channel, each busy from the read request until its entry is released,
+with the last free tag of a channel kept for the oldest entry. Each bank
+writes one response a cycle, and one return is picked each cycle. The model
+keeps the returns in a first-in first-out queue of 16 entries, which never
+held more than 7, where the design keeps a response flag for each tag and
+picks the lowest; the entry becomes ready and the slot is released at
+``ret_valid``, three cycles after the bank write in the model and four in
+the design, and a link return reaches the head two cycles after that.
 
 It is a model, not the RTL. Its simplifications are:
 
@@ -397,6 +468,8 @@ It is a model, not the RTL. Its simplifications are:
   fill is within 16 cells of the target, and takes every output at once;
 * the spine takes 4 cycles to the window and credits 2 cycles back, and
   a burst reaches the reorder buffer 12 cycles after its first beat;
+* each bank takes the oldest waiting response of its four channels, in
+  place of the response merges' choice by refusal count;
 * one read request and one write request travel each cycle, and waiting
   reads are kept in one queue a channel, oldest first;
 * the register cache, the link-return buffer and its stalls, errors and
@@ -404,7 +477,9 @@ It is a model, not the RTL. Its simplifications are:
   a cycle ahead.
 
 Each case runs 20,000 cycles after the prefill and then measures over
-100,000 cycles.
+100,000 cycles. The figures below are from one run of ``make -C model
+rate``. The order buffer columns give the mean and the largest number of
+entries, and the last column the most tags that one channel held.
 
 .. list-table::
    :header-rows: 1
@@ -414,66 +489,105 @@ Each case runs 20,000 cycles after the prefill and then measures over
      - enqueues per 1000 cycles
      - dequeues per 1000 cycles
      - link hit rate
+     - order entries, mean
+     - order entries, most
+     - tags of a channel, most
    * - 8
-     - 512
-     - 820
-     - 820
-     - 0.715
-   * - 8
-     - 1024
-     - 815
-     - 815
-     - 0.536
-   * - 8
-     - 2048
-     - 817
-     - 817
-     - 0.354
-   * - 8
-     - 3500
-     - 815
-     - 815
-     - 0.245
-   * - 16
-     - 512
-     - 821
-     - 821
-     - 0.715
-   * - 16
-     - 1024
-     - 819
-     - 819
-     - 0.540
-   * - 16
-     - 2048
-     - 816
-     - 816
-     - 0.351
-   * - 16
-     - 3500
-     - 814
-     - 815
-     - 0.253
-   * - 24
      - 512
      - 818
-     - 818
+     - 817
      - 0.711
-   * - 24
+     - 52.8
+     - 107
+     - 21
+   * - 8
+     - 1024
+     - 816
+     - 816
+     - 0.536
+     - 55.7
+     - 104
+     - 23
+   * - 8
+     - 2048
+     - 815
+     - 815
+     - 0.355
+     - 57.2
+     - 105
+     - 23
+   * - 8
+     - 3500
+     - 813
+     - 813
+     - 0.253
+     - 58.2
+     - 115
+     - 23
+   * - 16
+     - 512
+     - 820
+     - 820
+     - 0.712
+     - 53.4
+     - 110
+     - 21
+   * - 16
      - 1024
      - 817
      - 817
-     - 0.539
+     - 0.541
+     - 55.0
+     - 104
+     - 23
+   * - 16
+     - 2048
+     - 813
+     - 813
+     - 0.352
+     - 57.7
+     - 118
+     - 25
+   * - 16
+     - 3500
+     - 812
+     - 812
+     - 0.251
+     - 57.5
+     - 108
+     - 22
+   * - 24
+     - 512
+     - 819
+     - 819
+     - 0.712
+     - 52.3
+     - 99
+     - 21
+   * - 24
+     - 1024
+     - 818
+     - 818
+     - 0.537
+     - 55.9
+     - 113
+     - 23
    * - 24
      - 2048
      - 815
      - 815
-     - 0.359
+     - 0.352
+     - 57.4
+     - 104
+     - 21
    * - 24
      - 3500
-     - 817
-     - 817
-     - 0.256
+     - 812
+     - 812
+     - 0.246
+     - 57.6
+     - 108
+     - 25
 
 The rate is set by the port arbitration, not by the window. Two random
 queues fall into one head/tail macro in a quarter of the cycles, and one
@@ -482,3 +596,12 @@ commands a cycle over 16 banks, so a window holds less than one request on
 average, and the model shows no fall of the rate at a depth of 8. The
 requirements expect five cells in eight cycles at that depth, so the
 bench's sustained workload at depth 8 is the test that decides.
+
+The order buffer holds about 58 entries on average and up to 118 at these
+rates, so a buffer of 64 places would be full at times, while no channel
+holds more than 25 of its 32 tags and the model's return queue never
+more than 7 of its 16 entries. The model predicts more than 800 dequeues per 1000
+cycles at 3500 cells held. The bench measured fewer at that fill before
+the order buffer grew to 256 places, and the model does not show that
+shortfall, so the bench's rate at 3500 cells is the test that decides
+there.

@@ -5,14 +5,16 @@ const
   POINTERS: 5;
   MAX_CELLS: 3;
   LINK_ENTRIES: 1;
-  ROB_SLOTS: 2;
-  ORDER_DEPTH: 4;
+  TAGS: 2;
+  ORDER_DEPTH: 3;
   PARKED_DEPTH: 1;
   WINDOW_CREDITS: 1;
   WBUF_CREDITS: 1;
 
   -- each switch turns off one rule of the protocol, to see a check fail
   RESERVE_LAST_SLOT: true;
+  TAG_BUSY_UNTIL_RELEASE: true;
+  READY_AT_RETURN: true;
   READ_WAITS_FOR_HOLD: true;
   PARK_RECORDS_TAIL: true;
   TRUNCATION_EMPTIES_PARKED: true;
@@ -22,7 +24,7 @@ type
   queue_t: scalarset(QUEUES);
   pointer_t: scalarset(POINTERS);
   channel_t: 0..CHANNELS-1;
-  rob_t: 0..ROB_SLOTS-1;
+  tag_t: 0..TAGS-1;
   order_t: 0..ORDER_DEPTH-1;
   order_count_t: 0..ORDER_DEPTH;
   window_count_t: 0..WINDOW_CREDITS;
@@ -31,7 +33,7 @@ type
 
   ownership_t: enum { FREE, TAIL, CELL, READING, LOST };
   request_kind_t: enum { WRITE, READ };
-  order_state_t: enum { PARKED, NEED_READ, READ_SENT, FILLED, EMPTY_DONE };
+  order_state_t: enum { PARKED, NEED_READ, READ_SENT, STORED, READY, EMPTY };
   wait_t: enum { IDLE, WAITING, RESUMING };
 
   request_t: record
@@ -39,7 +41,7 @@ type
     slot: pointer_t;
     queue: queue_t;
     next: pointer_t;
-    rob: rob_t;
+    tag: tag_t;
   end;
 
   held_write_t: record
@@ -59,13 +61,17 @@ type
     next: pointer_t;
   end;
 
+  return_t: record
+    valid: boolean;
+    uncorrectable: boolean;
+  end;
+
   order_entry_t: record
     queue: queue_t;
     state: order_state_t;
     slot: pointer_t;
     channel: channel_t;
-    rob: rob_t;
-    link_wanted: boolean;
+    tag: tag_t;
     recorded_tail: pointer_t;
     forced_empty: boolean;
     expect_empty: boolean;
@@ -93,10 +99,14 @@ var
   window_count: array[channel_t] of window_count_t;
   burst: array[pointer_t] of burst_t;
 
-  -- reorder unit
-  rob_busy: array[channel_t] of array[rob_t] of boolean;
+  -- reorder buffer and miss flags
   order: array[order_t] of order_entry_t;
   order_count: order_count_t;
+  tag_busy: array[channel_t] of array[tag_t] of boolean;
+  tag_index: array[channel_t] of array[tag_t] of order_t;
+  word: array[channel_t] of array[tag_t] of pointer_t;
+  returns: array[channel_t] of array[tag_t] of return_t;
+  miss: array[order_t] of boolean;
 
   -- reference
   owner: array[pointer_t] of ownership_t;
@@ -134,16 +144,22 @@ begin
   return window_count[c] < WINDOW_CREDITS & writes_in_window(c) < WBUF_CREDITS;
 end;
 
-function free_rob_slots(c: channel_t): 0..ROB_SLOTS;
-var n: 0..ROB_SLOTS;
+function free_tags(c: channel_t): 0..TAGS;
+var n: 0..TAGS;
 begin
   n := 0;
-  for r: rob_t do
-    if !rob_busy[c][r] then
+  for t: tag_t do
+    if !tag_busy[c][t] then
       n := n + 1;
     end;
   end;
   return n;
+end;
+
+function holds_tag(i: order_t): boolean;
+begin
+  return order[i].state = READ_SENT | order[i].state = STORED
+         | (order[i].state = READY & TAG_BUSY_UNTIL_RELEASE);
 end;
 
 function parked_count(): 0..ORDER_DEPTH;
@@ -207,7 +223,7 @@ begin
     assert h = order[i].expect_slot "dequeue took a cell out of queue order";
   end;
   if empty then
-    order[i].state := EMPTY_DONE;
+    order[i].state := EMPTY;
     if resumed & !has_parked(q) then
       wait[q] := IDLE;
     end;
@@ -222,12 +238,12 @@ begin
     head[q] := link[h].next;
     link[h].valid := false;
     undefine link[h].next;
-    order[i].link_wanted := false;
     if resumed & !has_parked(q) then
       wait[q] := IDLE;
     end;
   else
-    order[i].link_wanted := true;
+    assert !miss[i] "miss finds its miss flag set";
+    miss[i] := true;
     wait[q] := WAITING;
   end;
 end;
@@ -300,12 +316,19 @@ begin
     undefine hold[c].next;
     undefine window[c];
     window_count[c] := 0;
-    for r: rob_t do
-      rob_busy[c][r] := false;
+    for t: tag_t do
+      tag_busy[c][t] := false;
+      undefine tag_index[c][t];
+      undefine word[c][t];
+      returns[c][t].valid := false;
+      undefine returns[c][t].uncorrectable;
     end;
   end;
   undefine order;
   order_count := 0;
+  for i: order_t do
+    miss[i] := false;
+  end;
   next_channel := 0;
 end;
 
@@ -335,7 +358,7 @@ ruleset q: queue_t; n: pointer_t; evict: boolean; e: pointer_t do
       r.slot := t;
       r.queue := q;
       r.next := n;
-      undefine r.rob;
+      undefine r.tag;
       push_request(d, r);
     else
       hold[d].valid := true;
@@ -373,7 +396,7 @@ ruleset c: channel_t do
     r.slot := hold[c].slot;
     r.queue := hold[c].queue;
     r.next := hold[c].next;
-    undefine r.rob;
+    undefine r.tag;
     push_request(c, r);
     hold[c].valid := false;
     undefine hold[c].slot;
@@ -390,10 +413,10 @@ ruleset q: queue_t do
   var i: order_t;
   begin
     i := order_count;
+    assert !miss[i] "free order index with its miss flag set";
     order_count := order_count + 1;
     undefine order[i];
     order[i].queue := q;
-    order[i].link_wanted := false;
 
     if reference[q].count = 0 then
       order[i].expect_empty := true;
@@ -438,31 +461,32 @@ ruleset i: order_t do
   end;
 end;
 
--- read request with reorder slot
+-- read request with the lowest free tag of the channel
 ruleset i: order_t do
   rule "read request"
     i < order_count & order[i].state = NEED_READ
     & window_count[channel_of[order[i].slot]] < WINDOW_CREDITS
-    & free_rob_slots(channel_of[order[i].slot]) > 0
-    & (!RESERVE_LAST_SLOT | i = 0 | free_rob_slots(channel_of[order[i].slot]) > 1)
+    & free_tags(channel_of[order[i].slot]) > 0
+    & (!RESERVE_LAST_SLOT | i = 0 | free_tags(channel_of[order[i].slot]) > 1)
     & (!READ_WAITS_FOR_HOLD | !hold[channel_of[order[i].slot]].valid
        | hold[channel_of[order[i].slot]].slot != order[i].slot)
   ==>
-  var c: channel_t; r: request_t; slot: rob_t;
+  var c: channel_t; r: request_t; t: tag_t;
   begin
     c := channel_of[order[i].slot];
-    slot := 0;
-    while rob_busy[c][slot] do
-      slot := slot + 1;
+    t := 0;
+    while tag_busy[c][t] do
+      t := t + 1;
     end;
-    rob_busy[c][slot] := true;
+    tag_busy[c][t] := true;
+    tag_index[c][t] := i;
     order[i].channel := c;
-    order[i].rob := slot;
+    order[i].tag := t;
     order[i].state := READ_SENT;
 
     r.kind := READ;
     r.slot := order[i].slot;
-    r.rob := slot;
+    r.tag := t;
     undefine r.queue;
     undefine r.next;
     push_request(c, r);
@@ -474,7 +498,7 @@ ruleset c: channel_t; uncorrectable: boolean do
   rule "command issued"
     window_count[c] > 0 & (!uncorrectable | window[c][0].kind = READ)
   ==>
-  var r: request_t; i: order_t; found: boolean; q: queue_t;
+  var r: request_t; i: order_t; found: boolean;
   begin
     r := window[c][0];
     for k: 0..WINDOW_CREDITS-1 do
@@ -498,14 +522,16 @@ ruleset c: channel_t; uncorrectable: boolean do
     assert owner[r.slot] = READING "read of a slot that is not being read";
     assert !isundefined(burst[r.slot].next) "read issued before the write it must return";
 
-    -- response
-    assert rob_busy[c][r.rob] "response into a free reorder slot";
+    -- response into the tag's word, and its pointer return queued
+    assert tag_busy[c][r.tag] "response for a free tag";
+    assert isundefined(word[c][r.tag]) "response into a word that holds a cell";
+    assert !returns[c][r.tag].valid "response for a tag whose return is pending";
     found := false;
     for j: order_t do
       if j < order_count then
         if order[j].state = READ_SENT then
-          if order[j].channel = c & order[j].rob = r.rob then
-            assert !found "two dequeues on one reorder slot";
+          if order[j].channel = c & order[j].tag = r.tag then
+            assert !found "two dequeues on one tag";
             found := true;
             i := j;
           end;
@@ -514,22 +540,53 @@ ruleset c: channel_t; uncorrectable: boolean do
     end;
     assert found "response that no dequeue expects";
     assert order[i].slot = r.slot "response of another slot";
+    assert burst[r.slot].queue = order[i].queue "response of another queue's cell";
+    word[c][r.tag] := r.slot;
+    returns[c][r.tag].valid := true;
+    returns[c][r.tag].uncorrectable := uncorrectable;
+    if READY_AT_RETURN then
+      order[i].state := STORED;
+    else
+      order[i].state := READY;
+    end;
+  end;
+end;
+
+-- pointer return in any order, with its order index from the tag table
+ruleset c: channel_t; t: tag_t do
+  rule "pointer return"
+    returns[c][t].valid
+  ==>
+  var p: pointer_t; i: order_t; q: queue_t;
+  begin
+    assert tag_busy[c][t] "return of a free tag";
+    i := tag_index[c][t];
+    assert i < order_count "return to an order index with no entry";
+    assert holds_tag(i) & order[i].channel = c & order[i].tag = t
+      "return to another dequeue's order index";
+    p := order[i].slot;
     q := order[i].queue;
-    assert burst[r.slot].queue = q "response of another queue's cell";
-    order[i].state := FILLED;
+    if READY_AT_RETURN then
+      assert order[i].state = STORED "return to an entry with no stored cell";
+      order[i].state := READY;
+    end;
+    if !TAG_BUSY_UNTIL_RELEASE then
+      tag_busy[c][t] := false;
+      undefine tag_index[c][t];
+    end;
 
     -- slot release
-    assert owner[r.slot] = READING "release of a slot that is not being read";
-    assert !write_pending[r.slot] "slot released while a write to it is pending";
-    owner[r.slot] := FREE;
-    pool_free[r.slot] := true;
+    assert owner[p] = READING "release of a slot that is not being read";
+    assert !write_pending[p] "slot released while a write to it is pending";
+    owner[p] := FREE;
+    pool_free[p] := true;
 
-    -- link return
-    if order[i].link_wanted then
+    -- link return, matched by the miss flag of the order index
+    if miss[i] then
+      miss[i] := false;
       assert wait[q] = WAITING "link return to a queue that is not waiting";
-      assert head[q] = r.slot "link return to a queue whose head moved";
-      order[i].link_wanted := false;
-      if uncorrectable then
+      assert head[q] = p "link return to a queue whose head moved";
+      if returns[c][t].uncorrectable then
         if TRUNCATE_ON_ERROR then
           truncate(q, i);
           if has_parked(q) then
@@ -539,7 +596,7 @@ ruleset c: channel_t; uncorrectable: boolean do
           end;
         end;
       else
-        head[q] := burst[r.slot].next;
+        head[q] := burst[p].next;
         if has_parked(q) then
           wait[q] := RESUMING;
         else
@@ -547,28 +604,52 @@ ruleset c: channel_t; uncorrectable: boolean do
         end;
       end;
     end;
-    undefine channel_of[r.slot];
-    undefine burst[r.slot];
+    undefine channel_of[p];
+    undefine burst[p];
+    returns[c][t].valid := false;
+    undefine returns[c][t].uncorrectable;
   end;
 end;
 
--- cell output in acceptance order
+-- release of the oldest entry in acceptance order, which frees its tag
 rule "cell output"
-  order_count > 0 & (order[0].state = FILLED | order[0].state = EMPTY_DONE)
+  order_count > 0 & (order[0].state = READY | order[0].state = EMPTY)
 ==>
+var c: channel_t; t: tag_t;
 begin
-  if order[0].state = EMPTY_DONE then
+  assert !miss[0] "release of an entry whose miss flag is set";
+  if order[0].state = EMPTY then
     assert order[0].expect_empty "empty output where a cell was due";
   else
     assert !order[0].expect_empty "cell output where the queue was empty";
     assert order[0].slot = order[0].expect_slot "cell output out of queue order";
-    rob_busy[order[0].channel][order[0].rob] := false;
+    c := order[0].channel;
+    t := order[0].tag;
+    assert word[c][t] = order[0].slot "release reads another cell's word";
+    undefine word[c][t];
+    if TAG_BUSY_UNTIL_RELEASE then
+      assert tag_busy[c][t] & tag_index[c][t] = 0 "release of a cell whose tag names another entry";
+      tag_busy[c][t] := false;
+      undefine tag_index[c][t];
+    end;
   end;
   for k: 0..ORDER_DEPTH-2 do
     order[k] := order[k + 1];
+    miss[k] := miss[k + 1];
   end;
   undefine order[ORDER_DEPTH - 1];
+  miss[ORDER_DEPTH - 1] := false;
   order_count := order_count - 1;
+
+  -- indices count from the oldest entry, so a stale index falls on the entry that reuses its
+  -- place, as with the circular index of the buffer
+  for d: channel_t do
+    for u: tag_t do
+      if tag_busy[d][u] then
+        tag_index[d][u] := (tag_index[d][u] + ORDER_DEPTH - 1) % ORDER_DEPTH;
+      end;
+    end;
+  end;
 end;
 
 invariant "pool holds exactly the free slots"
@@ -591,6 +672,13 @@ invariant "link cache within its size"
 invariant "parked table within its size"
   parked_count() <= PARKED_DEPTH;
 
+invariant "a tag is busy exactly while its dequeue holds it"
+  forall c: channel_t do forall t: tag_t do
+    tag_busy[c][t] = exists i: order_t do
+      i < order_count & holds_tag(i) & order[i].channel = c & order[i].tag = t
+    end
+  end end;
+
 -- cases that the run must reach
 cover "dequeue parked"
   exists i: order_t do i < order_count & order[i].state = PARKED end;
@@ -609,11 +697,18 @@ cover "read waits behind a held write"
 
 cover "response ahead of an older dequeue"
   exists i: order_t do exists k: order_t do
-    i < k & k < order_count & order[k].state = FILLED & order[i].state != FILLED
+    i < k & k < order_count & order[k].state = READY & order[i].state != READY
   end end;
 
-cover "last reorder slot kept for the oldest dequeue"
+cover "last tag kept for the oldest dequeue"
   exists i: order_t do
     i > 0 & i < order_count & order[i].state = NEED_READ
-    & free_rob_slots(channel_of[order[i].slot]) = 1
+    & free_tags(channel_of[order[i].slot]) = 1
   end;
+
+cover "every tag of a channel busy"
+  exists c: channel_t do free_tags(c) = 0 end;
+
+cover "order buffer full with a return pending"
+  order_count = ORDER_DEPTH
+  & exists c: channel_t do exists t: tag_t do returns[c][t].valid end end;
