@@ -95,10 +95,10 @@ reason = "rst_n and presetn assert each reset synchronizer at once and are relea
 
 [[crossing]]
 scheme = "other"
-from = ["core_rst_n"]
+from = ["column_rst_n"]
 to = ["u_ch*.rst_n"]
 modes = ["func"]
-reason = "the synchronized core reset asserts each partition's lane reset synchronizers at once, and they release it through two rqk stages"
+reason = "the synchronized core reset, from the copy of the core reset register in each column, asserts each partition's lane reset synchronizers at once, and they release it through two rqk stages"
 
 [[crossing]]
 scheme = "static"

@@ -113,9 +113,10 @@ celestite-cts: $(CELESTITE_RESULTS)/4_cts.odb
 	$(call celestite_timing,4_cts,)
 
 # top: global routing, where layouts are judged before detailed routing
-$(CELESTITE_RESULTS)/5_1_grt.odb: $(CELESTITE_RESULTS)/4_cts.odb
+$(CELESTITE_RESULTS)/5_1_grt.odb: $(CELESTITE_RESULTS)/4_cts.odb $(FLOW_DIR)/celestite/grt_hold.tcl
 	rm -f $(CELESTITE_RESULTS)/5_* $(CELESTITE_RESULTS)/6_*
 	$(CELESTITE_FLOW) grt
+	$(CELESTITE_FLOW) run RUN_SCRIPT=$(FLOW_DIR)/celestite/grt_hold.tcl RUN_LOG_NAME_STEM=5_1_grt_hold
 
 celestite-grt: $(CELESTITE_RESULTS)/5_1_grt.odb
 	$(call celestite_timing,5_1_grt,)
