@@ -252,9 +252,8 @@ no hang and confirmed that the case of S1 can no longer occur.
        on one queue take two read round trips (about 70 cycles), in which
        dequeues at 0.75 a cycle fill the 64 order places and stall the
        port. The requirements describe 32 cells a channel.
-     - Open. A 128-entry order buffer would use every word of the banks
-       at no SRAM cost, for about 1,700 more flops over the reorder unit
-       and the queue engine's miss table.
+     - Closed by R15: the order buffer now spans all 256 words, with 32
+       read tags a channel.
      - Sustained workload at a prefill of 3500 cells, whose dequeue rate
        shows the margin.
    * - C2
@@ -272,6 +271,47 @@ no hang and confirmed that the case of S1 can no longer occur.
      - The release reads the error flag only for a non-empty entry, so an
        empty output always has ``tm_cell_error`` low.
      - Bench runs with errors and empty dequeues in one run.
+
+Review of the first full pass
+-----------------------------
+
+Two findings came from a reading of the first full pass, with the reorder
+change and the routed top of run top-07.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 30 22
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - test or run
+   * - R15
+     - high
+     - The order buffer had 64 places and used 64 of the 256 words of the
+       eight reorder macros, against 32 cells a channel. Two link misses in
+       a row on one queue take about 70 cycles, in which dequeues at 0.75 a
+       cycle fill the 64 places and stall the port: 744 out per 1000 cycles
+       at 3500 cells held.
+     - The order buffer spans all 256 words: 256 places, 32 read tags a
+       channel busy until the cell leaves, the last free tag of a channel
+       kept for the oldest dequeue; the selections start from registers.
+     - Message model at three places and two tags a channel; reorder unit
+       bench with one channel's storage full and with all channels full;
+       bench ``fills`` at 512, 1024, 2048 and 3500 cells.
+   * - R16
+     - medium
+     - Flat ``shift`` timing of the top missed hold by 13.3 ps at SS and
+       10.8 ps at FF on tester inputs, while the run with the partition
+       views passed, because the flat mean ``scan_clk`` arrival lay 56 ps
+       earlier.
+     - The flat mean counts the partitions' read lane registers, which the
+       ``rqk`` ports clock straight from the tester in shift and which the
+       views hide; the shift hold repair takes the tester inputs 60 ps
+       earlier.
+     - Flat timing in ``shift`` and ``func`` at SS and FF and the sign-off
+       slack check on one routed database.
 
 Review of the 256-cell order buffer
 -----------------------------------
@@ -469,8 +509,8 @@ Results
      - bench ``fills``
    * - S1, C2
      - With RESERVE_LAST_SLOT off the message model deadlocks in 21 steps.
-       The model has the per-channel slots of the plan; the read tags of
-       the changed reorder unit were reviewed, not model-checked.
+       The model has the read tags of the 256-place order buffer, busy until
+       release, at two tags a channel.
      - message model; reorder unit bench
    * - S4
      - Parked dequeues resume in order in the pipeline model, which gives
@@ -485,3 +525,19 @@ Results
      - The pointer step assertion passes on the lane code and fails on a
        code whose wrap changes three bits.
      - unit target ``gray_step``
+   * - R15, C1
+     - Fills of 512, 1024, 2048 and 3500 cells give 867 / 838, 843 / 819,
+       810 / 797 and 783 / 767 cells in / out per 1000 cycles; over seeds 1
+       to 6 the out rate at 3500 ranged 752 to 773. The reorder unit bench
+       holds one channel at 32 tags with younger dequeues stopped at 31, and
+       all channels full (249 words in flight). The message model passes at
+       three places and two tags a channel (4,311,488 states). The top grew
+       to 56,931 synthesized cells, over the size bar (open).
+     - bench ``fills`` (ch-12-signoff); reorder unit bench; message model
+   * - R16
+     - The flat ``scan_clk`` mean counts 3,904 read lane registers at a mean
+       of 93.3 ps among 47,216 (525.1 ps against 581.4 ps through the
+       views). With the tester inputs repaired after global routing, flat
+       ``shift`` hold passes by 34.8 ps at SS and 0.9 ps at FF, and flat
+       ``func`` by 34.8 and 13.3 ps.
+     - top-13, own script; sign-off slack of top-13

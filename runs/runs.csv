@@ -25,3 +25,11 @@ ch-09-signoff,2026-12-23,channel,sign-off,87.3,0.0,5.0,0,0,2925.5,17419,layout o
 ch-10-signoff,2026-12-23,channel,sign-off,70.2,0.0,7.0,0,0,2927.8,17437,tie cell per constant output; bench with the window order checks; SIGNOFF PASS with 26 checks; mutants 28 of 30 and 20 of 20; IR 0.47%
 top-06,2026-12-23,celestite,sign-off,37.9,0.0,13.7,0,0,10821,37264,three root padding cells; M8 and M9 straps 1.92 um at 6 um; runs ce-06 and ce-06d: LVS equiv rtl crossings DRC pass; IR 1.31%; flat insertion 596.4 ps at SS over the cap
 top-07,2026-12-23,celestite,sign-off,38.4,0.0,16.7,0,0,10729.1,37264,two root padding cells; whole signoff 28 passed; levels and record failed on stale pending rows only; IR 1.32%; DRC 0; mutants 86.7% and 75%; flat insertion 491.4 to 564.9 ps at SS
+ch-11,2026-12-23,channel,sign-off,70.2,0.0,7.0,0,0,2927.8,17437,die and core as fixed figures; layout as ch-10; whole signoff SIGNOFF PASS with 27 checks while the reorder change was in the work tree
+checks-03,2026-12-23,both,checks,-,-,-,-,-,-,-,the floorplan check holds both levels to the frozen die and the top to its strip and a utilization range; the new bad inputs fail it
+top-08,2026-12-23,celestite,detailed route,-18.2,-56.5,15.0,378,59,-,56904,first layout of the 256-place order buffer; spine pulled to the west end; the final extraction stopped on 14 shorts; setup misses at the partitions' rst_n after global routing
+top-09,2026-12-23,celestite,global route,-,-,-,39604,-,-,56931,spine held in x 255 to 335; the placer kept the order buffer out of the region and split it west and east; global routing failed
+top-10,2026-12-23,celestite,global route,-,-,-,61083,-,-,56931,spine held in x 283 to 313; the order buffer still split; stopped in global routing
+top-11,2026-12-23,celestite,detailed route,21.1,0.0,15.6,449,31,-,56931,no region; one core reset copy per column; 31 violations after routing and 9 shorts at extraction; the cleanup stage took them to 0 on this database
+top-12,2026-12-24,celestite,final,32.4,0.0,16.7,0,0,16714,107224,placement density 0.50; routed with no violation; sign-off slack and electrical pass (ce-12se: +70.8 ps setup and +15.6 ps hold); flat shift hold -18.3 ps at SS and ca output hold -3.5 ps at FF in the own checks
+top-13,2026-12-24,celestite,final,32.0,0.0,16.3,0,0,16882,109046,top-12 with hold repair of the traffic manager inputs and command outputs after global routing (1822 buffers); every own timing check passes

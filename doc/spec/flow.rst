@@ -67,6 +67,14 @@ clock tree stays short and its outputs match. A region holds its registers
 at half density, is at least as wide as its pins plus 2 um and at most one
 fifth of the die less 1 um, and is a whole number of rows high.
 
+.. image:: ../images/channel_final.png
+   :alt: placed partition, cells coloured by unit, lane regions outlined
+
+The picture shows the placed partition of run ch-11 (``make pictures``), with
+the write buffer (red) in the west half, the window (green) in the centre,
+the response path (blue) in the east half and the four lane regions outlined
+at the south edge.
+
 .. list-table:: Lane regions, run ch-08
    :header-rows: 1
 
