@@ -60,9 +60,11 @@ Clocks
    * - clock
      - expectation
    * - ``clk_core``
-     - 900 MHz from the chip PLL. The block's insertion delay is built to a
-       mean of about 550 ps and at most 595 ps to every flop and SRAM,
-       which the PHY and traffic manager trees balance to.
+     - 900 MHz from the chip PLL. The block's insertion delay is built to
+       at most 595 ps to every flop and SRAM, which the PHY and traffic
+       manager trees balance to. Measured flat on the routed block (run
+       top-13): 492.0 to 568.0 ps at SS (mean 527.2 ps) and 296.0 to
+       342.2 ps at FF (mean 316.4 ps).
    * - ``chN_rqkL``
      - forwarded by the PHY with each read lane; no relation to
        ``clk_core`` or to the other lanes is assumed
@@ -113,3 +115,15 @@ The static IR drop inside the block is held to 2.5% of the supply, 0.5%
 inside each partition and 2.0% in the top. The analysis takes the SRAMs at
 2.5 mW for each 128x64 macro and 1.5 mW for each 64x64 macro, and the
 logic at the power of the sustained workload.
+
+The SRAMs have typical timing and power views only, so every figure that
+rests on them (their paths, their share of the power and of the IR drop) is
+an estimate.
+
+Open items
+----------
+
+The items that ``signoff/pending`` lists are open in the delivered block. At
+this writing it holds one: the top's synthesized cell count of 56,931 is
+over the sign-off size bar of 45,000, after the order buffer grew to all 256
+reorder words; no function is cut.

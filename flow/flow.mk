@@ -176,7 +176,10 @@ endef
 channel-views-placed: $(CHANNEL_RESULTS)/3_place.odb
 	$(call channel_views,3_place,)
 
-channel-views: $(CHANNEL_RESULTS)/6_final.odb
+# the LEF stands for the four views, which one recipe writes
+channel-views: $(CHANNEL_RESULTS)/channel.lef
+
+$(CHANNEL_RESULTS)/channel.lef: $(CHANNEL_RESULTS)/6_final.odb $(FLOW_DIR)/common/write_views.tcl
 	$(call channel_views,6_final,6_final.spef)
 
 # channel: the netlist of a saved stage against the RTL, with scan held off

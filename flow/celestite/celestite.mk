@@ -145,7 +145,10 @@ CELESTITE_VIEW_TYP_LIBS = $(CHANNEL_RESULTS)/channel_typ.lib $(CELESTITE_MACRO_L
 
 .PHONY: celestite-views handoff
 
-celestite-views: $(CELESTITE_RESULTS)/6_final.odb
+# the LEF stands for the four views, which one recipe writes
+celestite-views: $(CELESTITE_RESULTS)/celestite.lef
+
+$(CELESTITE_RESULTS)/celestite.lef: $(CELESTITE_RESULTS)/6_final.odb $(FLOW_DIR)/common/write_views.tcl
 	sed -e '/^set_driving_cell/d' $(CELESTITE_SDC) > $(CELESTITE_VIEW_SDC)
 	for corner in slow typ fast; do \
 	  $(CELESTITE_FLOW) run RUN_SCRIPT=$(FLOW_DIR)/common/write_views.tcl RUN_LOG_NAME_STEM=6_final_views_$$corner \
@@ -154,10 +157,13 @@ celestite-views: $(CELESTITE_RESULTS)/6_final.odb
 	done
 
 # hand-off: GDS, LEF, Liberty a corner, netlist, SPEF and the constraints of
-# each mode, for the partition and the top
+# each mode, for the partition and the top, with the lane report, the scan
+# chains, the bump sites and a manifest of every file
 HANDOFF_DIR = $(BUILD_DIR)/handoff
+HANDOFF_RUNS ?= unnamed
 
-handoff: channel-views celestite-views
+handoff: $(CHANNEL_RESULTS)/channel.lef $(CELESTITE_RESULTS)/celestite.lef
+	rm -rf $(HANDOFF_DIR)
 	for level in channel celestite; do \
 	  results=$$([ $$level = channel ] && echo $(CHANNEL_RESULTS) || echo $(CELESTITE_RESULTS)); \
 	  mkdir -p $(HANDOFF_DIR)/$$level; \
@@ -168,5 +174,14 @@ handoff: channel-views celestite-views
 	    $(HANDOFF_DIR)/$$level/; \
 	  cp $(PROJECT_DIR)/constraints/$$level.func.sdc $(PROJECT_DIR)/constraints/$$level.shift.sdc $(HANDOFF_DIR)/$$level/; \
 	done
-	cp $(PROJECT_DIR)/runs/lanes.rst $(HANDOFF_DIR)/
-	ls -l $(HANDOFF_DIR)/*
+	cp $(CELESTITE_REPORTS)/3_scan_chains.txt $(HANDOFF_DIR)/celestite/scan_chains.txt
+	cp $(CHANNEL_REPORTS)/3_scan_chains.txt $(HANDOFF_DIR)/channel/scan_chains.txt
+	cp $(FLOW_DIR)/celestite/bumps.toml $(HANDOFF_DIR)/celestite/
+	cp $(PROJECT_DIR)/runs/lanes.rst $(PROJECT_DIR)/runs/clocks.rst $(HANDOFF_DIR)/
+	cd $(HANDOFF_DIR) && { \
+	  echo "commit $$(git -C $(PROJECT_DIR) rev-parse HEAD)"; \
+	  echo "runs $(HANDOFF_RUNS)"; \
+	  find . -type f ! -name manifest.txt | sort | while read -r file; do \
+	    echo "$$file $$(stat -c %s "$$file") $$(sha256sum < "$$file" | cut -d' ' -f1)"; \
+	  done; } > manifest.txt
+	cat $(HANDOFF_DIR)/manifest.txt
