@@ -124,6 +124,6 @@ Open items
 ----------
 
 The items that ``signoff/pending`` lists are open in the delivered block. At
-this writing it holds one: the top's synthesized cell count of 56,931 is
+this writing it holds one: the top's synthesized cell count of 56,901 is
 over the sign-off size bar of 45,000, after the order buffer grew to all 256
 reorder words; no function is cut.

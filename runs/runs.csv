@@ -33,3 +33,5 @@ top-10,2026-12-23,celestite,global route,-,-,-,61083,-,-,56931,spine held in x 2
 top-11,2026-12-23,celestite,detailed route,21.1,0.0,15.6,449,31,-,56931,no region; one core reset copy per column; 31 violations after routing and 9 shorts at extraction; the cleanup stage took them to 0 on this database
 top-12,2026-12-24,celestite,final,32.4,0.0,16.7,0,0,16714,107224,placement density 0.50; routed with no violation; sign-off slack and electrical pass (ce-12se: +70.8 ps setup and +15.6 ps hold); flat shift hold -18.3 ps at SS and ca output hold -3.5 ps at FF in the own checks
 top-13,2026-12-24,celestite,final,32.0,0.0,16.3,0,0,16882,109046,top-12 with hold repair of the traffic manager inputs and command outputs after global routing (1822 buffers); every own timing check passes
+ch-12-signoff,2026-12-24,channel,sign-off,70.2,0.0,7.0,0,0,2927.8,17437,layout of ch-11 with the final RTL and bench (256-place order buffer, fills at 512 to 3500); SIGNOFF PASS with 27 checks; figures in runs/signoff.csv
+top-13-signoff,2026-12-24,celestite,sign-off,52.9,0.0,15.3,0,0,16961,109046,whole signoff: 24 passed; sdc exceptions clocks constrained timed out in their audit session after 60 minutes; size open at 56901 synthesized cells

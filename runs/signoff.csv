@@ -3,64 +3,62 @@ celestite,bench_apb_channel_write_wait_states,5
 celestite,bench_apb_read_wait_states,3
 celestite,bench_bank_hazard_next_cycle,14
 celestite,bench_bank_hazard_rounds,14
-celestite,bench_bank_heavy_deq_per_kcycle,493
+celestite,bench_bank_heavy_deq_per_kcycle,525
 celestite,bench_busy_bank_rounds,14
-celestite,bench_channel_heavy_deq_per_kcycle,188
+celestite,bench_channel_heavy_deq_per_kcycle,135
 celestite,bench_corrected_reads,53
-celestite,bench_cycles,6246
-celestite,bench_deq_per_kcycle,793
+celestite,bench_cycles,6241
+celestite,bench_deq_per_kcycle,786
 celestite,bench_deq_to_read_cycles,7
-celestite,bench_enq_per_kcycle,807
-celestite,bench_fill1024_deq_per_kcycle,820
-celestite,bench_fill1024_enq_per_kcycle,873
-celestite,bench_fill3500_deq_per_kcycle,744
-celestite,bench_fill3500_enq_per_kcycle,775
-celestite,bench_fill512_deq_per_kcycle,856
-celestite,bench_fill512_enq_per_kcycle,866
-celestite,bench_follow_hazard_pairs,87
+celestite,bench_enq_per_kcycle,804
+celestite,bench_fill1024_deq_per_kcycle,819
+celestite,bench_fill1024_enq_per_kcycle,843
+celestite,bench_fill2048_deq_per_kcycle,797
+celestite,bench_fill2048_enq_per_kcycle,810
+celestite,bench_fill3500_deq_per_kcycle,767
+celestite,bench_fill3500_enq_per_kcycle,783
+celestite,bench_fill512_deq_per_kcycle,838
+celestite,bench_fill512_enq_per_kcycle,867
+celestite,bench_follow_hazard_pairs,196
 celestite,bench_held_read_rounds,5
 celestite,bench_init_cycles,583
 celestite,bench_lane_errors,8
 celestite,bench_lost_cells,82
-celestite,bench_next_cycle_pairs,322
-celestite,bench_one_macro_deq_per_kcycle,396
-celestite,bench_one_macro_enq_per_kcycle,446
-celestite,bench_one_queue_deq_per_kcycle,931
-celestite,bench_one_queue_enq_per_kcycle,987
+celestite,bench_next_cycle_pairs,392
+celestite,bench_one_macro_deq_per_kcycle,398
+celestite,bench_one_macro_enq_per_kcycle,440
+celestite,bench_one_queue_deq_per_kcycle,824
+celestite,bench_one_queue_enq_per_kcycle,996
 celestite,bench_refresh_gap_interval20,328
 celestite,bench_refresh_gap_interval32,1189
 celestite,bench_same_bank_write_pairs,0
-celestite,bench_same_bank_write_requests,215
+celestite,bench_same_bank_write_requests,232
 celestite,bench_same_cycle_pairs,12
 celestite,bench_single_error_positions_fewest_channel,288
 celestite,bench_single_error_positions_missing,0
-celestite,bench_six_queue_deq_per_kcycle,522
-celestite,bench_six_queue_enq_per_kcycle,577
-celestite,bench_slow_channel_cases,6
-celestite,bench_slow_channel_enq_per_kcycle,303
+celestite,bench_six_queue_deq_per_kcycle,523
+celestite,bench_six_queue_enq_per_kcycle,571
+celestite,bench_slow_channel_cases,4
+celestite,bench_slow_channel_enq_per_kcycle,390
 celestite,bench_steady_end_ns,6674
 celestite,bench_steady_start_ns,3341
-celestite,bench_tester_clock_cells,30
+celestite,bench_tester_clock_cells,21
 celestite,bench_truncations,29
-celestite,bench_truncations_after_cached_rounds,30
-celestite,bench_two_queue_deq_per_kcycle,648
-celestite,bench_two_queue_enq_per_kcycle,687
+celestite,bench_truncations_after_cached_rounds,31
+celestite,bench_two_queue_deq_per_kcycle,745
+celestite,bench_two_queue_enq_per_kcycle,689
 celestite,bench_uncorrectable_reads,62
 celestite,bench_undecided_truncations,15
 celestite,bench_write_ahead_rounds,12
-celestite,cell_area_um2,10729.1
+celestite,cell_area_um2,16960.9
 celestite,core_area_um2,88816.7
 celestite,die_area_um2,89515.5
-celestite,excepted_endpoints,532
-celestite,exceptions,12
-celestite,hold_slack_ns,0.016688
-celestite,max_delays_ns,1.111
+celestite,hold_slack_ns,0.01534
 celestite,period_ns,1.111
-celestite,power_mw,205.767
-celestite,setup_slack_ns,0.038439
-celestite,synth_cells,37264
-celestite,timed_endpoints,65353
-celestite,wire_length_um,982745
+celestite,power_mw,211.165
+celestite,setup_slack_ns,0.052945
+celestite,synth_cells,56901
+celestite,wire_length_um,1.23585e+06
 channel,bench_apb_channel_write_wait_states,5
 channel,bench_apb_read_wait_states,3
 channel,bench_bank_hazard_next_cycle,14

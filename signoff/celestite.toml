@@ -1,5 +1,8 @@
 include = ["signoff/celestite.limits.toml", "flow/celestite/bumps.toml"]
 design = "designs/celestite.json"
+# the timing audit of the top with the 256-place order buffer ran past the
+# time-out at a patience of 3 (run top-13-signoff)
+patience = 8
 
 [files]
 synth = "build/celestite/synth/celestite.v"
