@@ -35,3 +35,4 @@ top-12,2026-12-24,celestite,final,32.4,0.0,16.7,0,0,16714,107224,placement densi
 top-13,2026-12-24,celestite,final,32.0,0.0,16.3,0,0,16882,109046,top-12 with hold repair of the traffic manager inputs and command outputs after global routing (1822 buffers); every own timing check passes
 ch-12-signoff,2026-12-24,channel,sign-off,70.2,0.0,7.0,0,0,2927.8,17437,layout of ch-11 with the final RTL and bench (256-place order buffer, fills at 512 to 3500); SIGNOFF PASS with 27 checks; figures in runs/signoff.csv
 top-13-signoff,2026-12-24,celestite,sign-off,52.9,0.0,15.3,0,0,16961,109046,whole signoff: 24 passed; sdc exceptions clocks constrained timed out in their audit session after 60 minutes; size open at 56901 synthesized cells
+top-13b-signoff,2026-12-24,celestite,sign-off,52.9,0.0,15.3,0,0,16961,109046,whole signoff with patience 8 on the top-13 layout: SIGNOFF OPEN with 28 passed; open: size at 56901 synthesized cells

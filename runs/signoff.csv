@@ -53,11 +53,15 @@ celestite,bench_write_ahead_rounds,12
 celestite,cell_area_um2,16960.9
 celestite,core_area_um2,88816.7
 celestite,die_area_um2,89515.5
+celestite,excepted_endpoints,526
+celestite,exceptions,12
 celestite,hold_slack_ns,0.01534
+celestite,max_delays_ns,1.111
 celestite,period_ns,1.111
 celestite,power_mw,211.165
 celestite,setup_slack_ns,0.052945
 celestite,synth_cells,56901
+celestite,timed_endpoints,106916
 celestite,wire_length_um,1.23585e+06
 channel,bench_apb_channel_write_wait_states,5
 channel,bench_apb_read_wait_states,3

@@ -48,3 +48,22 @@ the partition's ``req_in`` credit reset, a pool macro's read enable stuck
 high, the merge's ``load_south`` tie flag, a ``tm_ingress`` order mask bit,
 and in control logic ``apb_regs`` core read data load and ``rsp_out``'s lane
 pop. They are listed, not yet covered by new tests.
+
+Repeat with a patience of 8 (run top-13b-signoff)
+-------------------------------------------------
+
+The whole run was repeated on the same layout with ``patience = 8``, with
+the landing checks beside it for its first 23 minutes. The audit session
+took 70 minutes and all four of its checks passed:
+
+.. code-block:: text
+
+   PASS  exceptions   3 of 3 items passed, 5102 s
+   PASS  clocks       13 of 13 items passed, 5103 s
+   PASS  constrained  19 of 19 items passed, 5104 s
+   PASS  sdc          38 of 38 items passed, 5106 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        5 of 5 items passed, 0 s
+   SIGNOFF OPEN celestite (not signed off): 28 passed; open: size; not applicable: frozen, antenna, rebuilt, faults, record
+
+The top is therefore open only on its size (``signoff/pending``).
