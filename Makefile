@@ -66,11 +66,14 @@ checks-timing:
 	$(MAKE) -k -f tools/checks_sta.mk sta-checks
 
 # every level from a clean checkout to GDS and its views, the sign-off
-# command on each, and the project's own checks
+# command on each, and the project's own checks; SIGNOFF_ARGS=--record
+# renews runs/signoff.csv from a release build
+SIGNOFF_ARGS ?=
+
 signoff:
 	$(MAKE) channel-final
 	$(MAKE) channel-views
 	$(MAKE) celestite-final
-	signoff run signoff/channel.toml
-	signoff run signoff/celestite.toml
+	signoff run signoff/channel.toml $(SIGNOFF_ARGS)
+	signoff run signoff/celestite.toml $(SIGNOFF_ARGS)
 	$(MAKE) checks
