@@ -162,20 +162,31 @@ $(CELESTITE_RESULTS)/celestite.lef: $(CELESTITE_RESULTS)/6_final.odb $(FLOW_DIR)
 HANDOFF_DIR = $(BUILD_DIR)/handoff
 HANDOFF_RUNS ?= unnamed
 
-handoff: $(CHANNEL_RESULTS)/channel.lef $(CELESTITE_RESULTS)/celestite.lef
+# netlists with the physical-only cells and supply pins, for the chip's LVS
+$(CHANNEL_RESULTS)/channel_physical.v: $(CHANNEL_RESULTS)/6_final.odb $(FLOW_DIR)/common/write_physical_netlist.tcl
+	$(CHANNEL_FLOW) run RUN_SCRIPT=$(FLOW_DIR)/common/write_physical_netlist.tcl RUN_LOG_NAME_STEM=6_final_physical
+
+$(CELESTITE_RESULTS)/celestite_physical.v: $(CELESTITE_RESULTS)/6_final.odb $(FLOW_DIR)/common/write_physical_netlist.tcl
+	$(CELESTITE_FLOW) run RUN_SCRIPT=$(FLOW_DIR)/common/write_physical_netlist.tcl RUN_LOG_NAME_STEM=6_final_physical
+
+handoff: $(CHANNEL_RESULTS)/channel.lef $(CELESTITE_RESULTS)/celestite.lef $(CHANNEL_RESULTS)/channel_physical.v \
+  $(CELESTITE_RESULTS)/celestite_physical.v
 	rm -rf $(HANDOFF_DIR)
 	for level in channel celestite; do \
 	  results=$$([ $$level = channel ] && echo $(CHANNEL_RESULTS) || echo $(CELESTITE_RESULTS)); \
 	  mkdir -p $(HANDOFF_DIR)/$$level; \
 	  cp $$results/6_final.gds $(HANDOFF_DIR)/$$level/$$level.gds; \
 	  cp $$results/6_final.v $(HANDOFF_DIR)/$$level/$$level.v; \
+	  cp $$results/$${level}_physical.v $(HANDOFF_DIR)/$$level/; \
 	  cp $$results/6_final.spef $(HANDOFF_DIR)/$$level/$$level.spef; \
 	  cp $$results/$$level.lef $$results/$${level}_slow.lib $$results/$${level}_typ.lib $$results/$${level}_fast.lib \
 	    $(HANDOFF_DIR)/$$level/; \
 	  cp $(PROJECT_DIR)/constraints/$$level.func.sdc $(PROJECT_DIR)/constraints/$$level.shift.sdc $(HANDOFF_DIR)/$$level/; \
 	done
-	cp $(CELESTITE_REPORTS)/3_scan_chains.txt $(HANDOFF_DIR)/celestite/scan_chains.txt
-	cp $(CHANNEL_REPORTS)/3_scan_chains.txt $(HANDOFF_DIR)/channel/scan_chains.txt
+	$(CHANNEL_FLOW) run RUN_SCRIPT=$(FLOW_DIR)/common/write_scan_list.tcl RUN_LOG_NAME_STEM=6_final_scan_list \
+	  SCAN_LIST=$(HANDOFF_DIR)/channel/scan_chains.txt
+	$(CELESTITE_FLOW) run RUN_SCRIPT=$(FLOW_DIR)/common/write_scan_list.tcl RUN_LOG_NAME_STEM=6_final_scan_list \
+	  SCAN_LIST=$(HANDOFF_DIR)/celestite/scan_chains.txt SCAN_PARTITION_LIST=$(HANDOFF_DIR)/channel/scan_chains.txt
 	cp $(FLOW_DIR)/celestite/bumps.toml $(HANDOFF_DIR)/celestite/
 	cp $(PROJECT_DIR)/runs/lanes.rst $(PROJECT_DIR)/runs/clocks.rst $(HANDOFF_DIR)/
 	cd $(HANDOFF_DIR) && { \
