@@ -109,8 +109,43 @@ sta-lanes: $(STA_TOP_INPUTS)
 	$(call sta_table,lanes,$(STA_DIR)/lanes_*.rows,$(PROJECT_DIR)/runs/lanes.rst) || failed=1; \
 	exit $$failed
 
+# the top's hand-off views in a wrapper against the flat top, with the same
+# port budgets. At each corner the flat session runs first, and its mean
+# insertion of clk_core and pclk is the outside trees' latency in the others.
+# The flat top is timed a second time with the layout's own parasitics, from
+# which the views were written, to tell the model from the extraction.
+STA_VIEWS_DIR ?= $(STA_DIR)/views
+STA_VIEWS_WRAPPER = $(STA_VIEWS_DIR)/celestite_wrapper.v
+STA_VIEWS_TABLE ?= $(PROJECT_DIR)/runs/views.rst
+STA_VIEW_LEF ?= $(STA_TOP_RESULTS)/celestite.lef
+STA_VIEW_LIB_slow ?= $(STA_TOP_RESULTS)/celestite_slow.lib
+STA_VIEW_LIB_fast ?= $(STA_TOP_RESULTS)/celestite_fast.lib
+
+# $(call sta_wrapped,script,corner,mode,rows file)
+sta_wrapped = STA_CORNER=$(2) STA_MODE=$(3) STA_WRAPPER=$(STA_VIEWS_WRAPPER) STA_VIEW_LEF=$(STA_VIEW_LEF) \
+  STA_VIEW_LIB=$(STA_VIEW_LIB_$(2)) STA_SDC=$(PROJECT_DIR)/constraints/celestite.$(3).sdc \
+  STA_VIEWS_LATENCY=$(STA_VIEWS_DIR)/views_flat_$(2).rows STA_RUN='$(STA_RUN)' STA_ROWS=$(4) \
+  $(STA_SESSION) $(STA_SCRIPTS)/$(1).tcl > $(basename $(4)).log 2>&1; status=$$?; tail -n 1 $(basename $(4)).log
+
+# $(call sta_flat_layout,script,corner,mode,rows file)
+sta_flat_layout = STA_VIEWS_TOP_SPEF=$(STA_TOP_RESULTS)/6_final.spef STA_VIEWS_BLOCK_SPEF=$(STA_CHANNEL_RESULTS)/6_final.spef \
+  STA_VIEWS_LATENCY=$(STA_VIEWS_DIR)/views_flat_$(2).rows $(call sta_flat,$(1),$(2),$(3),$(4))
+
+.PHONY: sta-views-test
+
+sta-views-test:
+	@[ "$(STA_TOP_STAGE)" = 6_final ] || { echo "views_test: FAIL, the top is not routed"; exit 1; }; \
+	mkdir -p $(STA_VIEWS_DIR); rm -f $(STA_VIEWS_DIR)/views_*.rows $(STA_VIEWS_DIR)/views_*.log; failed=0; \
+	tclsh $(STA_SCRIPTS)/views_wrapper.tcl $(STA_TOP_NETLIST) $(STA_VIEWS_WRAPPER) || exit 1; \
+	$(foreach corner,$(STA_CORNERS),\
+	  $(call sta_step,sta_flat,views_test,$(corner),func,$(STA_VIEWS_DIR)/views_flat_$(corner).rows) \
+	  $(call sta_step,sta_flat_layout,views_test,$(corner),func,$(STA_VIEWS_DIR)/views_layout_$(corner).rows) \
+	  $(call sta_step,sta_wrapped,views_test,$(corner),func,$(STA_VIEWS_DIR)/views_wrapper_$(corner).rows)) \
+	tclsh $(STA_SCRIPTS)/views_table.tcl $(STA_VIEWS_TABLE) $(STA_VIEWS_DIR)/views_*.rows || failed=1; \
+	exit $$failed
+
 # one session alone, for the cases that must fail
-# make -f tools/checks_sta.mk sta-session STA_SCRIPT=lane_report STA_LEVEL=partition|views|flat STA_SESSION_ROWS=FILE
+# make -f tools/checks_sta.mk sta-session STA_SCRIPT=lane_report STA_LEVEL=partition|views|flat|wrapped STA_SESSION_ROWS=FILE
 STA_SCRIPT ?= flat_timing
 STA_LEVEL ?= partition
 STA_SESSION_CORNER ?= slow
