@@ -3,7 +3,7 @@ BUILD_DIR ?= $(PROJECT_DIR)/build
 
 include $(PROJECT_DIR)/flow/flow.mk
 
-.PHONY: all bench model lint ci-flow early signoff-function signoff checks checks-scan checks-reset checks-timing
+.PHONY: all bench model lint ci-flow early signoff-function signoff checks checks-scan checks-reset checks-timing views-test
 
 all: channel-place
 
@@ -64,6 +64,11 @@ checks-reset: $(CHANNEL_FINAL_NETLIST) $(CELESTITE_FINAL_NETLIST)
 
 checks-timing:
 	$(MAKE) -k -f tools/checks_sta.mk sta-checks
+
+# the top's LEF and Liberty in a wrapper, timed against the flat top at SS
+# and FF with the same port budgets; a test of the views, table in runs/views.rst
+views-test:
+	$(MAKE) -f tools/checks_sta.mk sta-views-test
 
 # every level from a clean checkout to GDS and its views, the sign-off
 # command on each, and the project's own checks; SIGNOFF_ARGS=--record
