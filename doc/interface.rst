@@ -373,6 +373,14 @@ The minimum covers two synchronizer stages and the reset pipeline to the
 channel partitions in the slowest clock. The ``rqk`` clocks must run during
 ``rst_n``.
 
+In ``test_mode`` the core runs on ``scan_clk`` and the lanes leave reset
+with ``rst_n`` itself. A READ burst whose beats are still due when
+``rst_n`` rises would then be taken by the lanes with no READ outstanding,
+so in ``test_mode`` ``rst_n`` must be held low for 27 ``scan_clk`` cycles
+(270 ns) while a READ may be in flight, because the longest read (16
+cycles and four beats) then ends inside the reset. With no READ
+outstanding, 30 ns is enough there too.
+
 While ``rst_n`` is low or initialization is running:
 
 * ``tm_enq_ready``, ``tm_deq_ready`` and ``tm_cell_valid`` are low;

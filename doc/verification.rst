@@ -229,7 +229,11 @@ every run.
      - rate figures per case, order within the queue
    * - ``order``
      - after initialization the queues 0, 128, 256 and 384 (and the next
-       three) enqueued back to back; one cell for every queue, then one
+       three) enqueued back to back; one cell for every queue; three
+       rounds in which, with ``tm_cell_ready`` low, 36 to 38 heads of one
+       channel are dequeued until its read tags run out, then a second
+       dequeue of the first of those queues, now empty, and an enqueue of
+       it, after zero to two other enqueues; then one
        channel set to ``T_RC`` 31 and ``T_TA`` 15 while the heads there
        are dequeued at full rate beside enqueues aimed at it, then every
        enqueue to an empty queue there followed by a dequeue of its
@@ -247,7 +251,8 @@ every run.
      - READ within 8 cycles of the dequeue's acceptance edge
        (``FIGURE deq_to_read_cycles``); at least one same-cycle and one
        next-cycle case reached; ``held_read_rounds`` and
-       ``busy_bank_rounds``
+       ``busy_bank_rounds``; the held dequeue of an empty queue outputs
+       empty
    * - ``full``
      - read latency 16 on every channel and a single-bit error in every
        cell; enqueue to capacity; one dequeue;
@@ -292,11 +297,14 @@ every run.
        reset; then random ``TIMING``, ``BASE`` (one near the 2^20 wrap)
        and ``REF_INTERVAL`` under traffic with register reads alongside;
        last, ``test_mode`` high with ``scan_en`` low, every clock port
-       driven by one 10 ns waveform, a core reset and traffic
+       driven by one 10 ns waveform, a core reset and traffic, then for
+       each channel in turn a 30 ns ``rst_n`` (three cycles) in the cycle
+       after a WRITE there, with enqueues only
      - values read back; slverr exactly on unmapped addresses; reset
        values after ``rst_n``; in ``test_mode`` the ports ready after the
        reset, taken in their first ready cycle, cells delivered and
-       registers read
+       registers read; no ``wrL_en`` after the short resets until a new
+       WRITE
    * - ``resets``
      - ``rst_n`` alone for 30 ns in mid-traffic with STATUS reads through
        reset and initialization; ``presetn`` alone for 30 ns in
@@ -576,29 +584,45 @@ The cases below were added for the classes that earlier runs left alive.
    * - age matrix, eligibility and same-bank blocking of the window
      - the window cases and WRITE-ahead rounds of ``order``, the slowed
        phases of ``full``, the bank order and read target checks
+   * - reset of the write sequencer's delay line (top mutant 95)
+     - the 30 ns resets under ``scan_clk`` in ``apb``, each right after a
+       WRITE, with the write lanes checked after them
+   * - order of an enqueue held behind a dequeue of its queue, once the
+       entry's mask is registered (top mutant 19)
+     - the held dequeue rounds of ``order``, where the output of the
+       empty queue is compared with the model
 
 Some mutants change nothing that the ports can show while the inputs keep
 to the interface document, so no case can catch them:
 
-* lane 0's empty flag, its synchronized write pointer and its FIFO depth
-  check: the common read pointer moves only when both lanes hold a beat,
-  and the data of lane 0 is already in its FIFO two ``clk_core`` edges
-  after lane 1's pointer moved, because the lanes are within one cycle.
+* lane 0's empty flag (top mutant 91), its synchronized write pointer and
+  its FIFO depth check: the common read pointer moves only when both
+  lanes hold a beat, and the data of lane 0 is already in its FIFO two
+  ``clk_core`` edges after lane 1's pointer moved, because the lanes are
+  within one cycle.
   A stage of lane 0's pointer synchronizer held at its reset value
   (partition mutant 2) makes lane 0 look empty for a cycle in mid-burst
   with one beat held. The pop then waits for the next beat of the burst,
   which always comes, and the response leaves a cycle later, which no
   port check can see;
-* the first stage of an ``rqk`` reset synchronizer left unreset, or its
-  ``test_mode`` select stuck: the lane leaves reset one or two ``rqk``
-  edges apart, while no beat can arrive until initialization has ended;
-* a missing reset of the write sequencer's delay line or of the
-  partition's credit registers: ``rst_n`` lasts at least 27 cycles, and
-  the delay line (18 stages) and the credit pulses empty themselves first;
-* a pool macro's read enable stuck high: its output is used only in the
-  cycle after an enabled read;
-* the early load of the bridge's read data register on a channel access:
-  it is loaded again before the acknowledge;
+* the first stage of an ``rqk`` reset synchronizer left unreset
+  (partition mutant 13), or its ``test_mode`` select stuck (top mutant
+  102): the lane leaves reset one or two ``rqk`` edges apart. In
+  functional operation no beat can arrive then, because the reset of at
+  least 27 cycles outlasts the longest read (16 cycles and four beats),
+  and in ``test_mode`` the first stage is bypassed. A stuck select shows
+  only under ``scan_clk``, where the 30 ns reset lasts three cycles and a
+  burst in flight arrives after it. The unchanged design then builds a
+  response from that burst with no READ outstanding, so such a case fails
+  with or without the mutant (see Not covered);
+* a missing reset of the partition's write-buffer credit register (top
+  mutant 7): the partition is held in reset for at least two
+  ``clk_core`` cycles, also under ``scan_clk``, and the release pulse
+  that the register would carry over is cleared by the first of them;
+* a pool macro's read enable stuck high (top mutant 8): its output is
+  used only in the cycle after an enabled read;
+* the early load of the bridge's read data register on a channel access
+  (top mutant 90): it is loaded again before the acknowledge;
 * in-bank order between a READ and another request for a different
   slot, which neither data nor the bank order of WRITEs shows;
 * the age of entries 22 and 23 kept when entry 22 is written (top mutant
@@ -607,7 +631,10 @@ to the interface document, so no case can catch them:
 
 The tie rule of a response merge is not in that list. The reorder buffer
 restores the order, so only a partition refused for three cycles in a row
-with a burst behind could lose data, and no case has reached it.
+with a burst behind could lose data, and no case has reached it. With the
+tie always given to the north partition (top mutant 14), the merge's unit
+testbench passes as well (seeds 1 to 3), so its bound of two cycles does
+not rest on the alternation either.
 
 Unit benches of the reorder buffer
 ----------------------------------
@@ -681,5 +708,12 @@ Not covered
   ``TIMING`` or ``BASE`` with traffic in flight.
 * The ``rqk`` clocks stopping, and lanes of one channel more than one
   cycle apart.
+* A READ burst in flight across a 30 ns ``rst_n`` under ``scan_clk``.
+  A trial of this case failed on the unchanged design: the lanes leave
+  reset with ``rst_n`` and take the rest of the burst, and an assertion in
+  ``rsp_out`` fails because the burst has no READ outstanding. The
+  interface document's Resets section now asks for 27 ``scan_clk``
+  cycles in ``test_mode`` while a READ may be in flight, and the short
+  resets of ``apb`` run with enqueues only.
 * A READ of a bank before the data of an earlier WRITE to it has arrived,
   which random timing avoids.

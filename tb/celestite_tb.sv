@@ -728,6 +728,10 @@ module celestite_tb;
       u_tm.add_step(STEP_ENQUEUE, queue);
     end
     wait_steps(3000);
+    settle();
+    for (int round = 0; round < 3; round++) begin
+      held_dequeue_round(36 + round, round);
+    end
     fill_window();
     all_queues();
     set_traffic(0, 0, 100, -1, 1 << 30);
@@ -881,6 +885,66 @@ module celestite_tb;
     u_tm.add_step(STEP_DEQUEUE, queue);
     wait_outputs();
     write_ahead_rounds++;
+  endtask
+
+  // With the cell output stopped, the heads of one channel are dequeued
+  // until its read tags run out and the dequeue pipeline stops. A second
+  // dequeue of the first queue, now empty, then waits in the port buffer,
+  // and the enqueue of that queue behind it must not overtake it. The
+  // enqueues in between move it to each entry of the enqueue buffer.
+  task automatic held_dequeue_round(int heads, int shift);
+    int counts [8];
+    int channel;
+    int chosen [$];
+    int start;
+    int queue;
+    counts = '{default: 0};
+    for (queue = 0; queue < 512; queue++) begin
+      for (int index = 0; index < 8; index++) begin
+        if (u_tm.head_in_channels(queue, 1 << index)) begin
+          counts[index]++;
+        end
+      end
+    end
+    channel = 0;
+    for (int index = 1; index < 8; index++) begin
+      if (counts[index] > counts[channel]) begin
+        channel = index;
+      end
+    end
+    start = random.below(512);
+    for (int step = 0; step < 512 && chosen.size() < heads; step++) begin
+      queue = (start + step) % 512;
+      if (queue_length(queue) == 1 && u_tm.head_in_channels(queue, 1 << channel)) begin
+        chosen.push_back(queue);
+      end
+    end
+    if (chosen.size() < heads) begin
+      fail($sformatf("only %0d heads of single cells in channel %0d for a held dequeue", chosen.size(), channel));
+      return;
+    end
+
+    u_tm.cell_ready_percent = 0;
+    foreach (chosen[index]) begin
+      u_tm.add_step(STEP_DEQUEUE, chosen[index]);
+    end
+    for (int index = 0; index < shift; index++) begin
+      u_tm.add_step(STEP_ENQUEUE, chosen[1 + index]);
+    end
+    u_tm.add_step(STEP_DEQUEUE, chosen[0]);
+    u_tm.add_step(STEP_ENQUEUE, chosen[0]);
+    wait_cycles(200);
+    u_tm.cell_ready_percent = 100;
+    wait_outputs();
+
+    // one cell back in every queue
+    for (queue = 0; queue < 512; queue++) begin
+      if (queue_length(queue) == 0) begin
+        u_tm.add_step(STEP_ENQUEUE, queue);
+      end
+    end
+    wait_steps(1000);
+    settle();
   endtask
 
   // With one fresh cell in every queue, most head links are cached. One
@@ -1564,7 +1628,7 @@ module celestite_tb;
     logic [31:0] value;
     bit error;
     logic [11:0] unmapped [$];
-    start_run(45000.0);
+    start_run(110000.0);
 
     // reset values
     expect_register(REG_ID, ID_VALUE);
@@ -1722,6 +1786,38 @@ module celestite_tb;
     if (u_tm.cell_count == cells_before) begin
       fail("no cell came out under scan_clk in test_mode");
     end
+
+    // Minimum resets in mid-traffic, each one cycle after a WRITE of the
+    // next channel. Dequeues stay off, because a READ burst still in flight
+    // would reach the lanes after so short a reset.
+    settle();
+    for (int channel = 0; channel < 8; channel++) begin
+      tester_reset_after_write(channel);
+    end
+  endtask
+
+  // Under scan_clk the 30 ns reset lasts three cycles, fewer than the 18
+  // stages of the write delay line, so a WRITE issued just before it must
+  // not reach the lanes after it.
+  task automatic tester_reset_after_write(int channel);
+    int waited;
+    int queue;
+    set_traffic(100, 0, 100, -1, 1 << 30);
+    waited = 0;
+    while (ca_cmd[channel] !== CMD_WRITE && waited < 2000) begin
+      @(negedge clk_core);
+      waited++;
+    end
+    if (waited >= 2000) begin
+      fail($sformatf("no WRITE on channel %0d under scan_clk", channel));
+    end
+    pulse_rst_n();
+    queue = random.below(512);
+    u_tm.force_dequeue(queue);
+    wait_ready(INIT_LIMIT + 50);
+    wait_cycles(2);
+    check_first_transfers();
+    wait_cycles(20);
   endtask
 
   // STATUS reads from a core reset until the first one without slverr
