@@ -158,7 +158,9 @@ $(CELESTITE_RESULTS)/celestite.lef: $(CELESTITE_RESULTS)/6_final.odb $(FLOW_DIR)
 
 # hand-off: GDS, LEF, Liberty a corner, netlist, SPEF and the constraints of
 # each mode, for the partition and the top, with the lane report, the scan
-# chains, the bump sites and a manifest of every file
+# chains, the bump sites and a manifest of every file; the constraints are
+# written to stand alone, with the budgets' reference pins of this layout and
+# the top's clk_core budgets against the outside trees' balance point
 HANDOFF_DIR = $(BUILD_DIR)/handoff
 HANDOFF_RUNS ?= unnamed
 
@@ -181,7 +183,13 @@ handoff: $(CHANNEL_RESULTS)/channel.lef $(CELESTITE_RESULTS)/celestite.lef $(CHA
 	  cp $$results/6_final.spef $(HANDOFF_DIR)/$$level/$$level.spef; \
 	  cp $$results/$$level.lef $$results/$${level}_slow.lib $$results/$${level}_typ.lib $$results/$${level}_fast.lib \
 	    $(HANDOFF_DIR)/$$level/; \
-	  cp $(PROJECT_DIR)/constraints/$$level.func.sdc $(PROJECT_DIR)/constraints/$$level.shift.sdc $(HANDOFF_DIR)/$$level/; \
+	done
+	for mode in func shift; do \
+	  $(CHANNEL_FLOW) run RUN_SCRIPT=$(FLOW_DIR)/common/write_handoff_sdc.tcl RUN_LOG_NAME_STEM=6_final_handoff_$$mode \
+	    HANDOFF_SDC=$(PROJECT_DIR)/constraints/channel.$$mode.sdc HANDOFF_OUT=$(HANDOFF_DIR)/channel/channel.$$mode.sdc || exit 1; \
+	  $(CELESTITE_FLOW) run RUN_SCRIPT=$(FLOW_DIR)/common/write_handoff_sdc.tcl RUN_LOG_NAME_STEM=6_final_handoff_$$mode \
+	    HANDOFF_SDC=$(PROJECT_DIR)/constraints/celestite.$$mode.sdc HANDOFF_OUT=$(HANDOFF_DIR)/celestite/celestite.$$mode.sdc \
+	    HANDOFF_OUTSIDE_CLOCK=clk_core || exit 1; \
 	done
 	$(CHANNEL_FLOW) run RUN_SCRIPT=$(FLOW_DIR)/common/write_scan_list.tcl RUN_LOG_NAME_STEM=6_final_scan_list \
 	  SCAN_LIST=$(HANDOFF_DIR)/channel/scan_chains.txt
