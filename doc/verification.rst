@@ -128,7 +128,9 @@ for every ``(bank, address)`` written.
    * - reset
      - only NOP and every ``wrL_en`` low from the fourth rising edge after
        ``rst_n`` falls, because the partitions take their reset through the
-       top's reset register; no READ or WRITE until the ports become ready
+       top's reset register; no READ or WRITE until the ports become ready;
+       a READ sampled in the first three edges is still carried out, and
+       its burst reaches the lanes during the reset
    * - unknown values
      - no X or Z on the command bus once the reset has acted
 
@@ -299,12 +301,18 @@ every run.
        last, ``test_mode`` high with ``scan_en`` low, every clock port
        driven by one 10 ns waveform, a core reset and traffic, then for
        each channel in turn a 30 ns ``rst_n`` (three cycles) in the cycle
-       after a WRITE there, with enqueues only
+       after a WRITE there, with enqueues only; then four ``rst_n`` of
+       exactly 27 cycles, each while heads of channels c and c + 4 are
+       dequeued, one to three cycles after a READ in each of them, and a
+       final drain
      - values read back; slverr exactly on unmapped addresses; reset
        values after ``rst_n``; in ``test_mode`` the ports ready after the
        reset, taken in their first ready cycle, cells delivered and
        registers read; no ``wrL_en`` after the short resets until a new
-       WRITE
+       WRITE; after the 27-cycle resets, read beats seen in both channels
+       during each reset (the run fails on none), no response or
+       assertion from them, STATUS slverr until initialization ends, and
+       the queue of a cell in flight dequeued again
    * - ``resets``
      - ``rst_n`` alone for 30 ns in mid-traffic with STATUS reads through
        reset and initialization; ``presetn`` alone for 30 ns in
@@ -472,6 +480,10 @@ Figures
        and ran
    * - ``tester_clock_cells``
      - cells delivered in the ``test_mode`` phase of ``apb``
+   * - ``tester_reset_beats``, ``tester_reset_beats_min``
+     - read beats taken at an ``rqk`` rise while ``rst_n`` was low in the
+       27-cycle resets of ``apb``, in all and in the channel with fewest;
+       the second must be above 0
    * - ``one_queue_``, ``two_queue_``, ``six_queue_``, ``one_macro_``
        rates
      - the same for the queue sets of ``one_queue``
@@ -690,7 +702,10 @@ RTL, the reset check caught ready outputs still high at the second rising
 edge after ``rst_n`` fell, and the unknown-value check caught an unknown
 ``tm_deq_ready`` in the four-state simulator. The bank order check was
 first seen to fail on partition mutant 29 and the read target check on
-mutants 0 and 106, all in run ``tb3-ch-mut2``.
+mutants 0 and 106, all in run ``tb3-ch-mut2``. The 27-cycle
+``test_mode`` resets of ``apb``, shortened to three cycles in a copy of
+the bench, failed on the unchanged design with the ``rsp_out`` assertion
+"burst without an outstanding READ" (run ``tm-reset-test/short``).
 
 Not covered
 -----------
@@ -713,7 +728,8 @@ Not covered
   reset with ``rst_n`` and take the rest of the burst, and an assertion in
   ``rsp_out`` fails because the burst has no READ outstanding. The
   interface document's Resets section now asks for 27 ``scan_clk``
-  cycles in ``test_mode`` while a READ may be in flight, and the short
-  resets of ``apb`` run with enqueues only.
+  cycles in ``test_mode`` while a READ may be in flight. The short
+  resets of ``apb`` run with enqueues only, and its 27-cycle resets cover
+  the case within that rule.
 * A READ of a bank before the data of an earlier WRITE to it has arrived,
   which random timing avoids.

@@ -7,6 +7,9 @@ module celestite_tb;
 
   localparam real RESET_NS = 30.0;
 
+  // in test_mode the longest read (16 cycles and four beats) must end inside rst_n
+  localparam int TEST_MODE_RESET_CYCLES = 27;
+
   // clocks, resets and test inputs
   logic clk_core = 1'b0;
   logic pclk_free = 1'b0;
@@ -269,6 +272,23 @@ module celestite_tb;
     .ready(apb_ready),
     .slverr(apb_slverr)
   );
+
+  // read beats taken at an rqk rise while rst_n is low, by channel and lane
+  int reset_beats [8][2];
+
+  for (genvar channel = 0; channel < 8; channel++) begin : gen_reset_beats
+    always @(posedge rqk0[channel]) begin
+      if (rst_n === 1'b0 && rd0_valid[channel] === 1'b1) begin
+        reset_beats[channel][0]++;
+      end
+    end
+
+    always @(posedge rqk1[channel]) begin
+      if (rst_n === 1'b0 && rd1_valid[channel] === 1'b1) begin
+        reset_beats[channel][1]++;
+      end
+    end
+  end
 
   random_source random;
   string test_name;
@@ -1628,7 +1648,7 @@ module celestite_tb;
     logic [31:0] value;
     bit error;
     logic [11:0] unmapped [$];
-    start_run(110000.0);
+    start_run(160000.0);
 
     // reset values
     expect_register(REG_ID, ID_VALUE);
@@ -1794,6 +1814,111 @@ module celestite_tb;
     for (int channel = 0; channel < 8; channel++) begin
       tester_reset_after_write(channel);
     end
+
+    // resets of the test_mode minimum with READs in flight, one channel of each row at a time
+    for (int channel = 0; channel < 4; channel++) begin
+      tester_reset_in_reads(channel, channel + 4);
+    end
+    $display("FIGURE tester_reset_beats_min %0d", tester_beats_min);
+    $display("FIGURE tester_reset_beats %0d", tester_beats_total);
+    drain();
+  endtask
+
+  // a READ already sampled by the memory whose burst has not begun
+  function automatic bit read_due(int age, int channel);
+    return age >= 1 && age <= read_latency[channel] - 3;
+  endfunction
+
+  int tester_beats_min = 1 << 30;
+  int tester_beats_total = 0;
+
+  // Dequeues of heads in two channels run until the fall, so bursts of
+  // their READs reach the lanes while rst_n is low. The lanes leave reset
+  // with rst_n itself, so these beats must end inside the reset and vanish.
+  task automatic tester_reset_in_reads(int north, int south);
+    int channels [2];
+    int last_read [2];
+    int beats_before [2];
+    int beats;
+    int waited;
+    int lost_queue;
+    int fall_cycle;
+    realtime fall;
+    channels = '{north, south};
+
+    // cells to dequeue, so that heads of both channels are written
+    u_tm.deq_stored_only = 1;
+    u_tm.deq_channels = 0;
+    set_traffic(100, 0, 100, -1, 1 << 30);
+    wait_cycles(96);
+
+    // heads of the two channels only, until both have a READ whose burst has not begun
+    u_tm.deq_channels = (1 << north) | (1 << south);
+    u_tm.deq_channel_percent = 100;
+    set_traffic(100, 100, 100, -1, 1 << 30);
+    wait_cycles(random.below(8));
+    last_read = '{-1000, -1000};
+    waited = 0;
+    while ((!read_due(cycle - last_read[0], north) || !read_due(cycle - last_read[1], south)) && waited < 2000) begin
+      @(negedge clk_core);
+      waited++;
+      for (int index = 0; index < 2; index++) begin
+        if (ca_cmd[channels[index]] === CMD_READ) begin
+          last_read[index] = cycle;
+        end
+      end
+    end
+    if (waited >= 2000) begin
+      fail($sformatf("no READs in flight on channels %0d and %0d together under scan_clk", north, south));
+    end
+
+    // a queue whose dequeued cell is still in flight, dequeued again after the reset
+    lost_queue = random.below(512);
+    for (int index = due_queue.size() - 1; index >= 0; index--) begin
+      if (due_cell[index] != NO_CELL) begin
+        lost_queue = due_queue[index];
+        break;
+      end
+    end
+
+    for (int index = 0; index < 2; index++) begin
+      beats_before[index] = reset_beats[channels[index]][0] + reset_beats[channels[index]][1];
+    end
+    u_tm.deq_percent = 0;
+    u_tm.deq_channels = 0;
+    fall = $realtime;
+    fall_cycle = cycle;
+    fork
+      begin
+        rst_n = 1'b0;
+        #(TEST_MODE_RESET_CYCLES * core_period);
+        rst_n = 1'b1;
+        u_tm.force_dequeue(lost_queue);
+        wait_ready(INIT_LIMIT + 50);
+      end
+      poll_through_init(fall);
+    join
+    wait_cycles(2);
+    check_first_transfers();
+    while (u_tm.deq_pending) begin
+      @(negedge clk_core);
+    end
+    u_tm.force_dequeue(lost_queue);
+
+    for (int index = 0; index < 2; index++) begin
+      beats = reset_beats[channels[index]][0] + reset_beats[channels[index]][1] - beats_before[index];
+      $display("test_mode reset of %0d cycles on channel %0d: last READ %0d cycles before the fall, read latency %0d, %0d beats during the reset",
+               TEST_MODE_RESET_CYCLES, channels[index], fall_cycle - last_read[index], read_latency[channels[index]], beats);
+      tester_beats_min = beats < tester_beats_min ? beats : tester_beats_min;
+      tester_beats_total += beats;
+      if (beats == 0) begin
+        fail($sformatf("no read beat reached channel %0d during the test_mode reset", channels[index]));
+      end
+    end
+
+    // traffic after the reset, against the model
+    set_traffic(100, 60, 100, -1, 1 << 30);
+    wait_cycles(150);
   endtask
 
   // Under scan_clk the 30 ns reset lasts three cycles, fewer than the 18

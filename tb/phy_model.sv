@@ -380,6 +380,16 @@ module phy_model #(
     end
     quiet = !rst_n;
 
+    // The memory carries out a READ sampled while the reset is still on its
+    // way to the partition, so its burst reaches the lanes during the reset.
+    if (quiet && powered_up && low_edges <= RESET_GRACE && ca_cmd === CMD_READ) begin
+      phy_reads[CHANNEL]++;
+      read_lookup_cycle.push_back(now + read_latency[CHANNEL] - 3);
+      read_command_cycle.push_back(now);
+      read_key.push_back((int'(ca_bank) << 20) | int'(ca_addr));
+      read_quiet.push_back(1);
+    end
+
     // nothing is judged while the reset may still be on its way
     if (reset_seen && (!quiet || low_edges > (powered_up ? RESET_GRACE : POWER_UP_EDGES))) begin
       check_beats(now, quiet);
