@@ -194,10 +194,12 @@ design files come from the design description in ``designs/`` when it
 exists; ``RTL_FILES`` replaces them and ``BENCH_OUT`` moves the build
 folder. Logs are ``build/tb/run.NAME.log``.
 
-The twelve runs together simulate about 119,000 cycles and take 24.7 s,
-the sum of their run times in signoff's bench check (run ``tb3-ce-bench``),
-against a limit of 40 s. Before the window cases of ``order`` were added
-they took 21.0 s (run ``tb2-ce-bench2``).
+The twelve runs together simulate about 143,000 cycles. In the landing
+checks of commit ``6ce6a77`` the sign-off command's bench check read 93 s
+for all of them at the top and 94 s at the partition, on a machine that
+was also running a whole sign-off; it notes that over 40 s makes gate
+simulation and mutants slow. Run ``tb3-ce-bench``, with about 119,000
+cycles, read 24.7 s on an idle machine.
 
 Every run prints its seed, ``FIGURE cycles`` and the counts of commands
 and cells, and ends with ``BENCH PASS`` or ``BENCH FAIL``. A watchdog ends
