@@ -100,9 +100,9 @@ Clocks
      - 900 MHz from the chip PLL. The block's insertion delay is built to
        at most 595 ps to every flop and SRAM, which the PHY and traffic
        manager trees balance to. Measured flat on the routed block (run
-       release-1.0): 492.0 to 568.0 ps at SS (mean 527.2 ps, skew
-       76.0 ps) and 296.0 to 342.2 ps at FF (mean 316.4 ps, skew
-       46.2 ps).
+       release-1.0): 499.1 to 571.7 ps at SS (mean 532.9 ps, skew
+       72.6 ps) and 302.7 to 347.0 ps at FF (mean 322.3 ps, skew
+       44.3 ps).
    * - ``chN_rqkL``
      - forwarded by the PHY with each read lane; no relation to
        ``clk_core`` or to the other lanes is assumed. The insertion from
@@ -111,7 +111,7 @@ Clocks
        every placement (run release-1.0).
    * - ``chN_wckL``
      - output, the inverted ``clk_core`` of the lane's output registers.
-       Write data and enables leave within -12.8 to +4.1 ps of ``wck`` at
+       Write data and enables leave within -13.9 to +3.0 ps of ``wck`` at
        the pins at SS and FF (limit 40 ps, run release-1.0).
    * - ``pclk``
      - 200 MHz APB clock, asynchronous
@@ -131,7 +131,7 @@ and stand alone. At the top, the budgets of the ``clk_core`` ports count
 from a virtual clock, ``clk_core_outside``, whose latency is the outside
 trees' balance point, 595 ps at SS. At FF the variable
 ``clk_core_outside_latency`` should be set before the file is read, and
-the block's own port check uses 357.1 ps there (595 ps scaled by the
+the block's own port check uses 359.9 ps there (595 ps scaled by the
 block's mean insertion at FF over that at SS). Every other budget counts
 from the mean arrival of its clock at the block's registers, written as
 the reference pin nearest that mean at SS. Sign-off picks its pin at each

@@ -18,38 +18,38 @@ Read lanes
    "channel alone", "channel", "rd1", "fast", "236", "40.2", "43.6", "pass", "3.4", "pass", "372.2", "pass", "118.7", "pass"
    "channel alone", "channel", "rd0", "slow", "236", "63.2", "66.2", "pass", "3.0", "pass", "248.1", "pass", "127.3", "pass"
    "channel alone", "channel", "rd1", "slow", "236", "70.8", "74.0", "pass", "3.2", "pass", "256.2", "pass", "117.8", "pass"
-   "celestite flat", "u_ch0", "rd0", "fast", "236", "36.1", "39.8", "pass", "3.7", "pass", "356.8", "pass", "136.0", "pass"
-   "celestite flat", "u_ch0", "rd1", "fast", "236", "40.6", "44.0", "pass", "3.4", "pass", "357.4", "pass", "131.7", "pass"
-   "celestite flat", "u_ch1", "rd0", "fast", "236", "36.1", "39.8", "pass", "3.7", "pass", "356.8", "pass", "136.0", "pass"
+   "celestite flat", "u_ch0", "rd0", "fast", "236", "36.0", "39.8", "pass", "3.7", "pass", "356.9", "pass", "136.0", "pass"
+   "celestite flat", "u_ch0", "rd1", "fast", "236", "40.6", "44.0", "pass", "3.4", "pass", "357.4", "pass", "131.6", "pass"
+   "celestite flat", "u_ch1", "rd0", "fast", "236", "36.1", "39.8", "pass", "3.7", "pass", "356.8", "pass", "135.9", "pass"
    "celestite flat", "u_ch1", "rd1", "fast", "236", "40.6", "44.0", "pass", "3.4", "pass", "357.4", "pass", "131.5", "pass"
-   "celestite flat", "u_ch2", "rd0", "fast", "236", "36.1", "39.8", "pass", "3.7", "pass", "356.8", "pass", "136.0", "pass"
-   "celestite flat", "u_ch2", "rd1", "fast", "236", "40.6", "44.0", "pass", "3.4", "pass", "357.4", "pass", "131.6", "pass"
-   "celestite flat", "u_ch3", "rd0", "fast", "236", "36.2", "40.0", "pass", "3.7", "pass", "352.2", "pass", "135.9", "pass"
-   "celestite flat", "u_ch3", "rd1", "fast", "236", "40.6", "44.0", "pass", "3.4", "pass", "357.3", "pass", "131.5", "pass"
-   "celestite flat", "u_ch4", "rd0", "fast", "236", "36.1", "39.8", "pass", "3.7", "pass", "352.0", "pass", "136.0", "pass"
-   "celestite flat", "u_ch4", "rd1", "fast", "236", "40.6", "44.0", "pass", "3.4", "pass", "357.3", "pass", "131.6", "pass"
-   "celestite flat", "u_ch5", "rd0", "fast", "236", "36.1", "39.8", "pass", "3.7", "pass", "352.0", "pass", "136.1", "pass"
-   "celestite flat", "u_ch5", "rd1", "fast", "236", "40.6", "44.0", "pass", "3.4", "pass", "357.3", "pass", "131.7", "pass"
+   "celestite flat", "u_ch2", "rd0", "fast", "236", "36.0", "39.8", "pass", "3.7", "pass", "356.8", "pass", "136.0", "pass"
+   "celestite flat", "u_ch2", "rd1", "fast", "236", "40.6", "44.0", "pass", "3.4", "pass", "357.4", "pass", "131.5", "pass"
+   "celestite flat", "u_ch3", "rd0", "fast", "236", "36.2", "39.9", "pass", "3.7", "pass", "352.2", "pass", "135.9", "pass"
+   "celestite flat", "u_ch3", "rd1", "fast", "236", "40.6", "44.0", "pass", "3.4", "pass", "357.4", "pass", "131.4", "pass"
+   "celestite flat", "u_ch4", "rd0", "fast", "236", "36.1", "39.8", "pass", "3.7", "pass", "352.1", "pass", "135.9", "pass"
+   "celestite flat", "u_ch4", "rd1", "fast", "236", "40.6", "44.0", "pass", "3.4", "pass", "357.3", "pass", "131.5", "pass"
+   "celestite flat", "u_ch5", "rd0", "fast", "236", "36.1", "39.8", "pass", "3.7", "pass", "352.0", "pass", "136.0", "pass"
+   "celestite flat", "u_ch5", "rd1", "fast", "236", "40.6", "44.0", "pass", "3.4", "pass", "357.4", "pass", "131.6", "pass"
    "celestite flat", "u_ch6", "rd0", "fast", "236", "36.1", "39.8", "pass", "3.7", "pass", "352.1", "pass", "136.0", "pass"
-   "celestite flat", "u_ch6", "rd1", "fast", "236", "40.6", "44.0", "pass", "3.4", "pass", "357.4", "pass", "131.6", "pass"
-   "celestite flat", "u_ch7", "rd0", "fast", "236", "36.3", "40.0", "pass", "3.7", "pass", "352.2", "pass", "135.9", "pass"
-   "celestite flat", "u_ch7", "rd1", "fast", "236", "40.6", "44.0", "pass", "3.4", "pass", "357.3", "pass", "131.5", "pass"
-   "celestite flat", "u_ch0", "rd0", "slow", "236", "64.1", "67.1", "pass", "3.0", "pass", "228.9", "pass", "148.2", "pass"
-   "celestite flat", "u_ch0", "rd1", "slow", "236", "71.7", "74.9", "pass", "3.2", "pass", "226.6", "pass", "145.9", "pass"
+   "celestite flat", "u_ch6", "rd1", "fast", "236", "40.6", "44.0", "pass", "3.4", "pass", "357.4", "pass", "131.5", "pass"
+   "celestite flat", "u_ch7", "rd0", "fast", "236", "36.3", "40.0", "pass", "3.7", "pass", "352.3", "pass", "135.8", "pass"
+   "celestite flat", "u_ch7", "rd1", "fast", "236", "40.6", "44.0", "pass", "3.4", "pass", "357.4", "pass", "131.5", "pass"
+   "celestite flat", "u_ch0", "rd0", "slow", "236", "64.1", "67.1", "pass", "3.0", "pass", "229.0", "pass", "148.1", "pass"
+   "celestite flat", "u_ch0", "rd1", "slow", "236", "71.7", "74.9", "pass", "3.2", "pass", "226.7", "pass", "145.7", "pass"
    "celestite flat", "u_ch1", "rd0", "slow", "236", "64.1", "67.1", "pass", "3.0", "pass", "228.9", "pass", "148.2", "pass"
-   "celestite flat", "u_ch1", "rd1", "slow", "236", "71.7", "74.9", "pass", "3.2", "pass", "226.6", "pass", "145.5", "pass"
-   "celestite flat", "u_ch2", "rd0", "slow", "236", "64.1", "67.1", "pass", "3.0", "pass", "228.8", "pass", "148.2", "pass"
-   "celestite flat", "u_ch2", "rd1", "slow", "236", "71.7", "74.9", "pass", "3.2", "pass", "226.6", "pass", "145.7", "pass"
-   "celestite flat", "u_ch3", "rd0", "slow", "236", "64.4", "67.4", "pass", "3.0", "pass", "215.8", "pass", "153.8", "pass"
-   "celestite flat", "u_ch3", "rd1", "slow", "236", "71.8", "75.0", "pass", "3.2", "pass", "226.5", "pass", "145.5", "pass"
-   "celestite flat", "u_ch4", "rd0", "slow", "236", "64.1", "67.1", "pass", "3.0", "pass", "215.5", "pass", "153.8", "pass"
-   "celestite flat", "u_ch4", "rd1", "slow", "236", "71.7", "75.0", "pass", "3.2", "pass", "226.5", "pass", "145.7", "pass"
-   "celestite flat", "u_ch5", "rd0", "slow", "236", "64.1", "67.1", "pass", "3.0", "pass", "215.4", "pass", "154.0", "pass"
-   "celestite flat", "u_ch5", "rd1", "slow", "236", "71.8", "75.0", "pass", "3.2", "pass", "226.5", "pass", "145.9", "pass"
-   "celestite flat", "u_ch6", "rd0", "slow", "236", "64.2", "67.1", "pass", "3.0", "pass", "215.6", "pass", "154.0", "pass"
-   "celestite flat", "u_ch6", "rd1", "slow", "236", "71.8", "75.0", "pass", "3.2", "pass", "226.7", "pass", "145.7", "pass"
-   "celestite flat", "u_ch7", "rd0", "slow", "236", "64.5", "67.5", "pass", "3.0", "pass", "215.8", "pass", "153.7", "pass"
-   "celestite flat", "u_ch7", "rd1", "slow", "236", "71.8", "75.0", "pass", "3.2", "pass", "226.5", "pass", "145.6", "pass"
+   "celestite flat", "u_ch1", "rd1", "slow", "236", "71.7", "74.9", "pass", "3.2", "pass", "226.7", "pass", "145.4", "pass"
+   "celestite flat", "u_ch2", "rd0", "slow", "236", "64.1", "67.0", "pass", "3.0", "pass", "228.9", "pass", "148.2", "pass"
+   "celestite flat", "u_ch2", "rd1", "slow", "236", "71.7", "74.9", "pass", "3.2", "pass", "226.7", "pass", "145.6", "pass"
+   "celestite flat", "u_ch3", "rd0", "slow", "236", "64.3", "67.3", "pass", "3.0", "pass", "215.8", "pass", "153.8", "pass"
+   "celestite flat", "u_ch3", "rd1", "slow", "236", "71.7", "74.9", "pass", "3.2", "pass", "226.6", "pass", "145.4", "pass"
+   "celestite flat", "u_ch4", "rd0", "slow", "236", "64.1", "67.1", "pass", "3.0", "pass", "215.6", "pass", "153.8", "pass"
+   "celestite flat", "u_ch4", "rd1", "slow", "236", "71.7", "74.9", "pass", "3.2", "pass", "226.6", "pass", "145.6", "pass"
+   "celestite flat", "u_ch5", "rd0", "slow", "236", "64.1", "67.1", "pass", "3.0", "pass", "215.5", "pass", "153.9", "pass"
+   "celestite flat", "u_ch5", "rd1", "slow", "236", "71.7", "75.0", "pass", "3.2", "pass", "226.7", "pass", "145.7", "pass"
+   "celestite flat", "u_ch6", "rd0", "slow", "236", "64.1", "67.1", "pass", "3.0", "pass", "215.6", "pass", "153.9", "pass"
+   "celestite flat", "u_ch6", "rd1", "slow", "236", "71.7", "74.9", "pass", "3.2", "pass", "226.8", "pass", "145.6", "pass"
+   "celestite flat", "u_ch7", "rd0", "slow", "236", "64.5", "67.5", "pass", "3.0", "pass", "215.9", "pass", "153.6", "pass"
+   "celestite flat", "u_ch7", "rd1", "slow", "236", "71.7", "74.9", "pass", "3.2", "pass", "226.7", "pass", "145.5", "pass"
 
 Write lanes
 -----------
@@ -61,44 +61,44 @@ Write lanes
    "channel alone", "channel", "wr1", "fast", "37", "-0.7", "3.6", "3.6", "pass", "103.7", "pass", "133.9", "pass"
    "channel alone", "channel", "wr0", "slow", "37", "-3.6", "2.8", "3.6", "pass", "91.8", "pass", "118.3", "pass"
    "channel alone", "channel", "wr1", "slow", "37", "-3.8", "1.6", "3.8", "pass", "92.8", "pass", "117.8", "pass"
-   "celestite flat", "u_ch0", "wr0", "fast", "37", "-0.9", "4.1", "4.1", "pass", "75.1", "pass", "105.6", "pass"
-   "celestite flat", "u_ch0", "wr1", "fast", "37", "-1.6", "2.9", "2.9", "pass", "76.1", "pass", "104.7", "pass"
-   "celestite flat", "u_ch1", "wr0", "fast", "37", "-1.8", "3.3", "3.3", "pass", "75.2", "pass", "104.0", "pass"
-   "celestite flat", "u_ch1", "wr1", "fast", "37", "-2.5", "2.1", "2.5", "pass", "76.2", "pass", "103.0", "pass"
-   "celestite flat", "u_ch2", "wr0", "fast", "37", "-1.2", "3.9", "3.9", "pass", "75.1", "pass", "105.1", "pass"
-   "celestite flat", "u_ch2", "wr1", "fast", "37", "-1.9", "2.7", "2.7", "pass", "76.1", "pass", "104.1", "pass"
-   "celestite flat", "u_ch3", "wr0", "fast", "37", "-1.4", "3.7", "3.7", "pass", "75.2", "pass", "104.8", "pass"
-   "celestite flat", "u_ch3", "wr1", "fast", "37", "-2.1", "2.5", "2.5", "pass", "76.2", "pass", "103.9", "pass"
-   "celestite flat", "u_ch4", "wr0", "fast", "37", "-1.5", "3.6", "3.6", "pass", "75.3", "pass", "104.7", "pass"
-   "celestite flat", "u_ch4", "wr1", "fast", "37", "-2.2", "2.4", "2.4", "pass", "76.3", "pass", "103.8", "pass"
-   "celestite flat", "u_ch5", "wr0", "fast", "37", "-1.9", "3.1", "3.1", "pass", "75.4", "pass", "104.0", "pass"
-   "celestite flat", "u_ch5", "wr1", "fast", "37", "-2.7", "1.9", "2.7", "pass", "76.5", "pass", "103.0", "pass"
-   "celestite flat", "u_ch6", "wr0", "fast", "37", "-1.6", "3.5", "3.5", "pass", "75.3", "pass", "104.5", "pass"
-   "celestite flat", "u_ch6", "wr1", "fast", "37", "-2.3", "2.3", "2.3", "pass", "76.3", "pass", "103.5", "pass"
-   "celestite flat", "u_ch7", "wr0", "fast", "37", "-1.5", "3.6", "3.6", "pass", "75.2", "pass", "104.6", "pass"
-   "celestite flat", "u_ch7", "wr1", "fast", "37", "-2.2", "2.4", "2.4", "pass", "76.2", "pass", "103.7", "pass"
-   "celestite flat", "u_ch0", "wr0", "slow", "37", "-10.3", "-2.6", "10.3", "pass", "49.1", "pass", "63.4", "pass"
-   "celestite flat", "u_ch0", "wr1", "slow", "37", "-10.9", "-4.1", "10.9", "pass", "50.4", "pass", "62.6", "pass"
-   "celestite flat", "u_ch1", "wr0", "slow", "37", "-10.6", "-2.8", "10.6", "pass", "48.2", "pass", "62.1", "pass"
-   "celestite flat", "u_ch1", "wr1", "slow", "37", "-11.1", "-4.4", "11.1", "pass", "49.5", "pass", "61.2", "pass"
-   "celestite flat", "u_ch2", "wr0", "slow", "37", "-11.6", "-3.9", "11.6", "pass", "49.8", "pass", "61.5", "pass"
-   "celestite flat", "u_ch2", "wr1", "slow", "37", "-12.2", "-5.4", "12.2", "pass", "51.1", "pass", "60.7", "pass"
-   "celestite flat", "u_ch3", "wr0", "slow", "37", "-10.2", "-2.5", "10.2", "pass", "48.7", "pass", "63.3", "pass"
-   "celestite flat", "u_ch3", "wr1", "slow", "37", "-10.8", "-4.0", "10.8", "pass", "50.1", "pass", "62.4", "pass"
-   "celestite flat", "u_ch4", "wr0", "slow", "37", "-10.8", "-3.0", "10.8", "pass", "49.2", "pass", "62.7", "pass"
-   "celestite flat", "u_ch4", "wr1", "slow", "37", "-11.3", "-4.5", "11.3", "pass", "50.5", "pass", "61.9", "pass"
-   "celestite flat", "u_ch5", "wr0", "slow", "37", "-12.2", "-4.5", "12.2", "pass", "49.8", "pass", "60.4", "pass"
-   "celestite flat", "u_ch5", "wr1", "slow", "37", "-12.8", "-6.1", "12.8", "pass", "51.2", "pass", "59.5", "pass"
-   "celestite flat", "u_ch6", "wr0", "slow", "37", "-12.0", "-4.2", "12.0", "pass", "50.2", "pass", "61.3", "pass"
-   "celestite flat", "u_ch6", "wr1", "slow", "37", "-12.6", "-5.8", "12.6", "pass", "51.6", "pass", "60.5", "pass"
-   "celestite flat", "u_ch7", "wr0", "slow", "37", "-10.3", "-2.6", "10.3", "pass", "48.6", "pass", "63.0", "pass"
-   "celestite flat", "u_ch7", "wr1", "slow", "37", "-10.8", "-4.1", "10.8", "pass", "49.9", "pass", "62.2", "pass"
+   "celestite flat", "u_ch0", "wr0", "fast", "37", "-2.0", "3.0", "3.0", "pass", "76.2", "pass", "104.5", "pass"
+   "celestite flat", "u_ch0", "wr1", "fast", "37", "-2.7", "1.8", "2.7", "pass", "77.2", "pass", "103.6", "pass"
+   "celestite flat", "u_ch1", "wr0", "fast", "37", "-2.8", "2.2", "2.8", "pass", "76.2", "pass", "102.9", "pass"
+   "celestite flat", "u_ch1", "wr1", "fast", "37", "-3.6", "1.0", "3.6", "pass", "77.2", "pass", "101.9", "pass"
+   "celestite flat", "u_ch2", "wr0", "fast", "37", "-2.3", "2.8", "2.8", "pass", "76.2", "pass", "103.9", "pass"
+   "celestite flat", "u_ch2", "wr1", "fast", "37", "-3.0", "1.6", "3.0", "pass", "77.2", "pass", "103.0", "pass"
+   "celestite flat", "u_ch3", "wr0", "fast", "37", "-2.6", "2.5", "2.6", "pass", "76.5", "pass", "103.6", "pass"
+   "celestite flat", "u_ch3", "wr1", "fast", "37", "-3.3", "1.3", "3.3", "pass", "77.5", "pass", "102.7", "pass"
+   "celestite flat", "u_ch4", "wr0", "fast", "37", "-2.6", "2.5", "2.6", "pass", "76.4", "pass", "103.6", "pass"
+   "celestite flat", "u_ch4", "wr1", "fast", "37", "-3.3", "1.3", "3.3", "pass", "77.4", "pass", "102.6", "pass"
+   "celestite flat", "u_ch5", "wr0", "fast", "37", "-3.0", "2.1", "3.0", "pass", "76.5", "pass", "102.9", "pass"
+   "celestite flat", "u_ch5", "wr1", "fast", "37", "-3.7", "0.9", "3.7", "pass", "77.5", "pass", "101.9", "pass"
+   "celestite flat", "u_ch6", "wr0", "fast", "37", "-2.7", "2.3", "2.7", "pass", "76.5", "pass", "103.3", "pass"
+   "celestite flat", "u_ch6", "wr1", "fast", "37", "-3.5", "1.1", "3.5", "pass", "77.5", "pass", "102.4", "pass"
+   "celestite flat", "u_ch7", "wr0", "fast", "37", "-2.6", "2.4", "2.6", "pass", "76.3", "pass", "103.4", "pass"
+   "celestite flat", "u_ch7", "wr1", "fast", "37", "-3.4", "1.2", "3.4", "pass", "77.3", "pass", "102.5", "pass"
+   "celestite flat", "u_ch0", "wr0", "slow", "37", "-11.4", "-3.7", "11.4", "pass", "50.0", "pass", "62.2", "pass"
+   "celestite flat", "u_ch0", "wr1", "slow", "37", "-11.9", "-5.2", "11.9", "pass", "51.3", "pass", "61.4", "pass"
+   "celestite flat", "u_ch1", "wr0", "slow", "37", "-11.7", "-4.0", "11.7", "pass", "49.2", "pass", "60.7", "pass"
+   "celestite flat", "u_ch1", "wr1", "slow", "37", "-12.3", "-5.5", "12.3", "pass", "50.5", "pass", "59.9", "pass"
+   "celestite flat", "u_ch2", "wr0", "slow", "37", "-12.8", "-5.1", "12.8", "pass", "50.8", "pass", "60.2", "pass"
+   "celestite flat", "u_ch2", "wr1", "slow", "37", "-13.3", "-6.6", "13.3", "pass", "52.1", "pass", "59.3", "pass"
+   "celestite flat", "u_ch3", "wr0", "slow", "37", "-11.4", "-3.7", "11.4", "pass", "49.7", "pass", "61.9", "pass"
+   "celestite flat", "u_ch3", "wr1", "slow", "37", "-12.0", "-5.2", "12.0", "pass", "51.1", "pass", "61.0", "pass"
+   "celestite flat", "u_ch4", "wr0", "slow", "37", "-11.9", "-4.1", "11.9", "pass", "50.1", "pass", "61.4", "pass"
+   "celestite flat", "u_ch4", "wr1", "slow", "37", "-12.4", "-5.6", "12.4", "pass", "51.5", "pass", "60.6", "pass"
+   "celestite flat", "u_ch5", "wr0", "slow", "37", "-13.3", "-5.6", "13.3", "pass", "50.8", "pass", "59.1", "pass"
+   "celestite flat", "u_ch5", "wr1", "slow", "37", "-13.9", "-7.2", "13.9", "pass", "52.1", "pass", "58.2", "pass"
+   "celestite flat", "u_ch6", "wr0", "slow", "37", "-13.1", "-5.4", "13.1", "pass", "51.3", "pass", "60.0", "pass"
+   "celestite flat", "u_ch6", "wr1", "slow", "37", "-13.7", "-6.9", "13.7", "pass", "52.6", "pass", "59.1", "pass"
+   "celestite flat", "u_ch7", "wr0", "slow", "37", "-11.4", "-3.7", "11.4", "pass", "49.6", "pass", "61.7", "pass"
+   "celestite flat", "u_ch7", "wr1", "slow", "37", "-12.0", "-5.2", "12.0", "pass", "50.9", "pass", "60.9", "pass"
 
 Sessions
 --------
 
-* celestite flat at the fast corner: 6_final.v with 6_final.spef, partition signoff/channel/parasitics/FF.spef
-* celestite flat at the slow corner: 6_final.v with 6_final.spef, partition signoff/channel/parasitics/SS.spef
+* celestite flat at the fast corner: 6_final.v with FF.spef, partition signoff/channel/parasitics/FF.spef
+* celestite flat at the slow corner: 6_final.v with SS.spef, partition signoff/channel/parasitics/SS.spef
 * channel alone at the fast corner: 6_final.v with FF.spef
 * channel alone at the slow corner: 6_final.v with SS.spef
 

@@ -36,3 +36,5 @@ top-13,2026-12-24,celestite,final,32.0,0.0,16.3,0,0,16882,109046,top-12 with hol
 ch-12-signoff,2026-12-24,channel,sign-off,70.2,0.0,7.0,0,0,2927.8,17437,layout of ch-11 with the final RTL and bench (256-place order buffer, fills at 512 to 3500); SIGNOFF PASS with 27 checks; figures in runs/signoff.csv
 top-13-signoff,2026-12-24,celestite,sign-off,52.9,0.0,15.3,0,0,16961,109046,whole signoff: 24 passed; sdc exceptions clocks constrained timed out in their audit session after 60 minutes; size open at 56901 synthesized cells
 top-13b-signoff,2026-12-24,celestite,sign-off,52.9,0.0,15.3,0,0,16961,109046,whole signoff with patience 8 on the top-13 layout: SIGNOFF OPEN with 28 passed; open: size at 56901 synthesized cells
+release-1.0-channel,2026-12-24,channel,sign-off,70.2,0.0,7.0,0,0,2927.8,17437,clean clone of 7a856d6 built by the steps of make signoff; SIGNOFF PASS with 27 checks; same layout as ch-11
+release-1.0-celestite,2026-12-24,celestite,sign-off,52.9,0.0,15.3,0,0,16961,109016,same build; SIGNOFF OPEN with 28 passed and size open at 56853 logic cells; own checks pass but flat shift hold at FF -2.9 ps on scan_in[20] with the sign-off extraction
