@@ -17,6 +17,11 @@ source $::env(FLOW_DIR)/celestite/write_lanes.tcl
 set core_clock [at_mean_arrival clk_core]
 set tester_offset 60
 set_input_delay {*}$core_clock -min -$tester_offset [get_ports -filter "direction == input" tm_*]
+
+# the scan inputs are tester inputs too: after shift_hold.tcl, on placement
+# wires, scan_in[20] kept 0.9 ps of flat shift hold at FF on the layout's
+# parasitics and missed by 2.9 ps on sign-off's (run release-1.0)
+set_input_delay {*}$core_clock -min -$tester_offset [get_ports scan_in[*]]
 set outside_offset 45
 set_output_delay {*}$core_clock -min -$outside_offset [get_ports ch*_ca_*]
 
