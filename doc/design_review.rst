@@ -309,9 +309,12 @@ change and the routed top of run top-07.
      - The flat mean counts the partitions' read lane registers, which the
        ``rqk`` ports clock straight from the tester in shift and which the
        views hide; the shift hold repair takes the tester inputs 60 ps
-       earlier.
+       earlier. On the sign-off extraction ``scan_in[20]`` still missed by
+       2.9 ps at FF (run release-1.0), so the scan inputs join the tester
+       window that is repaired again after global routing.
      - Flat timing in ``shift`` and ``func`` at SS and FF and the sign-off
-       slack check on one routed database.
+       slack check on one routed database (runs top-13, release-1.0,
+       top-14).
 
 Review of the 256-cell order buffer
 -----------------------------------
