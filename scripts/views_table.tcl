@@ -213,8 +213,9 @@ set text ".. made by scripts/views_table.tcl from the rows of scripts/views_test
 append text "Hand-off views against flat timing\n==================================\n\n"
 append text "The top's LEF abstract and Liberty model are read into a session of their own with a wrapper that\n"
 append text "passes every port of ``celestite`` straight through, and timed in the functional mode. The flat top\n"
-append text "is timed with the same port budgets, once with the parasitics of the other timing checks and once\n"
-append text "with the layout's own, from which the views were written. In every session the budgets on\n"
+append text "is timed with the same port budgets, once with the parasitics of the other timing checks, the\n"
+append text "sign-off command's extraction from which the hand-off views are written, and once with the layout's\n"
+append text "own. In every session the budgets on\n"
 append text "``clk_core`` and ``pclk`` count from the clock edge at the port plus an outside tree latency, which is\n"
 append text "the mean insertion that the first flat session measures at the corner. The constraints' derates\n"
 append text "apply to the model's delay arcs as to any cell, and its setup and hold arcs are used as written. A\n"
@@ -250,7 +251,8 @@ if {[llength $one_sided]} {
 }
 
 append text "Against the layout's own parasitics\n-----------------------------------\n\n"
-append text "The same comparison with the flat top on the parasitics from which the views were written.\n"
+append text "The same comparison with the flat top on the layout's own extraction, which the flow's timing\n"
+append text "reports and repairs read.\n"
 append text "[llength $layout_optimistic] port checks are more optimistic in the views than $optimism_limit ps.\n\n"
 append text [csv_table $group_header [lmap row $layout_rows {linsert $row 1 func}]]
 if {[llength $layout_optimistic]} {

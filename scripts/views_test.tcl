@@ -8,7 +8,7 @@ set wrapper [expr {[info exists ::env(STA_WRAPPER)] ? $::env(STA_WRAPPER) : ""}]
 if {$wrapper eq ""} {
 
   # the routed top flat, as in the other timing checks, or with the
-  # layout's own parasitics, from which the views were written
+  # layout's own parasitics, which the flow's reports and repairs read
   set layout_parasitics [expr {[info exists ::env(STA_VIEWS_TOP_SPEF)] && $::env(STA_VIEWS_TOP_SPEF) ne ""}]
   if {$layout_parasitics} {
     set ::env(STA_SPEF) $::env(STA_VIEWS_TOP_SPEF)

@@ -164,6 +164,18 @@ $(CELESTITE_RESULTS)/celestite.lef: $(CELESTITE_RESULTS)/6_final.odb $(FLOW_DIR)
 HANDOFF_DIR = $(BUILD_DIR)/handoff
 HANDOFF_RUNS ?= unnamed
 
+# the hand-off's parasitics and timing models come from the sign-off
+# command's extraction of exactly this layout, found by the DEF's checksum,
+# since the layout's own extraction gave scan input hold up to 15 ps better
+# (run release-1.0); it has one RC set, so its SS file serves every corner
+# $(call signoff_extraction,results folder)
+signoff_extraction = $(shell sum=$$(sha256sum $(1)/6_final.def 2>/dev/null | cut -d' ' -f1); [ -n "$$sum" ] && \
+  for dir in $(BUILD_DIR)/signoff/*/; do \
+    [ -f $${dir}parasitics/SS.spef ] && grep -qs "$$sum" $${dir}report.json && { echo $${dir}parasitics/SS.spef; break; }; \
+  done)
+HANDOFF_CHANNEL_SPEF = $(call signoff_extraction,$(CHANNEL_RESULTS))
+HANDOFF_CELESTITE_SPEF = $(call signoff_extraction,$(CELESTITE_RESULTS))
+
 # netlists with the physical-only cells and supply pins, for the chip's LVS
 $(CHANNEL_RESULTS)/channel_physical.v: $(CHANNEL_RESULTS)/6_final.odb $(FLOW_DIR)/common/write_physical_netlist.tcl
 	$(CHANNEL_FLOW) run RUN_SCRIPT=$(FLOW_DIR)/common/write_physical_netlist.tcl RUN_LOG_NAME_STEM=6_final_physical
@@ -173,16 +185,34 @@ $(CELESTITE_RESULTS)/celestite_physical.v: $(CELESTITE_RESULTS)/6_final.odb $(FL
 
 handoff: $(CHANNEL_RESULTS)/channel.lef $(CELESTITE_RESULTS)/celestite.lef $(CHANNEL_RESULTS)/channel_physical.v \
   $(CELESTITE_RESULTS)/celestite_physical.v
+	@for spef in '$(HANDOFF_CHANNEL_SPEF)' '$(HANDOFF_CELESTITE_SPEF)'; do \
+	  [ -n "$$spef" ] || { echo "handoff: FAIL, no sign-off extraction of this layout; run the sign-off command first"; exit 1; }; \
+	  for corner in FF TT; do \
+	    cmp -s $$spef $$(dirname $$spef)/$$corner.spef || { echo "handoff: FAIL, $$corner extraction differs from SS in $$spef"; exit 1; }; \
+	  done; \
+	done
 	rm -rf $(HANDOFF_DIR)
 	for level in channel celestite; do \
 	  results=$$([ $$level = channel ] && echo $(CHANNEL_RESULTS) || echo $(CELESTITE_RESULTS)); \
+	  spef=$$([ $$level = channel ] && echo $(HANDOFF_CHANNEL_SPEF) || echo $(HANDOFF_CELESTITE_SPEF)); \
 	  mkdir -p $(HANDOFF_DIR)/$$level; \
 	  cp $$results/6_final.gds $(HANDOFF_DIR)/$$level/$$level.gds; \
 	  cp $$results/6_final.v $(HANDOFF_DIR)/$$level/$$level.v; \
 	  cp $$results/$${level}_physical.v $(HANDOFF_DIR)/$$level/; \
-	  cp $$results/6_final.spef $(HANDOFF_DIR)/$$level/$$level.spef; \
-	  cp $$results/$$level.lef $$results/$${level}_slow.lib $$results/$${level}_typ.lib $$results/$${level}_fast.lib \
-	    $(HANDOFF_DIR)/$$level/; \
+	  cp $$spef $(HANDOFF_DIR)/$$level/$$level.spef; \
+	  cp $$results/$$level.lef $(HANDOFF_DIR)/$$level/; \
+	done
+	for corner in slow typ fast; do \
+	  $(CHANNEL_FLOW) run RUN_SCRIPT=$(FLOW_DIR)/common/write_views.tcl RUN_LOG_NAME_STEM=6_final_handoff_views_$$corner \
+	    VIEW_DB=6_final.odb VIEW_SPEF=$(HANDOFF_CHANNEL_SPEF) VIEW_SDC=$(CHANNEL_VIEW_SDC) VIEW_CORNER=$$corner \
+	    VIEW_OUT=$(HANDOFF_DIR)/channel || exit 1; \
+	done
+	for corner in slow typ fast; do \
+	  $(CELESTITE_FLOW) run RUN_SCRIPT=$(FLOW_DIR)/common/write_views.tcl RUN_LOG_NAME_STEM=6_final_handoff_views_$$corner \
+	    VIEW_DB=6_final.odb VIEW_SPEF=$(HANDOFF_CELESTITE_SPEF) VIEW_SDC=$(CELESTITE_VIEW_SDC) VIEW_CORNER=$$corner \
+	    CHANNEL_SLOW_LIB=$(HANDOFF_DIR)/channel/channel_slow.lib CHANNEL_FAST_LIB=$(HANDOFF_DIR)/channel/channel_fast.lib \
+	    VIEW_TYP_MACRO_LIBS='$(HANDOFF_DIR)/channel/channel_typ.lib $(CELESTITE_MACRO_LIBS)' \
+	    VIEW_OUT=$(HANDOFF_DIR)/celestite || exit 1; \
 	done
 	for mode in func shift; do \
 	  $(CHANNEL_FLOW) run RUN_SCRIPT=$(FLOW_DIR)/common/write_handoff_sdc.tcl RUN_LOG_NAME_STEM=6_final_handoff_$$mode \

@@ -18,14 +18,18 @@ read_sdc $::env(VIEW_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 if {$routed} {
   set_propagated_clock [all_clocks]
-  read_spef $::env(RESULTS_DIR)/$::env(VIEW_SPEF)
+  read_spef [file join $::env(RESULTS_DIR) $::env(VIEW_SPEF)]
 } else {
   estimate_parasitics -placement
 }
 
 set name $::env(DESIGN_NAME)
-write_timing_model -library_name ${name}_$corner -cell_name $name $::env(RESULTS_DIR)/${name}_$corner.lib
+set folder $::env(RESULTS_DIR)
+if {[info exists ::env(VIEW_OUT)] && $::env(VIEW_OUT) ne ""} {
+  set folder $::env(VIEW_OUT)
+}
+write_timing_model -library_name ${name}_$corner -cell_name $name $folder/${name}_$corner.lib
 
 if {[info exists ::env(VIEW_LEF)] && $::env(VIEW_LEF)} {
-  write_abstract_lef -bloat_occupied_layers $::env(RESULTS_DIR)/$name.lef
+  write_abstract_lef -bloat_occupied_layers $folder/$name.lef
 }
