@@ -112,14 +112,15 @@ sta-lanes: $(STA_TOP_INPUTS)
 # the top's hand-off views in a wrapper against the flat top, with the same
 # port budgets. At each corner the flat session runs first, and its mean
 # insertion of clk_core and pclk is the outside trees' latency in the others.
-# The flat top is timed a second time with the layout's own parasitics, from
-# which the views were written, to tell the model from the extraction.
+# The views are those of make handoff, written from the sign-off extraction
+# that the flat sessions read. The flat top is timed a second time with the
+# layout's own parasitics, to show what the extraction alone moves.
 STA_VIEWS_DIR ?= $(STA_DIR)/views
 STA_VIEWS_WRAPPER = $(STA_VIEWS_DIR)/celestite_wrapper.v
 STA_VIEWS_TABLE ?= $(PROJECT_DIR)/runs/views.rst
-STA_VIEW_LEF ?= $(STA_TOP_RESULTS)/celestite.lef
-STA_VIEW_LIB_slow ?= $(STA_TOP_RESULTS)/celestite_slow.lib
-STA_VIEW_LIB_fast ?= $(STA_TOP_RESULTS)/celestite_fast.lib
+STA_VIEW_LEF ?= $(BUILD_DIR)/handoff/celestite/celestite.lef
+STA_VIEW_LIB_slow ?= $(BUILD_DIR)/handoff/celestite/celestite_slow.lib
+STA_VIEW_LIB_fast ?= $(BUILD_DIR)/handoff/celestite/celestite_fast.lib
 
 # $(call sta_wrapped,script,corner,mode,rows file)
 sta_wrapped = STA_CORNER=$(2) STA_MODE=$(3) STA_WRAPPER=$(STA_VIEWS_WRAPPER) STA_VIEW_LEF=$(STA_VIEW_LEF) \
