@@ -314,7 +314,7 @@ change and the routed top of run top-07.
        window that is repaired again after global routing.
      - Flat timing in ``shift`` and ``func`` at SS and FF and the sign-off
        slack check on one routed database (runs top-13, release-1.0,
-       top-14).
+       release-1.0.1).
 
 Review of the 256-cell order buffer
 -----------------------------------
@@ -542,5 +542,10 @@ Results
        of 93.3 ps among 47,216 (525.1 ps against 581.4 ps through the
        views). With the tester inputs repaired after global routing, flat
        ``shift`` hold passes by 34.8 ps at SS and 0.9 ps at FF, and flat
-       ``func`` by 34.8 and 13.3 ps.
-     - top-13, own script; sign-off slack of top-13
+       ``func`` by 34.8 and 13.3 ps. That 0.9 ps became a 2.9 ps miss on the
+       sign-off extraction (release-1.0). With the scan inputs repaired
+       after global routing too, flat ``shift`` and ``func`` hold pass by
+       34.8 ps at SS and 13.3 ps at FF on the sign-off extraction, and the
+       sign-off slack check of the same layout gives +15.1 ps hold.
+     - top-13, release-1.0 and release-1.0.1, own script; sign-off slack of
+       the same layouts

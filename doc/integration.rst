@@ -48,8 +48,9 @@ The lane report (``lanes.rst``) and the clock report (``clocks.rst``) of the
 same build come with them. Each timing model is written in a session with
 one corner loaded, from the functional constraints without a driving cell
 on the ports, so that the fast model carries fast delays and the arcs hold
-no driver of the project's choosing. The extraction has one RC set, so one
-SPEF serves every corner.
+no driver of the project's choosing. The SPEF is the sign-off command's
+extraction of the routed layout, and the timing models are written from
+it. That extraction has one RC set, so one SPEF serves every corner.
 
 Placement and orientation
 -------------------------
@@ -100,19 +101,19 @@ Clocks
      - 900 MHz from the chip PLL. The block's insertion delay is built to
        at most 595 ps to every flop and SRAM, which the PHY and traffic
        manager trees balance to. Measured flat on the routed block (run
-       release-1.0): 499.1 to 571.7 ps at SS (mean 532.9 ps, skew
-       72.6 ps) and 302.7 to 347.0 ps at FF (mean 322.3 ps, skew
-       44.3 ps).
+       release-1.0.1): 498.3 to 568.9 ps at SS (mean 531.0 ps, skew
+       70.6 ps) and 302.2 to 345.2 ps at FF (mean 321.0 ps, skew
+       43.1 ps).
    * - ``chN_rqkL``
      - forwarded by the PHY with each read lane; no relation to
        ``clk_core`` or to the other lanes is assumed. The insertion from
        the port to the lane's 236 registers is at most 75.0 ps at SS and
        44.0 ps at FF, with a spread of at most 3.7 ps within a lane, in
-       every placement (run release-1.0).
+       every placement (run release-1.0.1).
    * - ``chN_wckL``
      - output, the inverted ``clk_core`` of the lane's output registers.
-       Write data and enables leave within -13.9 to +3.0 ps of ``wck`` at
-       the pins at SS and FF (limit 40 ps, run release-1.0).
+       Write data and enables leave within -13.9 to +3.2 ps of ``wck`` at
+       the pins at SS and FF (limit 40 ps, run release-1.0.1).
    * - ``pclk``
      - 200 MHz APB clock, asynchronous
    * - ``scan_clk``
@@ -131,7 +132,7 @@ and stand alone. At the top, the budgets of the ``clk_core`` ports count
 from a virtual clock, ``clk_core_outside``, whose latency is the outside
 trees' balance point, 595 ps at SS. At FF the variable
 ``clk_core_outside_latency`` should be set before the file is read, and
-the block's own port check uses 359.9 ps there (595 ps scaled by the
+the block's own port check uses 359.7 ps there (595 ps scaled by the
 block's mean insertion at FF over that at SS). Every other budget counts
 from the mean arrival of its clock at the block's registers, written as
 the reference pin nearest that mean at SS. Sign-off picks its pin at each
@@ -161,12 +162,16 @@ within 1.5 ps of these.
 The Liberty models must be timed with propagated clocks, because their
 clock arcs carry the block's insertion, and with the chip's derates on
 their delay arcs. A test of the views in a wrapper (``make views-test``,
-``runs/views.rst``) agreed with flat timing of the routed top within 2 ps
-on the layout's parasitics. Two differences remain. The write lanes read
-15 to 28 ps pessimistic through the model, which cannot credit the common
-clock path of data and ``wck``. Against the sign-off extraction,
-``scan_in`` hold reads up to 15 ps optimistic, because the views are
-written from the layout's single extraction.
+``runs/views.rst``, run release-1.0.1) agreed with flat timing of the
+routed top on the same extraction within 2.2 ps in every port group but
+two. The write lanes read 15 to 28 ps pessimistic through the model, which
+cannot credit the common clock path of data and ``wck``. The reset inputs
+read 67 ps (FF) to 202 ps (SS) better through the model, because the flat
+top's worst path from ``rst_n`` and ``presetn`` is the 1111 ps maximum
+delay into the ``test_mode`` reset bypass, a gate that the functional
+mode holds constant and the model leaves out. The recovery check of
+``rst_n`` at its first synchronizer stage, the one reset path that the
+test prints in full, agrees within 0.1 ps at both corners.
 
 Resets
 ------

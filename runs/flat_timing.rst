@@ -6,14 +6,14 @@ Flat timing
 .. csv-table::
    :header: "level", "mode", "corner", "setup WNS ps", "setup TNS ps", "hold WNS ps", "hold TNS ps", "result"
 
-   "celestite flat", "func", "fast", "76.2", "0.0", "13.3", "0.0", "pass"
-   "celestite flat", "func", "slow", "49.2", "0.0", "34.8", "0.0", "pass"
-   "celestite flat", "shift", "fast", "4500.4", "0.0", "-2.9", "-2.9", "fail"
-   "celestite flat", "shift", "slow", "4046.4", "0.0", "33.4", "0.0", "pass"
-   "celestite with channel views", "func", "fast", "66.5", "0.0", "15.3", "0.0", "pass"
-   "celestite with channel views", "func", "slow", "33.0", "0.0", "39.7", "0.0", "pass"
-   "celestite with channel views", "shift", "fast", "4500.4", "0.0", "15.3", "0.0", "pass"
-   "celestite with channel views", "shift", "slow", "4046.4", "0.0", "39.7", "0.0", "pass"
+   "celestite flat", "func", "fast", "76.0", "0.0", "13.3", "0.0", "pass"
+   "celestite flat", "func", "slow", "49.1", "0.0", "34.8", "0.0", "pass"
+   "celestite flat", "shift", "fast", "4505.0", "0.0", "13.3", "0.0", "pass"
+   "celestite flat", "shift", "slow", "4054.3", "0.0", "34.8", "0.0", "pass"
+   "celestite with channel views", "func", "fast", "66.3", "0.0", "15.1", "0.0", "pass"
+   "celestite with channel views", "func", "slow", "32.9", "0.0", "40.5", "0.0", "pass"
+   "celestite with channel views", "shift", "fast", "4504.8", "0.0", "15.1", "0.0", "pass"
+   "celestite with channel views", "shift", "slow", "4054.3", "0.0", "40.5", "0.0", "pass"
    "channel alone", "func", "fast", "102.8", "0.0", "10.9", "0.0", "pass"
    "channel alone", "func", "slow", "62.9", "0.0", "34.8", "0.0", "pass"
    "channel alone", "shift", "fast", "4843.1", "0.0", "7.0", "0.0", "pass"
@@ -41,134 +41,134 @@ Worst paths across the partition boundary
    "channel alone", "shift", "slow", "channel inputs", "hold", "34.7", "req_wr_slot[5]", "u_req_in.write_slot[5]$_DFF_P_/D"
    "channel alone", "shift", "slow", "channel outputs", "setup", "5717.3", "u_window.ca_bank[0]$_SDFF_PP0_/QN", "ca_bank[0]"
    "channel alone", "shift", "slow", "channel outputs", "hold", "49.0", "u_wr_lane0.wr_data[18]$_DFF_P_/QN", "wr0_data[18]"
-   "celestite flat", "func", "fast", "u_ch0", "setup", "76.2", "u_ch0/u_wr_lane0.wr_data[12]$_DFF_P_/QN", "ch0_wr0_data[12]"
-   "celestite flat", "func", "fast", "u_ch0", "hold", "36.5", "u_ch0/u_rsp_out.rsp_data[60]$_DFF_P_/QN", "u_rsp_merge0.column_data[60]$_DFF_P_/D"
-   "celestite flat", "func", "fast", "u_ch1", "setup", "76.2", "u_ch1/u_wr_lane0.wr_data[12]$_DFF_P_/QN", "ch1_wr0_data[12]"
-   "celestite flat", "func", "fast", "u_ch1", "hold", "37.0", "u_ch1/u_cfg_regs.read_q[17]$_SDFFE_PP0P_/QN", "u_apb_regs.chain[1][17]$_DFF_P_/D"
-   "celestite flat", "func", "fast", "u_ch2", "setup", "76.2", "u_ch2/u_wr_lane0.wr_data[12]$_DFF_P_/QN", "ch2_wr0_data[12]"
-   "celestite flat", "func", "fast", "u_ch2", "hold", "30.8", "u_ch2/u_cfg_regs.read_q[0]$_SDFFE_PP0P_/QN", "u_apb_regs.chain[2][0]$_DFF_P_/D"
-   "celestite flat", "func", "fast", "u_ch3", "setup", "76.5", "u_ch3/u_wr_lane0.wr_data[12]$_DFF_P_/QN", "ch3_wr0_data[12]"
-   "celestite flat", "func", "fast", "u_ch3", "hold", "31.2", "u_ch3/u_rsp_out.rsp_data[211]$_DFF_P_/QN", "u_rsp_merge3.column_data[211]$_DFF_P_/D"
-   "celestite flat", "func", "fast", "u_ch4", "setup", "76.4", "u_ch4/u_wr_lane0.wr_data[12]$_DFF_P_/QN", "ch4_wr0_data[12]"
-   "celestite flat", "func", "fast", "u_ch4", "hold", "32.0", "u_ch4/u_rsp_out.rsp_data[154]$_DFF_P_/QN", "u_rsp_merge0.column_data[154]$_DFF_P_/D"
-   "celestite flat", "func", "fast", "u_ch5", "setup", "76.5", "u_ch5/u_wr_lane0.wr_data[12]$_DFF_P_/QN", "ch5_wr0_data[12]"
-   "celestite flat", "func", "fast", "u_ch5", "hold", "31.0", "u_ch5/u_rsp_out.rsp_data[19]$_DFF_P_/QN", "u_rsp_merge1.column_data[19]$_DFF_P_/D"
-   "celestite flat", "func", "fast", "u_ch6", "setup", "76.5", "u_ch6/u_wr_lane0.wr_data[12]$_DFF_P_/QN", "ch6_wr0_data[12]"
-   "celestite flat", "func", "fast", "u_ch6", "hold", "34.1", "u_ch6/u_rsp_out.rsp_data[150]$_DFF_P_/QN", "u_rsp_merge2.column_data[150]$_DFF_P_/D"
-   "celestite flat", "func", "fast", "u_ch7", "setup", "76.3", "u_ch7/u_wr_lane0.wr_data[12]$_DFF_P_/QN", "ch7_wr0_data[12]"
-   "celestite flat", "func", "fast", "u_ch7", "hold", "34.6", "u_ch7/u_rsp_out.rsp_data[131]$_DFF_P_/QN", "u_rsp_merge3.column_data[131]$_DFF_P_/D"
-   "celestite flat", "func", "slow", "u_ch0", "setup", "50.0", "u_ch0/u_wr_lane0.wr_data[12]$_DFF_P_/QN", "ch0_wr0_data[12]"
+   "celestite flat", "func", "fast", "u_ch0", "setup", "76.0", "u_ch0/u_wr_lane0.wr_data[12]$_DFF_P_/QN", "ch0_wr0_data[12]"
+   "celestite flat", "func", "fast", "u_ch0", "hold", "36.7", "u_ch0/u_rsp_out.rsp_data[60]$_DFF_P_/QN", "u_rsp_merge0.column_data[60]$_DFF_P_/D"
+   "celestite flat", "func", "fast", "u_ch1", "setup", "76.0", "u_ch1/u_wr_lane0.wr_data[12]$_DFF_P_/QN", "ch1_wr0_data[12]"
+   "celestite flat", "func", "fast", "u_ch1", "hold", "37.2", "u_ch1/u_cfg_regs.read_q[17]$_SDFFE_PP0P_/QN", "u_apb_regs.chain[1][17]$_DFF_P_/D"
+   "celestite flat", "func", "fast", "u_ch2", "setup", "76.0", "u_ch2/u_wr_lane0.wr_data[12]$_DFF_P_/QN", "ch2_wr0_data[12]"
+   "celestite flat", "func", "fast", "u_ch2", "hold", "30.3", "u_ch2/u_cfg_regs.read_q[0]$_SDFFE_PP0P_/QN", "u_apb_regs.chain[2][0]$_DFF_P_/D"
+   "celestite flat", "func", "fast", "u_ch3", "setup", "76.4", "u_ch3/u_wr_lane0.wr_data[12]$_DFF_P_/QN", "ch3_wr0_data[12]"
+   "celestite flat", "func", "fast", "u_ch3", "hold", "31.2", "u_ch3/u_rsp_out.rsp_data[224]$_DFF_P_/QN", "u_rsp_merge3.column_data[224]$_DFF_P_/D"
+   "celestite flat", "func", "fast", "u_ch4", "setup", "76.2", "u_ch4/u_wr_lane0.wr_data[12]$_DFF_P_/QN", "ch4_wr0_data[12]"
+   "celestite flat", "func", "fast", "u_ch4", "hold", "31.5", "u_ch4/u_rsp_out.rsp_data[154]$_DFF_P_/QN", "u_rsp_merge0.column_data[154]$_DFF_P_/D"
+   "celestite flat", "func", "fast", "u_ch5", "setup", "76.3", "u_ch5/u_wr_lane0.wr_data[12]$_DFF_P_/QN", "ch5_wr0_data[12]"
+   "celestite flat", "func", "fast", "u_ch5", "hold", "30.7", "u_ch5/u_rsp_out.rsp_data[20]$_DFF_P_/QN", "u_rsp_merge1.column_data[20]$_DFF_P_/D"
+   "celestite flat", "func", "fast", "u_ch6", "setup", "76.3", "u_ch6/u_wr_lane0.wr_data[12]$_DFF_P_/QN", "ch6_wr0_data[12]"
+   "celestite flat", "func", "fast", "u_ch6", "hold", "34.2", "u_ch6/u_rsp_out.rsp_data[150]$_DFF_P_/QN", "u_rsp_merge2.column_data[150]$_DFF_P_/D"
+   "celestite flat", "func", "fast", "u_ch7", "setup", "76.2", "u_ch7/u_wr_lane0.wr_data[12]$_DFF_P_/QN", "ch7_wr0_data[12]"
+   "celestite flat", "func", "fast", "u_ch7", "hold", "34.9", "u_ch7/u_rsp_out.rsp_data[212]$_DFF_P_/QN", "u_rsp_merge3.column_data[212]$_DFF_P_/D"
+   "celestite flat", "func", "slow", "u_ch0", "setup", "49.9", "u_ch0/u_wr_lane0.wr_data[12]$_DFF_P_/QN", "ch0_wr0_data[12]"
    "celestite flat", "func", "slow", "u_ch0", "hold", "61.4", "u_ch0/u_wr_lane1.wr_data[34]$_DFF_P_/QN", "ch0_wr1_data[34]"
-   "celestite flat", "func", "slow", "u_ch1", "setup", "49.2", "u_ch1/u_wr_lane0.wr_data[12]$_DFF_P_/QN", "ch1_wr0_data[12]"
-   "celestite flat", "func", "slow", "u_ch1", "hold", "59.9", "u_ch1/u_wr_lane1.wr_data[34]$_DFF_P_/QN", "ch1_wr1_data[34]"
-   "celestite flat", "func", "slow", "u_ch2", "setup", "50.8", "u_ch2/u_wr_lane0.wr_data[12]$_DFF_P_/QN", "ch2_wr0_data[12]"
-   "celestite flat", "func", "slow", "u_ch2", "hold", "59.3", "u_ch2/u_wr_lane1.wr_data[34]$_DFF_P_/QN", "ch2_wr1_data[34]"
-   "celestite flat", "func", "slow", "u_ch3", "setup", "49.7", "u_ch3/u_wr_lane0.wr_data[12]$_DFF_P_/QN", "ch3_wr0_data[12]"
-   "celestite flat", "func", "slow", "u_ch3", "hold", "61.0", "u_ch3/u_wr_lane1.wr_data[34]$_DFF_P_/QN", "ch3_wr1_data[34]"
+   "celestite flat", "func", "slow", "u_ch1", "setup", "49.1", "u_ch1/u_wr_lane0.wr_data[12]$_DFF_P_/QN", "ch1_wr0_data[12]"
+   "celestite flat", "func", "slow", "u_ch1", "hold", "60.0", "u_ch1/u_wr_lane1.wr_data[34]$_DFF_P_/QN", "ch1_wr1_data[34]"
+   "celestite flat", "func", "slow", "u_ch2", "setup", "50.7", "u_ch2/u_wr_lane0.wr_data[12]$_DFF_P_/QN", "ch2_wr0_data[12]"
+   "celestite flat", "func", "slow", "u_ch2", "hold", "59.4", "u_ch2/u_wr_lane1.wr_data[34]$_DFF_P_/QN", "ch2_wr1_data[34]"
+   "celestite flat", "func", "slow", "u_ch3", "setup", "49.6", "u_ch3/u_wr_lane0.wr_data[12]$_DFF_P_/QN", "ch3_wr0_data[12]"
+   "celestite flat", "func", "slow", "u_ch3", "hold", "61.1", "u_ch3/u_wr_lane1.wr_data[34]$_DFF_P_/QN", "ch3_wr1_data[34]"
    "celestite flat", "func", "slow", "u_ch4", "setup", "50.1", "u_ch4/u_wr_lane0.wr_data[12]$_DFF_P_/QN", "ch4_wr0_data[12]"
    "celestite flat", "func", "slow", "u_ch4", "hold", "60.6", "u_ch4/u_wr_lane1.wr_data[26]$_DFF_P_/QN", "ch4_wr1_data[26]"
-   "celestite flat", "func", "slow", "u_ch5", "setup", "50.8", "u_ch5/u_wr_lane0.wr_data[12]$_DFF_P_/QN", "ch5_wr0_data[12]"
-   "celestite flat", "func", "slow", "u_ch5", "hold", "58.2", "u_ch5/u_wr_lane1.wr_data[34]$_DFF_P_/QN", "ch5_wr1_data[34]"
-   "celestite flat", "func", "slow", "u_ch6", "setup", "51.3", "u_ch6/u_wr_lane0.wr_data[12]$_DFF_P_/QN", "ch6_wr0_data[12]"
-   "celestite flat", "func", "slow", "u_ch6", "hold", "59.1", "u_ch6/u_wr_lane1.wr_data[34]$_DFF_P_/QN", "ch6_wr1_data[34]"
-   "celestite flat", "func", "slow", "u_ch7", "setup", "49.6", "u_ch7/u_wr_lane0.wr_data[12]$_DFF_P_/QN", "ch7_wr0_data[12]"
-   "celestite flat", "func", "slow", "u_ch7", "hold", "60.9", "u_ch7/u_wr_lane1.wr_data[34]$_DFF_P_/QN", "ch7_wr1_data[34]"
-   "celestite flat", "shift", "fast", "u_ch0", "setup", "4514.4", "u_ch0/u_wr_lane0.wr_data[12]$_DFF_P_/QN", "ch0_wr0_data[12]"
-   "celestite flat", "shift", "fast", "u_ch0", "hold", "36.5", "u_ch0/u_rsp_out.rsp_data[60]$_DFF_P_/QN", "u_rsp_merge0.column_data[60]$_DFF_P_/D"
-   "celestite flat", "shift", "fast", "u_ch1", "setup", "4514.4", "u_ch1/u_wr_lane0.wr_data[12]$_DFF_P_/QN", "ch1_wr0_data[12]"
-   "celestite flat", "shift", "fast", "u_ch1", "hold", "37.0", "u_ch1/u_cfg_regs.read_q[17]$_SDFFE_PP0P_/QN", "u_apb_regs.chain[1][17]$_DFF_P_/D"
-   "celestite flat", "shift", "fast", "u_ch2", "setup", "4514.4", "u_ch2/u_wr_lane0.wr_data[12]$_DFF_P_/QN", "ch2_wr0_data[12]"
-   "celestite flat", "shift", "fast", "u_ch2", "hold", "30.8", "u_ch2/u_cfg_regs.read_q[0]$_SDFFE_PP0P_/QN", "u_apb_regs.chain[2][0]$_DFF_P_/D"
-   "celestite flat", "shift", "fast", "u_ch3", "setup", "4514.6", "u_ch3/u_wr_lane0.wr_data[12]$_DFF_P_/QN", "ch3_wr0_data[12]"
-   "celestite flat", "shift", "fast", "u_ch3", "hold", "31.2", "u_ch3/u_rsp_out.rsp_data[211]$_DFF_P_/QN", "u_rsp_merge3.column_data[211]$_DFF_P_/D"
-   "celestite flat", "shift", "fast", "u_ch4", "setup", "4514.6", "u_ch4/u_wr_lane0.wr_data[12]$_DFF_P_/QN", "ch4_wr0_data[12]"
-   "celestite flat", "shift", "fast", "u_ch4", "hold", "32.0", "u_ch4/u_rsp_out.rsp_data[154]$_DFF_P_/QN", "u_rsp_merge0.column_data[154]$_DFF_P_/D"
-   "celestite flat", "shift", "fast", "u_ch5", "setup", "4514.6", "u_ch5/u_wr_lane0.wr_data[12]$_DFF_P_/QN", "ch5_wr0_data[12]"
-   "celestite flat", "shift", "fast", "u_ch5", "hold", "31.0", "u_ch5/u_rsp_out.rsp_data[19]$_DFF_P_/QN", "u_rsp_merge1.column_data[19]$_DFF_P_/D"
-   "celestite flat", "shift", "fast", "u_ch6", "setup", "4514.6", "u_ch6/u_wr_lane0.wr_data[12]$_DFF_P_/QN", "ch6_wr0_data[12]"
-   "celestite flat", "shift", "fast", "u_ch6", "hold", "34.1", "u_ch6/u_rsp_out.rsp_data[150]$_DFF_P_/QN", "u_rsp_merge2.column_data[150]$_DFF_P_/D"
-   "celestite flat", "shift", "fast", "u_ch7", "setup", "4514.5", "u_ch7/u_wr_lane0.wr_data[12]$_DFF_P_/QN", "ch7_wr0_data[12]"
-   "celestite flat", "shift", "fast", "u_ch7", "hold", "34.6", "u_ch7/u_rsp_out.rsp_data[131]$_DFF_P_/QN", "u_rsp_merge3.column_data[131]$_DFF_P_/D"
-   "celestite flat", "shift", "slow", "u_ch0", "setup", "4481.7", "u_ch0/u_wr_lane0.wr_data[12]$_DFF_P_/QN", "ch0_wr0_data[12]"
-   "celestite flat", "shift", "slow", "u_ch0", "hold", "99.3", "u_ch0/u_req_in.credit_wbuf$_SDFF_PP0_/QN", "u_req_spine.credit_wbuf_q[0]$_SDFF_PP0_/D"
-   "celestite flat", "shift", "slow", "u_ch1", "setup", "4480.9", "u_ch1/u_wr_lane0.wr_data[12]$_DFF_P_/QN", "ch1_wr0_data[12]"
-   "celestite flat", "shift", "slow", "u_ch1", "hold", "97.4", "u_ch1/u_req_in.credit_wbuf$_SDFF_PP0_/QN", "u_req_spine.credit_wbuf_q[1]$_SDFF_PP0_/D"
-   "celestite flat", "shift", "slow", "u_ch2", "setup", "4482.5", "u_ch2/u_wr_lane0.wr_data[12]$_DFF_P_/QN", "ch2_wr0_data[12]"
-   "celestite flat", "shift", "slow", "u_ch2", "hold", "88.5", "u_ch2/u_rsp_out.rsp_next[10]$_DFF_P_/QN", "u_rsp_merge2.column_next[10]$_DFF_P_/D"
-   "celestite flat", "shift", "slow", "u_ch3", "setup", "4481.5", "u_ch3/u_wr_lane0.wr_data[12]$_DFF_P_/QN", "ch3_wr0_data[12]"
-   "celestite flat", "shift", "slow", "u_ch3", "hold", "91.7", "u_ch3/u_rsp_out.rsp_data[211]$_DFF_P_/QN", "u_rsp_merge3.column_data[211]$_DFF_P_/D"
-   "celestite flat", "shift", "slow", "u_ch4", "setup", "4481.9", "u_ch4/u_wr_lane0.wr_data[12]$_DFF_P_/QN", "ch4_wr0_data[12]"
-   "celestite flat", "shift", "slow", "u_ch4", "hold", "79.3", "u_ch4/u_rsp_out.rsp_data[154]$_DFF_P_/QN", "u_rsp_merge0.column_data[154]$_DFF_P_/D"
-   "celestite flat", "shift", "slow", "u_ch5", "setup", "4482.5", "u_ch5/u_wr_lane0.wr_data[12]$_DFF_P_/QN", "ch5_wr0_data[12]"
-   "celestite flat", "shift", "slow", "u_ch5", "hold", "93.4", "u_ch5/u_rsp_out.rsp_data[19]$_DFF_P_/QN", "u_rsp_merge1.column_data[19]$_DFF_P_/D"
-   "celestite flat", "shift", "slow", "u_ch6", "setup", "4483.0", "u_ch6/u_wr_lane0.wr_data[12]$_DFF_P_/QN", "ch6_wr0_data[12]"
-   "celestite flat", "shift", "slow", "u_ch6", "hold", "83.1", "u_ch6/u_rsp_out.rsp_data[150]$_DFF_P_/QN", "u_rsp_merge2.column_data[150]$_DFF_P_/D"
-   "celestite flat", "shift", "slow", "u_ch7", "setup", "4481.3", "u_ch7/u_wr_lane0.wr_data[12]$_DFF_P_/QN", "ch7_wr0_data[12]"
-   "celestite flat", "shift", "slow", "u_ch7", "hold", "99.1", "u_ch7/u_rsp_out.rsp_data[131]$_DFF_P_/QN", "u_rsp_merge3.column_data[131]$_DFF_P_/D"
-   "celestite with channel views", "func", "fast", "u_ch0", "setup", "67.0", "u_ch0/wr0_data[12]", "ch0_wr0_data[12]"
-   "celestite with channel views", "func", "fast", "u_ch0", "hold", "37.3", "u_ch0/rsp_data[60]", "u_rsp_merge0.column_data[60]$_DFF_P_/D"
-   "celestite with channel views", "func", "fast", "u_ch1", "setup", "66.5", "u_ch1/wr0_data[12]", "ch1_wr0_data[12]"
-   "celestite with channel views", "func", "fast", "u_ch1", "hold", "37.3", "u_ch1/cfg_rdata[17]", "u_apb_regs.chain[1][17]$_DFF_P_/D"
-   "celestite with channel views", "func", "fast", "u_ch2", "setup", "66.5", "u_ch2/wr0_data[12]", "ch2_wr0_data[12]"
-   "celestite with channel views", "func", "fast", "u_ch2", "hold", "31.2", "u_ch2/cfg_rdata[0]", "u_apb_regs.chain[2][0]$_DFF_P_/D"
-   "celestite with channel views", "func", "fast", "u_ch3", "setup", "66.7", "u_ch3/wr0_data[12]", "ch3_wr0_data[12]"
-   "celestite with channel views", "func", "fast", "u_ch3", "hold", "31.7", "u_ch3/rsp_data[224]", "u_rsp_merge3.column_data[224]$_DFF_P_/D"
-   "celestite with channel views", "func", "fast", "u_ch4", "setup", "67.2", "u_ch4/wr0_data[12]", "ch4_wr0_data[12]"
-   "celestite with channel views", "func", "fast", "u_ch4", "hold", "32.2", "u_ch4/rsp_data[154]", "u_rsp_merge0.column_data[154]$_DFF_P_/D"
-   "celestite with channel views", "func", "fast", "u_ch5", "setup", "66.9", "u_ch5/wr0_data[12]", "ch5_wr0_data[12]"
-   "celestite with channel views", "func", "fast", "u_ch5", "hold", "31.7", "u_ch5/rsp_data[11]", "u_rsp_merge1.column_data[11]$_DFF_P_/D"
-   "celestite with channel views", "func", "fast", "u_ch6", "setup", "67.0", "u_ch6/wr0_data[12]", "ch6_wr0_data[12]"
-   "celestite with channel views", "func", "fast", "u_ch6", "hold", "34.3", "u_ch6/rsp_data[150]", "u_rsp_merge2.column_data[150]$_DFF_P_/D"
-   "celestite with channel views", "func", "fast", "u_ch7", "setup", "66.7", "u_ch7/wr0_data[12]", "ch7_wr0_data[12]"
-   "celestite with channel views", "func", "fast", "u_ch7", "hold", "34.9", "u_ch7/rsp_data[131]", "u_rsp_merge3.column_data[131]$_DFF_P_/D"
+   "celestite flat", "func", "slow", "u_ch5", "setup", "50.7", "u_ch5/u_wr_lane0.wr_data[12]$_DFF_P_/QN", "ch5_wr0_data[12]"
+   "celestite flat", "func", "slow", "u_ch5", "hold", "58.3", "u_ch5/u_wr_lane1.wr_data[34]$_DFF_P_/QN", "ch5_wr1_data[34]"
+   "celestite flat", "func", "slow", "u_ch6", "setup", "51.2", "u_ch6/u_wr_lane0.wr_data[12]$_DFF_P_/QN", "ch6_wr0_data[12]"
+   "celestite flat", "func", "slow", "u_ch6", "hold", "59.2", "u_ch6/u_wr_lane1.wr_data[34]$_DFF_P_/QN", "ch6_wr1_data[34]"
+   "celestite flat", "func", "slow", "u_ch7", "setup", "49.5", "u_ch7/u_wr_lane0.wr_data[12]$_DFF_P_/QN", "ch7_wr0_data[12]"
+   "celestite flat", "func", "slow", "u_ch7", "hold", "61.0", "u_ch7/u_wr_lane1.wr_data[34]$_DFF_P_/QN", "ch7_wr1_data[34]"
+   "celestite flat", "shift", "fast", "u_ch0", "setup", "4514.5", "u_ch0/u_wr_lane0.wr_data[12]$_DFF_P_/QN", "ch0_wr0_data[12]"
+   "celestite flat", "shift", "fast", "u_ch0", "hold", "36.7", "u_ch0/u_rsp_out.rsp_data[60]$_DFF_P_/QN", "u_rsp_merge0.column_data[60]$_DFF_P_/D"
+   "celestite flat", "shift", "fast", "u_ch1", "setup", "4514.5", "u_ch1/u_wr_lane0.wr_data[12]$_DFF_P_/QN", "ch1_wr0_data[12]"
+   "celestite flat", "shift", "fast", "u_ch1", "hold", "37.2", "u_ch1/u_cfg_regs.read_q[17]$_SDFFE_PP0P_/QN", "u_apb_regs.chain[1][17]$_DFF_P_/D"
+   "celestite flat", "shift", "fast", "u_ch2", "setup", "4514.5", "u_ch2/u_wr_lane0.wr_data[12]$_DFF_P_/QN", "ch2_wr0_data[12]"
+   "celestite flat", "shift", "fast", "u_ch2", "hold", "30.3", "u_ch2/u_cfg_regs.read_q[0]$_SDFFE_PP0P_/QN", "u_apb_regs.chain[2][0]$_DFF_P_/D"
+   "celestite flat", "shift", "fast", "u_ch3", "setup", "4514.9", "u_ch3/u_wr_lane0.wr_data[12]$_DFF_P_/QN", "ch3_wr0_data[12]"
+   "celestite flat", "shift", "fast", "u_ch3", "hold", "31.2", "u_ch3/u_rsp_out.rsp_data[224]$_DFF_P_/QN", "u_rsp_merge3.column_data[224]$_DFF_P_/D"
+   "celestite flat", "shift", "fast", "u_ch4", "setup", "4514.7", "u_ch4/u_wr_lane0.wr_data[12]$_DFF_P_/QN", "ch4_wr0_data[12]"
+   "celestite flat", "shift", "fast", "u_ch4", "hold", "31.5", "u_ch4/u_rsp_out.rsp_data[154]$_DFF_P_/QN", "u_rsp_merge0.column_data[154]$_DFF_P_/D"
+   "celestite flat", "shift", "fast", "u_ch5", "setup", "4514.8", "u_ch5/u_wr_lane0.wr_data[12]$_DFF_P_/QN", "ch5_wr0_data[12]"
+   "celestite flat", "shift", "fast", "u_ch5", "hold", "30.7", "u_ch5/u_rsp_out.rsp_data[20]$_DFF_P_/QN", "u_rsp_merge1.column_data[20]$_DFF_P_/D"
+   "celestite flat", "shift", "fast", "u_ch6", "setup", "4514.8", "u_ch6/u_wr_lane0.wr_data[12]$_DFF_P_/QN", "ch6_wr0_data[12]"
+   "celestite flat", "shift", "fast", "u_ch6", "hold", "34.2", "u_ch6/u_rsp_out.rsp_data[150]$_DFF_P_/QN", "u_rsp_merge2.column_data[150]$_DFF_P_/D"
+   "celestite flat", "shift", "fast", "u_ch7", "setup", "4514.7", "u_ch7/u_wr_lane0.wr_data[12]$_DFF_P_/QN", "ch7_wr0_data[12]"
+   "celestite flat", "shift", "fast", "u_ch7", "hold", "34.9", "u_ch7/u_rsp_out.rsp_data[212]$_DFF_P_/QN", "u_rsp_merge3.column_data[212]$_DFF_P_/D"
+   "celestite flat", "shift", "slow", "u_ch0", "setup", "4482.3", "u_ch0/u_wr_lane0.wr_data[12]$_DFF_P_/QN", "ch0_wr0_data[12]"
+   "celestite flat", "shift", "slow", "u_ch0", "hold", "100.2", "u_ch0/u_req_in.credit_wbuf$_SDFF_PP0_/QN", "u_req_spine.credit_wbuf_q[0]$_SDFF_PP0_/D"
+   "celestite flat", "shift", "slow", "u_ch1", "setup", "4481.4", "u_ch1/u_wr_lane0.wr_data[12]$_DFF_P_/QN", "ch1_wr0_data[12]"
+   "celestite flat", "shift", "slow", "u_ch1", "hold", "97.8", "u_ch1/u_req_in.credit_wbuf$_SDFF_PP0_/QN", "u_req_spine.credit_wbuf_q[1]$_SDFF_PP0_/D"
+   "celestite flat", "shift", "slow", "u_ch2", "setup", "4483.1", "u_ch2/u_wr_lane0.wr_data[12]$_DFF_P_/QN", "ch2_wr0_data[12]"
+   "celestite flat", "shift", "slow", "u_ch2", "hold", "85.9", "u_ch2/u_rsp_out.rsp_data[255]$_DFF_P_/QN", "u_rsp_merge2.column_data[255]$_DFF_P_/D"
+   "celestite flat", "shift", "slow", "u_ch3", "setup", "4482.0", "u_ch3/u_wr_lane0.wr_data[12]$_DFF_P_/QN", "ch3_wr0_data[12]"
+   "celestite flat", "shift", "slow", "u_ch3", "hold", "92.2", "u_ch3/u_rsp_out.rsp_data[211]$_DFF_P_/QN", "u_rsp_merge3.column_data[211]$_DFF_P_/D"
+   "celestite flat", "shift", "slow", "u_ch4", "setup", "4482.5", "u_ch4/u_wr_lane0.wr_data[12]$_DFF_P_/QN", "ch4_wr0_data[12]"
+   "celestite flat", "shift", "slow", "u_ch4", "hold", "76.9", "u_ch4/u_rsp_out.rsp_data[75]$_DFF_P_/QN", "u_rsp_merge0.column_data[75]$_DFF_P_/D"
+   "celestite flat", "shift", "slow", "u_ch5", "setup", "4483.1", "u_ch5/u_wr_lane0.wr_data[12]$_DFF_P_/QN", "ch5_wr0_data[12]"
+   "celestite flat", "shift", "slow", "u_ch5", "hold", "92.4", "u_ch5/u_rsp_out.rsp_data[20]$_DFF_P_/QN", "u_rsp_merge1.column_data[20]$_DFF_P_/D"
+   "celestite flat", "shift", "slow", "u_ch6", "setup", "4483.6", "u_ch6/u_wr_lane0.wr_data[12]$_DFF_P_/QN", "ch6_wr0_data[12]"
+   "celestite flat", "shift", "slow", "u_ch6", "hold", "83.5", "u_ch6/u_rsp_out.rsp_data[150]$_DFF_P_/QN", "u_rsp_merge2.column_data[150]$_DFF_P_/D"
+   "celestite flat", "shift", "slow", "u_ch7", "setup", "4481.8", "u_ch7/u_wr_lane0.wr_data[12]$_DFF_P_/QN", "ch7_wr0_data[12]"
+   "celestite flat", "shift", "slow", "u_ch7", "hold", "99.3", "u_ch7/u_rsp_out.rsp_data[212]$_DFF_P_/QN", "u_rsp_merge3.column_data[212]$_DFF_P_/D"
+   "celestite with channel views", "func", "fast", "u_ch0", "setup", "66.8", "u_ch0/wr0_data[12]", "ch0_wr0_data[12]"
+   "celestite with channel views", "func", "fast", "u_ch0", "hold", "37.5", "u_ch0/rsp_data[60]", "u_rsp_merge0.column_data[60]$_DFF_P_/D"
+   "celestite with channel views", "func", "fast", "u_ch1", "setup", "66.4", "u_ch1/wr0_data[12]", "ch1_wr0_data[12]"
+   "celestite with channel views", "func", "fast", "u_ch1", "hold", "37.6", "u_ch1/cfg_rdata[17]", "u_apb_regs.chain[1][17]$_DFF_P_/D"
+   "celestite with channel views", "func", "fast", "u_ch2", "setup", "66.3", "u_ch2/wr0_data[12]", "ch2_wr0_data[12]"
+   "celestite with channel views", "func", "fast", "u_ch2", "hold", "30.6", "u_ch2/cfg_rdata[0]", "u_apb_regs.chain[2][0]$_DFF_P_/D"
+   "celestite with channel views", "func", "fast", "u_ch3", "setup", "66.6", "u_ch3/wr0_data[12]", "ch3_wr0_data[12]"
+   "celestite with channel views", "func", "fast", "u_ch3", "hold", "31.6", "u_ch3/rsp_data[224]", "u_rsp_merge3.column_data[224]$_DFF_P_/D"
+   "celestite with channel views", "func", "fast", "u_ch4", "setup", "67.0", "u_ch4/wr0_data[12]", "ch4_wr0_data[12]"
+   "celestite with channel views", "func", "fast", "u_ch4", "hold", "31.7", "u_ch4/rsp_data[154]", "u_rsp_merge0.column_data[154]$_DFF_P_/D"
+   "celestite with channel views", "func", "fast", "u_ch5", "setup", "66.7", "u_ch5/wr0_data[12]", "ch5_wr0_data[12]"
+   "celestite with channel views", "func", "fast", "u_ch5", "hold", "31.5", "u_ch5/rsp_data[20]", "u_rsp_merge1.column_data[20]$_DFF_P_/D"
+   "celestite with channel views", "func", "fast", "u_ch6", "setup", "66.8", "u_ch6/wr0_data[12]", "ch6_wr0_data[12]"
+   "celestite with channel views", "func", "fast", "u_ch6", "hold", "34.4", "u_ch6/rsp_data[150]", "u_rsp_merge2.column_data[150]$_DFF_P_/D"
+   "celestite with channel views", "func", "fast", "u_ch7", "setup", "66.6", "u_ch7/wr0_data[12]", "ch7_wr0_data[12]"
+   "celestite with channel views", "func", "fast", "u_ch7", "hold", "35.2", "u_ch7/rsp_data[212]", "u_rsp_merge3.column_data[212]$_DFF_P_/D"
    "celestite with channel views", "func", "slow", "u_ch0", "setup", "34.2", "u_ch0/wr0_data[12]", "ch0_wr0_data[12]"
    "celestite with channel views", "func", "slow", "u_ch0", "hold", "46.4", "u_ch0/wr1_data[34]", "ch0_wr1_data[34]"
-   "celestite with channel views", "func", "slow", "u_ch1", "setup", "33.0", "u_ch1/wr0_data[12]", "ch1_wr0_data[12]"
-   "celestite with channel views", "func", "slow", "u_ch1", "hold", "44.5", "u_ch1/wr1_data[34]", "ch1_wr1_data[34]"
+   "celestite with channel views", "func", "slow", "u_ch1", "setup", "32.9", "u_ch1/wr0_data[12]", "ch1_wr0_data[12]"
+   "celestite with channel views", "func", "slow", "u_ch1", "hold", "44.6", "u_ch1/wr1_data[34]", "ch1_wr1_data[34]"
    "celestite with channel views", "func", "slow", "u_ch2", "setup", "34.5", "u_ch2/wr0_data[12]", "ch2_wr0_data[12]"
    "celestite with channel views", "func", "slow", "u_ch2", "hold", "43.8", "u_ch2/wr1_data[34]", "ch2_wr1_data[34]"
-   "celestite with channel views", "func", "slow", "u_ch3", "setup", "33.5", "u_ch3/wr0_data[12]", "ch3_wr0_data[12]"
-   "celestite with channel views", "func", "slow", "u_ch3", "hold", "45.5", "u_ch3/wr1_data[34]", "ch3_wr1_data[34]"
+   "celestite with channel views", "func", "slow", "u_ch3", "setup", "33.3", "u_ch3/wr0_data[12]", "ch3_wr0_data[12]"
+   "celestite with channel views", "func", "slow", "u_ch3", "hold", "45.6", "u_ch3/wr1_data[34]", "ch3_wr1_data[34]"
    "celestite with channel views", "func", "slow", "u_ch4", "setup", "34.4", "u_ch4/wr0_data[12]", "ch4_wr0_data[12]"
    "celestite with channel views", "func", "slow", "u_ch4", "hold", "45.6", "u_ch4/wr1_data[34]", "ch4_wr1_data[34]"
-   "celestite with channel views", "func", "slow", "u_ch5", "setup", "34.7", "u_ch5/wr0_data[12]", "ch5_wr0_data[12]"
+   "celestite with channel views", "func", "slow", "u_ch5", "setup", "34.6", "u_ch5/wr0_data[12]", "ch5_wr0_data[12]"
    "celestite with channel views", "func", "slow", "u_ch5", "hold", "42.9", "u_ch5/wr1_data[34]", "ch5_wr1_data[34]"
-   "celestite with channel views", "func", "slow", "u_ch6", "setup", "35.3", "u_ch6/wr0_data[12]", "ch6_wr0_data[12]"
+   "celestite with channel views", "func", "slow", "u_ch6", "setup", "35.2", "u_ch6/wr0_data[12]", "ch6_wr0_data[12]"
    "celestite with channel views", "func", "slow", "u_ch6", "hold", "43.9", "u_ch6/wr1_data[34]", "ch6_wr1_data[34]"
-   "celestite with channel views", "func", "slow", "u_ch7", "setup", "33.5", "u_ch7/wr0_data[12]", "ch7_wr0_data[12]"
-   "celestite with channel views", "func", "slow", "u_ch7", "hold", "45.5", "u_ch7/wr1_data[34]", "ch7_wr1_data[34]"
-   "celestite with channel views", "shift", "fast", "u_ch0", "setup", "4505.2", "u_ch0/wr0_data[12]", "ch0_wr0_data[12]"
-   "celestite with channel views", "shift", "fast", "u_ch0", "hold", "37.3", "u_ch0/rsp_data[60]", "u_rsp_merge0.column_data[60]$_DFF_P_/D"
-   "celestite with channel views", "shift", "fast", "u_ch1", "setup", "4504.7", "u_ch1/wr0_data[12]", "ch1_wr0_data[12]"
-   "celestite with channel views", "shift", "fast", "u_ch1", "hold", "37.3", "u_ch1/cfg_rdata[17]", "u_apb_regs.chain[1][17]$_DFF_P_/D"
-   "celestite with channel views", "shift", "fast", "u_ch2", "setup", "4504.6", "u_ch2/wr0_data[12]", "ch2_wr0_data[12]"
-   "celestite with channel views", "shift", "fast", "u_ch2", "hold", "31.2", "u_ch2/cfg_rdata[0]", "u_apb_regs.chain[2][0]$_DFF_P_/D"
-   "celestite with channel views", "shift", "fast", "u_ch3", "setup", "4504.9", "u_ch3/wr0_data[12]", "ch3_wr0_data[12]"
-   "celestite with channel views", "shift", "fast", "u_ch3", "hold", "31.7", "u_ch3/rsp_data[224]", "u_rsp_merge3.column_data[224]$_DFF_P_/D"
-   "celestite with channel views", "shift", "fast", "u_ch4", "setup", "4505.4", "u_ch4/wr0_data[12]", "ch4_wr0_data[12]"
-   "celestite with channel views", "shift", "fast", "u_ch4", "hold", "32.2", "u_ch4/rsp_data[154]", "u_rsp_merge0.column_data[154]$_DFF_P_/D"
-   "celestite with channel views", "shift", "fast", "u_ch5", "setup", "4505.1", "u_ch5/wr0_data[12]", "ch5_wr0_data[12]"
-   "celestite with channel views", "shift", "fast", "u_ch5", "hold", "31.7", "u_ch5/rsp_data[11]", "u_rsp_merge1.column_data[11]$_DFF_P_/D"
-   "celestite with channel views", "shift", "fast", "u_ch6", "setup", "4505.2", "u_ch6/wr0_data[12]", "ch6_wr0_data[12]"
-   "celestite with channel views", "shift", "fast", "u_ch6", "hold", "34.3", "u_ch6/rsp_data[150]", "u_rsp_merge2.column_data[150]$_DFF_P_/D"
-   "celestite with channel views", "shift", "fast", "u_ch7", "setup", "4504.9", "u_ch7/wr0_data[12]", "ch7_wr0_data[12]"
-   "celestite with channel views", "shift", "fast", "u_ch7", "hold", "34.9", "u_ch7/rsp_data[131]", "u_rsp_merge3.column_data[131]$_DFF_P_/D"
-   "celestite with channel views", "shift", "slow", "u_ch0", "setup", "4466.0", "u_ch0/wr0_data[12]", "ch0_wr0_data[12]"
-   "celestite with channel views", "shift", "slow", "u_ch0", "hold", "100.5", "u_ch0/credit_wbuf", "u_req_spine.credit_wbuf_q[0]$_SDFF_PP0_/D"
-   "celestite with channel views", "shift", "slow", "u_ch1", "setup", "4464.7", "u_ch1/wr0_data[12]", "ch1_wr0_data[12]"
-   "celestite with channel views", "shift", "slow", "u_ch1", "hold", "98.3", "u_ch1/credit_wbuf", "u_req_spine.credit_wbuf_q[1]$_SDFF_PP0_/D"
-   "celestite with channel views", "shift", "slow", "u_ch2", "setup", "4466.3", "u_ch2/wr0_data[12]", "ch2_wr0_data[12]"
-   "celestite with channel views", "shift", "slow", "u_ch2", "hold", "90.3", "u_ch2/rsp_next[10]", "u_rsp_merge2.column_next[10]$_DFF_P_/D"
-   "celestite with channel views", "shift", "slow", "u_ch3", "setup", "4465.2", "u_ch3/wr0_data[12]", "ch3_wr0_data[12]"
-   "celestite with channel views", "shift", "slow", "u_ch3", "hold", "94.4", "u_ch3/rsp_data[211]", "u_rsp_merge3.column_data[211]$_DFF_P_/D"
-   "celestite with channel views", "shift", "slow", "u_ch4", "setup", "4466.2", "u_ch4/wr0_data[12]", "ch4_wr0_data[12]"
-   "celestite with channel views", "shift", "slow", "u_ch4", "hold", "79.9", "u_ch4/rsp_data[84]", "u_rsp_merge0.column_data[84]$_DFF_P_/D"
-   "celestite with channel views", "shift", "slow", "u_ch5", "setup", "4466.5", "u_ch5/wr0_data[12]", "ch5_wr0_data[12]"
-   "celestite with channel views", "shift", "slow", "u_ch5", "hold", "94.3", "u_ch5/rsp_data[75]", "u_rsp_merge1.column_data[75]$_DFF_P_/D"
-   "celestite with channel views", "shift", "slow", "u_ch6", "setup", "4467.0", "u_ch6/wr0_data[12]", "ch6_wr0_data[12]"
-   "celestite with channel views", "shift", "slow", "u_ch6", "hold", "84.1", "u_ch6/rsp_data[150]", "u_rsp_merge2.column_data[150]$_DFF_P_/D"
-   "celestite with channel views", "shift", "slow", "u_ch7", "setup", "4465.2", "u_ch7/wr0_data[12]", "ch7_wr0_data[12]"
-   "celestite with channel views", "shift", "slow", "u_ch7", "hold", "100.5", "u_ch7/rsp_data[131]", "u_rsp_merge3.column_data[131]$_DFF_P_/D"
+   "celestite with channel views", "func", "slow", "u_ch7", "setup", "33.3", "u_ch7/wr0_data[12]", "ch7_wr0_data[12]"
+   "celestite with channel views", "func", "slow", "u_ch7", "hold", "45.6", "u_ch7/wr1_data[34]", "ch7_wr1_data[34]"
+   "celestite with channel views", "shift", "fast", "u_ch0", "setup", "4505.3", "u_ch0/wr0_data[12]", "ch0_wr0_data[12]"
+   "celestite with channel views", "shift", "fast", "u_ch0", "hold", "37.5", "u_ch0/rsp_data[60]", "u_rsp_merge0.column_data[60]$_DFF_P_/D"
+   "celestite with channel views", "shift", "fast", "u_ch1", "setup", "4504.9", "u_ch1/wr0_data[12]", "ch1_wr0_data[12]"
+   "celestite with channel views", "shift", "fast", "u_ch1", "hold", "37.6", "u_ch1/cfg_rdata[17]", "u_apb_regs.chain[1][17]$_DFF_P_/D"
+   "celestite with channel views", "shift", "fast", "u_ch2", "setup", "4504.8", "u_ch2/wr0_data[12]", "ch2_wr0_data[12]"
+   "celestite with channel views", "shift", "fast", "u_ch2", "hold", "30.6", "u_ch2/cfg_rdata[0]", "u_apb_regs.chain[2][0]$_DFF_P_/D"
+   "celestite with channel views", "shift", "fast", "u_ch3", "setup", "4505.1", "u_ch3/wr0_data[12]", "ch3_wr0_data[12]"
+   "celestite with channel views", "shift", "fast", "u_ch3", "hold", "31.6", "u_ch3/rsp_data[224]", "u_rsp_merge3.column_data[224]$_DFF_P_/D"
+   "celestite with channel views", "shift", "fast", "u_ch4", "setup", "4505.5", "u_ch4/wr0_data[12]", "ch4_wr0_data[12]"
+   "celestite with channel views", "shift", "fast", "u_ch4", "hold", "31.7", "u_ch4/rsp_data[154]", "u_rsp_merge0.column_data[154]$_DFF_P_/D"
+   "celestite with channel views", "shift", "fast", "u_ch5", "setup", "4505.2", "u_ch5/wr0_data[12]", "ch5_wr0_data[12]"
+   "celestite with channel views", "shift", "fast", "u_ch5", "hold", "31.5", "u_ch5/rsp_data[20]", "u_rsp_merge1.column_data[20]$_DFF_P_/D"
+   "celestite with channel views", "shift", "fast", "u_ch6", "setup", "4505.3", "u_ch6/wr0_data[12]", "ch6_wr0_data[12]"
+   "celestite with channel views", "shift", "fast", "u_ch6", "hold", "34.4", "u_ch6/rsp_data[150]", "u_rsp_merge2.column_data[150]$_DFF_P_/D"
+   "celestite with channel views", "shift", "fast", "u_ch7", "setup", "4505.1", "u_ch7/wr0_data[12]", "ch7_wr0_data[12]"
+   "celestite with channel views", "shift", "fast", "u_ch7", "hold", "35.2", "u_ch7/rsp_data[212]", "u_rsp_merge3.column_data[212]$_DFF_P_/D"
+   "celestite with channel views", "shift", "slow", "u_ch0", "setup", "4466.6", "u_ch0/wr0_data[12]", "ch0_wr0_data[12]"
+   "celestite with channel views", "shift", "slow", "u_ch0", "hold", "101.5", "u_ch0/credit_wbuf", "u_req_spine.credit_wbuf_q[0]$_SDFF_PP0_/D"
+   "celestite with channel views", "shift", "slow", "u_ch1", "setup", "4465.3", "u_ch1/wr0_data[12]", "ch1_wr0_data[12]"
+   "celestite with channel views", "shift", "slow", "u_ch1", "hold", "98.8", "u_ch1/credit_wbuf", "u_req_spine.credit_wbuf_q[1]$_SDFF_PP0_/D"
+   "celestite with channel views", "shift", "slow", "u_ch2", "setup", "4466.9", "u_ch2/wr0_data[12]", "ch2_wr0_data[12]"
+   "celestite with channel views", "shift", "slow", "u_ch2", "hold", "88.1", "u_ch2/rsp_data[255]", "u_rsp_merge2.column_data[255]$_DFF_P_/D"
+   "celestite with channel views", "shift", "slow", "u_ch3", "setup", "4465.7", "u_ch3/wr0_data[12]", "ch3_wr0_data[12]"
+   "celestite with channel views", "shift", "slow", "u_ch3", "hold", "94.8", "u_ch3/rsp_data[224]", "u_rsp_merge3.column_data[224]$_DFF_P_/D"
+   "celestite with channel views", "shift", "slow", "u_ch4", "setup", "4466.7", "u_ch4/wr0_data[12]", "ch4_wr0_data[12]"
+   "celestite with channel views", "shift", "slow", "u_ch4", "hold", "77.3", "u_ch4/rsp_data[75]", "u_rsp_merge0.column_data[75]$_DFF_P_/D"
+   "celestite with channel views", "shift", "slow", "u_ch5", "setup", "4467.0", "u_ch5/wr0_data[12]", "ch5_wr0_data[12]"
+   "celestite with channel views", "shift", "slow", "u_ch5", "hold", "95.0", "u_ch5/rsp_data[11]", "u_rsp_merge1.column_data[11]$_DFF_P_/D"
+   "celestite with channel views", "shift", "slow", "u_ch6", "setup", "4467.6", "u_ch6/wr0_data[12]", "ch6_wr0_data[12]"
+   "celestite with channel views", "shift", "slow", "u_ch6", "hold", "84.5", "u_ch6/rsp_data[150]", "u_rsp_merge2.column_data[150]$_DFF_P_/D"
+   "celestite with channel views", "shift", "slow", "u_ch7", "setup", "4465.7", "u_ch7/wr0_data[12]", "ch7_wr0_data[12]"
+   "celestite with channel views", "shift", "slow", "u_ch7", "hold", "100.5", "u_ch7/rsp_data[212]", "u_rsp_merge3.column_data[212]$_DFF_P_/D"
 
 Sessions
 --------
@@ -186,11 +186,11 @@ Sessions
    flat_timing: PASS, channel alone func slow: setup 62.9 ps (TNS 0.0), hold 34.8 ps (TNS 0.0), boundary setup 91.8 hold 39.2
    flat_timing: PASS, channel alone shift fast: setup 4843.1 ps (TNS 0.0), hold 7.0 ps (TNS 0.0), boundary setup 5725.1 hold 7.0
    flat_timing: PASS, channel alone shift slow: setup 4729.4 ps (TNS 0.0), hold 34.7 ps (TNS 0.0), boundary setup 5461.8 hold 34.7
-   flat_timing: PASS, celestite flat func fast: setup 76.2 ps (TNS 0.0), hold 13.3 ps (TNS 0.0), boundary setup 76.2 hold 30.8
-   flat_timing: PASS, celestite flat func slow: setup 49.2 ps (TNS 0.0), hold 34.8 ps (TNS 0.0), boundary setup 49.2 hold 58.2
-   flat_timing: FAIL, celestite flat shift fast: setup 4500.4 ps (TNS 0.0), hold -2.9 ps (TNS -2.9), boundary setup 4514.4 hold 30.8
-   flat_timing: PASS, celestite flat shift slow: setup 4046.4 ps (TNS 0.0), hold 33.4 ps (TNS 0.0), boundary setup 4480.9 hold 79.3
-   flat_timing: PASS, celestite with channel views func fast: setup 66.5 ps (TNS 0.0), hold 15.3 ps (TNS 0.0), boundary setup 66.5 hold 31.2
-   flat_timing: PASS, celestite with channel views func slow: setup 33.0 ps (TNS 0.0), hold 39.7 ps (TNS 0.0), boundary setup 33.0 hold 42.9
-   flat_timing: PASS, celestite with channel views shift fast: setup 4500.4 ps (TNS 0.0), hold 15.3 ps (TNS 0.0), boundary setup 4504.6 hold 31.2
-   flat_timing: PASS, celestite with channel views shift slow: setup 4046.4 ps (TNS 0.0), hold 39.7 ps (TNS 0.0), boundary setup 4464.7 hold 79.9
+   flat_timing: PASS, celestite flat func fast: setup 76.0 ps (TNS 0.0), hold 13.3 ps (TNS 0.0), boundary setup 76.0 hold 30.3
+   flat_timing: PASS, celestite flat func slow: setup 49.1 ps (TNS 0.0), hold 34.8 ps (TNS 0.0), boundary setup 49.1 hold 58.3
+   flat_timing: PASS, celestite flat shift fast: setup 4505.0 ps (TNS 0.0), hold 13.3 ps (TNS 0.0), boundary setup 4514.5 hold 30.3
+   flat_timing: PASS, celestite flat shift slow: setup 4054.3 ps (TNS 0.0), hold 34.8 ps (TNS 0.0), boundary setup 4481.4 hold 76.9
+   flat_timing: PASS, celestite with channel views func fast: setup 66.3 ps (TNS 0.0), hold 15.1 ps (TNS 0.0), boundary setup 66.3 hold 30.6
+   flat_timing: PASS, celestite with channel views func slow: setup 32.9 ps (TNS 0.0), hold 40.5 ps (TNS 0.0), boundary setup 32.9 hold 42.9
+   flat_timing: PASS, celestite with channel views shift fast: setup 4504.8 ps (TNS 0.0), hold 15.1 ps (TNS 0.0), boundary setup 4504.8 hold 30.6
+   flat_timing: PASS, celestite with channel views shift slow: setup 4054.3 ps (TNS 0.0), hold 40.5 ps (TNS 0.0), boundary setup 4465.3 hold 77.3

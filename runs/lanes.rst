@@ -61,38 +61,38 @@ Write lanes
    "channel alone", "channel", "wr1", "fast", "37", "-0.7", "3.6", "3.6", "pass", "103.7", "pass", "133.9", "pass"
    "channel alone", "channel", "wr0", "slow", "37", "-3.6", "2.8", "3.6", "pass", "91.8", "pass", "118.3", "pass"
    "channel alone", "channel", "wr1", "slow", "37", "-3.8", "1.6", "3.8", "pass", "92.8", "pass", "117.8", "pass"
-   "celestite flat", "u_ch0", "wr0", "fast", "37", "-2.0", "3.0", "3.0", "pass", "76.2", "pass", "104.5", "pass"
-   "celestite flat", "u_ch0", "wr1", "fast", "37", "-2.7", "1.8", "2.7", "pass", "77.2", "pass", "103.6", "pass"
-   "celestite flat", "u_ch1", "wr0", "fast", "37", "-2.8", "2.2", "2.8", "pass", "76.2", "pass", "102.9", "pass"
-   "celestite flat", "u_ch1", "wr1", "fast", "37", "-3.6", "1.0", "3.6", "pass", "77.2", "pass", "101.9", "pass"
-   "celestite flat", "u_ch2", "wr0", "fast", "37", "-2.3", "2.8", "2.8", "pass", "76.2", "pass", "103.9", "pass"
-   "celestite flat", "u_ch2", "wr1", "fast", "37", "-3.0", "1.6", "3.0", "pass", "77.2", "pass", "103.0", "pass"
-   "celestite flat", "u_ch3", "wr0", "fast", "37", "-2.6", "2.5", "2.6", "pass", "76.5", "pass", "103.6", "pass"
-   "celestite flat", "u_ch3", "wr1", "fast", "37", "-3.3", "1.3", "3.3", "pass", "77.5", "pass", "102.7", "pass"
-   "celestite flat", "u_ch4", "wr0", "fast", "37", "-2.6", "2.5", "2.6", "pass", "76.4", "pass", "103.6", "pass"
-   "celestite flat", "u_ch4", "wr1", "fast", "37", "-3.3", "1.3", "3.3", "pass", "77.4", "pass", "102.6", "pass"
-   "celestite flat", "u_ch5", "wr0", "fast", "37", "-3.0", "2.1", "3.0", "pass", "76.5", "pass", "102.9", "pass"
-   "celestite flat", "u_ch5", "wr1", "fast", "37", "-3.7", "0.9", "3.7", "pass", "77.5", "pass", "101.9", "pass"
-   "celestite flat", "u_ch6", "wr0", "fast", "37", "-2.7", "2.3", "2.7", "pass", "76.5", "pass", "103.3", "pass"
-   "celestite flat", "u_ch6", "wr1", "fast", "37", "-3.5", "1.1", "3.5", "pass", "77.5", "pass", "102.4", "pass"
-   "celestite flat", "u_ch7", "wr0", "fast", "37", "-2.6", "2.4", "2.6", "pass", "76.3", "pass", "103.4", "pass"
-   "celestite flat", "u_ch7", "wr1", "fast", "37", "-3.4", "1.2", "3.4", "pass", "77.3", "pass", "102.5", "pass"
-   "celestite flat", "u_ch0", "wr0", "slow", "37", "-11.4", "-3.7", "11.4", "pass", "50.0", "pass", "62.2", "pass"
-   "celestite flat", "u_ch0", "wr1", "slow", "37", "-11.9", "-5.2", "11.9", "pass", "51.3", "pass", "61.4", "pass"
-   "celestite flat", "u_ch1", "wr0", "slow", "37", "-11.7", "-4.0", "11.7", "pass", "49.2", "pass", "60.7", "pass"
-   "celestite flat", "u_ch1", "wr1", "slow", "37", "-12.3", "-5.5", "12.3", "pass", "50.5", "pass", "59.9", "pass"
-   "celestite flat", "u_ch2", "wr0", "slow", "37", "-12.8", "-5.1", "12.8", "pass", "50.8", "pass", "60.2", "pass"
-   "celestite flat", "u_ch2", "wr1", "slow", "37", "-13.3", "-6.6", "13.3", "pass", "52.1", "pass", "59.3", "pass"
-   "celestite flat", "u_ch3", "wr0", "slow", "37", "-11.4", "-3.7", "11.4", "pass", "49.7", "pass", "61.9", "pass"
-   "celestite flat", "u_ch3", "wr1", "slow", "37", "-12.0", "-5.2", "12.0", "pass", "51.1", "pass", "61.0", "pass"
-   "celestite flat", "u_ch4", "wr0", "slow", "37", "-11.9", "-4.1", "11.9", "pass", "50.1", "pass", "61.4", "pass"
-   "celestite flat", "u_ch4", "wr1", "slow", "37", "-12.4", "-5.6", "12.4", "pass", "51.5", "pass", "60.6", "pass"
-   "celestite flat", "u_ch5", "wr0", "slow", "37", "-13.3", "-5.6", "13.3", "pass", "50.8", "pass", "59.1", "pass"
-   "celestite flat", "u_ch5", "wr1", "slow", "37", "-13.9", "-7.2", "13.9", "pass", "52.1", "pass", "58.2", "pass"
-   "celestite flat", "u_ch6", "wr0", "slow", "37", "-13.1", "-5.4", "13.1", "pass", "51.3", "pass", "60.0", "pass"
-   "celestite flat", "u_ch6", "wr1", "slow", "37", "-13.7", "-6.9", "13.7", "pass", "52.6", "pass", "59.1", "pass"
-   "celestite flat", "u_ch7", "wr0", "slow", "37", "-11.4", "-3.7", "11.4", "pass", "49.6", "pass", "61.7", "pass"
-   "celestite flat", "u_ch7", "wr1", "slow", "37", "-12.0", "-5.2", "12.0", "pass", "50.9", "pass", "60.9", "pass"
+   "celestite flat", "u_ch0", "wr0", "fast", "37", "-1.8", "3.2", "3.2", "pass", "76.0", "pass", "104.7", "pass"
+   "celestite flat", "u_ch0", "wr1", "fast", "37", "-2.5", "2.0", "2.5", "pass", "77.0", "pass", "103.8", "pass"
+   "celestite flat", "u_ch1", "wr0", "fast", "37", "-2.6", "2.4", "2.6", "pass", "76.0", "pass", "103.1", "pass"
+   "celestite flat", "u_ch1", "wr1", "fast", "37", "-3.4", "1.2", "3.4", "pass", "77.0", "pass", "102.1", "pass"
+   "celestite flat", "u_ch2", "wr0", "fast", "37", "-2.1", "2.9", "2.9", "pass", "76.0", "pass", "104.1", "pass"
+   "celestite flat", "u_ch2", "wr1", "fast", "37", "-2.9", "1.7", "2.9", "pass", "77.0", "pass", "103.2", "pass"
+   "celestite flat", "u_ch3", "wr0", "fast", "37", "-2.5", "2.6", "2.6", "pass", "76.4", "pass", "103.7", "pass"
+   "celestite flat", "u_ch3", "wr1", "fast", "37", "-3.3", "1.3", "3.3", "pass", "77.4", "pass", "102.8", "pass"
+   "celestite flat", "u_ch4", "wr0", "fast", "37", "-2.4", "2.7", "2.7", "pass", "76.2", "pass", "103.8", "pass"
+   "celestite flat", "u_ch4", "wr1", "fast", "37", "-3.1", "1.5", "3.1", "pass", "77.2", "pass", "102.9", "pass"
+   "celestite flat", "u_ch5", "wr0", "fast", "37", "-2.8", "2.3", "2.8", "pass", "76.3", "pass", "103.1", "pass"
+   "celestite flat", "u_ch5", "wr1", "fast", "37", "-3.5", "1.1", "3.5", "pass", "77.3", "pass", "102.1", "pass"
+   "celestite flat", "u_ch6", "wr0", "fast", "37", "-2.5", "2.5", "2.5", "pass", "76.3", "pass", "103.5", "pass"
+   "celestite flat", "u_ch6", "wr1", "fast", "37", "-3.3", "1.3", "3.3", "pass", "77.3", "pass", "102.5", "pass"
+   "celestite flat", "u_ch7", "wr0", "fast", "37", "-2.5", "2.5", "2.5", "pass", "76.2", "pass", "103.6", "pass"
+   "celestite flat", "u_ch7", "wr1", "fast", "37", "-3.3", "1.3", "3.3", "pass", "77.3", "pass", "102.6", "pass"
+   "celestite flat", "u_ch0", "wr0", "slow", "37", "-11.4", "-3.6", "11.4", "pass", "49.9", "pass", "62.2", "pass"
+   "celestite flat", "u_ch0", "wr1", "slow", "37", "-11.9", "-5.1", "11.9", "pass", "51.2", "pass", "61.4", "pass"
+   "celestite flat", "u_ch1", "wr0", "slow", "37", "-11.6", "-3.9", "11.6", "pass", "49.1", "pass", "60.8", "pass"
+   "celestite flat", "u_ch1", "wr1", "slow", "37", "-12.2", "-5.4", "12.2", "pass", "50.4", "pass", "60.0", "pass"
+   "celestite flat", "u_ch2", "wr0", "slow", "37", "-12.8", "-5.1", "12.8", "pass", "50.7", "pass", "60.2", "pass"
+   "celestite flat", "u_ch2", "wr1", "slow", "37", "-13.3", "-6.5", "13.3", "pass", "52.1", "pass", "59.4", "pass"
+   "celestite flat", "u_ch3", "wr0", "slow", "37", "-11.3", "-3.6", "11.3", "pass", "49.6", "pass", "62.0", "pass"
+   "celestite flat", "u_ch3", "wr1", "slow", "37", "-11.9", "-5.1", "11.9", "pass", "51.0", "pass", "61.1", "pass"
+   "celestite flat", "u_ch4", "wr0", "slow", "37", "-11.8", "-4.1", "11.8", "pass", "50.1", "pass", "61.5", "pass"
+   "celestite flat", "u_ch4", "wr1", "slow", "37", "-12.4", "-5.6", "12.4", "pass", "51.4", "pass", "60.6", "pass"
+   "celestite flat", "u_ch5", "wr0", "slow", "37", "-13.3", "-5.5", "13.3", "pass", "50.7", "pass", "59.2", "pass"
+   "celestite flat", "u_ch5", "wr1", "slow", "37", "-13.9", "-7.1", "13.9", "pass", "52.0", "pass", "58.3", "pass"
+   "celestite flat", "u_ch6", "wr0", "slow", "37", "-13.0", "-5.4", "13.0", "pass", "51.2", "pass", "60.1", "pass"
+   "celestite flat", "u_ch6", "wr1", "slow", "37", "-13.7", "-6.9", "13.7", "pass", "52.5", "pass", "59.2", "pass"
+   "celestite flat", "u_ch7", "wr0", "slow", "37", "-11.3", "-3.6", "11.3", "pass", "49.5", "pass", "61.9", "pass"
+   "celestite flat", "u_ch7", "wr1", "slow", "37", "-11.9", "-5.1", "11.9", "pass", "50.8", "pass", "61.0", "pass"
 
 Sessions
 --------

@@ -38,3 +38,5 @@ top-13-signoff,2026-12-24,celestite,sign-off,52.9,0.0,15.3,0,0,16961,109046,whol
 top-13b-signoff,2026-12-24,celestite,sign-off,52.9,0.0,15.3,0,0,16961,109046,whole signoff with patience 8 on the top-13 layout: SIGNOFF OPEN with 28 passed; open: size at 56901 synthesized cells
 release-1.0-channel,2026-12-24,channel,sign-off,70.2,0.0,7.0,0,0,2927.8,17437,clean clone of 7a856d6 built by the steps of make signoff; SIGNOFF PASS with 27 checks; same layout as ch-11
 release-1.0-celestite,2026-12-24,celestite,sign-off,52.9,0.0,15.3,0,0,16961,109016,same build; SIGNOFF OPEN with 28 passed and size open at 56853 logic cells; own checks pass but flat shift hold at FF -2.9 ps on scan_in[20] with the sign-off extraction
+release-1.0.1-channel,2026-12-24,channel,sign-off,70.2,0.0,7.0,0,0,2927.8,17437,clean clone of 6cb91b8 on a new machine built by the steps of make signoff; SIGNOFF PASS with 26 checks and lock passed alone; same layout as release-1.0
+release-1.0.1-celestite,2026-12-24,celestite,sign-off,51.3,0.0,15.1,0,0,16962.8,109032,same build with the scan inputs in the hold repair after global routing; SIGNOFF OPEN with 27 passed and lock passed alone; size open at 56853 logic cells; every own check passes; flat shift hold at FF +13.3 ps

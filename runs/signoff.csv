@@ -20,11 +20,11 @@ celestite,bench_fill3500_enq_per_kcycle,783
 celestite,bench_fill512_deq_per_kcycle,838
 celestite,bench_fill512_enq_per_kcycle,867
 celestite,bench_follow_hazard_pairs,196
-celestite,bench_held_read_rounds,5
+celestite,bench_held_read_rounds,6
 celestite,bench_init_cycles,583
 celestite,bench_lane_errors,8
 celestite,bench_lost_cells,82
-celestite,bench_next_cycle_pairs,392
+celestite,bench_next_cycle_pairs,382
 celestite,bench_one_macro_deq_per_kcycle,398
 celestite,bench_one_macro_enq_per_kcycle,440
 celestite,bench_one_queue_deq_per_kcycle,824
@@ -43,6 +43,8 @@ celestite,bench_slow_channel_enq_per_kcycle,390
 celestite,bench_steady_end_ns,6674
 celestite,bench_steady_start_ns,3341
 celestite,bench_tester_clock_cells,21
+celestite,bench_tester_reset_beats,80
+celestite,bench_tester_reset_beats_min,8
 celestite,bench_truncations,29
 celestite,bench_truncations_after_cached_rounds,31
 celestite,bench_two_queue_deq_per_kcycle,745
@@ -50,19 +52,19 @@ celestite,bench_two_queue_enq_per_kcycle,689
 celestite,bench_uncorrectable_reads,62
 celestite,bench_undecided_truncations,15
 celestite,bench_write_ahead_rounds,12
-celestite,cell_area_um2,16960.9
+celestite,cell_area_um2,16962.8
 celestite,core_area_um2,88816.7
 celestite,die_area_um2,89515.5
 celestite,excepted_endpoints,526
 celestite,exceptions,12
-celestite,hold_slack_ns,0.01534
+celestite,hold_slack_ns,0.01511
 celestite,max_delays_ns,1.111
 celestite,period_ns,1.111
-celestite,power_mw,211.165
-celestite,setup_slack_ns,0.052945
+celestite,power_mw,211.169
+celestite,setup_slack_ns,0.051252
 celestite,synth_cells,56901
 celestite,timed_endpoints,106916
-celestite,wire_length_um,1.23585e+06
+celestite,wire_length_um,1.23597e+06
 channel,bench_apb_channel_write_wait_states,5
 channel,bench_apb_read_wait_states,3
 channel,bench_bank_hazard_next_cycle,14
@@ -84,11 +86,11 @@ channel,bench_fill3500_enq_per_kcycle,783
 channel,bench_fill512_deq_per_kcycle,838
 channel,bench_fill512_enq_per_kcycle,867
 channel,bench_follow_hazard_pairs,196
-channel,bench_held_read_rounds,5
+channel,bench_held_read_rounds,6
 channel,bench_init_cycles,583
 channel,bench_lane_errors,8
 channel,bench_lost_cells,82
-channel,bench_next_cycle_pairs,392
+channel,bench_next_cycle_pairs,382
 channel,bench_one_macro_deq_per_kcycle,398
 channel,bench_one_macro_enq_per_kcycle,440
 channel,bench_one_queue_deq_per_kcycle,824
@@ -107,6 +109,8 @@ channel,bench_slow_channel_enq_per_kcycle,390
 channel,bench_steady_end_ns,6674
 channel,bench_steady_start_ns,3341
 channel,bench_tester_clock_cells,21
+channel,bench_tester_reset_beats,80
+channel,bench_tester_reset_beats_min,8
 channel,bench_truncations,29
 channel,bench_truncations_after_cached_rounds,31
 channel,bench_two_queue_deq_per_kcycle,745
