@@ -246,10 +246,6 @@ or to the release pipeline.
    * - word ``{channel, tag}``
      - 8
      - resolve; not read for an empty entry
-   * - error
-     - 1
-     - cleared by the resolve, set by the return of an uncorrectable
-       response
    * - ready
      - 1
      - resolve of an empty dequeue, or the return; cleared by release
@@ -309,7 +305,9 @@ entry holds the order index (8 bits) and the pointer without its channel bits
 uncorrectable flag of the response (13 bits), written in the cycle in which
 the response is written into the bank. Each of the two groups has its own
 clock gate, and every write is decoded from the channel and tag, so the table
-needs no search over the order entries. A response flag for each tag marks
+needs no search over the order entries. The response half stays as written
+until the release frees the tag, so the release takes the cell's
+uncorrectable flag from it and the order entry holds no error flag. A response flag for each tag marks
 the responses whose pointer return is still to be sent. The resolve half of
 an entry stays unchanged while its tag is busy.
 
@@ -358,7 +356,7 @@ response flags never overflow. The return runs in three cycles.
      - the order entry at the registered index gives the queue; the return
        register is loaded with ``ret_valid``, ``ret_index``, the pointer,
        the next pointer, the queue and the error flag, and the order entry
-       receives the error flag and becomes ready
+       becomes ready
 
 The 256 response flags are picked in two levels from registers: a flag for
 each group of 32 tags (one channel) selects the channel, and the lowest flag

@@ -102,7 +102,6 @@ module rob
   // order entries
   logic [ORDER_DEPTH-1:0]  entry_ready;
   logic [ORDER_DEPTH-1:0]  entry_empty;
-  logic [ORDER_DEPTH-1:0]  entry_error;
   logic [QUEUE_BITS-1:0]   entry_queue [ORDER_DEPTH];
   logic [WORD_BITS-1:0]    entry_word [ORDER_DEPTH];
   logic [ORDER_DEPTH-1:0]  push_select;
@@ -571,11 +570,6 @@ module rob
     end
   end
 
-  // the error flag is cleared at the resolve and set by an uncorrectable return
-  always_ff @(posedge clk) begin
-    entry_error <= (entry_error & ~resolve_select) | (return_select & {ORDER_DEPTH{return_error}});
-  end
-
   // The empty flag shares the word field's gate and both load at every
   // resolve of the entry. The word of an empty entry is never read, and one
   // gate for the nine bits costs less than an enable on the flag.
@@ -699,11 +693,13 @@ module rob
     .gated_clk(read_clk)
   );
 
+  // The error flag is read from the tag table, where it stays as the
+  // response wrote it until the release frees the tag.
   always_ff @(posedge read_clk) begin
     read_empty_q <= head_empty;
     read_bank_q <= head_word[TAG_BITS+1];
     read_queue_q <= entry_queue[head];
-    read_error_q <= !head_empty && entry_error[head];
+    read_error_q <= !head_empty && table_error[head_channel][head_tag];
   end
 
   clock_gate u_cell_gate (
