@@ -102,7 +102,7 @@ endef
 # top: the clk_core trunk and the local trees, with setup and hold repaired
 # behind them
 $(CELESTITE_RESULTS)/4_cts.odb: $(CELESTITE_RESULTS)/3_place.odb $(PROJECT_DIR)/constraints/celestite.shift.sdc $(addprefix $(FLOW_DIR)/,celestite/pre_cts.tcl \
-  celestite/clock_root.tcl celestite/post_cts.tcl celestite/shift_hold.tcl celestite/write_lanes.tcl common/scan_reorder.tcl common/repair_after_cts.tcl)
+  celestite/clock_root.tcl celestite/post_cts.tcl celestite/shift_hold.tcl celestite/keep_reset_buffers.tcl celestite/write_lanes.tcl common/scan_reorder.tcl common/repair_after_cts.tcl)
 	rm -f $(CELESTITE_RESULTS)/4_* $(CELESTITE_RESULTS)/5_* $(CELESTITE_RESULTS)/6_*
 	$(CELESTITE_FLOW) cts
 	cp $(PROJECT_DIR)/constraints/celestite.shift.sdc $(CELESTITE_RESULTS)/4_shift.sdc

@@ -28,4 +28,7 @@ check_placement -verbose
 estimate_parasitics -placement
 report_worst_slack -min
 report_worst_slack -max
+
+source $::env(FLOW_DIR)/celestite/keep_reset_buffers.tcl
+
 write_db $::env(RESULTS_DIR)/$::env(SHIFT_DB)
