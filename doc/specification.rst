@@ -352,15 +352,19 @@ The window is the largest unit, with 5,616 cells.
 
 .. include:: sizes/channel_units.rst
 
-The top synthesizes to 56,931 cells with the partitions as black boxes. The
+The top synthesizes to 55,849 cells with the partitions as black boxes. The
 design review (R12) put the listed units at about 5,600 flops; the top holds
-22,807 registers. The reorder buffer over all 256 words, which review
-finding R15 asked for, holds 13,859 of them: 256 order entries of 20 bits,
+22,551 registers. The reorder buffer over all 256 words, which review
+finding R15 asked for, holds 13,603 of them: 256 order entries of 19 bits,
 a tag table of 256 entries of 30 bits and their flags, each read through
 256-way selections. Before that change (commit b6f3d02) the top had 37,294
 cells, 8,864 of them in ``rob``. The request spine's 2,719 registers hold a
 286-bit request for each channel. The size bar of sign-off (1.5 times the
-limit's 30,000) is missed and listed in ``signoff/pending``.
+limit's 30,000) is missed and listed in ``signoff/pending``. Three attempts
+to reach it are recorded in run record size-01. The one that was kept reads
+the released cell's error flag from the tag table, which took 1,082 cells
+out of ``rob``. The tables themselves hold 12,544 bits in flip-flops, because
+the plan's SRAMs have no port left for them.
 
 .. include:: sizes/celestite_units.rst
 

@@ -1,0 +1,114 @@
+size-01 to size-03: three attempts at the top's size bar
+=======================================================
+
+Sign-off holds the synthesized top to 1.5 times the specification's 30,000
+cells, 45,000 logic cells. Release 1.0.1 (commit ``caa0cbf``) has 56,853,
+so 11,853 cells would have to go without cutting or adding function. The
+top synthesizes in about 20 s, so each attempt was judged by the count of
+the flat synthesized netlist (``make celestite-synth``, 4 threads). The
+counts below are all cells of that netlist, including the 78 buffers and
+ties that sign-off leaves out of its figure.
+
+Where the cells are
+-------------------
+
+The count by unit (``make celestite-unit-counts``) puts 30,331 cells in
+``rob``, of which 13,847 are flip-flops and 1,039 clock gates. The flip-flops
+hold 12,800 bits of tables: 256 order entries of 20 bits and 256 tag table
+entries of 30 bits. The rest of ``rob`` is mostly the 256-way reads of
+these tables (59 bits in all, about 100 cells a bit as the gates map them),
+the four 8-to-256 decoders of the order indexes, and the next-state logic
+of the per-entry flags. The other units hold 26,600 cells, 8,960 of them
+flip-flops, among them the request spine's eight 286-bit holding registers
+that the plan asks for.
+
+The eight reorder macros hold the cells themselves and every word is in
+use, and the other fourteen SRAMs each have one read and one write port,
+while an order entry is written at the push, the resolve and the return
+and read at the head, the next head and the return. The tables therefore
+stay in flip-flops, and the attempts aim at their logic and at state held
+twice.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - attempt
+     - cells
+     - registers
+     - change
+   * - release 1.0.1
+     - as released
+     - 56,931
+     - 22,807
+     -
+   * - size-01
+     - synthesis aimed at area, alone and with more effort, more rewrite
+       forms, clock gates from 4 bits or the register policy free
+     - 56,476 to 56,513
+     - 22,802 to 22,807
+     - -455 at best
+   * - size-02
+     - the order entry's error flag read from the tag table at release
+     - 55,849
+     - 22,551
+     - -1,082
+   * - size-03
+     - size-02, and the tag table's order index replaced by a search of the
+       order entries' words
+     - 57,295
+     - 20,758
+     - +1,446 against size-02
+
+size-01
+-------
+
+The synthesis settings that trade speed for area were tried on the
+released RTL, each beside the aim at area: that aim alone, with the two
+higher efforts, with more rewrite forms, with clock gates from 4 to 64 bits
+in place of 8 to 32, and with the register policy free. The aim at area
+saved 418 cells, and the efforts, the forms and the gate widths gave the
+same count again. The free policy saved 37 more, but the policy must stay
+kept for sign-off's register-by-register comparison with the RTL. The
+tables already sit behind the instantiated clock gates of their entries,
+and the read multiplexers are mapped at about one cell for every two to
+three inputs, so the settings have little to work on. No setting was kept,
+and the synthesis script is unchanged. The tool's own lines are in the
+tools folder's log excerpts.
+
+size-02
+-------
+
+The order entry held an error flag, cleared at the resolve and set by the
+return of an uncorrectable response, and the tag table held the same flag
+as the response wrote it. The tag table entry stays unchanged from the
+response until the release frees the tag, so the release now reads the
+flag from the tag table at the head's channel and tag, and the 256 order
+entry flags with their next-state logic are gone. The cycle behaviour at
+the ports of ``rob`` and of the top is unchanged: the reorder unit bench
+passes its ten cases, and the top bench gives every figure of release
+1.0.1's sign-off again, run ``fn-rob`` (rates, counters and event counts,
+164 figures; only the simulation time and the line coverage, 99.48%,
+differ). Mutants and coverage pass their bars in the same run. This change
+landed (commit message: "Read the released cell's error flag from the tag
+table").
+
+size-03
+-------
+
+The tag table's order index (8 bits a tag) lets the pointer return find
+the order entry of a response. The same entry can be found by comparing
+the returned channel and tag with the word of every order entry that waits
+for a response, which needs a flag for that state in each entry. This
+removes 2,048 flip-flops and the 8-bit read, but adds 256 flags with their
+next-state logic, 256 comparators of 8 bits and a 256-to-8 encoder, and the
+netlist grew by 1,446 cells. It was not kept.
+
+Result
+------
+
+The best figure is size-02, 55,849 synthesized cells (55,771 logic cells),
+10,771 over the bar. The bar would need the order and tag tables, 12,544
+bits after size-02, in memories with several write ports, which the plan's
+22 SRAMs do not provide, so ``size`` stays in ``signoff/pending`` with this
+figure.
