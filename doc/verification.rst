@@ -251,12 +251,17 @@ every run.
        and dequeue of an empty queue in one cycle, a dequeue in the cycle
        after the enqueue, back-to-back dequeues past the last cell, and
        dequeues and enqueues of two queues of one macro at offsets of one
-       to four cycles
+       to four cycles; then, still without refresh and one channel at a
+       time at ``T_RC`` 14 and ``T_TA`` 15, READs of 20 heads fill the
+       window while WRITEs to other banks every 7 to 11 cycles keep the
+       bus on WRITEs, and three WRITEs of the first READ's bank take the
+       fifth, the tenth and the top free entry and wait behind that READ
      - READ within 8 cycles of the dequeue's acceptance edge
        (``FIGURE deq_to_read_cycles``); at least one same-cycle and one
-       next-cycle case reached; ``held_read_rounds`` and
-       ``busy_bank_rounds``; the held dequeue of an empty queue outputs
-       empty
+       next-cycle case reached; ``held_read_rounds``,
+       ``busy_bank_rounds`` and ``top_entry_rounds``, the last failing at 0
+       or when a READ of its round leaves before the last WRITE has reached
+       the window; the held dequeue of an empty queue outputs empty
    * - ``full``
      - read latency 16 on every channel and a single-bit error in every
        cell; enqueue to capacity; one dequeue;
@@ -477,7 +482,7 @@ Figures
        fewest positions corrected by one channel
    * - ``write_ahead_rounds``
      - rounds of ``order`` with a WRITE to another bank just ahead
-   * - ``held_read_rounds``, ``busy_bank_rounds``
+   * - ``held_read_rounds``, ``busy_bank_rounds``, ``top_entry_rounds``
      - window cases of ``order`` that found enough queues in their channel
        and ran
    * - ``tester_clock_cells``
@@ -638,17 +643,29 @@ to the interface document, so no case can catch them:
 * the early load of the bridge's read data register on a channel access
   (top mutant 90): it is loaded again before the acknowledge;
 * in-bank order between a READ and another request for a different
-  slot, which neither data nor the bank order of WRITEs shows;
-* the age of entries 22 and 23 kept when entry 22 is written (top mutant
-  104), which matters only when both hold requests of one bank and the
-  window is full, and which no case has reached.
+  slot, which neither data nor the bank order of WRITEs shows.
 
-The tie rule of a response merge is not in that list. The reorder buffer
-restores the order, so only a partition refused for three cycles in a row
-with a burst behind could lose data, and no case has reached it. With the
-tie always given to the north partition (top mutant 14), the merge's unit
-testbench passes as well (seeds 1 to 3), so its bound of two cycles does
-not rest on the alternation either.
+The tie rule of a response merge is not in that list. With the tie always
+given to one partition (top mutant 14, which in the mutated netlist gives
+every tie after the first to the south partition), the merge's unit
+testbench passes as well (seeds 1 to 3), and a partition is still refused
+for at most two cycles in a row. A breadth-first search of every state of
+merges 0 and 1 and the bank selection, with each partition presenting at
+most once every four cycles (``model/merge_refusal.py``), reached 4,480
+states without the mutant and 4,000 with it, and the longest refusal in
+both was two cycles. At a spacing of three cycles, which a partition never
+produces, it finds a lost response in both. The search runs on a
+hand-written model of the merges and the bank selection, not on the RTL
+itself. Only the order of two tied bank writes then differs by a cycle,
+which the ports leave open, so no case can catch it.
+
+Top mutant 104 gives entry 22 of the window the wrong age against entry 9
+(``age`` bit 183 in the mutated netlist) when entry 22 is written while
+entry 9 holds a request. The last case of ``order`` fills the window with
+READs and WRITEs of one bank in the fifth, tenth and top free entries
+(entries 4, 9 and 22), so the mutant writes the youngest WRITE before an
+older one, and the bank order check fails (``+test=order +seed=4``, also
+seeds 1 to 3).
 
 Unit benches of the reorder buffer
 ----------------------------------

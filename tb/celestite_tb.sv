@@ -808,6 +808,13 @@ module celestite_tb;
       end
     end
     $display("FIGURE deq_to_read_cycles %0d", worst);
+
+    // the top entries of a full window, still without refresh
+    top_entries_rounds();
+    $display("FIGURE top_entry_rounds %0d", top_entry_rounds);
+    if (top_entry_rounds == 0) begin
+      fail("no channel had the tails for a top entries round");
+    end
     for (int channel = 0; channel < 8; channel++) begin
       write_ref_interval(channel, 256);
     end
@@ -1189,6 +1196,161 @@ module celestite_tb;
     settle();
     write_timing(channel, 10, 2, 8);
     busy_bank_rounds++;
+  endtask
+
+  localparam int WINDOW_ENTRIES = 24;
+  localparam int PASSING_WRITES = 5;
+
+  int top_entry_rounds = 0;
+
+  // queues of each channel's round
+  int top_same_bank [8][$];
+  int top_passing [8][$];
+  int top_heads [8][$];
+
+  // Of the empty queues whose tail is in the channel, one bank gives the
+  // waiting READ and WRITEs, three or more banks take the passing WRITEs in
+  // turn, and the other banks give the READs.
+  function automatic bit top_entries_queues(int channel);
+    int bank_tails [16][$];
+    int banks [$];
+    int passing_banks;
+    int passing_count;
+    empty_tails(channel, bank_tails);
+    for (int bank = 0; bank < 16; bank++) begin
+      banks.push_back(bank);
+    end
+    banks.rsort(bank) with (bank_tails[bank].size());
+    if (bank_tails[banks[0]].size() < 4) begin
+      return 0;
+    end
+    top_same_bank[channel] = bank_tails[banks[0]][0 : 3];
+    passing_banks = 1;
+    passing_count = 0;
+    while (passing_banks < 16 && (passing_banks < 4 || passing_count < PASSING_WRITES)) begin
+      passing_count += bank_tails[banks[passing_banks]].size() > 1 ? 2 : bank_tails[banks[passing_banks]].size();
+      passing_banks++;
+    end
+    for (int turn = 0; turn < 2; turn++) begin
+      for (int index = 1; index < passing_banks; index++) begin
+        if (bank_tails[banks[index]].size() > turn) begin
+          top_passing[channel].push_back(bank_tails[banks[index]][turn]);
+        end
+      end
+    end
+    for (int index = passing_banks; index < 16; index++) begin
+      foreach (bank_tails[banks[index]][entry]) begin
+        top_heads[channel].push_back(bank_tails[banks[index]][entry]);
+      end
+    end
+    if (top_passing[channel].size() < PASSING_WRITES || top_heads[channel].size() < WINDOW_ENTRIES - 5) begin
+      return 0;
+    end
+    top_heads[channel] = top_heads[channel][0 : WINDOW_ENTRIES - 6];
+    top_heads[channel].push_front(top_same_bank[channel][0]);
+    return 1;
+  endfunction
+
+  // READs of heads in one channel fill all but the top two entries of its
+  // window, while WRITEs to other banks keep the bus from turning towards
+  // them. Two WRITEs of the bank of the first READ take the fifth and tenth
+  // entries on the way, and a third takes the top entry. All three wait
+  // behind that READ and must be written in enqueue order, so the top entry
+  // must become younger than every waiting one when it is written. The
+  // channels take their turns one after another.
+  task automatic top_entries_rounds();
+    bit chosen [8];
+    int head_cells [8][$];
+    int last_accept [8];
+    int same_bank [$];
+    int passing [$];
+    int heads [$];
+    bit held;
+
+    // heads to read
+    for (int channel = 0; channel < 8; channel++) begin
+      chosen[channel] = top_entries_queues(channel);
+      if (chosen[channel]) begin
+        foreach (top_heads[channel][index]) begin
+          u_tm.add_step(STEP_ENQUEUE, top_heads[channel][index]);
+        end
+      end
+    end
+    wait_steps(2000);
+    for (int channel = 0; channel < 8; channel++) begin
+      foreach (top_heads[channel][index]) begin
+        head_cells[channel].push_back(last_enqueued[top_heads[channel][index]]);
+      end
+    end
+    settle();
+
+    // slowed channels
+    for (int channel = 0; channel < 8; channel++) begin
+      if (chosen[channel]) begin
+        write_timing(channel, 14, 15, 8);
+      end
+    end
+    wait_cycles(40);
+
+    // one round a channel
+    for (int channel = 0; channel < 8; channel++) begin
+      if (!chosen[channel]) begin
+        continue;
+      end
+      same_bank = top_same_bank[channel];
+      passing = top_passing[channel];
+      heads = top_heads[channel];
+
+      // a passing WRITE right after each waiting one has left before the next READ arrives
+      u_tm.add_step(STEP_ENQUEUE, passing.pop_front());
+      u_tm.add_step(STEP_IDLE, 1);
+      for (int index = 0; index < 4; index++) begin
+        u_tm.add_step(STEP_DEQUEUE, heads.pop_front());
+      end
+      for (int waiting = 1; waiting < 3; waiting++) begin
+        u_tm.add_step(STEP_IDLE, 2);
+        u_tm.add_step(STEP_ENQUEUE, same_bank[waiting]);
+        u_tm.add_step(STEP_ENQUEUE, passing.pop_front());
+        for (int index = 0; index < 4; index++) begin
+          u_tm.add_step(STEP_DEQUEUE, heads.pop_front());
+        end
+      end
+      while (heads.size() > 0) begin
+        if (heads.size() == 6) begin
+          u_tm.add_step(STEP_ENQUEUE, passing.pop_front());
+        end
+        u_tm.add_step(STEP_DEQUEUE, heads.pop_front());
+      end
+      u_tm.add_step(STEP_IDLE, 2);
+      u_tm.add_step(STEP_ENQUEUE, same_bank[3]);
+      u_tm.add_step(STEP_ENQUEUE, passing.pop_front());
+      wait_steps(1000);
+      last_accept[channel] = cell_accept_cycle[last_enqueued[same_bank[3]]];
+    end
+    wait_outputs();
+    settle();
+    for (int channel = 0; channel < 8; channel++) begin
+      if (chosen[channel]) begin
+        write_timing(channel, 10, 2, 8);
+      end
+    end
+
+    // every READ still held when the last WRITE arrived, six cycles after its acceptance
+    for (int channel = 0; channel < 8; channel++) begin
+      if (!chosen[channel]) begin
+        continue;
+      end
+      held = 1;
+      foreach (head_cells[channel][index]) begin
+        if (!cell_read_cycle.exists(head_cells[channel][index]) || cell_read_cycle[head_cells[channel][index]] <= last_accept[channel] + 6) begin
+          held = 0;
+        end
+      end
+      if (!held) begin
+        fail($sformatf("top entries round in channel %0d: a READ left before the last WRITE reached the window", channel));
+      end
+      top_entry_rounds++;
+    end
   endtask
 
   // buffer full, link-cache misses and one slowed channel
