@@ -101,19 +101,19 @@ Clocks
      - 900 MHz from the chip PLL. The block's insertion delay is built to
        at most 595 ps to every flop and SRAM, which the PHY and traffic
        manager trees balance to. Measured flat on the routed block (run
-       release-1.0.1): 498.3 to 568.9 ps at SS (mean 531.0 ps, skew
-       70.6 ps) and 302.2 to 345.2 ps at FF (mean 321.0 ps, skew
-       43.1 ps).
+       top-16): 497.8 to 580.3 ps at SS (mean 541.5 ps, skew
+       82.5 ps) and 301.9 to 348.3 ps at FF (mean 326.6 ps, skew
+       46.4 ps).
    * - ``chN_rqkL``
      - forwarded by the PHY with each read lane; no relation to
        ``clk_core`` or to the other lanes is assumed. The insertion from
        the port to the lane's 236 registers is at most 75.0 ps at SS and
        44.0 ps at FF, with a spread of at most 3.7 ps within a lane, in
-       every placement (run release-1.0.1).
+       every placement (run top-16).
    * - ``chN_wckL``
      - output, the inverted ``clk_core`` of the lane's output registers.
-       Write data and enables leave within -13.9 to +3.2 ps of ``wck`` at
-       the pins at SS and FF (limit 40 ps, run release-1.0.1).
+       Write data and enables leave within -12.2 to +4.7 ps of ``wck`` at
+       the pins at SS and FF (limit 40 ps, run top-16).
    * - ``pclk``
      - 200 MHz APB clock, asynchronous
    * - ``scan_clk``
@@ -162,16 +162,14 @@ within 1.5 ps of these.
 The Liberty models must be timed with propagated clocks, because their
 clock arcs carry the block's insertion, and with the chip's derates on
 their delay arcs. A test of the views in a wrapper (``make views-test``,
-``runs/views.rst``, run release-1.0.1) agreed with flat timing of the
-routed top on the same extraction within 2.2 ps in every port group but
-two. The write lanes read 15 to 28 ps pessimistic through the model, which
-cannot credit the common clock path of data and ``wck``. The reset inputs
-read 67 ps (FF) to 202 ps (SS) better through the model, because the flat
-top's worst path from ``rst_n`` and ``presetn`` is the 1111 ps maximum
-delay into the ``test_mode`` reset bypass, a gate that the functional
-mode holds constant and the model leaves out. The recovery check of
-``rst_n`` at its first synchronizer stage, the one reset path that the
-test prints in full, agrees within 0.1 ps at both corners.
+``runs/views.rst``, run top-16) agreed with flat timing of the routed top
+on the same extraction within 2.3 ps in every port group but two. The
+write lanes read 15 to 31 ps pessimistic through the model, which cannot
+credit the common clock path of data and ``wck``. The reset inputs read
+67 ps (FF) to 199 ps (SS) better through the model, because the flat top's
+worst path from ``rst_n`` and ``presetn`` is the 1111 ps maximum delay
+into the ``test_mode`` reset bypass, a gate that the functional mode holds
+constant and the model leaves out.
 
 Resets
 ------

@@ -538,14 +538,19 @@ mutant) and in ``celestite``. The draws and their results are these.
      - 14 of 20
    * - ``celestite``
      - all
-     - 26 of 30 (``tb2-ce-mut2``)
      - 26 of 30 (``tb3-ce-mut``)
+     - 27 of 30 (``ci-16``)
      - 26 of 30
    * - ``celestite``
      - control
-     - 15 of 20 (``tb2-ce-mut2``)
      - 15 of 20 (``tb3-ce-mut``)
+     - 17 of 20 (``ci-16``)
      - 14 of 20
+
+Run ``ci-16`` is the continuous integration run on a clean clone of the
+commit that added the top entries case of ``order``. Top mutant 104 is
+caught there. Two mutants of the control draw were proved to change no
+output and were replaced by others.
 
 The partition's survivors of ``tb2-ch-mut4`` in the window were caught in
 ``tb3-ch-mut2`` as follows. The entry numbers come from the mutated

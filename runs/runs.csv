@@ -40,3 +40,10 @@ release-1.0-channel,2026-12-24,channel,sign-off,70.2,0.0,7.0,0,0,2927.8,17437,cl
 release-1.0-celestite,2026-12-24,celestite,sign-off,52.9,0.0,15.3,0,0,16961,109016,same build; SIGNOFF OPEN with 28 passed and size open at 56853 logic cells; own checks pass but flat shift hold at FF -2.9 ps on scan_in[20] with the sign-off extraction
 release-1.0.1-channel,2026-12-24,channel,sign-off,70.2,0.0,7.0,0,0,2927.8,17437,clean clone of 6cb91b8 on a new machine built by the steps of make signoff; SIGNOFF PASS with 26 checks and lock passed alone; same layout as release-1.0
 release-1.0.1-celestite,2026-12-24,celestite,sign-off,51.3,0.0,15.1,0,0,16962.8,109032,same build with the scan inputs in the hold repair after global routing; SIGNOFF OPEN with 27 passed and lock passed alone; size open at 56853 logic cells; every own check passes; flat shift hold at FF +13.3 ps
+size-01,2026-12-24,celestite,synthesis,-,-,-,-,-,16237.0,56476,synthesis settings aimed at area on release 1.0.1's RTL; best 56476 cells with the register policy free (not usable with sign-off's register comparison) and 56513 aimed at area alone; none kept
+size-02,2026-12-24,celestite,synthesis,-,-,-,-,-,16154.8,55849,order entry error flag read from the tag table at release; kept (a886fe8)
+size-03,2026-12-24,celestite,synthesis,-,-,-,-,-,15973.2,57295,size-02 with the tag table's order index replaced by a search of the order entries; 1793 fewer registers but 1446 more cells; not kept
+fn-rob,2026-12-24,celestite,bench,-,-,-,-,-,-,-,bench mutants and coverage of a886fe8 (--only lock design bench mutants coverage): every bench figure equal to release-1.0.1's
+top-15,2026-12-24,celestite,final,26.8,0.0,-116.1,0,0,16774.3,108219,first layout of a886fe8; the repair after global routing removed the reset ports' buffers: shift removal -116.1 ps on presetn and port_buffers failed
+top-16,2026-12-24,celestite,final,23.7,0.0,16.5,0,0,16791.0,108371,reset ports' buffer trees kept (d39d9ac); slack and electrical pass; a clean clone of d39d9ac gives the same DEF; every own check passes
+ci-16,2026-12-24,both,bench,-,-,-,-,-,-,-,.ci/run on a clean clone of 88c28ab: passes; top mutants 27 of 30 and 17 of 20 with mutant 104 caught by the top entries case
