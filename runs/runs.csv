@@ -47,3 +47,5 @@ fn-rob,2026-12-24,celestite,bench,-,-,-,-,-,-,-,bench mutants and coverage of a8
 top-15,2026-12-24,celestite,final,26.8,0.0,-116.1,0,0,16774.3,108219,first layout of a886fe8; the repair after global routing removed the reset ports' buffers: shift removal -116.1 ps on presetn and port_buffers failed
 top-16,2026-12-24,celestite,final,23.7,0.0,16.5,0,0,16791.0,108371,reset ports' buffer trees kept (d39d9ac); slack and electrical pass; a clean clone of d39d9ac gives the same DEF; every own check passes
 ci-16,2026-12-24,both,bench,-,-,-,-,-,-,-,.ci/run on a clean clone of 88c28ab: passes; top mutants 27 of 30 and 17 of 20 with mutant 104 caught by the top entries case
+top-16-channel,2026-12-24,channel,sign-off,70.2,0.0,7.0,0,0,2927.8,17437,whole signoff of the partition of this build (same DEF as release-1.0.1): SIGNOFF PASS with 27 passed
+top-16-signoff,2026-12-24,celestite,sign-off,23.7,0.0,16.5,0,0,16791.0,108371,whole signoff of top-16 (d39d9ac): SIGNOFF OPEN with 28 passed; open: size at 55785 logic cells

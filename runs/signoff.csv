@@ -52,19 +52,19 @@ celestite,bench_two_queue_enq_per_kcycle,689
 celestite,bench_uncorrectable_reads,62
 celestite,bench_undecided_truncations,15
 celestite,bench_write_ahead_rounds,12
-celestite,cell_area_um2,16962.8
+celestite,cell_area_um2,16791.1
 celestite,core_area_um2,88816.7
 celestite,die_area_um2,89515.5
 celestite,excepted_endpoints,526
 celestite,exceptions,12
-celestite,hold_slack_ns,0.01511
+celestite,hold_slack_ns,0.016451
 celestite,max_delays_ns,1.111
 celestite,period_ns,1.111
-celestite,power_mw,211.169
-celestite,setup_slack_ns,0.051252
-celestite,synth_cells,56901
-celestite,timed_endpoints,106916
-celestite,wire_length_um,1.23597e+06
+celestite,power_mw,211.055
+celestite,setup_slack_ns,0.02369
+celestite,synth_cells,55819
+celestite,timed_endpoints,105892
+celestite,wire_length_um,1.24722e+06
 channel,bench_apb_channel_write_wait_states,5
 channel,bench_apb_read_wait_states,3
 channel,bench_bank_hazard_next_cycle,14

@@ -81,23 +81,17 @@ Sign-off
 
 The partition's whole sign-off on this build (``--record``, 638 s) gave
 SIGNOFF PASS with 27 checks, on the same DEF as release 1.0.1. The top's
-whole sign-off (``--record``) started beside ``make checks``. These lines
-are from its log while the four timing audit checks, which run last,
-were still running after 75 minutes::
+whole sign-off (``--record``) ran beside ``make checks`` in 4,670 s and gave
+SIGNOFF OPEN with size as the only open item::
 
    OPEN  size         1 of 2 items passed, 36 s
          fail cells: 55785 cells (at most 45000), buffers and ties aside; 30000 planned
-   PASS  equiv        6 of 6 items passed, 394 s
-   PASS  electrical   13 of 13 items passed, 507 s
    PASS  slack        45 of 45 items passed, 514 s
-   PASS  lvs          7 of 7 items passed, 1020 s
-   PASS  power        20 of 20 items passed, 1267 s
-   PASS  rtl          6 of 6 items passed, 1384 s
-   PASS  gatesim      24 of 24 items passed, 1428 s
    PASS  ir           2 of 2 items passed, 1680 s
-   PASS  routing      6 of 6 items passed, 1826 s
    PASS  drc          3 of 3 items passed, 2491 s
    PASS  mutants      2 of 2 items passed, 2624 s
+   PASS  sdc          38 of 38 items passed, 4654 s
+   SIGNOFF OPEN celestite (not signed off): 28 passed; open: size; not applicable: frozen, antenna, rebuilt, faults, record
 
 IR drop was 1.31% on VDD and 1.19% on VSS with 211 mW in all. The
 whole run used the bench before the top entries case of ``order``
