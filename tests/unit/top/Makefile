@@ -36,7 +36,7 @@ lint: $(BUILD)/invbuf_lvt.v
 	@for unit in req_spine rsp_merge rob tm_egress apb_regs; do \
 	  verilator --lint-only -Wall -Wno-UNUSEDPARAM --top-module $$unit tests/unit/top/lint.vlt $(COMMON) rtl/top/$$unit.sv || exit 1; \
 	done
-	verilator --lint-only -Wall -Wno-UNUSEDPARAM -Wno-TIMESCALEMOD --top-module celestite $(TOP_FILES) $(addprefix -v ,$(CELL_MODELS)) \
+	verilator --lint-only -Wall -Wno-UNUSEDPARAM -Wno-TIMESCALEMOD --top-module celestite tests/unit/top/lint.vlt $(TOP_FILES) $(addprefix -v ,$(CELL_MODELS)) \
 	  2>&1 | grep -v -e asap7sc7p5t_ -e invbuf_lvt | tee $(BUILD)/lint_top.log
 	@! grep -E '^%(Warning|Error)' $(BUILD)/lint_top.log | grep -E 'rtl/top/(celestite|req_spine|rsp_merge|rob|tm_egress|apb_regs)\.sv|Error-'
 	@echo "lint: no warning in the top's request, response and register units"

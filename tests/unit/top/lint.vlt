@@ -1,2 +1,5 @@
 `verilator_config
 lint_off -rule DECLFILENAME -file "*tests/unit/top/icg_model.sv"
+
+// the assertion enables (checks_on) start at 0 in simulation and are set by the first reset
+lint_off -rule PROCASSINIT -file "*rtl/*.sv"
