@@ -100,8 +100,8 @@ Clocks
    * - ``clk_core``
      - 900 MHz from the chip PLL. The block's insertion delay is built to
        at most 595 ps to every flop and SRAM, which the PHY and traffic
-       manager trees balance to. Measured flat on the routed block (run
-       top-16): 497.8 to 580.3 ps at SS (mean 541.5 ps, skew
+       manager trees balance to. Measured flat on the routed block (runs
+       top-16 and release-1.0.2): 497.8 to 580.3 ps at SS (mean 541.5 ps, skew
        82.5 ps) and 301.9 to 348.3 ps at FF (mean 326.6 ps, skew
        46.4 ps).
    * - ``chN_rqkL``
@@ -109,11 +109,11 @@ Clocks
        ``clk_core`` or to the other lanes is assumed. The insertion from
        the port to the lane's 236 registers is at most 75.0 ps at SS and
        44.0 ps at FF, with a spread of at most 3.7 ps within a lane, in
-       every placement (run top-16).
+       every placement (runs top-16 and release-1.0.2).
    * - ``chN_wckL``
      - output, the inverted ``clk_core`` of the lane's output registers.
        Write data and enables leave within -12.2 to +4.7 ps of ``wck`` at
-       the pins at SS and FF (limit 40 ps, run top-16).
+       the pins at SS and FF (limit 40 ps, runs top-16 and release-1.0.2).
    * - ``pclk``
      - 200 MHz APB clock, asynchronous
    * - ``scan_clk``
@@ -162,7 +162,7 @@ within 1.5 ps of these.
 The Liberty models must be timed with propagated clocks, because their
 clock arcs carry the block's insertion, and with the chip's derates on
 their delay arcs. A test of the views in a wrapper (``make views-test``,
-``runs/views.rst``, run top-16) agreed with flat timing of the routed top
+``runs/views.rst``, runs top-16 and release-1.0.2) agreed with flat timing of the routed top
 on the same extraction within 2.3 ps in every port group but two. The
 write lanes read 15 to 31 ps pessimistic through the model, which cannot
 credit the common clock path of data and ``wck``. The reset inputs read

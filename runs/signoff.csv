@@ -45,6 +45,7 @@ celestite,bench_steady_start_ns,3341
 celestite,bench_tester_clock_cells,21
 celestite,bench_tester_reset_beats,80
 celestite,bench_tester_reset_beats_min,8
+celestite,bench_top_entry_rounds,8
 celestite,bench_truncations,29
 celestite,bench_truncations_after_cached_rounds,31
 celestite,bench_two_queue_deq_per_kcycle,745
@@ -111,6 +112,7 @@ channel,bench_steady_start_ns,3341
 channel,bench_tester_clock_cells,21
 channel,bench_tester_reset_beats,80
 channel,bench_tester_reset_beats_min,8
+channel,bench_top_entry_rounds,8
 channel,bench_truncations,29
 channel,bench_truncations_after_cached_rounds,31
 channel,bench_two_queue_deq_per_kcycle,745
