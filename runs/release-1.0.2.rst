@@ -60,6 +60,13 @@ run top-16, so ``git status`` of the clone showed only
 ``runs/signoff.csv`` changed, by the new ``bench_top_entry_rounds`` figure
 of 8 at both levels.
 
+.. image:: ../doc/images/celestite_final.png
+   :alt: placed top of release 1.0.2, cells coloured by unit
+
+The placed top of this build (``make pictures`` on run top-16, whose DEF
+is the same file): partitions and SRAMs grey, the middle strip's cells by
+unit.
+
 Sign-off
 --------
 
