@@ -52,3 +52,4 @@ top-16-signoff,2026-12-24,celestite,sign-off,23.7,0.0,16.5,0,0,16791.0,108371,wh
 ci-17,2026-12-24,both,bench,-,-,-,-,-,-,-,.ci/run on a clean clone of 2c8c941 (empty HOME): passes in 1257 s; top mutants with the survivors of ci-16
 release-1.0.2-channel,2026-12-24,channel,sign-off,70.2,0.0,7.0,0,0,2927.8,17437,clean clone of 2c8c941: SIGNOFF PASS with 27 passed; same DEF as release-1.0.1
 release-1.0.2,2026-12-24,celestite,sign-off,23.7,0.0,16.5,0,0,16791.1,108371,clean clone of 2c8c941: same DEF as top-16; SIGNOFF OPEN with 28 passed; open: size at 55785 logic cells; own checks and views test pass
+ci-18,2026-12-24,both,bench,-,-,-,-,-,-,-,.ci/run on a clean clone of 223c1e0 (empty HOME): passes in 1105 s
