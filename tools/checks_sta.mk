@@ -110,8 +110,9 @@ sta-lanes: $(STA_TOP_INPUTS)
 	exit $$failed
 
 # the top's hand-off views in a wrapper against the flat top, with the same
-# port budgets. At each corner the flat session runs first, and its mean
-# insertion of clk_core and pclk is the outside trees' latency in the others.
+# port budgets, in each mode with the model of that mode. At each corner the
+# flat session runs first, and its mean insertion of clk_core and pclk (of
+# scan_clk in shift) is the outside trees' latency in the others.
 # The views are those of make handoff, written from the sign-off extraction
 # that the flat sessions read. The flat top is timed a second time with the
 # layout's own parasitics, to show what the extraction alone moves.
@@ -119,18 +120,19 @@ STA_VIEWS_DIR ?= $(STA_DIR)/views
 STA_VIEWS_WRAPPER = $(STA_VIEWS_DIR)/celestite_wrapper.v
 STA_VIEWS_TABLE ?= $(PROJECT_DIR)/runs/views.rst
 STA_VIEW_LEF ?= $(BUILD_DIR)/handoff/celestite/celestite.lef
-STA_VIEW_LIB_slow ?= $(BUILD_DIR)/handoff/celestite/celestite_slow.lib
-STA_VIEW_LIB_fast ?= $(BUILD_DIR)/handoff/celestite/celestite_fast.lib
+# one timing model a corner for each mode
+STA_VIEW_LIB_DIR_func ?= $(BUILD_DIR)/handoff/celestite
+STA_VIEW_LIB_DIR_shift ?= $(BUILD_DIR)/handoff/celestite/shift
 
 # $(call sta_wrapped,script,corner,mode,rows file)
 sta_wrapped = STA_CORNER=$(2) STA_MODE=$(3) STA_WRAPPER=$(STA_VIEWS_WRAPPER) STA_VIEW_LEF=$(STA_VIEW_LEF) \
-  STA_VIEW_LIB=$(STA_VIEW_LIB_$(2)) STA_SDC=$(PROJECT_DIR)/constraints/celestite.$(3).sdc \
-  STA_VIEWS_LATENCY=$(STA_VIEWS_DIR)/views_flat_$(2).rows STA_RUN='$(STA_RUN)' STA_ROWS=$(4) \
+  STA_VIEW_LIB=$(STA_VIEW_LIB_DIR_$(3))/celestite_$(2).lib STA_SDC=$(PROJECT_DIR)/constraints/celestite.$(3).sdc \
+  STA_VIEWS_LATENCY=$(STA_VIEWS_DIR)/views_flat_$(3)_$(2).rows STA_RUN='$(STA_RUN)' STA_ROWS=$(4) \
   $(STA_SESSION) $(STA_SCRIPTS)/$(1).tcl > $(basename $(4)).log 2>&1; status=$$?; tail -n 1 $(basename $(4)).log
 
 # $(call sta_flat_layout,script,corner,mode,rows file)
 sta_flat_layout = STA_VIEWS_TOP_SPEF=$(STA_TOP_RESULTS)/6_final.spef STA_VIEWS_BLOCK_SPEF=$(STA_CHANNEL_RESULTS)/6_final.spef \
-  STA_VIEWS_LATENCY=$(STA_VIEWS_DIR)/views_flat_$(2).rows $(call sta_flat,$(1),$(2),$(3),$(4))
+  STA_VIEWS_LATENCY=$(STA_VIEWS_DIR)/views_flat_$(3)_$(2).rows $(call sta_flat,$(1),$(2),$(3),$(4))
 
 .PHONY: sta-views-test
 
@@ -138,10 +140,10 @@ sta-views-test:
 	@[ "$(STA_TOP_STAGE)" = 6_final ] || { echo "views_test: FAIL, the top is not routed"; exit 1; }; \
 	mkdir -p $(STA_VIEWS_DIR); rm -f $(STA_VIEWS_DIR)/views_*.rows $(STA_VIEWS_DIR)/views_*.log; failed=0; \
 	tclsh $(STA_SCRIPTS)/views_wrapper.tcl $(STA_TOP_NETLIST) $(STA_VIEWS_WRAPPER) || exit 1; \
-	$(foreach corner,$(STA_CORNERS),\
-	  $(call sta_step,sta_flat,views_test,$(corner),func,$(STA_VIEWS_DIR)/views_flat_$(corner).rows) \
-	  $(call sta_step,sta_flat_layout,views_test,$(corner),func,$(STA_VIEWS_DIR)/views_layout_$(corner).rows) \
-	  $(call sta_step,sta_wrapped,views_test,$(corner),func,$(STA_VIEWS_DIR)/views_wrapper_$(corner).rows)) \
+	$(foreach corner,$(STA_CORNERS),$(foreach mode,$(STA_MODES),\
+	  $(call sta_step,sta_flat,views_test,$(corner),$(mode),$(STA_VIEWS_DIR)/views_flat_$(mode)_$(corner).rows) \
+	  $(call sta_step,sta_flat_layout,views_test,$(corner),$(mode),$(STA_VIEWS_DIR)/views_layout_$(mode)_$(corner).rows) \
+	  $(call sta_step,sta_wrapped,views_test,$(corner),$(mode),$(STA_VIEWS_DIR)/views_wrapper_$(mode)_$(corner).rows))) \
 	tclsh $(STA_SCRIPTS)/views_table.tcl $(STA_VIEWS_TABLE) $(STA_VIEWS_DIR)/views_*.rows || failed=1; \
 	exit $$failed
 
