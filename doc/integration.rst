@@ -26,8 +26,9 @@ the size and SHA-256 sum of every file:
      - LEF
      - LEF
    * - timing model
-     - Liberty at SS, TT and FF
-     - Liberty at SS, TT and FF
+     - Liberty at SS, TT and FF, for both modes
+     - Liberty at SS, TT and FF for ``func``, and in ``shift/`` for
+       ``shift``
    * - netlist
      - Verilog
      - Verilog
@@ -46,9 +47,13 @@ the size and SHA-256 sum of every file:
 
 The lane report (``lanes.rst``) and the clock report (``clocks.rst``) of the
 same build come with them. Each timing model is written in a session with
-one corner loaded, from the functional constraints without a driving cell
-on the ports, so that the fast model carries fast delays and the arcs hold
-no driver of the project's choosing. The SPEF is the sign-off command's
+one corner loaded, from the constraints without a driving cell on the
+ports, so that the fast model carries fast delays and the arcs hold no
+driver of the project's choosing. The top's models are written once from
+the ``func`` constraints and once from the ``shift`` constraints, because
+``scan_en`` and ``test_mode`` are held constant in each and the clock
+muxes choose different sources. The partition's models leave out the
+test controls' case analysis, so one set serves both modes. The SPEF is the sign-off command's
 extraction of the routed layout, and the timing models are written from
 it. That extraction has one RC set, so one SPEF serves every corner.
 
@@ -162,14 +167,19 @@ within 1.5 ps of these.
 The Liberty models must be timed with propagated clocks, because their
 clock arcs carry the block's insertion, and with the chip's derates on
 their delay arcs. A test of the views in a wrapper (``make views-test``,
-``runs/views.rst``, runs top-16 and release-1.0.2) agreed with flat timing of the routed top
-on the same extraction within 2.3 ps in every port group but two. The
-write lanes read 15 to 31 ps pessimistic through the model, which cannot
-credit the common clock path of data and ``wck``. The reset inputs read
-67 ps (FF) to 199 ps (SS) better through the model, because the flat top's
-worst path from ``rst_n`` and ``presetn`` is the 1111 ps maximum delay
-into the ``test_mode`` reset bypass, a gate that the functional mode holds
-constant and the model leaves out.
+``runs/views.rst``) compares each mode's models with flat timing of the
+routed top on the same extraction. In ``func`` (runs top-16 and
+release-1.0.2) every port group agreed within 2.3 ps but two. The write
+lanes read 15 to 31 ps pessimistic through the model, which cannot credit
+the common clock path of data and ``wck``. The reset inputs read 67 ps
+(FF) to 199 ps (SS) better through the model, because the flat top's worst
+path from ``rst_n`` and ``presetn`` is the 1111 ps maximum delay into the
+``test_mode`` reset bypass, a gate that the functional mode holds constant
+and the model leaves out. In ``shift`` (the layout of run top-16) the
+worst slack of every port group agreed within 2.3 ps but the write lanes,
+12 to 26 ps pessimistic, and the hold checks of the read lane inputs, 13
+to 49 ps pessimistic, and no port read more than 1.4 ps better through
+the model.
 
 Resets
 ------

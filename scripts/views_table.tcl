@@ -3,7 +3,7 @@
 # tclsh views_table.tcl TABLE.rst ROWS...
 set table [lindex $argv 0]
 set row_files [lsort [lrange $argv 1 end]]
-set corners {slow fast}
+set cases {{func slow} {func fast} {shift slow} {shift fast}}
 set levels {"celestite views" "celestite flat" "celestite flat, layout parasitics"}
 set optimism_limit 10.0
 set failures {}
@@ -44,29 +44,31 @@ foreach file $row_files {
   lappend sessions $summary
 }
 
-proc rows_of {kind level corner} {
+proc rows_of {kind level case} {
+  lassign $case mode corner
   lmap row $::rows {
-    if {[lindex $row 0] ne $kind || [lindex $row 1] ne $level || [lindex $row 3] ne $corner} continue
+    if {[lindex $row 0] ne $kind || [lindex $row 1] ne $level || [lindex $row 2] ne $mode || [lindex $row 3] ne $corner} continue
     lrange $row 4 end
   }
 }
 
 # every section of every session, and the same ports and samples in each
-foreach corner $corners {
+foreach case $cases {
+  lassign $case mode corner
   foreach level $levels {
     foreach kind {inputs latency port arc} {
-      if {![llength [rows_of $kind $level $corner]]} {
-        fail "no $kind rows of $level at the $corner corner"
+      if {![llength [rows_of $kind $level $case]]} {
+        fail "no $kind rows of $level in $mode at the $corner corner"
       }
     }
   }
   foreach kind {port arc} {
     set names {}
     foreach level $levels {
-      lappend names [lsort [lmap row [rows_of $kind $level $corner] {lrange $row 0 [expr {$kind eq "arc" ? 1 : 0}]}]]
+      lappend names [lsort [lmap row [rows_of $kind $level $case] {lrange $row 0 [expr {$kind eq "arc" ? 1 : 0}]}]]
     }
     if {[llength [lsort -unique $names]] != 1} {
-      fail "the $kind rows of the sessions differ at the $corner corner"
+      fail "the $kind rows of the sessions differ in $mode at the $corner corner"
     }
   }
 }
@@ -109,27 +111,27 @@ set group_order {"tm inputs" "tm outputs" "ca outputs" "read lane inputs" "write
   "scan inputs" "scan outputs" "reset inputs"}
 set uncompared "clocks and test controls"
 
-# ports of every level side by side: {corner name} -> direction, and
+# ports of every level side by side: {mode corner name} -> direction, and
 # {setup hold setup-endpoint hold-endpoint} of each level
 set ports {}
 set members {}
 set uncompared_ports {}
-foreach corner $corners {
+foreach case $cases {
   foreach level $levels {
-    foreach row [rows_of port $level $corner] {
+    foreach row [rows_of port $level $case] {
       lassign $row name direction
-      dict set ports [list $corner $name] direction $direction
-      dict set ports [list $corner $name] $level [lrange $row 2 end]
+      dict set ports [list {*}$case $name] direction $direction
+      dict set ports [list {*}$case $name] $level [lrange $row 2 end]
     }
   }
 }
 foreach key [dict keys $ports] {
-  lassign $key corner name
+  lassign $key mode corner name
   set group [group_of $name [dict get $ports $key direction]]
   if {$group eq $uncompared} {
-    dict lappend uncompared_ports $corner $name
+    dict lappend uncompared_ports [list $mode $corner] $name
   } else {
-    dict lappend members [list $corner $group] $name
+    dict lappend members [list $mode $corner $group] $name
   }
 }
 
@@ -139,17 +141,18 @@ proc compare {reference} {
   set group_rows {}
   set optimistic {}
   set one_sided {}
-  foreach corner $::corners {
+  foreach case $::cases {
+    lassign $case mode corner
     foreach group $::group_order {
-      if {![dict exists $::members [list $corner $group]]} continue
-      set names [lsort -dictionary [dict get $::members [list $corner $group]]]
-      set row [list $group $corner [llength $names]]
+      if {![dict exists $::members [list $mode $corner $group]]} continue
+      set names [lsort -dictionary [dict get $::members [list $mode $corner $group]]]
+      set row [list $group $mode $corner [llength $names]]
       foreach index {0 1} check {setup hold} {
         set views_values {}
         set flat_values {}
         set gaps {}
         foreach name $names {
-          set port [dict get $::ports [list $corner $name]]
+          set port [dict get $::ports [list $mode $corner $name]]
           if {![dict exists $port "celestite views"] || ![dict exists $port $reference]} continue
           set views [lindex [dict get $port "celestite views"] $index]
           set flat [lindex [dict get $port $reference] $index]
@@ -159,11 +162,11 @@ proc compare {reference} {
           if {$gap ne "none"} {
             lappend gaps $gap
             if {$gap > $::optimism_limit} {
-              lappend optimistic [list $name $corner $check [ps $views] [ps $flat] $gap \
+              lappend optimistic [list $name $mode $corner $check [ps $views] [ps $flat] $gap \
                 [lindex [dict get $port $reference] [expr {$index + 2}]]]
             }
           } elseif {[number $views] != [number $flat]} {
-            lappend one_sided [list $name $corner $check [ps $views] [ps $flat]]
+            lappend one_sided [list $name $mode $corner $check [ps $views] [ps $flat]]
           }
         }
         set views_worst [worst $views_values]
@@ -174,27 +177,28 @@ proc compare {reference} {
       lappend group_rows $row
     }
   }
-  list $group_rows [lsort -real -decreasing -index 5 $optimistic] $one_sided
+  list $group_rows [lsort -real -decreasing -index 6 $optimistic] $one_sided
 }
 lassign [compare "celestite flat"] group_rows optimistic one_sided
 lassign [compare "celestite flat, layout parasitics"] layout_rows layout_optimistic layout_one_sided
 
 # sample arcs
 set arc_rows {}
-foreach corner $corners {
-  foreach row [rows_of arc "celestite views" $corner] {
+foreach case $cases {
+  lassign $case mode corner
+  foreach row [rows_of arc "celestite views" $case] {
     lassign $row name check views_slack library views_value views_clock views_crpr
-    set flat_row [lsearch -inline -exact -index 0 -all [rows_of arc "celestite flat" $corner] $name]
+    set flat_row [lsearch -inline -exact -index 0 -all [rows_of arc "celestite flat" $case] $name]
     set flat_row [lsearch -inline -exact -index 1 $flat_row $check]
     lassign $flat_row - - flat_slack - flat_value flat_clock flat_crpr
-    set input [expr {[dict get $ports [list $corner $name] direction] eq "input"}]
+    set input [expr {[dict get $ports [list $mode $corner $name] direction] eq "input"}]
 
     # a larger setup time, hold time or setup delay costs slack, a larger hold delay gives it
     set optimism [difference $flat_value $views_value]
     if {!$input && $check eq "hold" && $optimism ne "none"} {
       set optimism [format %.1f [expr {-$optimism}]]
     }
-    lappend arc_rows [list $name $corner [expr {$input ? "$check time" : "$check delay"}] [ps $library] [ps $views_value] \
+    lappend arc_rows [list $name $mode $corner [expr {$input ? "$check time" : "$check delay"}] [ps $library] [ps $views_value] \
       [ps $flat_value] $optimism [ps $views_clock] [ps $flat_clock] [ps [expr {[number $flat_crpr] ? abs($flat_crpr) : "none"}]] \
       [difference $views_slack $flat_slack]]
   }
@@ -208,44 +212,44 @@ proc csv_table {header body} {
   return "$text\n"
 }
 
-set run [lindex [lindex [rows_of inputs "celestite views" slow] 0] end]
+set run [lindex [lindex [rows_of inputs "celestite views" {func slow}] 0] end]
 set text ".. made by scripts/views_table.tcl from the rows of scripts/views_test.tcl, run: $run\n\n"
 append text "Hand-off views against flat timing\n==================================\n\n"
 append text "The top's LEF abstract and Liberty model are read into a session of their own with a wrapper that\n"
-append text "passes every port of ``celestite`` straight through, and timed in the functional mode. The flat top\n"
-append text "is timed with the same port budgets, once with the parasitics of the other timing checks, the\n"
-append text "sign-off command's extraction from which the hand-off views are written, and once with the layout's\n"
-append text "own. In every session the budgets on\n"
-append text "``clk_core`` and ``pclk`` count from the clock edge at the port plus an outside tree latency, which is\n"
-append text "the mean insertion that the first flat session measures at the corner. The constraints' derates\n"
+append text "passes every port of ``celestite`` straight through, and timed in each mode with the Liberty model of\n"
+append text "that mode. The flat top is timed with the same port budgets, once with the parasitics of the other\n"
+append text "timing checks, the sign-off command's extraction from which the hand-off views are written, and once\n"
+append text "with the layout's own. In every session the budgets on ``clk_core`` and ``pclk`` (on ``scan_clk`` in\n"
+append text "shift) count from the clock edge at the port plus an outside tree latency, which is the mean\n"
+append text "insertion that the first flat session measures in the mode at the corner. The constraints' derates\n"
 append text "apply to the model's delay arcs as to any cell, and its setup and hold arcs are used as written. A\n"
 append text "difference is the views' slack minus the flat slack, so a positive one means that the views are\n"
 append text "optimistic.\n\n"
-append text [csv_table {corner clock "outside latency ps"} [concat {*}[lmap corner $corners {
-  lmap row [rows_of latency "celestite flat" $corner] {list $corner [lindex $row 0] [ps [lindex $row 1]]}
+append text [csv_table {mode corner clock "outside latency ps"} [concat {*}[lmap case $cases {
+  lmap row [rows_of latency "celestite flat" $case] {list {*}$case [lindex $row 0] [ps [lindex $row 1]]}
 }]]]
 set clock_ports [lsort -dictionary [lsort -unique [concat {*}[dict values $uncompared_ports]]]]
 append text "The [llength $clock_ports] clock and test control ports are not compared. The slack of a clock port in\n"
 append text "the flat top is that of every path its clock launches, which the model hides, and the test controls\n"
-append text "are held constant in this mode.\n\n"
+append text "are held constant in each mode.\n\n"
 
 set group_header {"port group" mode corner ports "setup views ps" "setup flat ps" "difference ps" "per port" \
   "hold views ps" "hold flat ps" "difference ps" "per port"}
 append text "Port groups\n-----------\n\n"
 append text "Worst slack of each group against the flat top with the parasitics of the other timing checks, and\n"
 append text "the spread of the differences port by port.\n\n"
-append text [csv_table $group_header [lmap row $group_rows {linsert $row 1 func}]]
+append text [csv_table $group_header $group_rows]
 
 set title "Ports more optimistic in the views than $optimism_limit ps"
 append text "$title\n[string repeat - [string length $title]]\n\n"
 if {[llength $optimistic]} {
-  append text [csv_table {port corner check "views ps" "flat ps" "difference ps" "flat endpoint"} $optimistic]
+  append text [csv_table {port mode corner check "views ps" "flat ps" "difference ps" "flat endpoint"} $optimistic]
 } else {
-  append text "None, at either corner.\n\n"
+  append text "None, in either mode at either corner.\n\n"
 }
 append text "Ports timed at one level only\n-----------------------------\n\n"
 if {[llength $one_sided]} {
-  append text [csv_table {port corner check "views ps" "flat ps"} $one_sided]
+  append text [csv_table {port mode corner check "views ps" "flat ps"} $one_sided]
 } else {
   append text "None.\n\n"
 }
@@ -254,9 +258,9 @@ append text "Against the layout's own parasitics\n------------------------------
 append text "The same comparison with the flat top on the layout's own extraction, which the flow's timing\n"
 append text "reports and repairs read.\n"
 append text "[llength $layout_optimistic] port checks are more optimistic in the views than $optimism_limit ps.\n\n"
-append text [csv_table $group_header [lmap row $layout_rows {linsert $row 1 func}]]
+append text [csv_table $group_header $layout_rows]
 if {[llength $layout_optimistic]} {
-  append text [csv_table {port corner check "views ps" "flat ps" "difference ps" "flat endpoint"} $layout_optimistic]
+  append text [csv_table {port mode corner check "views ps" "flat ps" "difference ps" "flat endpoint"} $layout_optimistic]
 }
 
 append text "Liberty arcs of sample ports\n----------------------------\n\n"
@@ -266,14 +270,14 @@ append text "own arc, a check as written and a delay with the session's derate. 
 append text "that the constraints put on the wrapper's ports. The clock columns give the latency of a generated\n"
 append text "capture clock (``chN_wckL`` for a write lane). The views have no common clock path to credit, so the\n"
 append text "flat CRPR is part of the slack difference. The flat top has the parasitics of the other timing checks.\n\n"
-append text [csv_table {port corner arc "Liberty ps" "views ps" "flat ps" "views optimistic by ps" "clock views ps" \
+append text [csv_table {port mode corner arc "Liberty ps" "views ps" "flat ps" "views optimistic by ps" "clock views ps" \
   "clock flat ps" "CRPR flat ps" "slack difference ps"} $arc_rows]
 
 append text "Sessions\n--------\n\n"
 foreach row [lsort -unique [lmap row $rows {
   if {[lindex $row 0] ne "inputs"} continue
   lassign $row - level mode corner netlist view_file extra
-  string cat "$level at the $corner corner: [file tail $netlist], [file tail $view_file], " \
+  string cat "$level in $mode at the $corner corner: [file tail $netlist], [file tail $view_file], " \
     [join [lrange [file split $extra] end-2 end] /]
 }]] {
   append text "* $row\n"

@@ -128,11 +128,16 @@ if {$wrapper eq ""} {
 
   puts "$check_name: $level, $corner corner, [llength $netlist_ports] ports in netlist, LEF and Liberty"
 }
-set mode func
+set mode [setting STA_MODE func]
+if {$mode ni {func shift}} {
+  give_up "no mode $mode"
+}
 
 # outside clock trees balanced to this build's mean insertion at the
-# corner, which the first flat session measures and the others read
-set latency_clocks {clk_core pclk}
+# corner, which the first flat session measures and the others read; each
+# is named by the variable that the constraints give its edge at the port
+set references [dict get {func {clk_core core_clock pclk apb_clock} shift {scan_clk tester_clock}} $mode]
+set latency_clocks [dict keys $references]
 if {![info exists ::env(STA_VIEWS_LATENCY)] || $::env(STA_VIEWS_LATENCY) eq ""} {
   if {$wrapper ne ""} {
     give_up "STA_VIEWS_LATENCY is not set"
@@ -161,7 +166,7 @@ if {![info exists ::env(STA_VIEWS_LATENCY)] || $::env(STA_VIEWS_LATENCY) eq ""} 
   set source_rows [need_file [setting STA_VIEWS_LATENCY]]
   set channel [open $source_rows]
   foreach line [split [read $channel] \n] {
-    if {[lindex $line 0] eq "latency" && [lindex $line 3] eq $corner} {
+    if {[lindex $line 0] eq "latency" && [lindex $line 2] eq $mode && [lindex $line 3] eq $corner} {
       dict set outside_latency [lindex $line 4] [lindex $line 5]
     }
   }
@@ -181,15 +186,44 @@ set sdc_file [setting STA_SDC]
 set channel [open $sdc_file]
 set sdc_lines [split [read $channel] \n]
 close $channel
+
+# a budget or port list may be a variable set on a line of its own
+set sdc_values {}
+foreach line $sdc_lines {
+  if {[regexp {^set\s+(\w+)\s+(.+?)\s*$} $line -> name value]} {
+    dict set sdc_values $name $value
+  }
+}
+proc sdc_value {text} {
+  if {[regexp {^\$(\w+)$} $text -> name]} {
+    if {![dict exists $::sdc_values $name]} {
+      give_up "no line that sets $name in [file tail $::sdc_file]"
+    }
+    set text [dict get $::sdc_values $name]
+  }
+  return $text
+}
+
+set clock_of_reference [dict create {*}[concat {*}[lmap {clock reference} $references {list $reference $clock}]]]
 set budgets 0
 foreach line $sdc_lines {
-  if {![regexp {^\s*set_(input|output)_delay\s+\{\*\}\$(core|apb)_clock\s+-(max|min)\s+(-?[0-9.]+)\s+(\[get_ports.*\])\s*$} \
-      $line -> direction kind side budget objects]} {
+  if {![regexp {^\s*set_(input|output)_delay\s+\{\*\}\$(\w+)\s+-(max|min)\s+(\S+)\s+(.+?)\s*$} \
+      $line -> direction reference side budget objects]} {
     continue
   }
-  set clock [dict get {core clk_core apb pclk} $kind]
+  if {![dict exists $clock_of_reference $reference]} {
+    give_up "budget on \$$reference, which names no clock of the $mode mode, in [file tail $sdc_file]"
+  }
+  set clock [dict get $clock_of_reference $reference]
+  set budget [sdc_value $budget]
+  if {![string is double -strict $budget]} {
+    give_up "budget '$budget' is no number in [file tail $sdc_file]"
+  }
   set shift [dict get $outside_latency $clock]
-  set ports [subst $objects]
+  set ports [subst [sdc_value $objects]]
+  if {![llength $ports]} {
+    give_up "budget line matches no port: $line"
+  }
   if {$direction eq "input"} {
     set_input_delay -clock $clock -$side [expr {$budget + $shift}] $ports
   } else {
@@ -198,7 +232,7 @@ foreach line $sdc_lines {
   incr budgets
 }
 if {!$budgets} {
-  give_up "no port budget on clk_core or pclk in [file tail $sdc_file]"
+  give_up "no port budget on [join $latency_clocks { or }] in [file tail $sdc_file]"
 }
 
 proc ps {value} {
@@ -267,7 +301,10 @@ foreach name $samples {
         set clock_delay [expr {[picoseconds [$end target_clk_arrival]] - $edge}]
       }
       if {$wrapper ne ""} {
-        set source [get_full_name [get_property [get_property $end startpoint_clock] sources]]
+        # in shift one clock enters at many ports, so its own port is taken
+        set launch [get_property $end startpoint_clock]
+        set sources [lmap pin [get_property $launch sources] {get_full_name $pin}]
+        set source [expr {[get_name $launch] in $sources ? [get_name $launch] : [lindex $sources 0]}]
         set clock_pin [get_pins -quiet u_$top/$source]
         if {![llength $clock_pin]} {
           give_up "no clock pin u_$top/$source for $name"
@@ -302,8 +339,9 @@ set clock_ports [concat {*}[lmap clock [all_clocks] {lmap pin [get_property $clo
 set data_ports [lmap name $ports {expr {$name in $clock_ports ? [continue] : $name}}]
 set setup_values [lsearch -all -inline -not -exact [lmap name $data_ports {ps [get_property [get_ports $name] slack_max]}] none]
 set hold_values [lsearch -all -inline -not -exact [lmap name $data_ports {ps [get_property [get_ports $name] slack_min]}] none]
-puts [format "%s: PASS, %s %s %s: %d ports, worst data port setup %s ps, hold %s ps, clk_core outside latency %.1f ps (slacks recorded, not judged)" \
+puts [format "%s: PASS, %s %s %s: %d ports, worst data port setup %s ps, hold %s ps, %s outside latency %.1f ps (slacks recorded, not judged)" \
   $check_name $level $mode $corner [llength $ports] \
   [expr {[llength $setup_values] ? [tcl::mathfunc::min {*}$setup_values] : "none"}] \
-  [expr {[llength $hold_values] ? [tcl::mathfunc::min {*}$hold_values] : "none"}] [dict get $outside_latency clk_core]]
+  [expr {[llength $hold_values] ? [tcl::mathfunc::min {*}$hold_values] : "none"}] [lindex $latency_clocks 0] \
+  [dict get $outside_latency [lindex $latency_clocks 0]]]
 exit 0

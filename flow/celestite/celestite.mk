@@ -158,10 +158,14 @@ $(CELESTITE_RESULTS)/celestite.lef: $(CELESTITE_RESULTS)/6_final.odb $(FLOW_DIR)
 
 # hand-off: GDS, LEF, Liberty a corner, netlist, SPEF and the constraints of
 # each mode, for the partition and the top, with the lane report, the scan
-# chains, the bump sites and a manifest of every file; the constraints are
+# chains, the bump sites and a manifest of every file; the top's shift mode
+# has timing models of its own in shift/, while the partition's views, written
+# without the test controls' case analysis, serve both modes; the constraints are
 # written to stand alone, with the budgets' reference pins of this layout and
 # the top's clk_core budgets against the outside trees' balance point
 HANDOFF_DIR = $(BUILD_DIR)/handoff
+CELESTITE_SHIFT_VIEW_SDC_SOURCE = $(PROJECT_DIR)/constraints/celestite.shift.sdc
+CELESTITE_SHIFT_VIEW_SDC = $(CELESTITE_RESULTS)/celestite_shift_views.sdc
 HANDOFF_RUNS ?= unnamed
 
 # the hand-off's parasitics and timing models come from the sign-off
@@ -213,6 +217,15 @@ handoff: $(CHANNEL_RESULTS)/channel.lef $(CELESTITE_RESULTS)/celestite.lef $(CHA
 	    CHANNEL_SLOW_LIB=$(HANDOFF_DIR)/channel/channel_slow.lib CHANNEL_FAST_LIB=$(HANDOFF_DIR)/channel/channel_fast.lib \
 	    VIEW_TYP_MACRO_LIBS='$(HANDOFF_DIR)/channel/channel_typ.lib $(CELESTITE_MACRO_LIBS)' \
 	    VIEW_OUT=$(HANDOFF_DIR)/celestite || exit 1; \
+	done
+	mkdir -p $(HANDOFF_DIR)/celestite/shift
+	sed -e '/^set_driving_cell/d' $(CELESTITE_SHIFT_VIEW_SDC_SOURCE) > $(CELESTITE_SHIFT_VIEW_SDC)
+	for corner in slow typ fast; do \
+	  $(CELESTITE_FLOW) run RUN_SCRIPT=$(FLOW_DIR)/common/write_views.tcl RUN_LOG_NAME_STEM=6_final_handoff_shift_views_$$corner \
+	    VIEW_DB=6_final.odb VIEW_SPEF=$(HANDOFF_CELESTITE_SPEF) VIEW_SDC=$(CELESTITE_SHIFT_VIEW_SDC) VIEW_CORNER=$$corner \
+	    CHANNEL_SLOW_LIB=$(HANDOFF_DIR)/channel/channel_slow.lib CHANNEL_FAST_LIB=$(HANDOFF_DIR)/channel/channel_fast.lib \
+	    VIEW_TYP_MACRO_LIBS='$(HANDOFF_DIR)/channel/channel_typ.lib $(CELESTITE_MACRO_LIBS)' \
+	    VIEW_OUT=$(HANDOFF_DIR)/celestite/shift || exit 1; \
 	done
 	for mode in func shift; do \
 	  $(CHANNEL_FLOW) run RUN_SCRIPT=$(FLOW_DIR)/common/write_handoff_sdc.tcl RUN_LOG_NAME_STEM=6_final_handoff_$$mode \
