@@ -364,7 +364,13 @@ limit's 30,000) is missed and listed in ``signoff/pending``. Three attempts
 to reach it are recorded in run record size-01. The one that was kept reads
 the released cell's error flag from the tag table, which took 1,082 cells
 out of ``rob``. The tables themselves hold 12,544 bits in flip-flops, because
-the plan's SRAMs have no port left for them.
+the plan's SRAMs have no port left for them. A sketch in the same record
+(size-04, synthesized only) reaches the bar if each response brings back
+its slot and order index from the partition, so that the tag table goes,
+but it needs a deeper response buffer in the partition and a new response
+interface, and was not carried into the design. The architecture plan now
+gives about 42,000 cells for the top with the full order buffer, while the
+limit keeps its planned 30,000.
 
 .. include:: sizes/celestite_units.rst
 

@@ -53,3 +53,5 @@ ci-17,2026-12-24,both,bench,-,-,-,-,-,-,-,.ci/run on a clean clone of 2c8c941 (e
 release-1.0.2-channel,2026-12-24,channel,sign-off,70.2,0.0,7.0,0,0,2927.8,17437,clean clone of 2c8c941: SIGNOFF PASS with 27 passed; same DEF as release-1.0.1
 release-1.0.2,2026-12-24,celestite,sign-off,23.7,0.0,16.5,0,0,16791.1,108371,clean clone of 2c8c941: same DEF as top-16; SIGNOFF OPEN with 28 passed; open: size at 55785 logic cells; own checks and views test pass
 ci-18,2026-12-24,both,bench,-,-,-,-,-,-,-,.ci/run on a clean clone of 223c1e0 (empty HOME): passes in 1105 s
+size-04-b,2026-12-24,celestite,synthesis,-,-,-,-,-,13211.6,43998,sketch (not simulated): partition returns slot and order index; one response a cycle into rob; no tag table; breaks the merges' two-cycle refusal bound; not kept
+size-04-a,2026-12-24,celestite,synthesis,-,-,-,-,-,13338.7,44678,sketch (not simulated): as size-04-b with both banks writing and an eight-entry return queue; breaks the same bound; not kept

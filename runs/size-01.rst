@@ -1,5 +1,5 @@
-size-01 to size-03: three attempts at the top's size bar
-=======================================================
+size-01 to size-04: three attempts at the top's size bar and a sketch
+====================================================================
 
 Sign-off holds the synthesized top to 1.5 times the specification's 30,000
 cells, 45,000 logic cells. Release 1.0.1 (commit ``caa0cbf``) has 56,853,
@@ -104,11 +104,89 @@ removes 2,048 flip-flops and the 8-bit read, but adds 256 flags with their
 next-state logic, 256 comparators of 8 bits and a 256-to-8 encoder, and the
 netlist grew by 1,446 cells. It was not kept.
 
+size-04, a sketch
+-----------------
+
+This was not a change of the design but a sketch of the RTL, synthesized
+for its count only: it was not simulated, linted or proved, and the
+partition was not synthesized. The partition already receives each read's
+slot with the request. If the read request also carried the order index
+and the partition returned both with the response, ``rob`` would keep
+neither in its tag table, and if the pointer return were made from the
+response itself, no next pointer or error flag would wait there either.
+The tag table, its response flags and the three-cycle pick then go. Two
+forms were synthesized in a copy of the project (``make celestite-synth``
+and ``make celestite-unit-counts``, 4 threads), with the partition's wider
+response as ports of its black box:
+
+* B: ``rob`` takes one response a cycle over both banks, the longest
+  refused column first, and registers the return from it.
+* A: both banks still write in the same cycle, and returns wait in an
+  eight-entry queue that refuses the merges when it cannot take two.
+
+Both bring back the 256 error flags of the order entries that size-02
+removed, because the flag must still be known at the release.
+
+.. list-table::
+   :header-rows: 1
+
+   * - netlist
+     - cells
+     - registers
+     - ``rob`` cells
+     - ``rob`` registers
+   * - size-02 (released)
+     - 55,849
+     - 22,551
+     - 29,435
+     - 13,603
+   * - sketch B
+     - 43,998
+     - 14,929
+     - 16,260
+     - 5,905
+   * - sketch A
+     - 44,678
+     - 15,204
+     - 16,935
+     - 6,180
+
+The merges, the spine and the top's own cells grew by 150 to 170 cells,
+and ``alloc`` and ``dequeue``, whose RTL was not touched, by 1,220 to 1,270
+together. A run with only the new ports and wires gave the released counts
+again, so that growth comes with the smaller ``rob``, and its cause was not
+found. The sketch was not carried into the design, for these
+reasons:
+
+* The partitions rely on the merges never refusing a response for three
+  cycles in a row (an assertion in ``rsp_merge``), because the read data
+  of the RLDRAM cannot be stopped. The four-way choice of B and the full
+  queue of A both break that, so the partition would need a deeper
+  response buffer, which the sketch does not count.
+* By a reading of the partition's RTL, not a synthesis, the partition
+  would hold about 370 more registers (eight bits in each of the 24 window
+  entries, 17 bits in each of the eight entries of the response tag queue,
+  and its request and response registers), about 550 cells, inside its own
+  bar but on its frozen outline.
+* The sketches are 322 (A) and 1,002 (B) cells under the bar, counted with
+  their buffers and ties, before any of these fixes, and B halves the rate at which the reorder banks take
+  responses.
+* It changes the partition's response interface and the reorder protocol,
+  so the specification, the message model, a design review, the benches
+  and both layouts and sign-offs would all be done again.
+
+It is the only route measured so far that reaches the bar, and a further
+attempt would start from it.
+
 Result
 ------
 
-The best figure is size-02, 55,849 synthesized cells (55,771 logic cells),
-10,771 over the bar. The bar would need the order and tag tables, 12,544
-bits after size-02, in memories with several write ports, which the plan's
-22 SRAMs do not provide, so ``size`` stays in ``signoff/pending`` with this
-figure.
+The best figure of the design is size-02, 55,849 synthesized cells (55,771
+logic cells), 10,771 over the bar. The bar would need the order and tag
+tables, 12,544 bits after size-02, in memories with several write ports,
+which the plan's 22 SRAMs do not provide, or the change of the partition's
+interface that size-04 sketches, so ``size`` stays in ``signoff/pending``
+with this figure. The plan (Celestite architecture, section Levels and
+names) now gives about 42,000 cells for the top with the full order
+buffer, 1.5 times of which the top meets, while the limits file keeps the
+planned size at 30,000, which gives the bar of 45,000.
