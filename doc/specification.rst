@@ -368,7 +368,10 @@ the plan's SRAMs have no port left for them. A sketch in the same record
 (size-04, synthesized only) reaches the bar if each response brings back
 its slot and order index from the partition, so that the tag table goes,
 but it needs a deeper response buffer in the partition and a new response
-interface, and was not carried into the design. The architecture plan now
+interface, and was not carried into the design. Without the tag table the
+returns that end link misses can also come faster than the head/tail
+macros take them, and the forms of a bound on them that the record works
+out come back over the bar. The architecture plan now
 gives about 42,000 cells for the top with the full order buffer, while the
 limit keeps its planned 30,000.
 

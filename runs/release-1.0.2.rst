@@ -1,5 +1,5 @@
 release-1.0.2: both levels from a clean clone after the order entry change
-=========================================================================
+==========================================================================
 
 Commit ``2c8c941`` was cloned into an empty folder beside the
 specification's limits and built with the steps of ``make signoff``, each

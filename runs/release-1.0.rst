@@ -1,5 +1,5 @@
 release-1.0: both levels from a clean clone, sign-off, own checks and hand-off
-============================================================================
+==============================================================================
 
 Commit ``7a856d6`` was cloned into an empty folder and built with the steps
 of ``make signoff`` in order, each timed on its own: ``channel-final``,

@@ -1,5 +1,5 @@
 size-01 to size-04: three attempts at the top's size bar and a sketch
-====================================================================
+=====================================================================
 
 Sign-off holds the synthesized top to 1.5 times the specification's 30,000
 cells, 45,000 logic cells. Release 1.0.1 (commit ``caa0cbf``) has 56,853,
@@ -178,6 +178,42 @@ reasons:
 It is the only route measured so far that reaches the bar, and a further
 attempt would start from it.
 
+What a fourth attempt would need
+--------------------------------
+
+The following was worked out by reading the RTL of ``rob``, ``rsp_merge``,
+``link_cache`` and ``queue_table``. Nothing here was synthesized or
+simulated.
+
+Each reorder bank serves four partitions, and each partition presents at
+most one response every four cycles, so a bank's worst case is one
+response in every cycle, exactly what it can write. The bound of two
+refused cycles therefore leaves no cycle to lend: a single return port
+behind both banks, or a return queue that refuses when it is full, can be
+driven past the bound by a run of responses on both banks, however deep
+the queue. Reads leave the top at most once a cycle, so such a run lasts
+only as long as the spread of read latencies, but that spread includes
+window and refresh waits and has no small bound. The released design
+avoids this because the tag table keeps every response's return until the
+single return port picks it, however long that takes.
+
+Returning both banks' responses in the cycle they are written does not
+remove the need. The pool releases of the two banks never meet, since the
+banks serve disjoint channels, but a response that ends a link miss also
+writes the head of its queue, and the head/tail macros take one write a
+cycle each. Two such returns a cycle can fall on one macro, whose return
+buffer in ``queue_table`` drains one a cycle, so it too would have to
+refuse the banks. Any form without the tag table therefore needs a bound
+on returns that is not a bound on the banks, such as a limit on the reads
+in flight with a return queue that always has room for them. That queue
+must cover the rate times the read latency, about 48 to 64 entries of
+33 bits, which adds about 2,000 flip-flops and their read multiplexer to
+sketch A's count and gives about 47,000 cells, over the bar. With the
+partition returning the order index, the returns could instead wait in the
+order entries (slot, next pointer and error flag, 22 bits each), but that
+saves only 8 of the tag table's 30 bits a word, about 2,000 flip-flops,
+and leaves the count near 53,000.
+
 Result
 ------
 
@@ -185,8 +221,9 @@ The best figure of the design is size-02, 55,849 synthesized cells (55,771
 logic cells), 10,771 over the bar. The bar would need the order and tag
 tables, 12,544 bits after size-02, in memories with several write ports,
 which the plan's 22 SRAMs do not provide, or the change of the partition's
-interface that size-04 sketches, so ``size`` stays in ``signoff/pending``
-with this figure. The plan (Celestite architecture, section Levels and
+interface that size-04 sketches together with a bound on the returns,
+which no form worked out so far keeps within the bar. ``size`` therefore
+stays in ``signoff/pending`` with this figure. The plan (Celestite architecture, section Levels and
 names) now gives about 42,000 cells for the top with the full order
 buffer, 1.5 times of which the top meets, while the limits file keeps the
 planned size at 30,000, which gives the bar of 45,000.
