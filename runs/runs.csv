@@ -59,3 +59,4 @@ ci-19,2026-12-24,both,bench,-,-,-,-,-,-,-,.ci/run on a clean clone of befae89 (e
 release-1.0.3-channel,2026-12-24,channel,sign-off,70.2,0.0,7.0,0,0,2927.8,17437,clean clone of befae89 built by make signoff as one command: SIGNOFF PASS with 28 passed; same DEF as release-1.0.2
 release-1.0.3,2026-12-24,celestite,sign-off,23.7,0.0,16.5,0,0,16791.1,108371,same build: same DEF as top-16; SIGNOFF OPEN with 29 passed; open: size at 55785 logic cells; own checks and the views test of both modes pass
 ci-20,2026-12-24,both,bench,-,-,-,-,-,-,-,.ci/run on a clean clone of 1073cc9 (empty HOME): passes in 1208 s
+ci-21,2026-12-24,both,bench,-,-,-,-,-,-,-,.ci/run on a clean clone of 8778487 (empty HOME): passes in 1067 s
