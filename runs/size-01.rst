@@ -212,7 +212,14 @@ sketch A's count and gives about 47,000 cells, over the bar. With the
 partition returning the order index, the returns could instead wait in the
 order entries (slot, next pointer and error flag, 22 bits each), but that
 saves only 8 of the tag table's 30 bits a word, about 2,000 flip-flops,
-and leaves the count near 53,000.
+and leaves the count near 53,000. The returns could also wait in the
+partitions, which hold at most 32 reads each, so that a queue of 32
+entries there never overflows and the top picks returns from the eight
+queues. That keeps both bounds and takes the tag table out of the top, but
+adds about 1,000 flip-flops to each partition, about 400 um2 of cells
+against the 2,928 um2 of release 1.0.3's partition, which would take its
+frozen outline from 57% to about 65% utilization, against the 58% that the
+requirements give.
 
 Result
 ------
