@@ -3,13 +3,19 @@ BUILD_DIR ?= $(PROJECT_DIR)/build
 
 include $(PROJECT_DIR)/flow/flow.mk
 
-.PHONY: all bench model lint ci-flow early signoff-function signoff checks checks-scan checks-reset checks-timing views-test
+.PHONY: all bench unit model ci-flow early signoff-function signoff checks checks-scan checks-reset checks-timing views-test
 
 all: channel-place
 
 # testbench on the RTL, the way the sign-off command runs it
 bench:
 	tests/run_bench.sh
+
+# unit testbenches with their lint, outside CI
+unit:
+	$(MAKE) -f tests/unit/top/Makefile all three_cycle_spacing
+	$(MAKE) -f tests/unit/channel/channel.mk unit
+	$(MAKE) -f tests/unit/queue_engine/Makefile all
 
 # protocol models, outside CI
 model:

@@ -40,9 +40,11 @@ channel: $(UNIT_BUILD)/channel/Vchannel_tb
 	@! grep -q ' failed:' $(UNIT_BUILD)/channel.summary
 
 $(UNIT_BUILD)/ecc/Vecc_tb: $(RTL_FILES) $(UNIT_DIR)/ecc_tb.sv
+	@mkdir -p $(UNIT_BUILD)
 	$(VERILATOR) $(SIM_FLAGS) --top-module ecc_tb -Mdir $(UNIT_BUILD)/ecc rtl/channel/ecc_code_pkg.sv rtl/channel/ecc_enc.sv rtl/channel/ecc_dec.sv $(UNIT_DIR)/ecc_tb.sv
 
 $(UNIT_BUILD)/channel/Vchannel_tb: $(RTL_FILES) $(UNIT_DIR)/channel_tb.sv $(UNIT_DIR)/icg_model.sv $(UNIT_DIR)/inverter_model.sv
+	@mkdir -p $(UNIT_BUILD)
 	$(VERILATOR) $(SIM_FLAGS) --top-module channel_tb -Mdir $(UNIT_BUILD)/channel $(RTL_FILES) $(UNIT_DIR)/icg_model.sv $(UNIT_DIR)/inverter_model.sv $(UNIT_DIR)/channel_tb.sv
 
 # the pointer step assertion passes on the lane code and fails on a code
@@ -50,6 +52,7 @@ $(UNIT_BUILD)/channel/Vchannel_tb: $(RTL_FILES) $(UNIT_DIR)/channel_tb.sv $(UNIT
 GRAY_FILES := rtl/celestite_pkg.sv rtl/common/reset_sync.sv rtl/common/sync_bit.sv rtl/channel/rd_lane.sv $(UNIT_DIR)/gray_step_tb.sv
 
 gray_step:
+	@mkdir -p $(UNIT_BUILD)
 	$(VERILATOR) $(SIM_FLAGS) --top-module gray_step_tb -Mdir $(UNIT_BUILD)/gray rtl/channel/lane_code_pkg.sv $(GRAY_FILES) > $(UNIT_BUILD)/gray_build.log
 	$(UNIT_BUILD)/gray/Vgray_step_tb > $(UNIT_BUILD)/gray.log 2>&1
 	! grep -q 'more than one bit' $(UNIT_BUILD)/gray.log

@@ -24,7 +24,7 @@ VERILATOR_FLAGS = --binary --timing --timescale 1ns/1ps --assert -j $(THREADS) -
 all: lint run
 
 lint:
-	verilator --lint-only -Wall -Wno-UNUSEDPARAM --top-module queue_engine $(RTL) -v $(CELL_MODELS)
+	verilator --lint-only -Wall -Wno-UNUSEDPARAM --top-module queue_engine tests/unit/queue_engine/lint.vlt $(RTL) -v $(CELL_MODELS)
 
 build: $(BUILD)/queue_engine_tb/queue_engine_tb
 

@@ -210,10 +210,14 @@ module apb_regs_tb;
       if (delay_trunc[1]) begin
         model_trunc_queue <= delay_trunc_queue[1];
       end
+      model_lane <= clear[6] ? '0 : saturate(model_lane, delay_lane[1]);
+
+      // counters forced in the unit
       if (preset_counters) begin
+        model_corrected <= preset_value;
+        model_uncorrectable <= preset_value;
+        model_trunc <= preset_value;
         model_lane <= preset_value;
-      end else begin
-        model_lane <= clear[6] ? '0 : saturate(model_lane, delay_lane[1]);
       end
     end
   end
@@ -407,6 +411,8 @@ module apb_regs_tb;
     int unsigned channel_fewest;
     int unsigned channel_most;
     int unsigned pulses_start;
+    int unsigned reset_cycles;
+    logic [31:0] kept [7];
     if (!$value$plusargs("seed=%d", seed)) begin
       seed = 1;
     end
@@ -419,20 +425,29 @@ module apb_regs_tb;
     // presetn low: no transfer is accepted
     rst_n = 1'b1;
     repeat (3) @(posedge pclk);
-    fork
-      apb_transfer(1'b0, 12'h000, '0, rdata, slverr, waits, completed);
-      begin
-        repeat (8) @(posedge pclk);
-        if (apb_ready) begin
-          $fatal(1, "apb_regs_tb: ready during presetn");
-        end
-        #1.0;
-        presetn = 1'b1;
+
+    // the master holds one transfer through the whole window, so that a completion in any cycle is seen
+    #0.1;
+    apb_sel = 1'b1;
+    apb_enable = 1'b0;
+    apb_write = 1'b0;
+    apb_addr = 12'h000;
+    reset_cycles = 0;
+    repeat (9) begin
+      @(posedge pclk);
+      if (apb_ready) begin
+        $fatal(1, "apb_regs_tb: transfer completed during presetn, in cycle %0d of the transfer, apb_enable %0d, slverr %0d",
+               reset_cycles, apb_enable, apb_slverr);
       end
-    join
-    if (completed) begin
-      $fatal(1, "apb_regs_tb: transfer completed during presetn");
+      reset_cycles++;
+      #0.1;
+      apb_enable = 1'b1;
     end
+    apb_sel = 1'b0;
+    apb_enable = 1'b0;
+    #1.0;
+    presetn = 1'b1;
+    $display("apb_regs_tb: no transfer completed in %0d pclk cycles of presetn", reset_cycles);
 
     // core reset and initialization: errors in the first access cycle
     rst_n = 1'b0;
@@ -553,26 +568,52 @@ module apb_regs_tb;
     end
     $display("apb_regs_tb: counters, clearing writes and TRUNC_QUEUE checked against the model");
 
-    // saturation
+    // saturation of every counter
     @(negedge clk);
+    force dut.corrected_count = 32'hFFFF_FFF0;
+    force dut.uncorrectable_count = 32'hFFFF_FFF0;
+    force dut.trunc_count = 32'hFFFF_FFF0;
     force dut.lane_error_count = 32'hFFFF_FFF0;
     preset_counters = 1'b1;
     preset_value = 32'hFFFF_FFF0;
     @(negedge clk);
+    release dut.corrected_count;
+    release dut.uncorrectable_count;
+    release dut.trunc_count;
     release dut.lane_error_count;
     preset_counters = 1'b0;
-    repeat (5) begin
+
+    // enough increments to pass the top of each counter
+    repeat (20) begin
       @(negedge clk);
+      stat_corrected = 2'b11;
+      stat_uncorrectable = 2'b11;
       stat_lane_error = 8'hFF;
+      trunc_valid = 1'b1;
+      trunc_queue = 9'h0F3;
     end
     @(negedge clk);
+    stat_corrected = '0;
+    stat_uncorrectable = '0;
     stat_lane_error = '0;
+    trunc_valid = 1'b0;
     repeat (10) @(posedge pclk);
-    expect_read(12'h018, 32'hFFFF_FFFF);
-    check_global(6);
-    expect_write(12'h018, 32'h0);
-    expect_read(12'h018, 32'h0);
-    $display("apb_regs_tb: saturation checked");
+
+    for (int word = 2; word < 7; word++) begin
+      if (word != 5) begin
+        expect_read(12'(word * 4), 32'hFFFF_FFFF);
+      end
+    end
+    for (int word = 1; word < 7; word++) begin
+      check_global(word);
+    end
+    for (int word = 2; word < 7; word++) begin
+      if (word != 5) begin
+        expect_write(12'(word * 4), 32'h0);
+        expect_read(12'(word * 4), 32'h0);
+      end
+    end
+    $display("apb_regs_tb: saturation of CORRECTED, UNCORRECTABLE, TRUNC_COUNT and LANE_ERRORS checked");
 
     // rst_n clears the counters, TRUNC_QUEUE and STATUS.TRUNCATED, with no increment to clock them
     @(negedge clk);
@@ -608,13 +649,52 @@ module apb_regs_tb;
     end
     $display("apb_regs_tb: rst_n alone, presetn alone and both at each cycle of a transfer checked");
 
-    // presetn alone keeps the counters and channel registers
+    // presetn alone keeps the counters, the other global registers and the channel registers
+    for (int word = 2; word < 7; word++) begin
+      if (word != 5) begin
+        expect_write(12'(word * 4), 32'h0);
+      end
+    end
+
+    // six cycles of increments, three of them truncations
+    for (int step = 0; step < 6; step++) begin
+      @(negedge clk);
+      stat_corrected = 2'b11;
+      stat_uncorrectable = 2'b01;
+      stat_lane_error = 8'h1F;
+      trunc_valid = step < 3;
+      trunc_queue = 9'h16B;
+    end
+    @(negedge clk);
+    stat_corrected = '0;
+    stat_uncorrectable = '0;
+    stat_lane_error = '0;
+    trunc_valid = 1'b0;
+    repeat (10) @(posedge pclk);
+
+    // values before the reset
+    kept[1] = 32'h3;
+    kept[2] = 32'd12;
+    kept[3] = 32'd6;
+    kept[4] = 32'd3;
+    kept[5] = 32'h16B;
+    kept[6] = 32'd30;
+    for (int word = 1; word < 7; word++) begin
+      expect_read(12'(word * 4), kept[word]);
+    end
     expect_write(12'h144, 32'h0000_ABCD);
+
     presetn = 1'b0;
     #30.0;
     presetn = 1'b1;
     @(posedge pclk);
+
+    // the same after it
+    for (int word = 1; word < 7; word++) begin
+      expect_read(12'(word * 4), kept[word]);
+    end
     expect_read(12'h144, 32'h0000_ABCD);
+    $display("apb_regs_tb: STATUS, the counters, TRUNC_QUEUE and a channel register kept through presetn alone");
 
     $display("apb_regs_tb: %0d transfers, %0d error responses checked", transfers, errors);
     $display("PASS");

@@ -2,6 +2,8 @@ module req_spine_tb;
 
   import celestite_pkg::*;
 
+  localparam int FROZEN_CYCLES = 500;
+
   logic                    clk = 1'b0;
   logic                    rst_n = 1'b0;
   logic                    wr_valid;
@@ -63,6 +65,7 @@ module req_spine_tb;
 
   // partition models
   int unsigned window_fill [NUM_CHANNELS];
+  int unsigned read_fill_most [NUM_CHANNELS];
   int unsigned window_is_write [NUM_CHANNELS][$];
   int unsigned wbuf_fill [NUM_CHANNELS];
   int unsigned wbuf_due [NUM_CHANNELS][$];
@@ -140,6 +143,9 @@ module req_spine_tb;
           window_is_write[channel].push_back(0);
           if (window_fill[channel] > WINDOW_DEPTH) begin
             $fatal(1, "req_spine_tb: channel %0d window overrun", channel);
+          end
+          if (!req_wr_valid[channel] && window_fill[channel] > read_fill_most[channel]) begin
+            read_fill_most[channel] = window_fill[channel];
           end
         end
         if (expected_read[channel].size() != 0) begin
@@ -224,6 +230,7 @@ module req_spine_tb;
   initial begin
     int unsigned seed;
     int unsigned writes_before;
+    int unsigned reads_before;
     int unsigned blocked_cycles;
     if (!$value$plusargs("seed=%d", seed)) begin
       seed = 1;
@@ -281,14 +288,17 @@ module req_spine_tb;
     read_percent = 50;
     writes_before = total_writes;
     blocked_cycles = 0;
-    repeat (500) begin
+    repeat (FROZEN_CYCLES) begin
       @(negedge clk);
-      if (rd_allowed[3]) begin
-        $fatal(1, "req_spine_tb: read of channel 3 allowed while its write is held");
+      if (!wr_ok[3] && !rd_allowed[3]) begin
+        blocked_cycles++;
       end
-      blocked_cycles++;
     end
     $display("req_spine_tb: channel 3 blocked for %0d cycles, %0d writes taken meanwhile", blocked_cycles, total_writes - writes_before);
+    if (blocked_cycles != FROZEN_CYCLES) begin
+      $fatal(1, "req_spine_tb: channel 3 had wr_ok or rd_allowed high in %0d of %0d cycles while its write was held",
+             FROZEN_CYCLES - blocked_cycles, FROZEN_CYCLES);
+    end
     if (total_writes - writes_before < 400) begin
       $fatal(1, "req_spine_tb: writes to other channels did not go on");
     end
@@ -297,7 +307,7 @@ module req_spine_tb;
 
     // one channel with scarce window credits and spare write-buffer credits: a read is
     // offered in every cycle and a write in some, so a direct write meets a read of its
-    // channel with one window credit left
+    // channel with one window credit left; a read on its own must still take the last one
     for (int channel = 0; channel < NUM_CHANNELS; channel++) begin
       issue_percent[channel] = 100;
     end
@@ -305,10 +315,18 @@ module req_spine_tb;
     only_channel = 5;
     write_percent = 20;
     read_percent = 100;
+    writes_before = writes_delivered[5];
+    reads_before = reads_delivered[5];
+    read_fill_most[5] = 0;
     repeat (3000) @(negedge clk);
     only_channel = -1;
     settle();
-    $display("req_spine_tb: one channel with scarce window credits, %0d writes and %0d reads", writes_delivered[5], reads_delivered[5]);
+    $display("req_spine_tb: one channel with scarce window credits, %0d writes and %0d reads, a read alone filled the window to %0d",
+             writes_delivered[5] - writes_before, reads_delivered[5] - reads_before, read_fill_most[5]);
+    if (read_fill_most[5] < WINDOW_DEPTH) begin
+      $fatal(1, "req_spine_tb: no read alone took the last window credit of channel 5, %0d of %0d in use at most",
+             read_fill_most[5], WINDOW_DEPTH);
+    end
 
     // random mix
     for (int round = 0; round < 4; round++) begin
