@@ -712,6 +712,110 @@ oldest dequeue may take a channel's last tag, so at most one channel holds
 and gives no bound on a return's wait; the longest seen was 218 cycles in the
 ``both_banks`` burst.
 
+Other unit benches
+------------------
+
+``make unit`` runs every unit bench with its lint, outside CI: the top's
+request, response, egress and register units with the reorder buffer
+(``tests/unit/top``), the queue engine (``tests/unit/queue_engine``) and the
+partition (``tests/unit/channel``). A bench passes only on its own PASS line
+or exit status and with no assertion of the RTL fired.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - bench
+     - what it checks
+   * - ``tm_egress_tb``
+     - every cell in order with its data, queue and flags under offer and
+       ready rates from full to 5%, a 200-cycle stall and a reset in
+       mid-traffic; full rate at 100/100 and at least 47% at 100/50
+   * - ``req_spine_tb``
+     - each channel's requests in order with their payloads, no window or
+       write-buffer overrun, no read ahead of an earlier write, reads in
+       the next cycle; a frozen write buffer holds only its own channel
+   * - ``rsp_merge_tb``
+     - two merges and a bank selection: responses in order with their
+       fields, the longest refused partition first, and ``rsp_ready`` low
+       at most two cycles in a row over all 256 phases of four partitions
+       at their peak and with random gaps
+   * - ``three_cycle_spacing``
+     - responses three cycles apart, which a partition never sends, must
+       stop the merge at its assertion (two runs)
+   * - ``apb_regs_tb``
+     - error responses in core reset, initialization and on unmapped
+       addresses; reset values, read-back of the channel registers over the
+       shared bus; the counters against a model over 3,000 cycles of
+       increments, reads and clearing writes; saturation; resets of either
+       domain at ten offsets of a transfer
+   * - ``queue_engine_tb``
+     - twelve tests of the queue engine with a stand-in for the reorder
+       buffer and the spine, from random register contents: every output
+       in order per queue, no slot reused before its release, every miss
+       flag set and cleared by its own miss and return, initialization
+       within 1,100 cycles, 4,096 slots accounted for
+   * - ``channel_tb``
+     - nine runs of the partition against a PHY and RLDRAM model with
+       drifting ``rqk``: write beats against the bench's own SEC-DED, bank
+       timing, refresh, addresses, responses in READ order with their
+       flags, credits, reset in mid-traffic, a slipped lane, the
+       ``T_WL`` clamp
+   * - ``ecc_tb``
+     - the encoder against a reference code; every single-bit error
+       corrected, 300 double errors flagged
+   * - ``gray_step``
+     - the lane pointer's one-bit step assertion, passing on the lane code
+       and failing on a code whose wrap changes three bits
+
+Run unit-01 (``make unit`` on the content of commit 9ab1cdd, 4 threads,
+seed 1, 172 s) passed every bench and both runs of
+``three_cycle_spacing``. The changed benches also passed at seeds 2 and 3.
+Before that run, the partition's and the queue engine's lint stopped on the
+simulator's newer warning about the assertion enables, which start at 0 and
+are set by the first reset, and the partition's benches could not create
+their build folder. Both were fixed in the bench makefiles.
+
+The same reading found checks that could not fail, and each was repaired
+and then seen to fail on a copy of the unit's RTL with one fault planted:
+
+* ``apb_regs_tb`` sampled ``apb_ready`` once, with ``apb_sel`` low, to show
+  that no transfer completes during ``presetn``. It now holds a transfer
+  through nine ``pclk`` cycles of ``presetn`` and samples each one (seen to
+  fail with the APB front end reset by the core's reset instead).
+* After ``presetn`` alone it read back only a channel register. It now
+  reads STATUS, the four counters and TRUNC_QUEUE, set to known values
+  first (seen to fail with each of them cleared by ``presetn``).
+* It checked saturation on LANE_ERRORS only. All four counters are now
+  forced near the top and driven past it (seen to fail with each wrapping).
+* ``req_spine_tb`` printed the cycles of the frozen write buffer without
+  testing them. It now requires both ``wr_ok`` and ``rd_allowed`` of that
+  channel low in all 500 cycles (seen to fail with the held write released
+  after 128 cycles), and in the phase of scarce window credits a read sent
+  alone must take the last credit (seen to fail with reads allowed only at
+  two free credits).
+
+These weaknesses of the unit benches remain:
+
+* ``rsp_merge_tb`` does not check the tie rule of the merges (top mutant
+  14, above), and its bank selection is a model of the reorder buffer's,
+  not the RTL.
+* ``apb_regs_tb`` takes the timing of its counter model's snapshots and
+  clears from signals inside the unit, so the model is not independent of
+  it. A transfer through a ``presetn`` pulse that starts mid-transfer is
+  ended by the bench's master at the first edge in reset without looking
+  at ``apb_ready``.
+* ``tm_egress_tb`` prints the rates of its 60/70 and 100/5 phases without
+  a bar, and no bench checks that an output payload holds while its ready
+  is low.
+* ``channel_tb`` prints the read latency without a bar, and does not check
+  that ``stat_lane_error`` stays low without a slipped lane, the data of
+  uncorrectable responses, or the absence of REFRESH at an interval of 0.
+* ``queue_engine_tb`` checks ``wr_next`` and ``resolve_pointer`` only
+  through the output data, reads some state inside the unit, and does not
+  check that each truncation follows an uncorrectable return of a missed
+  head.
+
 Checks seen to fail
 -------------------
 
@@ -734,8 +838,10 @@ the bench, failed on the unchanged design with the ``rsp_out`` assertion
 Not covered
 -----------
 
-* Saturation of the counters at 0xFFFFFFFF, and an APB write to a counter
-  in the cycle of an increment.
+* Saturation of the counters at 0xFFFFFFFF in the top bench (the unit
+  bench of ``apb_regs`` forces each counter near the top), and an APB write
+  to a counter in the cycle of an increment, which the unit bench's random
+  clears can meet but do not count.
 * Which cells a lane fault spoils, and whether their outputs come at all:
   the specification gives only the ``LANE_ERRORS`` count.
 * The link-cache hit rate, which is not visible at the ports, and the
