@@ -226,6 +226,7 @@ module channel_tb;
   int             latency_high;
   bit             rsp_ready_first;
   int             current_base;
+  int             current_ref_interval = 256;
   int             reads_before_stream;
 
   function automatic int count_of(ref int counts [bit [23:0]], input logic [23:0] key);
@@ -309,6 +310,7 @@ module channel_tb;
         last_command[ca_bank] = cycle;
       end
       if (ca_cmd == CMD_REFRESH) begin
+        check_that(current_ref_interval != 0, "REFRESH with REF_INTERVAL 0");
         check_that(ca_addr == 20'd0, "REFRESH with an address");
         check_that(ca_bank == 4'(refresh_next_bank), $sformatf("REFRESH of bank %0d, expected %0d", ca_bank, refresh_next_bank));
         check_that(cycle - last_refresh[ca_bank] <= 16 * ref_interval + 64, $sformatf("bank %0d refreshed after %0d cycles", ca_bank, cycle - last_refresh[ca_bank]));
@@ -421,10 +423,17 @@ module channel_tb;
   end
 
   // credits and responses, sampled at the rising edge
-  logic rsp_valid_last;
+  logic         rsp_valid_last;
+  logic         response_held;
+  logic [283:0] held_response;
+  logic [283:0] response_fields;
+
+  assign response_fields = {rsp_tag, rsp_data, rsp_next, rsp_queue, rsp_corrected, rsp_uncorrectable};
 
   always @(posedge clk_core) begin
     rsp_valid_last <= rsp_valid && !rsp_ready;
+    response_held <= rst_n && rsp_valid && !rsp_ready;
+    held_response <= response_fields;
   end
 
   always @(posedge clk_core) begin
@@ -441,6 +450,14 @@ module channel_tb;
       if (stat_lane_error) begin
         lane_errors_seen++;
       end
+      check_that(!stat_lane_error || slipped_state, "stat_lane_error without a slipped lane");
+
+      // response held until taken
+      if (response_held) begin
+        check_that(rsp_valid, $sformatf("rsp_valid fell with tag %0d not taken", held_response[283:279]));
+        check_that(response_fields == held_response, $sformatf("response of tag %0d changed before rsp_ready", held_response[283:279]));
+      end
+
       if (rsp_valid && rsp_ready) begin
         received_responses++;
         if (response_queue.size() == 0) begin
@@ -518,6 +535,7 @@ module channel_tb;
     current_base = base_address;
     check_that(value == 32'(base_address), $sformatf("BASE read back %h", value));
     cfg_access(1'b1, 2'd2, 32'(ref_interval) | 32'hFFFF0000, value);
+    current_ref_interval = int'(16'(ref_interval));
     check_that(value == 32'(ref_interval), $sformatf("REF_INTERVAL read back %h", value));
     cfg_access(1'b1, 2'd3, 32'hFFFFFFFF, value);
     check_that(value == 32'd0, "address 3 does not read zero");
@@ -631,6 +649,7 @@ module channel_tb;
     rst_n = 1'b1;
     forget_state();
     current_base = 0;
+    current_ref_interval = 256;
   endtask
 
   // watchdog

@@ -56,6 +56,8 @@ module tm_egress_tb;
   int unsigned ready_percent;
   int unsigned phase_cycles;
   int unsigned phase_delivered;
+  int unsigned ready_cycles;
+  int unsigned phase_ready;
 
   function automatic logic [CELL_BITS-1:0] pattern(input int unsigned sequence_number);
     return {8{sequence_number ^ 32'h5A5A_0000}};
@@ -94,17 +96,37 @@ module tm_egress_tb;
     tm_cell_ready <= $urandom_range(99) < ready_percent;
   end
 
+  // the interface holds the payload while valid is high and ready low, but
+  // does not say that valid must stay high, so a valid that falls ends the check
+  logic                            stalled;
+  logic [QUEUE_BITS+CELL_BITS+1:0] stalled_cell;
+  logic [QUEUE_BITS+CELL_BITS+1:0] port_cell;
+
+  assign port_cell = {tm_cell_queue, tm_cell_empty, tm_cell_error, tm_cell_data};
+
   always_ff @(posedge clk) begin
+    stalled <= rst_n && tm_cell_valid && !tm_cell_ready;
+    stalled_cell <= port_cell;
     if (!rst_n) begin
       expected_sequence <= 0;
       delivered <= 0;
-    end else if (tm_cell_valid && tm_cell_ready) begin
-      if (tm_cell_data != pattern(expected_sequence) || tm_cell_queue != QUEUE_BITS'(expected_sequence)
-          || tm_cell_empty != expected_sequence[0] || tm_cell_error != expected_sequence[1]) begin
-        $fatal(1, "tm_egress_tb: cell %0d expected, got queue %0d", expected_sequence, tm_cell_queue);
+      ready_cycles <= 0;
+    end else begin
+      if (stalled && tm_cell_valid && port_cell != stalled_cell) begin
+        $fatal(1, "tm_egress_tb: cell of queue %0d changed to queue %0d while tm_cell_ready was low",
+               stalled_cell[QUEUE_BITS+CELL_BITS+1 -: QUEUE_BITS], tm_cell_queue);
       end
-      expected_sequence <= expected_sequence + 1;
-      delivered <= delivered + 1;
+      if (tm_cell_ready) begin
+        ready_cycles <= ready_cycles + 1;
+      end
+      if (tm_cell_valid && tm_cell_ready) begin
+        if (tm_cell_data != pattern(expected_sequence) || tm_cell_queue != QUEUE_BITS'(expected_sequence)
+            || tm_cell_empty != expected_sequence[0] || tm_cell_error != expected_sequence[1]) begin
+          $fatal(1, "tm_egress_tb: cell %0d expected, got queue %0d", expected_sequence, tm_cell_queue);
+        end
+        expected_sequence <= expected_sequence + 1;
+        delivered <= delivered + 1;
+      end
     end
   end
 
@@ -121,10 +143,13 @@ module tm_egress_tb;
     offered_percent = offered;
     ready_percent = ready;
     phase_delivered = delivered;
+    phase_ready = ready_cycles;
     repeat (cycles) @(posedge clk);
     phase_delivered = delivered - phase_delivered;
+    phase_ready = ready_cycles - phase_ready;
     phase_cycles = cycles;
-    $display("tm_egress_tb: phase %0d offered %0d%% ready %0d%%: %0d cells in %0d cycles", phase, offered, ready, phase_delivered, cycles);
+    $display("tm_egress_tb: phase %0d offered %0d%% ready %0d%%: %0d cells in %0d cycles, %0d of them ready",
+             phase, offered, ready, phase_delivered, cycles, phase_ready);
     phase++;
   endtask
 
@@ -151,8 +176,16 @@ module tm_egress_tb;
     if (phase_delivered < phase_cycles * 47 / 100) begin
       $fatal(1, "tm_egress_tb: %0d cells in %0d cycles with the port ready half the time", phase_delivered, phase_cycles);
     end
+
+    // no bar here: with both sides idle at random, the loop's four credits set the rate, not the two rates alone
     run_phase(60, 70, 3000);
+
+    // the source is never idle, so every ready cycle after the first few takes a cell; at 5% the
+    // count of ready cycles varies too much from seed to seed for a bar on the rate itself
     run_phase(100, 5, 3000);
+    if (phase_delivered + 10 < phase_ready) begin
+      $fatal(1, "tm_egress_tb: %0d cells in %0d ready cycles with the port ready 5%% of the time", phase_delivered, phase_ready);
+    end
 
     // long stall, then drain
     run_phase(100, 0, 200);
