@@ -65,6 +65,8 @@ All three traffic manager interfaces use valid/ready handshakes on
 ``clk_core``. A transfer happens in a cycle in which valid and ready are both
 high at the rising edge. Valid must not depend on ready, and the payload must
 be held while valid is high and ready is low. Ready may change in any cycle.
+Once the block raises ``tm_cell_valid`` it keeps it high until the transfer,
+unless ``rst_n`` falls.
 
 .. list-table::
    :header-rows: 1

@@ -96,8 +96,7 @@ module tm_egress_tb;
     tm_cell_ready <= $urandom_range(99) < ready_percent;
   end
 
-  // the interface holds the payload while valid is high and ready low, but
-  // does not say that valid must stay high, so a valid that falls ends the check
+  // valid and payload held while stalled
   logic                            stalled;
   logic [QUEUE_BITS+CELL_BITS+1:0] stalled_cell;
   logic [QUEUE_BITS+CELL_BITS+1:0] port_cell;
@@ -112,7 +111,10 @@ module tm_egress_tb;
       delivered <= 0;
       ready_cycles <= 0;
     end else begin
-      if (stalled && tm_cell_valid && port_cell != stalled_cell) begin
+      if (stalled && !tm_cell_valid) begin
+        $fatal(1, "tm_egress_tb: tm_cell_valid fell with the cell of queue %0d while tm_cell_ready was low",
+               stalled_cell[QUEUE_BITS+CELL_BITS+1 -: QUEUE_BITS]);
+      end else if (stalled && port_cell != stalled_cell) begin
         $fatal(1, "tm_egress_tb: cell of queue %0d changed to queue %0d while tm_cell_ready was low",
                stalled_cell[QUEUE_BITS+CELL_BITS+1 -: QUEUE_BITS], tm_cell_queue);
       end
