@@ -768,9 +768,10 @@ or exit status and with no assertion of the RTL fired.
      - the lane pointer's one-bit step assertion, passing on the lane code
        and failing on a code whose wrap changes three bits
 
-Run unit-01 (``make unit`` on the content of commit 9ab1cdd, 4 threads,
-seed 1, 172 s) passed every bench and both runs of
-``three_cycle_spacing``. The changed benches also passed at seeds 2 and 3.
+Run unit-02 (``make unit`` on commit e12ef38, 4 threads, seed 1, 165 s)
+passed every bench and both runs of ``three_cycle_spacing``, as did run
+unit-01 on commit 9ab1cdd before the last four repairs below. The changed
+benches also passed at seeds 2 and 3.
 Before that run, the partition's and the queue engine's lint stopped on the
 simulator's newer warning about the assertion enables, which start at 0 and
 are set by the first reset, and the partition's benches could not create
@@ -794,6 +795,17 @@ and then seen to fail on a copy of the unit's RTL with one fault planted:
   after 128 cycles), and in the phase of scarce window credits a read sent
   alone must take the last credit (seen to fail with reads allowed only at
   two free credits).
+* No unit bench checked that a stalled output holds. ``tm_egress_tb`` now
+  requires ``tm_cell_valid`` and its payload to hold while
+  ``tm_cell_ready`` is low, and ``channel_tb`` the same of ``rsp_valid``
+  and the response (seen to fail with the output registers loaded while
+  stalled, and with valid withdrawn).
+* The 5% ready phase of ``tm_egress_tb`` printed its rate only. It now
+  requires a cell in every ready cycle after the first ten (seen to fail
+  with valid withdrawn after 16 stalled cycles).
+* ``channel_tb`` now fails on ``stat_lane_error`` without a slipped lane
+  and on a REFRESH while REF_INTERVAL is 0 (seen to fail with lane errors
+  reported for uncorrectable bursts, and with refresh never disabled).
 
 These weaknesses of the unit benches remain:
 
@@ -805,12 +817,14 @@ These weaknesses of the unit benches remain:
   it. A transfer through a ``presetn`` pulse that starts mid-transfer is
   ended by the bench's master at the first edge in reset without looking
   at ``apb_ready``.
-* ``tm_egress_tb`` prints the rates of its 60/70 and 100/5 phases without
-  a bar, and no bench checks that an output payload holds while its ready
-  is low.
-* ``channel_tb`` prints the read latency without a bar, and does not check
-  that ``stat_lane_error`` stays low without a slipped lane, the data of
-  uncorrectable responses, or the absence of REFRESH at an interval of 0.
+* ``tm_egress_tb`` prints the rate of its 60/70 phase without a bar,
+  because the credit loop rather than the two percentages sets it (1,589
+  to 1,684 cells over seeds 1 to 20), and holds its 100/50 phase to 47% of
+  the cycles rather than to the ready cycles counted.
+* ``channel_tb`` prints the read latency without a bar, does not check the
+  data of uncorrectable responses, asks the slip run for one lane error
+  rather than one for each burst after the slip, and never writes
+  REF_INTERVAL 0 while a refresh is due.
 * ``queue_engine_tb`` checks ``wr_next`` and ``resolve_pointer`` only
   through the output data, reads some state inside the unit, and does not
   check that each truncation follows an uncorrectable return of a missed

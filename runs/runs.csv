@@ -61,3 +61,4 @@ release-1.0.3,2026-12-24,celestite,sign-off,23.7,0.0,16.5,0,0,16791.1,108371,sam
 ci-20,2026-12-24,both,bench,-,-,-,-,-,-,-,.ci/run on a clean clone of 1073cc9 (empty HOME): passes in 1208 s
 ci-21,2026-12-24,both,bench,-,-,-,-,-,-,-,.ci/run on a clean clone of 8778487 (empty HOME): passes in 1067 s
 unit-01,2026-12-24,both,unit,-,-,-,-,-,-,-,make unit on the content of 9ab1cdd (4 threads): every unit bench and its lint pass in 172 s; both three-cycle spacing runs stop at the merge's assertion
+unit-02,2026-12-24,both,unit,-,-,-,-,-,-,-,make unit on e12ef38 (4 threads): every unit bench and its lint pass in 165 s with the stalled-output and lane checks added
