@@ -14,9 +14,11 @@ STA_TOP_RESULTS ?= $(BUILD_DIR)/celestite/results/asap7/celestite/base
 STA_CORNERS = slow fast
 STA_MODES = func shift
 
-# the routed top once it exists, else its placement with estimated wires
-STA_TOP_STAGE ?= $(if $(wildcard $(STA_TOP_RESULTS)/6_final.v),6_final,3_place)
-STA_RUN ?= partition 6_final, top $(STA_TOP_STAGE)$(if $(filter 6_final,$(STA_TOP_STAGE)),, with estimated parasitics)
+# the routed top; a placed stage (STA_TOP_STAGE=3_place) only when the
+# caller names it, timed with estimated wires. The platform gives one set of
+# wire RC, so that estimate serves both corners.
+STA_TOP_STAGE ?= 6_final
+STA_RUN ?= partition 6_final, top $(STA_TOP_STAGE)$(if $(filter 6_final,$(STA_TOP_STAGE)),, with estimated parasitics at both corners)
 
 # sign-off's own extraction of a routed level, from a run of the sign-off
 # command on exactly this DEF, else the flow's SPEF
@@ -51,19 +53,23 @@ $(STA_DIR)/celestite_%.v $(STA_DIR)/celestite_%.spef: $(STA_TOP_RESULTS)/%.odb $
 	  $(STA_SESSION) $(STA_SCRIPTS)/estimate_parasitics.tcl > $(STA_DIR)/celestite_$*_estimate.log 2>&1 || \
 	  { tail -n 5 $(STA_DIR)/celestite_$*_estimate.log; exit 1; }
 
+# the constraints of every session; the cases that must fail give a copy
+# with one fault
+STA_CONSTRAINTS ?= $(PROJECT_DIR)/constraints
+
 # $(call sta_partition,script,corner,mode,rows file)
 sta_partition = STA_CORNER=$(2) STA_MODE=$(3) STA_TOP=channel STA_NETLIST=$(STA_CHANNEL_NETLIST) \
-  STA_SPEF=$(STA_CHANNEL_SPEF_$(2)) STA_SDC=$(PROJECT_DIR)/constraints/channel.$(3).sdc STA_RUN='$(STA_RUN)' STA_ROWS=$(4) \
+  STA_SPEF=$(STA_CHANNEL_SPEF_$(2)) STA_SDC=$(STA_CONSTRAINTS)/channel.$(3).sdc STA_RUN='$(STA_RUN)' STA_ROWS=$(4) \
   $(STA_SESSION) $(STA_SCRIPTS)/$(1).tcl > $(basename $(4)).log 2>&1; status=$$?; tail -n 1 $(basename $(4)).log
 # $(call sta_views,script,corner,mode,rows file)
 sta_views = STA_CORNER=$(2) STA_MODE=$(3) STA_TOP=celestite STA_NETLIST=$(STA_TOP_NETLIST) STA_SPEF=$(STA_TOP_SPEF_$(2)) \
-  STA_BLOCK_LIB=$(STA_CHANNEL_RESULTS)/channel_$(2).lib STA_SDC=$(PROJECT_DIR)/constraints/celestite.$(3).sdc \
+  STA_BLOCK_LIB=$(STA_CHANNEL_RESULTS)/channel_$(2).lib STA_SDC=$(STA_CONSTRAINTS)/celestite.$(3).sdc \
   STA_RUN='$(STA_RUN)' STA_ROWS=$(4) \
   $(STA_SESSION) $(STA_SCRIPTS)/$(1).tcl > $(basename $(4)).log 2>&1; status=$$?; tail -n 1 $(basename $(4)).log
 # $(call sta_flat,script,corner,mode,rows file)
 sta_flat = STA_CORNER=$(2) STA_MODE=$(3) STA_TOP=celestite STA_NETLIST=$(STA_TOP_NETLIST) STA_SPEF=$(STA_TOP_SPEF_$(2)) \
   STA_BLOCK_NETLIST=$(STA_CHANNEL_NETLIST) STA_BLOCK_SPEF=$(STA_CHANNEL_SPEF_$(2)) \
-  STA_SDC=$(PROJECT_DIR)/constraints/celestite.$(3).sdc STA_BLOCK_SDC=$(PROJECT_DIR)/constraints/celestite.partitions.$(3).sdc \
+  STA_SDC=$(STA_CONSTRAINTS)/celestite.$(3).sdc STA_BLOCK_SDC=$(STA_CONSTRAINTS)/celestite.partitions.$(3).sdc \
   STA_RUN='$(STA_RUN)' STA_ROWS=$(4) \
   $(STA_SESSION) $(STA_SCRIPTS)/$(1).tcl > $(basename $(4)).log 2>&1; status=$$?; tail -n 1 $(basename $(4)).log
 
@@ -72,11 +78,24 @@ sta_flat = STA_CORNER=$(2) STA_MODE=$(3) STA_TOP=celestite STA_NETLIST=$(STA_TOP
 # $(call sta_table,kind,rows files,table)
 sta_table = tclsh $(STA_SCRIPTS)/sta_tables.tcl $(1) $(3) $(2)
 
+# tables of runs/
+STA_FLAT_TABLE ?= $(PROJECT_DIR)/runs/flat_timing.rst
+STA_CLOCKS_TABLE ?= $(PROJECT_DIR)/runs/clocks.rst
+STA_LANES_TABLE ?= $(PROJECT_DIR)/runs/lanes.rst
+
 .PHONY: sta-checks sta-flat sta-clocks sta-lanes
 
 sta-checks: sta-flat sta-clocks sta-lanes
 
-STA_TOP_INPUTS = $(if $(filter 6_final,$(STA_TOP_STAGE)),,$(STA_TOP_NETLIST))
+# the routed top's netlist and parasitics must be there; a placed stage is
+# estimated first
+STA_TOP_INPUTS = $(if $(filter 6_final,$(STA_TOP_STAGE)),sta-routed-top,$(STA_TOP_NETLIST))
+
+.PHONY: sta-routed-top
+sta-routed-top:
+	@for file in $(STA_TOP_NETLIST) $(STA_TOP_SPEF_slow) $(STA_TOP_SPEF_fast); do \
+	  [ -f $$file ] || { echo "sta: FAIL, the top is not routed, no $$file (STA_TOP_STAGE=3_place times the placement)"; exit 1; }; \
+	done
 
 # $(call sta_step,session,script,corner,mode,rows file)
 sta_step = $(call $(1),$(2),$(3),$(4),$(5)); failed=$$((failed | status));
@@ -87,7 +106,7 @@ sta-flat: $(STA_TOP_INPUTS)
 	  $(call sta_step,sta_partition,flat_timing,$(corner),$(mode),$(STA_DIR)/flat_partition_$(mode)_$(corner).rows) \
 	  $(call sta_step,sta_views,flat_timing,$(corner),$(mode),$(STA_DIR)/flat_views_$(mode)_$(corner).rows) \
 	  $(call sta_step,sta_flat,flat_timing,$(corner),$(mode),$(STA_DIR)/flat_top_$(mode)_$(corner).rows))) \
-	$(call sta_table,flat,$(STA_DIR)/flat_*.rows,$(PROJECT_DIR)/runs/flat_timing.rst) || failed=1; \
+	$(call sta_table,flat,$(STA_DIR)/flat_*.rows,$(STA_FLAT_TABLE)) || failed=1; \
 	exit $$failed
 
 # the fast corner's port check scales the outside clock from the slow rows
@@ -98,7 +117,7 @@ sta-clocks: $(STA_TOP_INPUTS)
 	$(foreach corner,$(STA_CORNERS),\
 	  $(call sta_step,sta_partition,clock_report,$(corner),func,$(STA_DIR)/clocks_partition_$(corner).rows) \
 	  $(call sta_step,sta_flat,clock_report,$(corner),func,$(STA_DIR)/clocks_top_$(corner).rows)) \
-	$(call sta_table,clocks,$(STA_DIR)/clocks_*.rows,$(PROJECT_DIR)/runs/clocks.rst) || failed=1; \
+	$(call sta_table,clocks,$(STA_DIR)/clocks_*.rows,$(STA_CLOCKS_TABLE)) || failed=1; \
 	exit $$failed
 
 sta-lanes: $(STA_TOP_INPUTS)
@@ -106,7 +125,7 @@ sta-lanes: $(STA_TOP_INPUTS)
 	$(foreach corner,$(STA_CORNERS),\
 	  $(call sta_step,sta_partition,lane_report,$(corner),func,$(STA_DIR)/lanes_partition_$(corner).rows) \
 	  $(call sta_step,sta_flat,lane_report,$(corner),func,$(STA_DIR)/lanes_top_$(corner).rows)) \
-	$(call sta_table,lanes,$(STA_DIR)/lanes_*.rows,$(PROJECT_DIR)/runs/lanes.rst) || failed=1; \
+	$(call sta_table,lanes,$(STA_DIR)/lanes_*.rows,$(STA_LANES_TABLE)) || failed=1; \
 	exit $$failed
 
 # the top's hand-off views in a wrapper against the flat top, with the same
@@ -126,7 +145,7 @@ STA_VIEW_LIB_DIR_shift ?= $(BUILD_DIR)/handoff/celestite/shift
 
 # $(call sta_wrapped,script,corner,mode,rows file)
 sta_wrapped = STA_CORNER=$(2) STA_MODE=$(3) STA_WRAPPER=$(STA_VIEWS_WRAPPER) STA_VIEW_LEF=$(STA_VIEW_LEF) \
-  STA_VIEW_LIB=$(STA_VIEW_LIB_DIR_$(3))/celestite_$(2).lib STA_SDC=$(PROJECT_DIR)/constraints/celestite.$(3).sdc \
+  STA_VIEW_LIB=$(STA_VIEW_LIB_DIR_$(3))/celestite_$(2).lib STA_SDC=$(STA_CONSTRAINTS)/celestite.$(3).sdc \
   STA_VIEWS_LATENCY=$(STA_VIEWS_DIR)/views_flat_$(3)_$(2).rows STA_RUN='$(STA_RUN)' STA_ROWS=$(4) \
   $(STA_SESSION) $(STA_SCRIPTS)/$(1).tcl > $(basename $(4)).log 2>&1; status=$$?; tail -n 1 $(basename $(4)).log
 
@@ -136,7 +155,7 @@ sta_flat_layout = STA_VIEWS_TOP_SPEF=$(STA_TOP_RESULTS)/6_final.spef STA_VIEWS_B
 
 .PHONY: sta-views-test
 
-sta-views-test:
+sta-views-test: $(filter sta-routed-top,$(STA_TOP_INPUTS))
 	@[ "$(STA_TOP_STAGE)" = 6_final ] || { echo "views_test: FAIL, the top is not routed"; exit 1; }; \
 	mkdir -p $(STA_VIEWS_DIR); rm -f $(STA_VIEWS_DIR)/views_*.rows $(STA_VIEWS_DIR)/views_*.log; failed=0; \
 	tclsh $(STA_SCRIPTS)/views_wrapper.tcl $(STA_TOP_NETLIST) $(STA_VIEWS_WRAPPER) || exit 1; \
