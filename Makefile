@@ -54,19 +54,24 @@ CELESTITE_FINAL_NETLIST = $(CELESTITE_RESULTS)/6_final.v
 CHANNEL_CHAIN_LENGTH = 1060:1080
 CELESTITE_CHAIN_LENGTH = 1061:1081
 CELESTITE_OWN_CHAIN_LENGTH = 32-35=5600:5850
+CHANNEL_CHAINS = 4
+CELESTITE_CHAINS = 36
+CHECKS_DIR ?= $(BUILD_DIR)/checks
 
 checks: checks-scan checks-reset checks-timing
 
 checks-scan: $(CHANNEL_FINAL_NETLIST) $(CELESTITE_FINAL_NETLIST)
-	python3 scripts/scan_shift.py --level channel --netlist $(CHANNEL_FINAL_NETLIST) --length $(CHANNEL_CHAIN_LENGTH) \
-	  --out $(BUILD_DIR)/checks/scan/channel
-	python3 scripts/scan_shift.py --level celestite --netlist $(CELESTITE_FINAL_NETLIST) --length $(CELESTITE_CHAIN_LENGTH) \
-	  --length $(CELESTITE_OWN_CHAIN_LENGTH) --out $(BUILD_DIR)/checks/scan/celestite
+	python3 scripts/scan_shift.py --level channel --netlist $(CHANNEL_FINAL_NETLIST) --chains $(CHANNEL_CHAINS) \
+	  --length $(CHANNEL_CHAIN_LENGTH) --out $(CHECKS_DIR)/scan/channel
+	python3 scripts/scan_shift.py --level celestite --netlist $(CELESTITE_FINAL_NETLIST) --partition $(CHANNEL_FINAL_NETLIST) \
+	  --chains $(CELESTITE_CHAINS) --length $(CELESTITE_CHAIN_LENGTH) --length $(CELESTITE_OWN_CHAIN_LENGTH) \
+	  --out $(CHECKS_DIR)/scan/celestite
 
 checks-reset: $(CHANNEL_FINAL_NETLIST) $(CELESTITE_FINAL_NETLIST)
-	python3 scripts/reset_xcheck.py --level channel --netlist $(CHANNEL_FINAL_NETLIST) --out $(BUILD_DIR)/checks/reset/channel
-	python3 scripts/reset_xcheck.py --level celestite --rtl --out $(BUILD_DIR)/checks/reset/celestite_rtl
-	python3 scripts/reset_xcheck.py --level celestite --netlist $(CELESTITE_FINAL_NETLIST) --out $(BUILD_DIR)/checks/reset/celestite
+	python3 scripts/reset_xcheck.py --level channel --netlist $(CHANNEL_FINAL_NETLIST) --out $(CHECKS_DIR)/reset/channel
+	python3 scripts/reset_xcheck.py --level celestite --rtl --out $(CHECKS_DIR)/reset/celestite_rtl
+	python3 scripts/reset_xcheck.py --level celestite --netlist $(CELESTITE_FINAL_NETLIST) --partition $(CHANNEL_FINAL_NETLIST) \
+	  --out $(CHECKS_DIR)/reset/celestite
 
 checks-timing:
 	$(MAKE) -k -f tools/checks_sta.mk sta-checks

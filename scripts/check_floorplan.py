@@ -442,6 +442,7 @@ def check_chains(design, plan, scan_flops, stitched):
         chains += 1
         previous_root = None
         latched = False
+        untraced = []
         for name in elements:
             if name in lockups or name in blocks:
                 latched = True
@@ -449,10 +450,16 @@ def check_chains(design, plan, scan_flops, stitched):
             if re.search(r"stage1($|\$)", name):
                 misses.append(f"the chain from {pin} holds the synchronizer stage {name}")
             root = clock_root(design, pin_net, drivers, name)
-            if previous_root is not None and root != previous_root and not latched:
+            if root is None:
+                untraced.append(name)
+            elif previous_root is not None and root != previous_root and not latched:
                 misses.append(f"the chain from {pin} goes from {previous_root} to {root} at {name} without a lockup latch")
             previous_root = root
             latched = False
+        # a clock that leads to no port can't be held to the lockup rule
+        if untraced:
+            misses.append(f"the chain from {pin} holds {len(untraced)} flops whose clock leads to no port, "
+                          f"first {untraced[0]}")
         through = [name for name in elements if name in blocks]
         print(f"scan chain {pin} to {ends[0][1]}: {sum(1 for name in elements if name in scan_flops)} scan flops, "
               f"{sum(1 for name in elements if name in lockups)} lockup latches"

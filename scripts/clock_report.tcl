@@ -53,9 +53,14 @@ dict for {name pins} $times {
     if {[lindex $pin 1] >= $insertion_low && [lindex $pin 1] <= $insertion_high} continue
     set pin
   }]]
-  set result [expr {$high <= $insertion_high && $skew <= $skew_limit ? "pass" : "fail"}]
-  if {$result eq "fail"} {
+  set result pass
+  if {[verdict $high $insertion_high] eq "fail"} {
     lappend failures "insertion $name"
+    set result fail
+  }
+  if {[verdict $skew $skew_limit] eq "fail"} {
+    lappend failures "skew $name"
+    set result fail
   }
   puts $rows [list latency $level $corner $name [llength $values] $low $mean $high $skew [llength $outside] $result]
   if {[llength $outside] > 6} {

@@ -52,9 +52,15 @@ close $report
 report_checks -path_delay max -group_path_count 3 -fields {slew cap fanout} -digits 1 >> $report_file
 report_checks -path_delay min -group_path_count 3 -fields {slew cap fanout} -digits 1 >> $report_file
 
-set failed [expr {$setup_slack < 0 || $hold_slack < 0}]
+set failures {}
+foreach {name slack} [list setup $setup_slack hold $hold_slack] {
+  if {$slack < 0} {
+    lappend failures "negative $name slack"
+  }
+}
 close $rows
-puts [format "%s: %s, %s %s %s: setup %.1f ps (TNS %.1f), hold %.1f ps (TNS %.1f), boundary setup %.1f hold %.1f" \
-  $check_name [expr {$failed ? "FAIL" : "PASS"}] $level $mode $corner $setup_slack $setup_tns $hold_slack $hold_tns \
-  [tcl::mathfunc::min {*}$crossing_slacks(max)] [tcl::mathfunc::min {*}$crossing_slacks(min)]]
-exit $failed
+puts [format "%s: %s, %s %s %s: setup %.1f ps (TNS %.1f), hold %.1f ps (TNS %.1f), boundary setup %.1f hold %.1f%s" \
+  $check_name [expr {[llength $failures] ? "FAIL" : "PASS"}] $level $mode $corner $setup_slack $setup_tns $hold_slack $hold_tns \
+  [tcl::mathfunc::min {*}$crossing_slacks(max)] [tcl::mathfunc::min {*}$crossing_slacks(min)] \
+  [expr {[llength $failures] ? ", missed: [join $failures {, }]" : ""}]]
+exit [expr {[llength $failures] > 0}]

@@ -34,24 +34,35 @@ foreach net [$block getNets] {
   }
 }
 
-# middle strip and the macros in it
-set strip_low 0
-set strip_high 1e9
+# middle strip between the south and north rows of partitions, and the
+# macros in it
+set north {}
+set south {}
 set srams {}
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   set box [$inst getBBox]
   if {$master eq "channel"} {
     if {[$inst getOrient] eq "MX"} {
-      set strip_high [expr {min($strip_high, [ord::dbu_to_microns [$box yMin]])}]
+      lappend north [ord::dbu_to_microns [$box yMin]]
     } else {
-      set strip_low [expr {max($strip_low, [ord::dbu_to_microns [$box yMax]])}]
+      lappend south [ord::dbu_to_microns [$box yMax]]
     }
   } elseif {[string match fakeregfile_* $master]} {
     lappend srams [lmap value [list [$box xMin] [$box xMax] [$box yMin] [$box yMax]] {ord::dbu_to_microns $value}]
   }
 }
+if {![llength $north] || ![llength $south]} {
+  puts "net crossings: FAIL, no strip: [llength $north] mirrored and [llength $south] upright channel instances in [file tail $env(CROSSINGS_DB)]"
+  exit 1
+}
+set strip_low [tcl::mathfunc::max {*}$south]
+set strip_high [tcl::mathfunc::min {*}$north]
 set strip [expr {$strip_high - $strip_low}]
+if {$strip <= 0} {
+  puts [format "net crossings: FAIL, no strip: the north row starts at %.2f um, below the south row's top at %.2f um" $strip_high $strip_low]
+  exit 1
+}
 
 # tracks: M4 at 48 nm and M6 at 64 nm, three quarters of them usable, and
 # no M4 over an SRAM

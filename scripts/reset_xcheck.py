@@ -9,7 +9,6 @@ import time
 import gate_sim
 
 PROJECT = gate_sim.PROJECT
-PARTITION_NETLIST = os.path.join(PROJECT, "build/channel/results/asap7/channel/base/6_final.v")
 
 # control outputs: valids, readies, enables, commands and forwarded clocks,
 # not the data buses that they qualify
@@ -92,8 +91,9 @@ def main():
     source = parser.add_mutually_exclusive_group(required=True)
     source.add_argument("--netlist")
     source.add_argument("--rtl", action="store_true", help="the level's RTL, as its design description lists it")
+    parser.add_argument("--partition", help="the partition's netlist, from the same build as the top's")
     parser.add_argument("--link", nargs="*", default=None,
-                        help="netlists and models below a netlist (default at the top: the partition's final netlist and the SRAM models)")
+                        help="netlists and models below a netlist (default at the top: --partition and the SRAM models)")
     parser.add_argument("--reset-cycles", type=int, default=27, help="clk_core cycles of both resets")
     parser.add_argument("--after-cycles", type=int, default=1300, help="cycles checked after the resets")
     parser.add_argument("--unknown-data", action="store_true", help="drive the data inputs with X instead of random bits")
@@ -115,7 +115,13 @@ def main():
         if options.link is None:
             options.link = []
             if options.level == "celestite":
-                options.link = [PARTITION_NETLIST] + sorted(glob.glob(os.path.join(PROJECT, "models/sram/*.sv")))
+                if not options.partition:
+                    raise gate_sim.Failure("no partition netlist: --partition or --link names it at the top")
+                options.link = [options.partition] + sorted(glob.glob(os.path.join(PROJECT, "models/sram/*.sv")))
+        elif options.partition:
+            raise gate_sim.Failure("--partition and --link both name the netlists below the level")
+        if options.partition and options.level != "celestite":
+            raise gate_sim.Failure(f"--partition names the netlist below the top, not below {options.level}")
         sources = [os.path.abspath(path) for path in options.link] + [netlist]
         for path in sources:
             if not os.path.isfile(path):
@@ -129,6 +135,8 @@ def main():
     gate_sim.write_cell_models(sources, cells)
     data = "unknown" if options.unknown_data else "random"
     print(f"four-state reset check of {options.level}: {kind}")
+    if options.partition and not options.rtl:
+        print(f"partition netlist {os.path.abspath(options.partition)}")
     print(f"resets {options.reset_cycles} cycles, {options.after_cycles} cycles checked after, {lanes} lane clocks, "
           f"{stimulus} data input bits {data}, seed {options.seed}")
 

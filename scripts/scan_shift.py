@@ -9,7 +9,6 @@ import time
 import gate_sim
 
 PROJECT = gate_sim.PROJECT
-PARTITION_NETLIST = os.path.join(PROJECT, "build/channel/results/asap7/channel/base/6_final.v")
 
 # ports that carry the tester clock in shift, and clocks that stay low
 TESTER_CLOCKS = {
@@ -75,8 +74,10 @@ def main():
     parser = argparse.ArgumentParser(description="scan shift simulation of a level's netlist")
     parser.add_argument("--level", choices=sorted(TESTER_CLOCKS), required=True)
     parser.add_argument("--netlist", required=True)
+    parser.add_argument("--partition", help="the partition's netlist, from the same build as the top's")
     parser.add_argument("--link", nargs="*", default=None,
-                        help="netlists and models below the level (default: the partition's final netlist and the SRAM models at the top)")
+                        help="netlists and models below the level (default at the top: --partition and the SRAM models)")
+    parser.add_argument("--chains", type=int, required=True, help="the chains that the level must have")
     parser.add_argument("--length", required=True, action="append",
                         help="MIN:MAX, the accepted shift length of every chain, or FIRST-LAST=MIN:MAX for some chains")
     parser.add_argument("--margin", type=int, default=16)
@@ -91,6 +92,11 @@ def main():
             raise gate_sim.Failure(f"length {entry} is not MIN:MAX or FIRST-LAST=MIN:MAX")
         first, last, minimum, maximum = match.groups()
         chosen = None if first is None else range(int(first), int(last or first) + 1)
+        if chosen is not None and not chosen:
+            raise gate_sim.Failure(f"length {entry} names no chain")
+        if chosen is not None and chosen[-1] >= options.chains:
+            raise gate_sim.Failure(f"length {entry} names chains that {options.level} does not have, "
+                                   f"its chains are 0 to {options.chains - 1}")
         ranges.append((chosen, int(minimum), int(maximum)))
     low = min(minimum for _, minimum, _ in ranges)
     high = max(maximum for _, _, maximum in ranges)
@@ -100,7 +106,13 @@ def main():
     if options.link is None:
         options.link = []
         if options.level == "celestite":
-            options.link = [PARTITION_NETLIST] + sorted(glob.glob(os.path.join(PROJECT, "models/sram/*.sv")))
+            if not options.partition:
+                raise gate_sim.Failure("no partition netlist: --partition or --link names it at the top")
+            options.link = [options.partition] + sorted(glob.glob(os.path.join(PROJECT, "models/sram/*.sv")))
+    elif options.partition:
+        raise gate_sim.Failure("--partition and --link both name the netlists below the level")
+    if options.partition and options.level != "celestite":
+        raise gate_sim.Failure(f"--partition names the netlist below the top, not below {options.level}")
     linked = [os.path.abspath(path) for path in options.link]
     for path in [netlist] + linked:
         if not os.path.isfile(path):
@@ -108,9 +120,13 @@ def main():
 
     harness = os.path.join(options.out, "scan_harness.sv")
     chains, clocks = write_harness(options.level, netlist, harness)
+    if chains != options.chains:
+        raise gate_sim.Failure(f"{netlist} has {chains} chains, {options.level} must have {options.chains}")
     cells = os.path.join(options.out, "cells.v")
     gate_sim.write_cell_models([netlist] + linked, cells)
     print(f"scan shift of {options.level}: {netlist}")
+    if options.partition:
+        print(f"partition netlist {os.path.abspath(options.partition)}")
 
     # the last range given for a chain is its own
     accepted = []

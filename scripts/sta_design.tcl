@@ -112,7 +112,8 @@ if {$block_netlist ne ""} {
 }
 set_propagated_clock [all_clocks]
 
-# every net with loads must have parasitics; tie cells' nets are constant
+# every net with loads must have parasitics, output ports counting as
+# loads; tie cells' nets are constant
 with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
 set bare {}
 foreach line [split $annotation \n] {
@@ -126,7 +127,8 @@ foreach line [split $annotation \n] {
     continue
   }
   set net [get_nets -quiet -of_objects $driver]
-  if {$net ne "" && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]} {
+  if {$net ne "" && ([llength [get_pins -quiet -of_objects $net -filter "direction == input"]]
+      || [llength [get_ports -quiet -of_objects $net -filter "direction == output"]])} {
     lappend bare $name
   }
 }

@@ -43,7 +43,7 @@ def lane(prefix, clock, control):
     return [f"{prefix}_data[0]", f"{prefix}_data[1]", control, clock, f"{prefix}_data[2]", f"{prefix}_data[3]"]
 
 
-def write(path, moved_clock=False, chain=False, die=CHANNEL_DIE):
+def write(path, moved_clock=False, chain=False, die=CHANNEL_DIE, muxed=False):
     core = CHANNEL_CORE
     lines = header("channel", die) + rows(core)
 
@@ -89,6 +89,9 @@ def write(path, moved_clock=False, chain=False, die=CHANNEL_DIE):
         row += 1
     for index in range(8):
         components.append((f"logic[{index}]", "fakeregfile_128x64", 2.0 + index * 12.5, 10.0))
+    if muxed:
+        for index in range(2):
+            components.append((f"clock_mux{index}", "OA222x2_ASAP7_75t_R", core[0] + index * 2.0, core[1] + 5 * ROW))
     lines.append(f"COMPONENTS {len(components)} ;")
     for name, master, x, y in components:
         lines.append(f"    - {escape(name)} {master} + PLACED ( {um(x)} {um(y)} ) N ;")
@@ -109,6 +112,12 @@ def write(path, moved_clock=False, chain=False, die=CHANNEL_DIE):
                 ("scan_in[0]", [("PIN", "scan_in[0]"), (core_flop, "SI")]),
                 ("chain_link", [(core_flop, "QN"), (lane_flop, "SI")]),
                 ("scan_out[0]", [(lane_flop, "QN"), ("PIN", "scan_out[0]")])]
+        if muxed:
+            # each flop clocked from a mux, a logic cell that the trace can't pass
+            nets[:2] = [("clk_core", [("PIN", "clk_core"), ("clock_mux0", "A1")]),
+                        ("rqk0", [("PIN", "rqk0"), ("clock_mux1", "A1")]),
+                        ("core_clock", [("clock_mux0", "Y"), (core_flop, "CLK")]),
+                        ("lane_clock", [("clock_mux1", "Y"), (lane_flop, "CLK")])]
         lines.append(f"NETS {len(nets)} ;")
         for name, ends in nets:
             lines.append(f"    - {escape(name)} " + " ".join(f"( {instance} {pin} )" for instance, pin in ends) + " ;")
@@ -191,10 +200,12 @@ export CORE_MARGIN = 1.08
 """
 
 # partition: as planned, wck0 on the north edge, a chain across clock trees
-# without a lockup latch, and a die one site wider
+# without a lockup latch, the same chain with each clock through a mux, and a
+# die one site wider
 write(HERE / "channel_good.def")
 write(HERE / "channel_clock_north.def", moved_clock=True)
 write(HERE / "channel_chain_no_lockup.def", chain=True)
+write(HERE / "channel_chain_muxed_clocks.def", chain=True, muxed=True)
 write(HERE / "channel_die_wide.def", die=(CHANNEL_DIE[0] + SITE, CHANNEL_DIE[1]))
 (HERE / "channel_sized.mk").write_text(SIZED_SETTINGS)
 
