@@ -316,7 +316,8 @@ hold buffers. The first cut of their x positions (west edge of the macro):
    * - 322, 335.5, 349, 362.5
      - reorder bank E, across the gap of columns 2 and 3
    * - 370 to 456
-     - ``apb_regs``, APB and scan ports at the east edge
+     - ``apb_regs``, APB, scan data and test control ports at the east
+       edge (``scan_clk`` enters on the west edge beside ``clk_core``)
 
 The top routes signals up to M7. M8 and M9 carry power.
 

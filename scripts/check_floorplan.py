@@ -1,11 +1,14 @@
 #!/usr/bin/env python3
 import argparse
 import fnmatch
+import gzip
+import itertools
 import pathlib
 import re
 import sys
 
 # targets of the floorplan and scan, by level; pin groups run west to east
+# or south to north
 # the die, core and middle strip are frozen with the RTL, in microns
 PLANS = {
     "channel": {
@@ -38,6 +41,7 @@ PLANS = {
         },
         "macros": {},
         "chains": 4,
+        "retiming": None,
         "settings": {"MAX_ROUTING_LAYER": "M6"},
     },
     "celestite": {
@@ -51,8 +55,9 @@ PLANS = {
         "top_layer": "M7",
         "supply_pin_layer": "M9",
         "edges": {
-            "left": [["tm_*", "clk_core"]],
-            "right": [["apb_*", "pclk", "presetn", "rst_n", "scan_*", "test_mode"]],
+            # scan_clk beside clk_core, so that in shift it enters the same trunk
+            "left": [["tm_*", "clk_core", "scan_clk"]],
+            "right": [["scan_*", "test_mode"], ["apb_*", "pclk", "presetn", "rst_n"]],
             "top": [["ch0_*"], ["ch1_*"], ["ch2_*"], ["ch3_*"]],
             "bottom": [["ch4_*"], ["ch5_*"], ["ch6_*"], ["ch7_*"]],
         },
@@ -65,6 +70,10 @@ PLANS = {
         # the partitions' 32 chains are followed through their blocks, from
         # scan_in[k] to scan_out[k], beside the top's own 4
         "chains": 36,
+        # the stitch script registers each partition scan port once in the top,
+        # which the integration notes give as a retiming register at each end
+        # of the partition chains; the RTL has none
+        "retiming": r"^scan_retime(\d+|_in_.+_\d+)$",
         "settings": {"MAX_ROUTING_LAYER": "M7"},
     },
 }
@@ -187,7 +196,7 @@ def check_strip(design, strip, sizes):
     return []
 
 
-def check(design, plan, settings, sizes, stitched):
+def check(design, plan, settings, sizes, platform, stitched):
     misses = []
     die = design["die"]
     width = die[2] - die[0]
@@ -325,13 +334,17 @@ def check(design, plan, settings, sizes, stitched):
                 misses.append(f"macro {name} is {orient}, the plan has {' or '.join(allowed)}")
 
     # scan: every plain flip-flop swapped but the synchronizers' first stages
+    # and the retiming registers, which the chains must then hold
     scan_flops = {name for name, c in design["components"].items() if SCAN_FLOP.match(c["master"])}
+    retimers = {name for name, c in design["components"].items()
+                if plan["retiming"] and PLAIN_FLOP.match(c["master"]) and re.match(plan["retiming"], name)}
     plain = [name for name, c in design["components"].items()
-             if PLAIN_FLOP.match(c["master"]) and not re.search(r"stage1($|\$)", name)]
-    print(f"scan flops {len(scan_flops)}, plain flip-flops outside synchronizers {len(plain)}")
+             if PLAIN_FLOP.match(c["master"]) and not re.search(r"stage1($|\$)", name) and name not in retimers]
+    print(f"scan flops {len(scan_flops)}, " + (f"retiming registers {len(retimers)}, " if plan["retiming"] else "")
+          + f"plain flip-flops outside synchronizers{' and retiming' if plan['retiming'] else ''} {len(plain)}")
     if plain:
         misses.append(f"{len(plain)} flip-flops are not scan flops, such as {plain[0]}")
-    misses.extend(check_chains(design, plan, scan_flops, stitched))
+    misses.extend(check_chains(design, plan, scan_flops, retimers, platform, stitched))
     return misses
 
 
@@ -339,30 +352,118 @@ OUTPUT_PINS = {"Y", "QN", "Q", "GCLK", "H", "L", "CON", "SN"}
 PASSING = re.compile(r"^(BUF|INV|HB)")
 LOCKUP = re.compile(r"^DLLx[0-9]_ASAP7_75t_")
 
+# port values of each mode; test_mode selects scan_clk in the clock muxes
+SHIFT = (("test_mode", 1),)
+FUNCTIONAL = (("test_mode", 0),)
 
-def clock_root(design, pin_net, drivers, instance):
-    """The port behind a clock pin, through clock gates, buffers and inverters."""
-    net = pin_net.get((instance, "CLK"))
-    for _ in range(64):
-        if net is None:
-            return None
-        driver = drivers.get(net)
-        if driver is None:
-            return None
-        name, _pin = driver
-        if name == "PIN":
-            return _pin
-        master = design["components"][name]["master"]
-        if master.startswith("ICG"):
-            net = pin_net.get((name, "CLK"))
-        elif PASSING.match(master):
-            net = pin_net.get((name, "A"))
+LIBERTY = {"read": set(), "cells": {}}
+
+
+def cell_function(platform, master, pin):
+    """The Liberty function of a cell's output, None for a sequential or unknown cell."""
+    cells = LIBERTY["cells"]
+    if master not in cells:
+        flavour = {"R": "RVT", "L": "LVT", "SL": "SLVT"}.get(master.rsplit("_", 1)[-1])
+        paths = sorted((platform / "lib" / "NLDM").glob(f"*_{flavour}_TT_*.lib*"), key=lambda path: path.stat().st_size)
+        for path in paths if flavour else []:
+            if path in LIBERTY["read"]:
+                continue
+            LIBERTY["read"].add(path)
+            cell = None
+            output = None
+            with (gzip.open if path.suffix == ".gz" else open)(path, "rt", errors="replace") as lines:
+                for line in lines:
+                    group = re.match(r"\s*(cell|pin)\s*\(\s*\"?([^\s\")]+)", line)
+                    if group and group.group(1) == "cell":
+                        cell = cells.setdefault(group.group(2), {})
+                    elif group:
+                        output = group.group(2)
+                    function = re.match(r'\s*function\s*:\s*"(.*)"', line)
+                    if function and cell is not None:
+                        cell[output] = function.group(1)
+            if master in cells:
+                break
+    return cells.get(master, {}).get(pin)
+
+
+def parse_function(text):
+    """A Liberty function as a pin name, 0 or 1, or a tuple of an operator and its operands."""
+    tokens = re.findall(r"[A-Za-z_][\w\[\]]*|\d+|\S", text) + [None]
+    at = 0
+
+    def take():
+        nonlocal at
+        at += 1
+        return tokens[at - 1]
+
+    def operand():
+        token = take()
+        if token == "!":
+            return ("!", operand())
+        if token == "(":
+            node = either()
+            if take() != ")":
+                raise ValueError(f"unbalanced Liberty function {text!r}")
+        elif token in ("0", "1"):
+            node = int(token)
+        elif token and re.match(r"[A-Za-z_]", token):
+            node = token
         else:
-            return None
-    return None
+            raise ValueError(f"unparsed Liberty function {text!r}")
+        while tokens[at] == "'":
+            take()
+            node = ("!", node)
+        return node
+
+    def exclusive():
+        node = operand()
+        while tokens[at] == "^":
+            take()
+            node = ("^", node, operand())
+        return node
+
+    def both():
+        node = exclusive()
+        while tokens[at] in ("*", "&", "!", "(") or (tokens[at] and re.match(r"[\w]", tokens[at])):
+            if tokens[at] in ("*", "&"):
+                take()
+            node = ("*", node, exclusive())
+        return node
+
+    def either():
+        node = both()
+        while tokens[at] in ("+", "|"):
+            take()
+            node = ("+", node, both())
+        return node
+
+    node = either()
+    if tokens[at] is not None:
+        raise ValueError(f"unparsed Liberty function {text!r}")
+    return node
 
 
-def check_chains(design, plan, scan_flops, stitched):
+def evaluate(node, values):
+    if isinstance(node, int):
+        return node
+    if isinstance(node, str):
+        return values[node]
+    if node[0] == "!":
+        return 1 - evaluate(node[1], values)
+    left = evaluate(node[1], values)
+    right = evaluate(node[2], values)
+    return {"*": left & right, "+": left | right, "^": left ^ right}[node[0]]
+
+
+def inputs_of(node):
+    if isinstance(node, str):
+        return {node}
+    if isinstance(node, tuple):
+        return set().union(*(inputs_of(operand) for operand in node[1:]))
+    return set()
+
+
+def check_chains(design, plan, scan_flops, retimers, platform, stitched):
     pin_net = {}
     loads = {}
     drivers = {}
@@ -383,6 +484,76 @@ def check_chains(design, plan, scan_flops, stitched):
         own = sum(1 for flop in scan_flops if pin_net.get((flop, "SI")) is not None and pin_net.get((flop, "SI")) == pin_net.get((flop, "QN")))
         print(f"scan chains not stitched at this stage: {own} of {len(scan_flops)} scan inputs on their own outputs")
         return []
+
+    # a cell output as a table of its values over the nets that the mode
+    # leaves free; an unconnected input is free on its own
+    held_values = {}
+
+    def table(instance, output, mode, depth):
+        function = cell_function(platform, design["components"][instance]["master"], output)
+        if function is None:
+            return None, []
+        node = parse_function(function)
+        nets = {pin: pin_net.get((instance, pin), f"{instance} {pin}") for pin in inputs_of(node)}
+        fixed = {pin: held(net, mode, depth + 1) for pin, net in nets.items()}
+        free = sorted({net for pin, net in nets.items() if fixed[pin] is None})
+        rows = []
+        for bits in itertools.product((0, 1), repeat=len(free)):
+            values = {pin: bits[free.index(net)] if fixed[pin] is None else fixed[pin] for pin, net in nets.items()}
+            rows.append((bits, evaluate(node, values)))
+        return free, rows
+
+    # the constant on a net while the mode holds its ports, or None
+    def held(net, mode, depth=0):
+        if (net, mode) in held_values:
+            return held_values[(net, mode)]
+        held_values[(net, mode)] = None
+        driver = drivers.get(net)
+        value = None
+        if driver and driver[0] == "PIN":
+            value = dict(mode).get(driver[1])
+        elif driver and depth < 32:
+            free, rows = table(*driver, mode, depth)
+            if free is not None and len({out for _, out in rows}) == 1:
+                value = rows[0][1]
+        held_values[(net, mode)] = value
+        return value
+
+    # the one free net that a cell output follows, or inverts, in the mode
+    def selected(instance, output, mode):
+        free, rows = table(instance, output, mode, 0)
+        if not free:
+            return None
+        found = [net for index, net in enumerate(free)
+                 if len({out ^ bits[index] for bits, out in rows}) == 1]
+        return found[0] if len(found) == 1 else None
+
+    # the port behind a clock net, through clock gates, buffers, inverters and
+    # the test clock muxes; in shift a mux's tree is named by its functional clock
+    def clock_root(net, mode):
+        through = []
+        for _ in range(64):
+            if net is None:
+                return None
+            driver = drivers.get(net)
+            if driver is None:
+                return None
+            name, output = driver
+            if name == "PIN":
+                return " for ".join([output] + through)
+            master = design["components"][name]["master"]
+            if master.startswith("ICG"):
+                net = pin_net.get((name, "CLK"))
+            elif PASSING.match(master):
+                net = pin_net.get((name, "A"))
+            else:
+                chosen = {value: selected(name, output, value) for value in (SHIFT, FUNCTIONAL)}
+                if None in chosen.values() or chosen[SHIFT] == chosen[FUNCTIONAL]:
+                    return None
+                if mode == SHIFT:
+                    through.append(clock_root(chosen[FUNCTIONAL], FUNCTIONAL) or name)
+                net = chosen[mode]
+        return None
 
     lockups = {name for name, c in design["components"].items() if LOCKUP.match(c["master"])}
     blocks = {name for name in design["components"] if matches(name, plan["macros"])}
@@ -409,7 +580,7 @@ def check_chains(design, plan, scan_flops, stitched):
                     continue
                 elif pin == "SI" and instance in scan_flops:
                     found.append((instance, pin))
-                elif pin == "D" and instance in lockups:
+                elif pin == "D" and (instance in lockups or instance in retimers):
                     found.append((instance, pin))
                 elif pin == "A" and PASSING.match(design["components"][instance]["master"]):
                     queue.append(pin_net.get((instance, "Y")))
@@ -434,10 +605,14 @@ def check_chains(design, plan, scan_flops, stitched):
                 continue
             visited.add(name)
             elements.append(name)
-            net = pin_net.get((name, "QN" if name in scan_flops else "Q"))
+            net = pin_net.get((name, "Q" if name in lockups else "QN"))
         ends = [end for end in following(net, visited) if end[0] == "PIN" and end[1].startswith("scan_out")]
         if not ends:
             misses.append(f"the chain from {pin} reaches no scan output")
+            continue
+        own = pin.replace("scan_in", "scan_out")
+        if own not in [end[1] for end in ends]:
+            misses.append(f"the chain from {pin} reaches {ends[0][1]}, not {own}")
             continue
         chains += 1
         previous_root = None
@@ -449,7 +624,7 @@ def check_chains(design, plan, scan_flops, stitched):
                 continue
             if re.search(r"stage1($|\$)", name):
                 misses.append(f"the chain from {pin} holds the synchronizer stage {name}")
-            root = clock_root(design, pin_net, drivers, name)
+            root = clock_root(pin_net.get((name, "CLK")), SHIFT)
             if root is None:
                 untraced.append(name)
             elif previous_root is not None and root != previous_root and not latched:
@@ -461,15 +636,21 @@ def check_chains(design, plan, scan_flops, stitched):
             misses.append(f"the chain from {pin} holds {len(untraced)} flops whose clock leads to no port, "
                           f"first {untraced[0]}")
         through = [name for name in elements if name in blocks]
-        print(f"scan chain {pin} to {ends[0][1]}: {sum(1 for name in elements if name in scan_flops)} scan flops, "
+        registers = sum(1 for name in elements if name in retimers)
+        print(f"scan chain {pin} to {own}: {sum(1 for name in elements if name in scan_flops)} scan flops, "
               f"{sum(1 for name in elements if name in lockups)} lockup latches"
+              + (f", {registers} retiming registers" if registers else "")
               + (f", through {', '.join(through)}" if through else ""))
-    held = len(visited & scan_flops)
-    print(f"scan chains {chains}, holding {held} of {len(scan_flops)} scan flops")
+    held_flops = len(visited & scan_flops)
+    print(f"scan chains {chains}, holding {held_flops} of {len(scan_flops)} scan flops"
+          + (f" and {len(visited & retimers)} of {len(retimers)} retiming registers" if retimers else ""))
     if chains != plan["chains"]:
         misses.append(f"{chains} scan chains, the plan has {plan['chains']}")
-    if held != len(scan_flops):
-        misses.append(f"{len(scan_flops) - held} scan flops on no chain")
+    if held_flops != len(scan_flops):
+        misses.append(f"{len(scan_flops) - held_flops} scan flops on no chain")
+    loose = sorted(retimers - visited)
+    if loose:
+        misses.append(f"{len(loose)} retiming registers on no chain, such as {loose[0]}")
     return misses
 
 
@@ -486,7 +667,7 @@ def main():
 
     sizes = read_lef_sizes(args.platform, args.lef)
     design = read_def(args.def_file)
-    misses = check(design, PLANS[args.level], read_settings(args.config), sizes, args.stitched)
+    misses = check(design, PLANS[args.level], read_settings(args.config), sizes, args.platform, args.stitched)
     for miss in misses:
         print(f"MISS {miss}")
     print(f"floorplan check of {args.def_file.name}: {'FAIL' if misses else 'PASS'} ({len(misses)} misses)")

@@ -176,12 +176,13 @@ Pins
      - layers
    * - west
      - ``tm_enq_*`` and ``tm_deq_*`` in the north half of the strip,
-       ``clk_core`` at mid-height, ``tm_cell_*`` in the south half
-     - M4 and M6 in turn, ``clk_core`` on M6
+       ``clk_core`` at mid-height with ``scan_clk`` just below it,
+       ``tm_cell_*`` in the south half
+     - M4 and M6 in turn, the clocks on M6
    * - east
      - ``rst_n``, ``pclk``, ``presetn`` and ``apb_*`` in the north half of
-       the strip, ``scan_clk``, ``test_mode``, ``scan_en``, ``scan_in`` and
-       ``scan_out`` in the south half
+       the strip, ``test_mode``, ``scan_en``, ``scan_in`` and ``scan_out``
+       in the south half
      - M4 and M6 in turn
    * - north
      - the PHY ports of channels 0 to 3
@@ -194,7 +195,9 @@ Each PHY port ``chN_X`` stands on the die edge straight outside the pin
 ``X`` of ``u_chN``, so the top keeps each partition's order ``wr0``, ``wr1``,
 ``ca``, ``rd0``, ``rd1``. The ports of an edge are spread evenly over its
 tracks within the strip, with 1 um kept free at each end and around
-``clk_core``.
+``clk_core``. ``scan_clk`` stands just below ``clk_core`` rather than with
+the other test ports in the east, because in ``shift`` it is muxed onto
+``clk_core`` at the root of the west trunk.
 
 Power grid
 ----------

@@ -628,7 +628,10 @@ asynchronous clear to the three outputs, which the constraints must bound.
 Scan chains 4c to 4c + 3 of the top ports connect to ``scan_in`` and
 ``scan_out`` of partition c. Chains 32 to 35 belong to the top's own
 registers, which are stitched after placement, so the RTL ties
-``scan_out[35:32]`` to zero and leaves ``scan_in[35:32]`` open.
+``scan_out[35:32]`` to zero and leaves ``scan_in[35:32]`` open. The stitch
+also puts a retiming register (``scan_retime*``) between each partition
+chain and its top ports, at both ends, clocked by the top's tree, so that
+no scan path crosses the strip and a partition in one cycle.
 
 Clock gates
 ~~~~~~~~~~~

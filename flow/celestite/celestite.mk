@@ -12,7 +12,7 @@ export CHANNEL_LEF ?= $(CHANNEL_RESULTS)/channel.lef
 export CHANNEL_SLOW_LIB ?= $(CHANNEL_RESULTS)/channel_slow.lib
 export CHANNEL_FAST_LIB ?= $(CHANNEL_RESULTS)/channel_fast.lib
 
-.PHONY: celestite-floorplan celestite-place celestite-bumps celestite-floorplan-checks celestite-cts celestite-grt \
+.PHONY: celestite-floorplan celestite-place celestite-floorplan-check celestite-bumps celestite-floorplan-checks celestite-cts celestite-grt \
   celestite-route celestite-final
 
 # cells of the top by unit, from a synthesis that keeps the modules, beside
@@ -58,6 +58,13 @@ $(CELESTITE_RESULTS)/3_place.odb: $(CELESTITE_RESULTS)/3_3_place_gp.odb
 	$(CELESTITE_FLOW) place
 
 celestite-place: $(CELESTITE_RESULTS)/3_place.odb
+
+# top: the floorplan and scan plan on the placed top, whose range of
+# utilization was taken at this stage
+celestite-floorplan-check: $(CELESTITE_RESULTS)/3_place.odb
+	$(CELESTITE_FLOW) run RUN_SCRIPT=$(FLOW_DIR)/common/export_def.tcl RUN_LOG_NAME_STEM=3_place_def CHECK_DB=3_place.odb
+	$(PYTHON) $(PROJECT_DIR)/scripts/check_floorplan.py --level celestite --def $(CELESTITE_RESULTS)/3_place.def \
+	  --config $(FLOW_DIR)/celestite/config.mk --platform $(FLOW_HOME)/platforms/asap7 --lef $(CHANNEL_LEF) --stitched
 
 # bump sites on the power grid, for sign-off's power.sources and the IR runs
 celestite-bumps: $(CELESTITE_RESULTS)/2_floorplan.odb

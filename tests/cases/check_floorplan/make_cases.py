@@ -113,7 +113,8 @@ def write(path, moved_clock=False, chain=False, die=CHANNEL_DIE, muxed=False):
                 ("chain_link", [(core_flop, "QN"), (lane_flop, "SI")]),
                 ("scan_out[0]", [(lane_flop, "QN"), ("PIN", "scan_out[0]")])]
         if muxed:
-            # each flop clocked from a mux, a logic cell that the trace can't pass
+            # each flop clocked from a mux with only its clock input connected,
+            # which the trace can't pass
             nets[:2] = [("clk_core", [("PIN", "clk_core"), ("clock_mux0", "A1")]),
                         ("rqk0", [("PIN", "rqk0"), ("clock_mux1", "A1")]),
                         ("core_clock", [("clock_mux0", "Y"), (core_flop, "CLK")]),
@@ -136,20 +137,23 @@ SRAMS = [
 ]
 
 
-def write_top(path, unmirrored=False, north_row=NORTH_ROW):
+def write_top(path, unmirrored=False, north_row=NORTH_ROW, fault=None):
     die = TOP_DIE
     lines = header("celestite", die) + rows(TOP_CORE)
 
     middle = (SOUTH_ROW + PARTITION[1] + NORTH_ROW) / 2
-    pins = [("tm_enq_valid", 0.0, middle + 1.0), ("clk_core", 0.0, middle),
-            ("apb_sel", die[0], middle + 1.0), ("pclk", die[0], middle + 2.0), ("rst_n", die[0], middle + 3.0),
-            ("scan_in[0]", die[0], middle - 1.0)]
+    pins = [("tm_enq_valid", 0.0, middle + 1.0), ("clk_core", 0.0, middle), ("scan_clk", 0.0, middle - 0.5),
+            ("apb_sel", die[0], middle + 1.0), ("pclk", die[0], middle + 2.0), ("rst_n", die[0], middle + 3.0)]
+    scan_ports = ["test_mode", "scan_en"] + [f"scan_{way}[{chain}]" for chain in range(36) for way in ("in", "out")]
+    for index, name in enumerate(scan_ports):
+        pins.append((name, die[0], middle - 1.0 - index * 0.3))
     for column, x in enumerate(COLUMNS):
         pins.append((f"ch{column}_ca_cmd[0]", x + 52.0, die[1]))
         pins.append((f"ch{column + 4}_ca_cmd[0]", x + 52.0, 0.0))
     lines.append(f"PINS {len(pins) + 2} ;")
     for name, x, y in pins:
-        lines.append(f"    - {name} + NET {name} + DIRECTION INPUT + USE SIGNAL")
+        direction = "OUTPUT" if name.startswith("scan_out") else "INPUT"
+        lines.append(f"    - {name} + NET {name} + DIRECTION {direction} + USE SIGNAL")
         lines.append(f"      + PORT + LAYER M5 ( -12 -60 ) ( 12 60 ) + PLACED ( {um(x)} {um(y)} ) N ;")
     for name, use in (("VDD", "POWER"), ("VSS", "GROUND")):
         lines.append(f"    - {name} + NET {name} + SPECIAL + DIRECTION INOUT + USE {use}")
@@ -168,10 +172,73 @@ def write_top(path, unmirrored=False, north_row=NORTH_ROW):
 
     # one block the size of the placed top's cells stands in for them
     components.append(("u_logic", "strip_logic", "PLACED", 4.0, 58.0, "N"))
+
+    # test clock muxes as synthesis builds the clock_mux wrapper, under numbered
+    # names: (!test_mode + scan_clk) (test_mode + clock) (scan_clk + clock);
+    # in case mux_on_scan_en the pclk mux selects on scan_en
+    cells = [("input1", "BUFx2_ASAP7_75t_R"), ("_0100_", "INVx1_ASAP7_75t_R"), ("input2", "BUFx2_ASAP7_75t_R"),
+             ("_0103_", "INVx1_ASAP7_75t_R"), ("_0101_", "OA222x2_ASAP7_75t_R"), ("_0102_", "OA222x2_ASAP7_75t_R")]
+    nets = {"test_mode": [("PIN", "test_mode"), ("input1", "A")], "net1": [("input1", "Y"), ("_0100_", "A")],
+            "net1_n": [("_0100_", "Y")], "scan_en": [("PIN", "scan_en"), ("input2", "A")],
+            "net2": [("input2", "Y"), ("_0103_", "A")], "net2_n": [("_0103_", "Y")],
+            "scan_clk": [("PIN", "scan_clk")], "clk_core": [("PIN", "clk_core")], "pclk": [("PIN", "pclk")],
+            "core_clk": [("_0101_", "Y")], "apb_clk": [("_0102_", "Y")]}
+    for mux, clock in (("_0101_", "clk_core"), ("_0102_", "pclk")):
+        select = "net2" if fault == "mux_on_scan_en" and clock == "pclk" else "net1"
+        nets[select + "_n"].append((mux, "A1"))
+        nets[select].append((mux, "B1"))
+        nets["scan_clk"] += [(mux, "A2"), (mux, "C1")]
+        nets[clock] += [(mux, "B2"), (mux, "C2")]
+    nets["core_clk"] += [(f"u_ch{channel}", "clk_core") for channel in range(8)]
+
+    # partition chains 4c + k, retimed in the top at both ends
+    for channel in range(8):
+        for bit in range(4):
+            chain = 4 * channel + bit
+            entry = f"scan_retime_in_u_ch{channel}_{bit}"
+            outgoing = f"scan_retime{chain}"
+            cells += [(entry, "DFFHQNx2_ASAP7_75t_R"), (outgoing, "DFFHQNx2_ASAP7_75t_R")]
+            nets["core_clk"] += [(entry, "CLK"), (outgoing, "CLK")]
+            nets[f"scan_in[{chain}]"] = [("PIN", f"scan_in[{chain}]"), (entry, "D")]
+            nets[f"{entry}_q"] = [(entry, "QN")]
+            # case retime_broken: the stage in front of u_ch2's chain 1 drives nothing
+            if not (fault == "retime_broken" and chain == 9):
+                nets[f"{entry}_q"].append((f"u_ch{channel}", f"scan_in[{bit}]"))
+            nets[f"partition_scan_out{chain}"] = [(f"u_ch{channel}", f"scan_out[{bit}]"), (outgoing, "D")]
+            # case outputs_swapped: chains 0 and 1 leave at each other's port
+            port = 1 - chain if fault == "outputs_swapped" and chain < 2 else chain
+            nets[f"scan_out[{port}]"] = [(outgoing, "QN"), ("PIN", f"scan_out[{port}]")]
+
+    # the top's chains 32 to 35, each from a buffer at its ports; chain 35
+    # takes a pclk flop between two lockup latches, case no_lockup lacks the first
+    for chain in range(32, 36):
+        elements = [f"core_flop{chain}_0", f"core_flop{chain}_1"]
+        if chain == 35:
+            elements[1:1] = (["lockup35_0"] if fault != "no_lockup" else []) + ["apb_flop35", "lockup35_1"]
+        cells += [(f"scan_input{chain}", "BUFx2_ASAP7_75t_R"), (f"scan_output{chain}", "BUFx2_ASAP7_75t_R")]
+        nets[f"scan_in[{chain}]"] = [("PIN", f"scan_in[{chain}]"), (f"scan_input{chain}", "A")]
+        net = f"scan_chain{chain}_in"
+        nets[net] = [(f"scan_input{chain}", "Y")]
+        for element in elements:
+            lockup = element.startswith("lockup")
+            cells.append((element, "DLLx1_ASAP7_75t_R" if lockup else "SDFHx1_ASAP7_75t_R"))
+            nets[net].append((element, "D" if lockup else "SI"))
+            nets["apb_clk" if element in ("apb_flop35", "lockup35_1") else "core_clk"].append((element, "CLK"))
+            net = f"{element}_q"
+            nets[net] = [(element, "Q" if lockup else "QN")]
+        nets[net].append((f"scan_output{chain}", "A"))
+        nets[f"scan_out[{chain}]"] = [(f"scan_output{chain}", "Y"), ("PIN", f"scan_out[{chain}]")]
+    for index, (name, master) in enumerate(cells):
+        components.append((name, master, "PLACED", 10.0 + (index % 100) * 1.4, 120.0 + (index // 100) * ROW, "N"))
+
     lines.append(f"COMPONENTS {len(components)} ;")
     for name, master, status, x, y, orient in components:
         lines.append(f"    - {escape(name)} {master} + {status} ( {um(x)} {um(y)} ) {orient} ;")
     lines.append("END COMPONENTS")
+    lines.append(f"NETS {len(nets)} ;")
+    for name, ends in nets.items():
+        lines.append(f"    - {escape(name)} " + " ".join(f"( {instance} {pin} )" for instance, pin in ends) + " ;")
+    lines.append("END NETS")
     lines.append("END DESIGN")
     path.write_text("\n".join(lines) + "\n")
 
@@ -209,9 +276,16 @@ write(HERE / "channel_chain_muxed_clocks.def", chain=True, muxed=True)
 write(HERE / "channel_die_wide.def", die=(CHANNEL_DIE[0] + SITE, CHANNEL_DIE[1]))
 (HERE / "channel_sized.mk").write_text(SIZED_SETTINGS)
 
-# top: as planned, a north partition unmirrored, and the north row one row
-# lower, which narrows the middle strip
+# top: as planned, a north partition unmirrored, the north row one row
+# lower, which narrows the middle strip, and the scan chains with the stage
+# in front of u_ch2's chain 1 driving nothing, with no lockup latch where
+# chain 35 enters the pclk tree, with the pclk mux selecting on scan_en, and
+# with chains 0 and 1 at each other's scan output
 (HERE / "channel_block.lef").write_text(LEF)
 write_top(HERE / "celestite_good.def")
 write_top(HERE / "celestite_north_unmirrored.def", unmirrored=True)
 write_top(HERE / "celestite_strip_narrow.def", north_row=NORTH_ROW - ROW)
+write_top(HERE / "celestite_retime_broken.def", fault="retime_broken")
+write_top(HERE / "celestite_chain_no_lockup.def", fault="no_lockup")
+write_top(HERE / "celestite_mux_on_scan_en.def", fault="mux_on_scan_en")
+write_top(HERE / "celestite_outputs_swapped.def", fault="outputs_swapped")

@@ -68,5 +68,15 @@ expect_failure celestite_north_unmirrored "macro u_ch1 is N, the plan has FS" 1 
 expect_failure celestite_strip_narrow "middle strip 54.810 to 144.450 um, the frozen strip is 54.810 to 144.720 um" 1 \
   celestite_strip_narrow celestite --lef $cases/channel_block.lef
 expect_failure celestite_no_lef "no LEF size for channel of u_ch0" 11 celestite_good celestite
+expect_pass celestite_stitched celestite_good celestite --lef $cases/channel_block.lef --stitched
+expect_failure celestite_retime_broken "the chain from scan_in\[9\] reaches no scan output" 3 \
+  celestite_retime_broken celestite --lef $cases/channel_block.lef --stitched
+expect_failure celestite_chain_no_lockup \
+  "the chain from scan_in\[35\] goes from scan_clk for clk_core to scan_clk for pclk at apb_flop35 without a lockup latch" 1 \
+  celestite_chain_no_lockup celestite --lef $cases/channel_block.lef --stitched
+expect_failure celestite_mux_on_scan_en "the chain from scan_in\[35\] holds 1 flops whose clock leads to no port, first apb_flop35" 1 \
+  celestite_mux_on_scan_en celestite --lef $cases/channel_block.lef --stitched
+expect_failure celestite_outputs_swapped "the chain from scan_in\[0\] reaches scan_out\[1\], not scan_out\[0\]" 3 \
+  celestite_outputs_swapped celestite --lef $cases/channel_block.lef --stitched
 
 exit $failed
