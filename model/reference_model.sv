@@ -266,26 +266,29 @@ package reference_model_pkg;
     truncated_queues.push_back(queue);
   endfunction
 
-  function automatic string model_check_output(int queue, logic [255:0] data, bit empty, bit error);
+  // unknown bits on the output fail every comparison below
+  function automatic string model_check_output(logic [8:0] seen_queue, logic [255:0] data, logic empty, logic error);
+    int queue;
     int due_q;
     int cell_id;
     if (due_queue.size() == 0) begin
-      return $sformatf("cell output for queue %0d with no dequeue outstanding", queue);
+      return $sformatf("cell output for queue %0d with no dequeue outstanding", seen_queue);
     end
     due_q = due_queue.pop_front();
     cell_id = due_cell.pop_front();
-    if (queue != due_q) begin
-      return $sformatf("cell output for queue %0d where the output of queue %0d was due", queue, due_q);
+    if (seen_queue !== 9'(due_q)) begin
+      return $sformatf("cell output for queue %0d where the output of queue %0d was due", seen_queue, due_q);
     end
+    queue = due_q;
 
     // empty where a cell was due can only follow a failed cell of the queue
-    if (cell_id != NO_CELL && doubt[queue] && empty && !error && data == '0) begin
+    if (cell_id != NO_CELL && doubt[queue] && empty === 1'b1 && error === 1'b0 && data === '0) begin
       model_truncate(queue, cell_id);
       return "";
     end
 
     if (cell_id == NO_CELL) begin
-      if (!empty || error || data != '0) begin
+      if (empty !== 1'b1 || error !== 1'b0 || data !== '0) begin
         return $sformatf("queue %0d: empty output due, seen empty %0b error %0b data word0 %08h", queue, empty, error, data[31:0]);
       end
       if (doubt[queue]) begin
@@ -299,12 +302,12 @@ package reference_model_pkg;
 
     // a burst from misaligned lanes is either flagged or still correct
     if (cell_lane_suspect.exists(cell_id) && !cell_failed.exists(cell_id)) begin
-      if (error && !empty) begin
+      if (error === 1'b1 && empty === 1'b0) begin
         doubt[queue] = 1;
         failures++;
         return "";
       end
-      if (empty || error || data != cell_data(cell_id)) begin
+      if (empty !== 1'b0 || error !== 1'b0 || data !== cell_data(cell_id)) begin
         return $sformatf("queue %0d: cell %0d from misaligned lanes, seen empty %0b error %0b word0 %08h", queue, cell_id, empty, error, data[31:0]);
       end
       doubt[queue] = 0;
@@ -316,7 +319,7 @@ package reference_model_pkg;
       pending_failures[queue]--;
     end
     if (cell_failed.exists(cell_id)) begin
-      if (!error || empty) begin
+      if (error !== 1'b1 || empty !== 1'b0) begin
         return $sformatf("queue %0d: cell %0d had an uncorrectable burst, seen empty %0b error %0b", queue, cell_id, empty, error);
       end
       doubt[queue] = 1;
@@ -326,10 +329,10 @@ package reference_model_pkg;
     if (planned_failure(cell_id)) begin
       return $sformatf("queue %0d: cell %0d delivered, but no READ returned its burst", queue, cell_id);
     end
-    if (empty || error) begin
+    if (empty !== 1'b0 || error !== 1'b0) begin
       return $sformatf("queue %0d: cell %0d due, seen empty %0b error %0b", queue, cell_id, empty, error);
     end
-    if (data != cell_data(cell_id)) begin
+    if (data !== cell_data(cell_id)) begin
       return $sformatf("queue %0d: cell %0d due, data word0 %08h (cell %0d) differs", queue, cell_id, data[31:0], data[31:0]);
     end
     doubt[queue] = 0;

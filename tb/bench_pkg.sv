@@ -60,6 +60,7 @@ package bench_pkg;
   int base [8];
   int ref_interval [8];
   int ref_changed_cycle [8];
+  int ref_written_cycle [8];
   int ref_grace [8];
   int read_latency [8];
 
@@ -70,6 +71,7 @@ package bench_pkg;
       t_wl[channel] = 8;
       base[channel] = 0;
       ref_interval[channel] = 256;
+      ref_written_cycle[channel] = cycle;
       ref_grace[channel] = 0;
     end
   endfunction

@@ -6,6 +6,7 @@ module celestite_tb;
   import reference_model_pkg::*;
 
   localparam real RESET_NS = 30.0;
+  localparam int WINDOW_ENTRIES = 24;
 
   // in test_mode the longest read (16 cycles and four beats) must end inside rst_n
   localparam int TEST_MODE_RESET_CYCLES = 27;
@@ -461,6 +462,7 @@ module celestite_tb;
     if (value == 0) begin
       note_ref_interval(channel, value);
     end
+    ref_written_cycle[channel] = cycle;
   endtask
 
   function automatic void note_ref_interval(int channel, int value);
@@ -760,10 +762,13 @@ module celestite_tb;
     for (int round = 0; round < 8; round++) begin
       crowd_window((run_seed + 3 * round) % 8);
     end
+    $display("FIGURE crowd_window_rounds %0d", crowd_window_rounds);
+    require_rounds("crowd_window", crowd_window_rounds);
     for (int round = 0; round < 8; round++) begin
       held_read_round(round, 12 + 3 * round);
     end
     $display("FIGURE held_read_rounds %0d", held_read_rounds);
+    require_rounds("held_read", held_read_rounds);
     for (int round = 0; round < 8; round++) begin
       busy_bank_round(round, 4, 7, 0, 6 + 3 * (round % 3), 2 + round);
     end
@@ -771,6 +776,7 @@ module celestite_tb;
       busy_bank_round(round, 6, 15, 3, 2 + round % 5, 1 + (3 * round) % 5);
     end
     $display("FIGURE busy_bank_rounds %0d", busy_bank_rounds);
+    require_rounds("busy_bank", busy_bank_rounds);
 
     // dequeue to READ with the link cached and the bank idle, refresh stopped
     for (int channel = 0; channel < 8; channel++) begin
@@ -825,6 +831,7 @@ module celestite_tb;
       write_then_read(1 + round / 4, round % 4);
     end
     $display("FIGURE write_ahead_rounds %0d", write_ahead_rounds);
+    require_rounds("write_ahead", write_ahead_rounds);
 
     for (int round = 0; round < 12; round++) begin
       // same cycle: dequeue first, so empty, then the cell
@@ -880,6 +887,12 @@ module celestite_tb;
     end
     finish_run();
   endtask
+
+  function automatic void require_rounds(string name, int rounds);
+    if (rounds == 0) begin
+      fail($sformatf("no %s round could be set up", name));
+    end
+  endfunction
 
   int write_ahead_rounds = 0;
 
@@ -1015,6 +1028,8 @@ module celestite_tb;
     end
   endtask
 
+  int crowd_window_rounds = 0;
+
   // The empty queues whose tail lies in one channel are split in two
   // halves. One half gets a cell at the default timing. The channel is then
   // slowed and sixteen of those heads are dequeued back to back, so that its
@@ -1026,6 +1041,7 @@ module celestite_tb;
     int empties [$];
     int start;
     int queue;
+    bit full;
     start = random.below(512);
     for (int step = 0; step < 512; step++) begin
       queue = (start + step) % 512;
@@ -1033,6 +1049,9 @@ module celestite_tb;
         empties.push_back(queue);
       end
     end
+
+    // a round counts with sixteen heads back to back and enough requests to fill the window
+    full = (empties.size() + 1) / 2 >= 16 && empties.size() >= WINDOW_ENTRIES;
     while (heads.size() < empties.size()) begin
       queue = empties.pop_front();
       heads.push_back(queue);
@@ -1058,6 +1077,9 @@ module celestite_tb;
     wait_outputs();
     settle();
     write_timing(channel, 10, 2, 8);
+    if (full) begin
+      crowd_window_rounds++;
+    end
   endtask
 
   // empty queues whose tail is in the channel, by the bank of the tail
@@ -1198,7 +1220,6 @@ module celestite_tb;
     busy_bank_rounds++;
   endtask
 
-  localparam int WINDOW_ENTRIES = 24;
   localparam int PASSING_WRITES = 5;
 
   int top_entry_rounds = 0;
@@ -1361,6 +1382,7 @@ module celestite_tb;
     int attempts;
     int hits;
     int cells_in;
+    int phase_start;
     int waited;
     for (int index = 0; index < 8; index++) begin
       read_latency[index] = 16;
@@ -1431,6 +1453,7 @@ module celestite_tb;
     set_traffic(100, 100, 80, 2000, 3300);
     earlier = u_tm.next_cycle_pairs;
     cells_in = u_tm.enq_count;
+    phase_start = cycle;
     attempts = 0;
     for (int round = 0; round < 8; round++) begin
       wait_cycles(200);
@@ -1438,7 +1461,7 @@ module celestite_tb;
       set_traffic(100, 100, 80, 2000, 3300);
     end
     hits = u_tm.next_cycle_pairs - earlier;
-    $display("FIGURE slow_channel_enq_per_kcycle %0d", (u_tm.enq_count - cells_in) * 1000 / 1600);
+    $display("FIGURE slow_channel_enq_per_kcycle %0d", (u_tm.enq_count - cells_in) * 1000 / (cycle - phase_start));
     $display("FIGURE slow_channel_cases %0d", hits);
     if (attempts == 0 || hits == 0) begin
       fail($sformatf("slowed channel %0d: %0d queues emptied with their tail there, %0d dequeued in the cycle after their enqueue", channel, attempts, hits));
@@ -1587,6 +1610,7 @@ module celestite_tb;
     bit error;
     bit known;
     int waited;
+    int before_rounds;
     start_run(70000.0);
     all_queues();
     u_tm.error_percent = 6;
@@ -1638,28 +1662,71 @@ module celestite_tb;
 
     // truncations while the queue's head/tail word is still cached, the
     // second with enqueues of the other queues of its macro alongside
+    before_rounds = truncations;
     for (int round = 0; round < 2; round++) begin
       truncate_cached(round > 0);
     end
-    $display("FIGURE truncations_after_cached_rounds %0d", truncations);
-
-    // any write clears a counter
-    register_write(REG_CORRECTED, random.next());
-    register_write(REG_UNCORRECTABLE, random.next());
-    register_write(REG_TRUNC_COUNT, random.next());
-    expect_register(REG_CORRECTED, 0);
-    expect_register(REG_UNCORRECTABLE, 0);
-    expect_register(REG_TRUNC_COUNT, 0);
-    expect_register(REG_STATUS, 1);
-    corrected_reads = 0;
-    uncorrectable_reads = 0;
-    truncations = 0;
-    quiet_doubts = 0;
+    $display("FIGURE truncations_after_cached_rounds %0d", truncations - before_rounds);
 
     // lost slots stay out of the pools until reset
     fill_to_capacity();
     lane_faults();
+    clear_counters();
+    pulse_rst_n();
+    wait_ready(INIT_LIMIT + 50);
+    wait_cycles(20);
+    expect_register(REG_LANE_ERRORS, 0);
     finish_run();
+  endtask
+
+  // Every counter is non-zero here and no READ is in flight. Each write
+  // clears its own counter only, and STATUS.TRUNCATED falls with the
+  // TRUNC_COUNT write alone, so that write comes last.
+  task automatic clear_counters();
+    logic [11:0] counters [4];
+    string names [4];
+    logic [31:0] values [4];
+    logic [31:0] status;
+    logic [31:0] trunc_queue;
+    logic [31:0] value;
+    bit error;
+    counters = '{REG_CORRECTED, REG_UNCORRECTABLE, REG_LANE_ERRORS, REG_TRUNC_COUNT};
+    names = '{"CORRECTED", "UNCORRECTABLE", "LANE_ERRORS", "TRUNC_COUNT"};
+
+    // values before the clears
+    foreach (counters[index]) begin
+      register_read(counters[index], values[index], error);
+      if (error || values[index] === 32'd0 || $isunknown(values[index])) begin
+        fail($sformatf("%s reads %08h (slverr %0b) before its clear, a non-zero value is needed", names[index], values[index], error));
+      end
+    end
+    register_read(REG_STATUS, status, error);
+    if (error || status !== 32'd3) begin
+      fail($sformatf("STATUS reads %08h before the counter clears, expected 00000003", status));
+    end
+    register_read(REG_TRUNC_QUEUE, trunc_queue, error);
+
+    foreach (counters[cleared]) begin
+      register_write(counters[cleared], random.next());
+      values[cleared] = 0;
+      if (counters[cleared] == REG_TRUNC_COUNT) begin
+        status = 32'd1;
+      end
+      foreach (counters[index]) begin
+        register_read(counters[index], value, error);
+        if (error || value !== values[index]) begin
+          fail($sformatf("after the write of %s, %s reads %08h, expected %08h", names[cleared], names[index], value, values[index]));
+        end
+      end
+      register_read(REG_STATUS, value, error);
+      if (error || value !== status) begin
+        fail($sformatf("after the write of %s, STATUS reads %08h, expected %08h", names[cleared], value, status));
+      end
+      register_read(REG_TRUNC_QUEUE, value, error);
+      if (error || value !== trunc_queue) begin
+        fail($sformatf("after the write of %s, TRUNC_QUEUE reads %08h, expected %08h", names[cleared], value, trunc_queue));
+      end
+    end
   endtask
 
   // lane 1 of each channel in turn loses the last beat of a burst, which
@@ -1699,10 +1766,6 @@ module celestite_tb;
       earlier = value;
     end
     $display("FIGURE lane_errors %0d", earlier);
-    pulse_rst_n();
-    wait_ready(INIT_LIMIT + 50);
-    wait_cycles(20);
-    expect_register(REG_LANE_ERRORS, 0);
   endtask
 
   // a failed head whose link was evicted, dequeued with its queue kept busy
@@ -1806,13 +1869,7 @@ module celestite_tb;
     background_done = 1;
   endtask
 
-  task automatic test_apb();
-    logic [31:0] value;
-    bit error;
-    logic [11:0] unmapped [$];
-    start_run(160000.0);
-
-    // reset values
+  task automatic expect_reset_values();
     expect_register(REG_ID, ID_VALUE);
     expect_register(REG_STATUS, 32'd1);
     expect_register(REG_CORRECTED, 0);
@@ -1825,6 +1882,15 @@ module celestite_tb;
       expect_register(channel_register(channel, REG_BASE), 0);
       expect_register(channel_register(channel, REG_REF_INTERVAL), REF_INTERVAL_RESET);
     end
+  endtask
+
+  task automatic test_apb();
+    logic [31:0] value;
+    bit error;
+    logic [11:0] unmapped [$];
+    start_run(160000.0);
+
+    expect_reset_values();
 
     // bits 1:0 of the address are ignored
     expect_register(12'h001, ID_VALUE);
@@ -1843,6 +1909,9 @@ module celestite_tb;
         fail($sformatf("write of unmapped %03h completed without slverr", unmapped[index]));
       end
     end
+
+    // the unmapped writes changed no register
+    expect_reset_values();
 
     // transfers back to back, writes then reads of every REF_INTERVAL
     for (int channel = 0; channel < 8; channel++) begin
@@ -2222,7 +2291,7 @@ module celestite_tb;
   endfunction
 
   // each reset at each pclk cycle of a bridge transfer
-  task automatic reset_in_transfer(bit core, bit is_write, logic [11:0] address, int offset, logic [31:0] old_value, logic [31:0] new_value);
+  task automatic reset_in_transfer(bit core, bit is_write, logic [11:0] address, int offset, logic [31:0] old_value, logic [31:0] new_value, logic [31:0] reset_value);
     realtime fall;
     if (is_write && !core) begin
       note_ref_interval(address_channel(address), new_value > old_value ? new_value : old_value);
@@ -2249,8 +2318,8 @@ module celestite_tb;
     join
     if (core) begin
       poll_through_init(fall);
-      expect_register(address, is_write ? 32'd0 : ID_VALUE);
       wait_ready(INIT_LIMIT + 50);
+      expect_register(address, is_write ? reset_value : ID_VALUE);
     end else begin
       // a transfer that starts in the first cycle after presetn
       u_apb.transfer(1'b0, address, random.next());
@@ -2287,20 +2356,26 @@ module celestite_tb;
     $display("FIGURE apb_channel_write_wait_states %0d", write_waits);
 
     for (int offset = 0; offset <= read_waits + 2; offset++) begin
-      reset_in_transfer(0, 0, REG_ID, offset, 0, 0);
+      reset_in_transfer(0, 0, REG_ID, offset, 0, 0, 0);
     end
     for (int offset = 0; offset <= write_waits + 2; offset++) begin
       value = 32'(100 + offset);
-      reset_in_transfer(0, 1, channel_register(channel, REG_REF_INTERVAL), offset, 32'(ref_interval[channel]), value);
+      reset_in_transfer(0, 1, channel_register(channel, REG_REF_INTERVAL), offset, 32'(ref_interval[channel]), value, 0);
       write_ref_interval(channel, value + 50);
       expect_register(channel_register(channel, REG_REF_INTERVAL), value + 50);
     end
     for (int offset = 0; offset <= read_waits + 1; offset++) begin
-      reset_in_transfer(1, 0, REG_ID, offset, 0, 0);
+      reset_in_transfer(1, 0, REG_ID, offset, 0, 0, 0);
     end
-    for (int offset = 0; offset <= read_waits + 1; offset++) begin
-      reset_in_transfer(1, 1, REG_LANE_ERRORS, offset, 0, 32'(offset));
+
+    // A write cut by a core reset must leave BASE at its reset value after
+    // initialization. No traffic runs, because a write that lands before
+    // the reset would move the bursts away from the bench's BASE.
+    settle();
+    for (int offset = 0; offset <= write_waits + 2; offset++) begin
+      reset_in_transfer(1, 1, channel_register(channel, REG_BASE), offset, 0, 32'h5A5A0 + 32'(offset), 32'd0);
     end
+    set_traffic(40, 40, 80, 100, 300);
     wait_cycles(300);
     finish_run();
   endtask

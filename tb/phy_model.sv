@@ -32,9 +32,13 @@ module phy_model #(
 
   // RLDRAM contents by {bank, address}
   logic [287:0] memory [int];
-  bit written [int];
   int live_cell [int];
   int pending_write [int];
+
+  // slot order at the commands: the cycle of each WRITE not yet followed
+  // by a READ, and of each address's last READ
+  int unread_write [int];
+  int last_read_command [int];
 
   int last_read;
   int last_write;
@@ -61,11 +65,13 @@ module phy_model #(
   int read_command_cycle [$];
   int read_key [$];
   bit read_quiet [$];
+  bit read_in_order [$];
 
   // WRITE bursts due on the lanes
   int write_start [$];
   int write_bank [$];
   int write_address [$];
+  bit write_in_order [$];
   logic [287:0] assembly;
 
   // beats captured at the wck rises
@@ -149,9 +155,11 @@ module phy_model #(
     write_start.delete();
     write_bank.delete();
     write_address.delete();
+    write_in_order.delete();
     pending_write.delete();
+    unread_write.delete();
+    last_read_command.delete();
     newest_write = '{default: 0};
-    written.delete();
     live_cell.delete();
     foreach (read_quiet[index]) begin
       read_quiet[index] = 1;
@@ -170,17 +178,20 @@ module phy_model #(
     refresh_next_bank = 0;
   endfunction
 
-  function automatic void finish_write(int now, int bank, int address);
+  function automatic void finish_write(int now, int bank, int address, bit in_order);
     int key;
     int slot;
     int pointer;
     int id;
     string message;
     key = (bank << 20) | address;
-    if (assembly[287:278] != encode_burst(assembly[277:0])[287:278]) begin
+    if ($isunknown(assembly)) begin
+      fail($sformatf("channel %0d: WRITE burst to bank %0d address %05h has unknown bits", CHANNEL, bank, address));
+    end
+    if (assembly[287:278] !== encode_burst(assembly[277:0])[287:278]) begin
       fail($sformatf("channel %0d: WRITE burst to bank %0d address %05h has check bits %03h, expected %03h", CHANNEL, bank, address, assembly[287:278], encode_burst(assembly[277:0])[287:278]));
     end
-    if (!assembly[277]) begin
+    if (assembly[277] !== 1'b1) begin
       fail($sformatf("channel %0d: WRITE burst to bank %0d address %05h has its written flag clear", CHANNEL, bank, address));
     end
     slot = (address - base[CHANNEL]) & 32'hFFFFF;
@@ -189,14 +200,15 @@ module phy_model #(
     end
     pointer = (CHANNEL << 9) | (bank << 5) | (slot & 31);
     id = int'(assembly[31:0]);
-    if (live_cell.exists(key)) begin
-      fail($sformatf("channel %0d: WRITE of cell %0d over cell %0d at bank %0d address %05h, which was never read", CHANNEL, id, live_cell[key], bank, address));
+    // the order was judged at the commands; here the model itself runs out
+    if (in_order && live_cell.exists(key)) begin
+      fail($sformatf("channel %0d: WRITE data of cell %0d arrived before the READ issued ahead of it looked up cell %0d at bank %0d address %05h, which this PHY model cannot serve", CHANNEL, id, live_cell[key], bank, address));
     end
     message = note_write(id, pointer, int'(assembly[267:256]), int'(assembly[276:268]));
     if (message != "") begin
       fail($sformatf("channel %0d: %s", CHANNEL, message));
     end
-    if (assembly[255:0] != cell_data(id)) begin
+    if (assembly[255:0] !== cell_data(id)) begin
       fail($sformatf("channel %0d: WRITE burst of cell %0d carries other data", CHANNEL, id));
     end
 
@@ -240,7 +252,7 @@ module phy_model #(
     end
     if (due && beat == 3) begin
       if (!quiet) begin
-        finish_write(now, write_bank[0], write_address[0]);
+        finish_write(now, write_bank[0], write_address[0], write_in_order[0]);
       end
       if (pending_write.exists((write_bank[0] << 20) | write_address[0])) begin
         pending_write[(write_bank[0] << 20) | write_address[0]]--;
@@ -251,6 +263,7 @@ module phy_model #(
       void'(write_start.pop_front());
       void'(write_bank.pop_front());
       void'(write_address.pop_front());
+      void'(write_in_order.pop_front());
     end
   endfunction
 
@@ -311,7 +324,7 @@ module phy_model #(
 
   // the burst of a READ is looked up just before its first beat leaves, so
   // that a WRITE issued shortly before it has its data in
-  function automatic void take_read(int command_cycle, int key, bit quiet);
+  function automatic void take_read(int command_cycle, int key, bit quiet, bit in_order);
     int id;
     int kind;
     bit lose_beat;
@@ -323,11 +336,9 @@ module phy_model #(
       burst = memory[key];
     end
     if (!quiet) begin
-      if (pending_write.exists(key)) begin
+      if (in_order && pending_write.exists(key)) begin
         fail($sformatf("channel %0d: READ of bank %0d address %05h needs its data before the WRITE data arrived", CHANNEL, key >> 20, key % (1 << 20)));
-      end else if (!live_cell.exists(key)) begin
-        fail($sformatf("channel %0d: READ of bank %0d address %05h, whose cell %0d was read before", CHANNEL, key >> 20, key % (1 << 20), int'(burst[31:0])));
-      end else begin
+      end else if (live_cell.exists(key)) begin
         live_cell.delete(key);
 
         // every READ serves a dequeue accepted before it
@@ -335,6 +346,8 @@ module phy_model #(
         if (in_life(id) && !(cell_dequeue_cycle.exists(id) && cell_dequeue_cycle[id] < command_cycle)) begin
           fail($sformatf("channel %0d: READ of cell %0d in cycle %0d, before its dequeue was accepted", CHANNEL, id, command_cycle));
         end
+      end else if (in_order) begin
+        fail($sformatf("channel %0d: READ of bank %0d address %05h in cycle %0d finds no cell written there", CHANNEL, key >> 20, key % (1 << 20), command_cycle));
       end
       id = int'(burst[31:0]);
       kind = in_life(id) ? planned_error(id) : ERROR_NONE;
@@ -361,9 +374,42 @@ module phy_model #(
     end
   endfunction
 
+  // A READ must follow the WRITE of the cell it returns, with no READ of
+  // that cell between, and a WRITE must not come while the cell written
+  // before it at the address has had no READ.
+  function automatic bit read_in_slot_order(int now);
+    int key;
+    key = (int'(ca_bank) << 20) | int'(ca_addr);
+    if (unread_write.exists(key)) begin
+      unread_write.delete(key);
+      last_read_command[key] = now;
+      return 1;
+    end
+    if (last_read_command.exists(key)) begin
+      fail($sformatf("channel %0d: READ of bank %0d address %05h with no WRITE since its READ in cycle %0d", CHANNEL, ca_bank, ca_addr, last_read_command[key]));
+    end else begin
+      fail($sformatf("channel %0d: READ of bank %0d address %05h, not written since reset", CHANNEL, ca_bank, ca_addr));
+    end
+    last_read_command[key] = now;
+    return 0;
+  endfunction
+
+  function automatic bit write_in_slot_order(int now);
+    int key;
+    bit in_order;
+    key = (int'(ca_bank) << 20) | int'(ca_addr);
+    in_order = !unread_write.exists(key);
+    if (!in_order) begin
+      fail($sformatf("channel %0d: WRITE of bank %0d address %05h while the cell of its WRITE in cycle %0d has had no READ", CHANNEL, ca_bank, ca_addr, unread_write[key]));
+    end
+    unread_write[key] = now;
+    return in_order;
+  endfunction
+
   always @(posedge clk_core) begin : command_edge
     int now;
     bit quiet;
+    bit in_order;
     int bound;
     int start;
     now = cycle;
@@ -388,17 +434,19 @@ module phy_model #(
       read_command_cycle.push_back(now);
       read_key.push_back((int'(ca_bank) << 20) | int'(ca_addr));
       read_quiet.push_back(1);
+      read_in_order.push_back(1);
     end
 
     // nothing is judged while the reset may still be on its way
     if (reset_seen && (!quiet || low_edges > (powered_up ? RESET_GRACE : POWER_UP_EDGES))) begin
       check_beats(now, quiet);
       while (read_lookup_cycle.size() > 0 && read_lookup_cycle[0] <= now) begin
-        take_read(read_command_cycle[0], read_key[0], read_quiet[0]);
+        take_read(read_command_cycle[0], read_key[0], read_quiet[0], read_in_order[0]);
         void'(read_lookup_cycle.pop_front());
         void'(read_command_cycle.pop_front());
         void'(read_key.pop_front());
         void'(read_quiet.pop_front());
+        void'(read_in_order.pop_front());
       end
 
       if (quiet && ca_cmd !== CMD_NOP) begin
@@ -427,13 +475,12 @@ module phy_model #(
           end
           last_read = now;
           phy_reads[CHANNEL]++;
-          if (!quiet && !written.exists((int'(ca_bank) << 20) | int'(ca_addr))) begin
-            fail($sformatf("channel %0d: READ of bank %0d address %05h, not written since reset", CHANNEL, ca_bank, ca_addr));
-          end
+          in_order = quiet || read_in_slot_order(now);
           read_lookup_cycle.push_back(now + read_latency[CHANNEL] - 3);
           read_command_cycle.push_back(now);
           read_key.push_back((int'(ca_bank) << 20) | int'(ca_addr));
           read_quiet.push_back(quiet);
+          read_in_order.push_back(in_order);
         end
         CMD_WRITE: begin
           check_bank(now, "WRITE", ca_bank, 1);
@@ -449,7 +496,7 @@ module phy_model #(
             write_start.push_back(now + t_wl[CHANNEL]);
             write_bank.push_back(ca_bank);
             write_address.push_back(ca_addr);
-            written[(int'(ca_bank) << 20) | int'(ca_addr)] = 1;
+            write_in_order.push_back(write_in_slot_order(now));
             if (pending_write.exists((int'(ca_bank) << 20) | int'(ca_addr))) begin
               pending_write[(int'(ca_bank) << 20) | int'(ca_addr)]++;
             end else begin
@@ -468,7 +515,8 @@ module phy_model #(
           if (!quiet && ref_interval[CHANNEL] == 0 && now > ref_changed_cycle[CHANNEL] + ref_grace[CHANNEL] + 64) begin
             fail($sformatf("channel %0d: REFRESH while REF_INTERVAL is 0", CHANNEL));
           end
-          if (now - last_refresh[ca_bank] > max_refresh_gap[CHANNEL] && !quiet) begin
+          // gaps that start before the latest REF_INTERVAL write are not measured
+          if (now - last_refresh[ca_bank] > max_refresh_gap[CHANNEL] && last_refresh[ca_bank] > ref_written_cycle[CHANNEL] && !quiet) begin
             max_refresh_gap[CHANNEL] = now - last_refresh[ca_bank];
           end
           refresh_next_bank = (int'(ca_bank) + 1) % 16;

@@ -366,7 +366,7 @@ module tm_agent (
       end
 
       if (cell_fire) begin
-        message = model_check_output(int'(cell_queue), cell_data, cell_empty, cell_error);
+        message = model_check_output(cell_queue, cell_data, cell_empty, cell_error);
         if (message != "") begin
           fail(message);
         end
@@ -379,13 +379,13 @@ module tm_agent (
         end
       end
 
-      // outputs owed must keep moving while the bench takes them
-      if (cell_fire || outstanding() == 0 || !cell_ready) begin
+      // ready cycles since the last transfer while outputs are owed
+      if (cell_fire || outstanding() == 0) begin
         quiet_output_cycles = 0;
-      end else begin
+      end else if (cell_ready) begin
         quiet_output_cycles++;
         if (quiet_output_cycles == OUTPUT_TIMEOUT) begin
-          fail($sformatf("no cell output for %0d cycles with %0d dequeues outstanding", OUTPUT_TIMEOUT, outstanding()));
+          fail($sformatf("no cell output in %0d cycles with tm_cell_ready high, %0d dequeues outstanding", OUTPUT_TIMEOUT, outstanding()));
         end
       end
 
