@@ -121,8 +121,8 @@ for every ``(bank, address)`` written.
    * - bank order
      - the WRITEs of each bank in the enqueue order of their cells
    * - read order
-     - a READ only of an address written since reset and holding a cell
-       not read since; a WRITE never over a cell not yet read
+     - judged at the command: a READ only of an address with a WRITE since
+       its last READ there; a WRITE only over a cell that has had its READ
    * - read target
      - a READ only of a cell whose dequeue was accepted in an earlier cycle
    * - reset
@@ -132,7 +132,9 @@ for every ``(bank, address)`` written.
        a READ sampled in the first three edges is still carried out, and
        its burst reaches the lanes during the reset
    * - unknown values
-     - no X or Z on the command bus once the reset has acted
+     - no X or Z on the command bus once the reset has acted, nor in a
+       WRITE burst; outputs, their flags and bursts are compared with case
+       equality, so an unknown bit fails in the four-state simulator
 
 The bank order rule holds exactly at the ports. Write requests of one
 channel enter its window in enqueue order, because a write that waits for
@@ -175,8 +177,9 @@ Traffic manager port checks
 * The ports are ready within 1100 cycles of the rise of ``rst_n``.
 * The cell output holds its payload while ``tm_cell_ready`` is low.
 * Every output matches the reference model.
-* No output that is due stays away for 4000 cycles while
-  ``tm_cell_ready`` is offered.
+* No output that is due stays away for 4000 cycles with ``tm_cell_ready``
+  high. Cycles with ready low are not counted and do not restart the count,
+  which starts again only at a transfer or when nothing is owed.
 * At the end of every run all traffic is allowed to finish, every accepted
   cell must have been written, and the counters are read and compared.
 
@@ -259,9 +262,10 @@ every run.
      - READ within 8 cycles of the dequeue's acceptance edge
        (``FIGURE deq_to_read_cycles``); at least one same-cycle and one
        next-cycle case reached; ``held_read_rounds``,
-       ``busy_bank_rounds`` and ``top_entry_rounds``, the last failing at 0
-       or when a READ of its round leaves before the last WRITE has reached
-       the window; the held dequeue of an empty queue outputs empty
+       ``busy_bank_rounds``, ``write_ahead_rounds``, ``crowd_window_rounds``
+       and ``top_entry_rounds`` each at least 1, the last also failing when
+       a READ of its round leaves before the last WRITE has reached the
+       window; the held dequeue of an empty queue outputs empty
    * - ``full``
      - read latency 16 on every channel and a single-bit error in every
        cell; enqueue to capacity; one dequeue;
@@ -287,18 +291,23 @@ every run.
        still in doubt; two rounds in which a queue of six cells with a
        failed head is dequeued back to back after 1400 other cells have
        evicted its link, the second with enqueues to the other queues of
-       its head/tail macro; counters cleared by writes; enqueue to
-       capacity; then lane 1 of each channel in turn loses the last beat
-       of a burst, and a core reset follows
+       its head/tail macro; enqueue to capacity; then lane 1 of each
+       channel in turn loses the last beat of a burst; with every counter
+       non-zero, CORRECTED, UNCORRECTABLE, LANE_ERRORS and TRUNC_COUNT are
+       written in turn, and a core reset follows
      - counters as above; truncation seen; in each round ``TRUNC_COUNT``
        rises exactly when the outputs show a truncation, and
        ``TRUNC_QUEUE`` names the queue; capacity 3584 less the lost cells;
        ``LANE_ERRORS`` rises for every channel, and a cell read from the
-       misaligned lanes is either flagged as an error or correct
+       misaligned lanes is either flagged as an error or correct; each
+       counter write clears that counter only, the others, TRUNC_QUEUE and
+       STATUS keep their values, and only the TRUNC_COUNT write clears
+       STATUS.TRUNCATED
    * - ``refresh``
      - ``REF_INTERVAL`` 32 on six channels, 20 on one and 0 on the last,
        which is later set to 48, under load
-     - refresh bound and stop; ``FIGURE refresh_gap_interval32``
+     - refresh bound and stop; ``FIGURE refresh_gap_interval32``, the
+       longest gap that starts after the last ``REF_INTERVAL`` write
    * - ``apb``
      - every register: reset values, ignored address bits, eighteen
        transfers back to back, twelve unmapped
@@ -312,7 +321,8 @@ every run.
        exactly 27 cycles, each while heads of channels c and c + 4 are
        dequeued, one to three cycles after a READ in each of them, and a
        final drain
-     - values read back; slverr exactly on unmapped addresses; reset
+     - values read back; slverr exactly on unmapped addresses, and every
+       register unchanged after the writes to them; reset
        values after ``rst_n``; in ``test_mode`` the ports ready after the
        reset, taken in their first ready cycle, cells delivered and
        registers read; no ``wrL_en`` after the short resets until a new
@@ -332,11 +342,12 @@ every run.
    * - ``bridge``
      - ``presetn`` asserted for 30 ns in each ``pclk`` cycle of a read of
        ID and of a write of a channel register, then ``rst_n`` in each
-       cycle of a read of ID and of a write of LANE_ERRORS, with light
-       traffic
+       cycle of a read of ID and of a write of a channel's ``BASE``, with
+       traffic stopped for the ``rst_n`` rounds and light traffic otherwise
      - an abandoned write leaves the old or the new value; the next
-       transfers are answered correctly; after ``rst_n`` the register
-       written reads its reset value
+       transfers are answered correctly; after ``rst_n`` and
+       initialization ``BASE`` reads its reset value, so a write cut by the
+       core reset and carried out later fails
    * - ``mix`` (two seeds)
      - random legal timing, ``BASE`` and ``REF_INTERVAL`` per channel;
        six phases of random queue sets, rates, fill bands, backpressure,
@@ -465,7 +476,8 @@ Figures
      - accepted enqueues and delivered non-empty cells per 1000 cycles in
        the workload window; the specification asks at least 750 each
    * - ``channel_heavy_``, ``bank_heavy_`` and ``slow_channel_`` rates
-     - the dequeue or enqueue rate of those phases of ``full``
+     - the dequeue or enqueue rate of those phases of ``full``, each over
+       the phase's measured cycles
    * - ``bank_hazard_rounds``, ``bank_hazard_next_cycle``,
        ``follow_hazard_pairs``
      - rounds set up in ``full``, how many of their dequeues were taken in
@@ -474,17 +486,23 @@ Figures
    * - ``corrected_reads``, ``uncorrectable_reads``, ``truncations``,
        ``undecided_truncations``, ``lost_cells``
      - what the drain of ``errors`` saw
-   * - ``fill512_``, ``fill1024_``, ``fill3500_`` rates
+   * - ``fill512_``, ``fill1024_``, ``fill2048_``, ``fill3500_`` rates
      - the same at other fills and read latency 16 (the last from ``full``)
    * - ``single_error_positions_missing``,
        ``single_error_positions_fewest_channel``
-     - codeword positions that no channel corrected (must be 0), and the
-       fewest positions corrected by one channel
+     - codeword positions at which no channel received a single-bit error
+       (must be 0), and the fewest positions of one channel; every such
+       cell's output is compared with the model, which shows the
+       correction
    * - ``write_ahead_rounds``
      - rounds of ``order`` with a WRITE to another bank just ahead
-   * - ``held_read_rounds``, ``busy_bank_rounds``, ``top_entry_rounds``
+   * - ``held_read_rounds``, ``busy_bank_rounds``, ``top_entry_rounds``,
+       ``crowd_window_rounds``
      - window cases of ``order`` that found enough queues in their channel
-       and ran
+       and ran; each must be at least 1
+   * - ``truncations_after_cached_rounds``
+     - truncations seen in the two rounds of ``errors`` whose head's link
+       was evicted
    * - ``tester_clock_cells``
      - cells delivered in the ``test_mode`` phase of ``apb``
    * - ``tester_reset_beats``, ``tester_reset_beats_min``
@@ -849,6 +867,26 @@ mutants 0 and 106, all in run ``tb3-ch-mut2``. The 27-cycle
 the bench, failed on the unchanged design with the ``rsp_out`` assertion
 "burst without an outstanding READ" (run ``tm-reset-test/short``).
 
+A later reading of the bench's code found checks that could not
+fail, and each was repaired and seen to fail on a copy of one RTL file with
+one fault, on which the bench before the repair passed: the liveness count
+(the release held for 6,000 cycles in the drain of ``errors``), the write
+cut by a core reset in ``bridge`` (a transfer abandoned only on
+``presetn``), the counter clears (LANE_ERRORS cleared only at zero, a
+CORRECTED write clearing UNCORRECTABLE, any counter write clearing
+STATUS.TRUNCATED), the writes to unmapped addresses (one carried onto
+TIMING), the READ order at the command (a READ passing older WRITEs of its
+bank, ``order`` seed 4) and unknown values (an unwritten register ORed into
+an output flag, a data bit and a write lane bit, in the four-state
+simulator). The WRITE order check was seen to fail only on an address fault
+(a WRITE of slot 7 made to slot 8), and the minimum rounds of ``order`` on a
+copy of the bench whose rounds cannot be set up. The figures
+``refresh_gap_interval32``, ``slow_channel_enq_per_kcycle`` and
+``truncations_after_cached_rounds`` now measure what their rows above say,
+and moved from 1189, 390 and 31 to 521, 331 and 2; the added register reads
+of ``apb`` shift its random traffic, so ``tester_clock_cells`` and
+``tester_reset_beats`` moved from 21 and 80 to 16 and 88.
+
 Not covered
 -----------
 
@@ -877,3 +915,9 @@ Not covered
   the case within that rule.
 * A READ of a bank before the data of an earlier WRITE to it has arrived,
   which random timing avoids.
+* The writes cut by a core reset in ``bridge`` run with the traffic
+  stopped, so such a write with traffic in flight is not covered.
+* Output stalls shorter than 4000 ready cycles while traffic runs, which
+  only the rates and the final drain would show.
+* ``crowd_window_rounds`` counts rounds that were set up, not windows seen
+  full, which the ports cannot show.

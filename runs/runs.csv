@@ -62,3 +62,5 @@ ci-20,2026-12-24,both,bench,-,-,-,-,-,-,-,.ci/run on a clean clone of 1073cc9 (e
 ci-21,2026-12-24,both,bench,-,-,-,-,-,-,-,.ci/run on a clean clone of 8778487 (empty HOME): passes in 1067 s
 unit-01,2026-12-24,both,unit,-,-,-,-,-,-,-,make unit on the content of 9ab1cdd (4 threads): every unit bench and its lint pass in 172 s; both three-cycle spacing runs stop at the merge's assertion
 unit-02,2026-12-24,both,unit,-,-,-,-,-,-,-,make unit on e12ef38 (4 threads): every unit bench and its lint pass in 165 s with the stalled-output and lane checks added
+ci-22,2026-12-25,both,bench,-,-,-,-,-,-,-,.ci/run on a clean clone of 9ce1ca1 (empty HOME): passes in 1157 s
+checks-04,2026-12-25,both,checks,34.7,0.0,-,-,-,-,-,repaired own checks on the layouts of release 1.0.3: scan, reset, timing and views pass with the release's figures and tables; the top's floorplan check fails on utilization 72.4% against 60.9 to 71.8% alone
