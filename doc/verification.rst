@@ -547,24 +547,31 @@ mutant) and in ``celestite``. The draws and their results are these.
    * - ``channel``
      - all
      - 23 of 30 (``tb2-ch-mut4``)
-     - 28 of 30 (``tb3-ch-mut2``)
+     - 28 of 30 (``tb3-ch-mut2``, ``tb4-ch-mut``)
      - 26 of 30
    * - ``channel``
      - control
      - 17 of 20 (``tb2-ch-mut4``)
-     - 20 of 20 (``tb3-ch-mut2``)
+     - 20 of 20 (``tb3-ch-mut2``, ``tb4-ch-mut``)
      - 14 of 20
    * - ``celestite``
      - all
      - 26 of 30 (``tb3-ce-mut``)
-     - 27 of 30 (``ci-16``)
+     - 27 of 30 (``ci-16``, ``tb4-ce-mut``)
      - 26 of 30
    * - ``celestite``
      - control
      - 15 of 20 (``tb3-ce-mut``)
-     - 17 of 20 (``ci-16``)
+     - 17 of 20 (``ci-16``), 18 of 20 (``tb4-ce-mut``)
      - 14 of 20
 
+Runs ``tb4-ce-mut`` and ``tb4-ch-mut`` are the sign-off runs of bench,
+coverage, gate simulation and mutants of both levels (``--record``) with
+the bench repairs below. There top mutant 91 (lane 0's empty flag held
+clear) is caught by ``errors``, whose lane faults now fall in other cycles:
+in channel 1 ``LANE_ERRORS`` stayed at 1 after lane 1 lost a beat. It had
+survived the earlier runs, and the reason once given for that (no port
+could show it) was wrong for a lane that loses a beat.
 Run ``ci-16`` is the continuous integration run on a clean clone of the
 commit that added the top entries case of ``order``. Top mutant 104 is
 caught there. Two mutants of the control draw were proved to change no
@@ -637,8 +644,8 @@ The cases below were added for the classes that earlier runs left alive.
 Some mutants change nothing that the ports can show while the inputs keep
 to the interface document, so no case can catch them:
 
-* lane 0's empty flag (top mutant 91), its synchronized write pointer and
-  its FIFO depth check: the common read pointer moves only when both
+* lane 0's synchronized write pointer and its FIFO depth check in
+  ordinary traffic: the common read pointer moves only when both
   lanes hold a beat, and the data of lane 0 is already in its FIFO two
   ``clk_core`` edges after lane 1's pointer moved, because the lanes are
   within one cycle.

@@ -7,6 +7,7 @@ celestite,bench_bank_heavy_deq_per_kcycle,525
 celestite,bench_busy_bank_rounds,14
 celestite,bench_channel_heavy_deq_per_kcycle,135
 celestite,bench_corrected_reads,53
+celestite,bench_crowd_window_rounds,8
 celestite,bench_cycles,6241
 celestite,bench_deq_per_kcycle,786
 celestite,bench_deq_to_read_cycles,7
@@ -30,7 +31,7 @@ celestite,bench_one_macro_enq_per_kcycle,440
 celestite,bench_one_queue_deq_per_kcycle,824
 celestite,bench_one_queue_enq_per_kcycle,996
 celestite,bench_refresh_gap_interval20,328
-celestite,bench_refresh_gap_interval32,1189
+celestite,bench_refresh_gap_interval32,521
 celestite,bench_same_bank_write_pairs,0
 celestite,bench_same_bank_write_requests,232
 celestite,bench_same_cycle_pairs,12
@@ -39,15 +40,15 @@ celestite,bench_single_error_positions_missing,0
 celestite,bench_six_queue_deq_per_kcycle,523
 celestite,bench_six_queue_enq_per_kcycle,571
 celestite,bench_slow_channel_cases,4
-celestite,bench_slow_channel_enq_per_kcycle,390
+celestite,bench_slow_channel_enq_per_kcycle,331
 celestite,bench_steady_end_ns,6674
 celestite,bench_steady_start_ns,3341
-celestite,bench_tester_clock_cells,21
-celestite,bench_tester_reset_beats,80
+celestite,bench_tester_clock_cells,16
+celestite,bench_tester_reset_beats,88
 celestite,bench_tester_reset_beats_min,8
 celestite,bench_top_entry_rounds,8
 celestite,bench_truncations,29
-celestite,bench_truncations_after_cached_rounds,31
+celestite,bench_truncations_after_cached_rounds,2
 celestite,bench_two_queue_deq_per_kcycle,745
 celestite,bench_two_queue_enq_per_kcycle,689
 celestite,bench_uncorrectable_reads,62
@@ -74,6 +75,7 @@ channel,bench_bank_heavy_deq_per_kcycle,525
 channel,bench_busy_bank_rounds,14
 channel,bench_channel_heavy_deq_per_kcycle,135
 channel,bench_corrected_reads,53
+channel,bench_crowd_window_rounds,8
 channel,bench_cycles,6241
 channel,bench_deq_per_kcycle,786
 channel,bench_deq_to_read_cycles,7
@@ -97,7 +99,7 @@ channel,bench_one_macro_enq_per_kcycle,440
 channel,bench_one_queue_deq_per_kcycle,824
 channel,bench_one_queue_enq_per_kcycle,996
 channel,bench_refresh_gap_interval20,328
-channel,bench_refresh_gap_interval32,1189
+channel,bench_refresh_gap_interval32,521
 channel,bench_same_bank_write_pairs,0
 channel,bench_same_bank_write_requests,232
 channel,bench_same_cycle_pairs,12
@@ -106,15 +108,15 @@ channel,bench_single_error_positions_missing,0
 channel,bench_six_queue_deq_per_kcycle,523
 channel,bench_six_queue_enq_per_kcycle,571
 channel,bench_slow_channel_cases,4
-channel,bench_slow_channel_enq_per_kcycle,390
+channel,bench_slow_channel_enq_per_kcycle,331
 channel,bench_steady_end_ns,6674
 channel,bench_steady_start_ns,3341
-channel,bench_tester_clock_cells,21
-channel,bench_tester_reset_beats,80
+channel,bench_tester_clock_cells,16
+channel,bench_tester_reset_beats,88
 channel,bench_tester_reset_beats_min,8
 channel,bench_top_entry_rounds,8
 channel,bench_truncations,29
-channel,bench_truncations_after_cached_rounds,31
+channel,bench_truncations_after_cached_rounds,2
 channel,bench_two_queue_deq_per_kcycle,745
 channel,bench_two_queue_enq_per_kcycle,689
 channel,bench_uncorrectable_reads,62
