@@ -66,3 +66,4 @@ ci-22,2026-12-25,both,bench,-,-,-,-,-,-,-,.ci/run on a clean clone of 9ce1ca1 (e
 checks-04,2026-12-25,both,checks,34.7,0.0,-,-,-,-,-,repaired own checks on the layouts of release 1.0.3: scan, reset, timing and views pass with the release's figures and tables; the top's floorplan check fails on utilization 72.4% against 60.9 to 71.8% alone
 tb4-ch-mut,2026-12-25,channel,bench,-,-,-,-,-,-,-,signoff --only bench coverage mutants gatesim --record with the repaired top bench on 793acd9: all pass in 1020 s; mutants 28 of 30 and 20 of 20 (survivors 2 and 13); figures renewed in runs/signoff.csv
 tb4-ce-mut,2026-12-25,celestite,bench,-,-,-,-,-,-,-,same on the top in 1445 s: all pass; mutants 27 of 30 and 18 of 20 (survivors 7 8 14 90 102; 91 now caught by errors); figures renewed in runs/signoff.csv
+ci-23,2026-12-25,both,bench,-,-,-,-,-,-,-,.ci/run on a clean clone of c060ba6 (empty HOME): passes in 1158 s with the repaired benches (top mutants 1155 s)
