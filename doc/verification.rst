@@ -177,15 +177,63 @@ Traffic manager port checks
 * The ports are ready within 1100 cycles of the rise of ``rst_n``.
 * The cell output holds its payload while ``tm_cell_ready`` is low.
 * Every output matches the reference model.
-* No output that is due stays away for 4000 cycles with ``tm_cell_ready``
+* No output that is due stays away for 2000 cycles with ``tm_cell_ready``
   high. Cycles with ready low are not counted and do not restart the count,
-  which starts again only at a transfer or when nothing is owed.
+  which starts again at a transfer, when nothing is owed, and while the
+  lanes of a channel are a beat apart. Such lanes hold the last burst of
+  their channel until its next READ, and the interface gives no bound for
+  that case, which only the lane faults of ``errors`` reach. Every run
+  prints its longest count as ``FIGURE longest_output_wait_cycles``.
 * At the end of every run all traffic is allowed to finish, every accepted
   cell must have been written, and the counters are read and compared.
 
 The driver never lowers a valid before its transfer and never makes valid
 depend on ready. ``tm_cell_ready`` is drawn every cycle with the run's
 percentage.
+
+The limit of 2000 cycles is an estimate of the longest wait of
+the oldest due output, summed from the parts below at the bench's extremes
+of ``T_RC`` 31, ``T_WL`` 20, read latency 16 and ``REF_INTERVAL`` 20. A
+link miss adds no second READ, because a parked dequeue resumes when the
+burst of the head it waited for returns, which is before that head's
+output.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 12 62
+
+   * - part
+     - cycles
+     - reason
+   * - older enqueue of its queue
+     - about 700
+     - The enqueue waits for its channel's holding register, which drains
+       only with a write-buffer credit. The six WRITEs of the buffer can
+       wait behind 18 other requests of one bank (19 times 31, then
+       ``T_WL`` and three beats) and that bank's refreshes.
+   * - READ of its cell
+     - 930
+     - 24 window entries and a held write of its bank ahead of it (26
+       times 31), and four refreshes of that bank, which come 320 cycles
+       apart
+   * - burst and response
+     - 28
+     - read latency 16, the response 10 cycles later, two cycles refused
+       at the merge
+   * - pointer return
+     - 258
+     - the pick takes the lowest channel first, so up to 255 other tags
+       return before it, then three cycles
+   * - dequeue and release pipelines
+     - 15
+     - eight cycles from acceptance to the READ at an idle bank, four from
+       the return to the release and three to the port
+
+The parts add up to about 1,930 cycles. In run ``tb5-whole`` the longest
+count was 146 cycles (``order``), 129 in ``full`` and at most 49 in every
+other run. Run ``tb5-measure``, made before the lane fault phase of
+``errors`` was left out, read 3114 there, the wait of an output held by
+misaligned lanes until the reset.
 
 Runs
 ----
@@ -197,15 +245,17 @@ design files come from the design description in ``designs/`` when it
 exists; ``RTL_FILES`` replaces them and ``BENCH_OUT`` moves the build
 folder. Logs are ``build/tb/run.NAME.log``.
 
-The twelve runs together simulate about 143,000 cycles. In the landing
+The twelve runs together simulate about 157,000 cycles, and read 76 s
+in all in run ``tb5-whole`` on a shared machine. In the landing
 checks of commit ``6ce6a77`` the sign-off command's bench check read 93 s
 for all of them at the top and 94 s at the partition, on a machine that
 was also running a whole sign-off; it notes that over 40 s makes gate
 simulation and mutants slow. Run ``tb3-ce-bench``, with about 119,000
 cycles, read 24.7 s on an idle machine.
 
-Every run prints its seed, ``FIGURE cycles`` and the counts of commands
-and cells, and ends with ``BENCH PASS`` or ``BENCH FAIL``. A watchdog ends
+Every run prints its seed, ``FIGURE cycles``,
+``FIGURE longest_output_wait_cycles`` and the counts of commands and cells,
+and ends with ``BENCH PASS`` or ``BENCH FAIL``. A watchdog ends
 every run.
 
 .. list-table::
@@ -342,12 +392,16 @@ every run.
    * - ``bridge``
      - ``presetn`` asserted for 30 ns in each ``pclk`` cycle of a read of
        ID and of a write of a channel register, then ``rst_n`` in each
-       cycle of a read of ID and of a write of a channel's ``BASE``, with
-       traffic stopped for the ``rst_n`` rounds and light traffic otherwise
+       cycle of a read of ID and of a write of a channel's ``BASE`` with
+       the traffic stopped, and last ``rst_n`` in each cycle of a write of
+       another channel's ``REF_INTERVAL`` in mid-traffic. Light traffic
+       runs otherwise.
      - an abandoned write leaves the old or the new value; the next
        transfers are answered correctly; after ``rst_n`` and
-       initialization ``BASE`` reads its reset value, so a write cut by the
-       core reset and carried out later fails
+       initialization ``BASE`` and ``REF_INTERVAL`` read their reset
+       values, so a write cut by the core reset and carried out later
+       fails. Every ``REF_INTERVAL`` round must find outputs owed or cells
+       unwritten when ``rst_n`` falls (``reset_cut_write_busy_rounds``).
    * - ``mix`` (two seeds)
      - random legal timing, ``BASE`` and ``REF_INTERVAL`` per channel;
        six phases of random queue sets, rates, fill bands, backpressure,
@@ -522,6 +576,12 @@ Figures
        cycles of each other
    * - ``init_cycles``
      - the longest initialization seen, from the rise of ``rst_n``
+   * - ``longest_output_wait_cycles``
+     - the longest count of the output wait check, which must stay below
+       2000
+   * - ``reset_cut_write_busy_rounds``
+     - ``REF_INTERVAL`` rounds of ``bridge`` with traffic in flight at the
+       fall of ``rst_n``, which must be all of them
    * - ``cycles``
      - length of the run
 
@@ -893,6 +953,13 @@ copy of the bench whose rounds cannot be set up. The figures
 and moved from 1189, 390 and 31 to 521, 331 and 2; the added register reads
 of ``apb`` shift its random traffic, so ``tester_clock_cells`` and
 ``tester_reset_beats`` moved from 21 and 80 to 16 and 88.
+The ``REF_INTERVAL`` rounds of ``bridge`` failed on a bridge whose request
+to the core survives a core reset that cuts a write at word offset 2 of a
+register block, so that the write is carried out when ``rst_n`` rises (run
+``tb5-bridge-fault``). The output wait limit of 2000 failed in ``refresh``
+on a reorder buffer that holds its release for 2,800 cycles after 601
+releases (run ``tb5-stall-fault``). The bench before these changes passed
+both.
 
 Not covered
 -----------
@@ -922,9 +989,18 @@ Not covered
   the case within that rule.
 * A READ of a bank before the data of an earlier WRITE to it has arrived,
   which random timing avoids.
-* The writes cut by a core reset in ``bridge`` run with the traffic
-  stopped, so such a write with traffic in flight is not covered.
-* Output stalls shorter than 4000 ready cycles while traffic runs, which
-  only the rates and the final drain would show.
+* A write of ``BASE`` or ``TIMING`` cut by a core reset with traffic in
+  flight. ``bridge`` cuts writes of ``BASE`` with the traffic stopped,
+  because one that lands before the reset moves the bursts, and cuts
+  writes of ``REF_INTERVAL`` in mid-traffic on one seed.
+* Output stalls shorter than 2000 ready cycles while traffic runs, and
+  any stall while the lanes of a channel are a beat apart. The longest
+  wait seen in run ``tb5-whole`` was 146 cycles, so stalls between that
+  and the limit pass.
+* Waits caused by WRITEs that reach a channel after the READ of the
+  oldest due cell. The specification bounds neither how long WRITEs four
+  cycles apart keep READs off the bus at a ``T_TA`` above 4, nor how often
+  a new WRITE may take the channel's holding register ahead of a waiting
+  read, so the output wait limit assumes neither happens for long.
 * ``crowd_window_rounds`` counts rounds that were set up, not windows seen
   full, which the ports cannot show.

@@ -516,6 +516,7 @@ module celestite_tb;
              phy_reads.sum(), phy_writes.sum(), phy_refreshes.sum(), u_tm.enq_count, u_tm.cell_count, u_tm.empty_count, u_tm.error_output_count);
     $display("FIGURE same_bank_write_pairs %0d", pairs);
     $display("FIGURE init_cycles %0d", u_tm.init_cycles_max);
+    $display("FIGURE longest_output_wait_cycles %0d", u_tm.longest_output_wait);
     $display("FIGURE cycles %0d", cycle);
     $display("run %s seed %0d: %0d errors", test_name, run_seed, error_count);
     if (error_count == 0) begin
@@ -2290,10 +2291,14 @@ module celestite_tb;
     return (int'(address) - 256) / 32;
   endfunction
 
+  // traffic still in flight when the last reset of a bridge transfer fell
+  int fall_outputs_owed = 0;
+  int fall_cells_unwritten = 0;
+
   // each reset at each pclk cycle of a bridge transfer
   task automatic reset_in_transfer(bit core, bit is_write, logic [11:0] address, int offset, logic [31:0] old_value, logic [31:0] new_value, logic [31:0] reset_value);
     realtime fall;
-    if (is_write && !core) begin
+    if (is_write && address[11:8] == 4'h1 && address[4:2] == 3'(REG_REF_INTERVAL)) begin
       note_ref_interval(address_channel(address), new_value > old_value ? new_value : old_value);
     end
     fork
@@ -2303,6 +2308,8 @@ module celestite_tb;
         repeat (offset) @(posedge pclk);
         #(0.3 + 4.2 * random.fraction());
         fall = $realtime;
+        fall_outputs_owed = outstanding();
+        fall_cells_unwritten = unwritten;
         if (core) begin
           rst_n = 1'b0;
         end else begin
@@ -2339,6 +2346,8 @@ module celestite_tb;
     int read_waits;
     int write_waits;
     int channel;
+    int other;
+    int busy_rounds;
     logic [31:0] value;
     start_run(60000.0);
     all_queues();
@@ -2375,7 +2384,25 @@ module celestite_tb;
     for (int offset = 0; offset <= write_waits + 2; offset++) begin
       reset_in_transfer(1, 1, channel_register(channel, REG_BASE), offset, 0, 32'h5A5A0 + 32'(offset), 32'd0);
     end
-    set_traffic(40, 40, 80, 100, 300);
+
+    // The same cut with traffic running goes to REF_INTERVAL of another
+    // channel, whose change the refresh checks can follow. Each round needs
+    // outputs owed or cells unwritten at the fall, or it fails.
+    other = (channel + 1 + random.below(7)) % 8;
+    busy_rounds = 0;
+    set_traffic(60, 50, 80, 40, 300);
+    for (int offset = 0; offset <= write_waits + 2; offset++) begin
+      wait_cycles(250 + random.below(150));
+      reset_in_transfer(1, 1, channel_register(other, REG_REF_INTERVAL), offset, 32'(ref_interval[other]), 32'(120 + offset), REF_INTERVAL_RESET);
+      $display("rst_n at pclk cycle %0d of a REF_INTERVAL write to channel %0d: %0d outputs owed, %0d cells unwritten",
+               offset, other, fall_outputs_owed, fall_cells_unwritten);
+      if (fall_outputs_owed > 0 || fall_cells_unwritten > 0) begin
+        busy_rounds++;
+      end else begin
+        fail($sformatf("no traffic in flight when rst_n cut the REF_INTERVAL write at pclk cycle %0d", offset));
+      end
+    end
+    $display("FIGURE reset_cut_write_busy_rounds %0d", busy_rounds);
     wait_cycles(300);
     finish_run();
   endtask

@@ -19,7 +19,13 @@ module tm_agent (
   import bench_pkg::*;
   import reference_model_pkg::*;
 
-  localparam int OUTPUT_TIMEOUT = 4000;
+  // The oldest due cell may wait about 700 cycles for an older enqueue of
+  // its queue to find write-buffer room, 930 for its READ behind 25 requests
+  // and four refreshes of its bank at T_RC 31 and REF_INTERVAL 20, and 300
+  // for the burst, the pointer return behind the other 255 tags and the
+  // release. A parked dequeue resumes before the output of the head it
+  // waited for, so a link miss adds no second READ.
+  localparam int OUTPUT_TIMEOUT = 2000;
 
   // traffic settings, changed by the tests between clock edges
   int enq_percent = 0;
@@ -73,6 +79,7 @@ module tm_agent (
   logic stalled_empty;
   logic stalled_error;
   int quiet_output_cycles;
+  int longest_output_wait;
 
   // statistics
   int enq_count;
@@ -111,6 +118,7 @@ module tm_agent (
     init_cycles_max = 0;
     cell_stalled = 0;
     quiet_output_cycles = 0;
+    longest_output_wait = 0;
     enq_count = 0;
     deq_count = 0;
     cell_count = 0;
@@ -379,11 +387,16 @@ module tm_agent (
         end
       end
 
-      // ready cycles since the last transfer while outputs are owed
-      if (cell_fire || outstanding() == 0) begin
+      // Ready cycles since the last transfer while outputs are owed. A
+      // channel whose lanes are a beat apart holds its last burst until its
+      // next READ, so no wait is judged until the reset realigns them.
+      if (cell_fire || outstanding() == 0 || lane_suspect.or()) begin
         quiet_output_cycles = 0;
       end else if (cell_ready) begin
         quiet_output_cycles++;
+        if (quiet_output_cycles > longest_output_wait) begin
+          longest_output_wait = quiet_output_cycles;
+        end
         if (quiet_output_cycles == OUTPUT_TIMEOUT) begin
           fail($sformatf("no cell output in %0d cycles with tm_cell_ready high, %0d dequeues outstanding", OUTPUT_TIMEOUT, outstanding()));
         end
