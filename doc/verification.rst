@@ -607,22 +607,22 @@ mutant) and in ``celestite``. The draws and their results are these.
    * - ``channel``
      - all
      - 23 of 30 (``tb2-ch-mut4``)
-     - 28 of 30 (``tb3-ch-mut2``, ``tb4-ch-mut``)
+     - 28 of 30 (``tb3-ch-mut2``, ``tb4-ch-mut``, ``tb5-ch-mut``)
      - 26 of 30
    * - ``channel``
      - control
      - 17 of 20 (``tb2-ch-mut4``)
-     - 20 of 20 (``tb3-ch-mut2``, ``tb4-ch-mut``)
+     - 20 of 20 (``tb3-ch-mut2``, ``tb4-ch-mut``, ``tb5-ch-mut``)
      - 14 of 20
    * - ``celestite``
      - all
      - 26 of 30 (``tb3-ce-mut``)
-     - 27 of 30 (``ci-16``, ``tb4-ce-mut``)
+     - 27 of 30 (``ci-16``, ``tb4-ce-mut``, ``tb5-ce-mut``)
      - 26 of 30
    * - ``celestite``
      - control
      - 15 of 20 (``tb3-ce-mut``)
-     - 17 of 20 (``ci-16``), 18 of 20 (``tb4-ce-mut``)
+     - 17 of 20 (``ci-16``), 18 of 20 (``tb4-ce-mut``, ``tb5-ce-mut``)
      - 14 of 20
 
 Runs ``tb4-ce-mut`` and ``tb4-ch-mut`` are the sign-off runs of bench,
@@ -632,6 +632,10 @@ clear) is caught by ``errors``, whose lane faults now fall in other cycles:
 in channel 1 ``LANE_ERRORS`` stayed at 1 after lane 1 lost a beat. It had
 survived the earlier runs, and the reason once given for that (no port
 could show it) was wrong for a lane that loses a beat.
+Runs ``tb5-ch-mut`` (1,829 s) and ``tb5-ce-mut`` (2,595 s), with the
+``REF_INTERVAL`` rounds of ``bridge`` and the output wait limit of 2000
+cycles, passed bench, coverage, gate simulation and mutants at both levels
+and left the same survivors.
 Run ``ci-16`` is the continuous integration run on a clean clone of the
 commit that added the top entries case of ``order``. Top mutant 104 is
 caught there. Two mutants of the control draw were proved to change no

@@ -67,3 +67,11 @@ checks-04,2026-12-25,both,checks,34.7,0.0,-,-,-,-,-,repaired own checks on the l
 tb4-ch-mut,2026-12-25,channel,bench,-,-,-,-,-,-,-,signoff --only bench coverage mutants gatesim --record with the repaired top bench on 793acd9: all pass in 1020 s; mutants 28 of 30 and 20 of 20 (survivors 2 and 13); figures renewed in runs/signoff.csv
 tb4-ce-mut,2026-12-25,celestite,bench,-,-,-,-,-,-,-,same on the top in 1445 s: all pass; mutants 27 of 30 and 18 of 20 (survivors 7 8 14 90 102; 91 now caught by errors); figures renewed in runs/signoff.csv
 ci-23,2026-12-25,both,bench,-,-,-,-,-,-,-,.ci/run on a clean clone of c060ba6 (empty HOME): passes in 1158 s with the repaired benches (top mutants 1155 s)
+tb5-measure,2026-12-25,celestite,bench,-,-,-,-,-,-,-,top bench on 753c913 with a longest-wait figure and the 4000-cycle limit: every run at most 146 ready cycles but errors at 3114 in its lane fault phase
+tb5-bridge-fault,2026-12-25,celestite,bench,-,-,-,-,-,-,-,bridge run on a copy of apb_regs whose request survives a core reset that cuts a REF_INTERVAL write: the old bench passes and the new bench fails (APB read of 188 returned 00000079)
+tb5-stall-fault,2026-12-25,celestite,bench,-,-,-,-,-,-,-,refresh run on a copy of rob that holds its release for 2800 cycles: the old bench passes and the new bench fails at the 2000-cycle output wait limit
+tb5-whole,2026-12-25,celestite,bench,-,-,-,-,-,-,-,all twelve runs of the top bench of 0447813 on the unchanged RTL: pass in 76 s of runs; longest output wait 146 ready cycles (order); 8 of 8 REF_INTERVAL rounds of bridge with traffic in flight
+tb5-ch-mut,2026-12-25,channel,bench,-,-,-,-,-,-,-,signoff --only bench coverage mutants gatesim --record -j 4 on 0447813: all pass in 1829 s beside release-1.0.4; mutants 28 of 30 and 20 of 20 (survivors 2 and 13); two new figures in runs/signoff.csv
+tb5-ce-mut,2026-12-25,celestite,bench,-,-,-,-,-,-,-,same on the top in 2595 s beside release-1.0.4: all pass; mutants 27 of 30 and 18 of 20 (survivors 7 8 14 90 102); two new figures in runs/signoff.csv
+release-1.0.4-channel,2026-12-25,channel,sign-off,70.2,0.0,7.0,0,0,2927.8,17437,clean clone of 753c913 built by make signoff as one command in 6337 s with the repaired benches and own checks: SIGNOFF PASS with 28 passed; same DEF as release-1.0.3
+release-1.0.4,2026-12-25,celestite,sign-off,23.7,0.0,16.5,0,0,16791.1,108371,same build: same DEF as top-16; SIGNOFF OPEN with 29 passed; open: size at 55785 logic cells; own checks and views test pass; handoff 28 files

@@ -24,6 +24,7 @@ celestite,bench_follow_hazard_pairs,196
 celestite,bench_held_read_rounds,6
 celestite,bench_init_cycles,583
 celestite,bench_lane_errors,8
+celestite,bench_longest_output_wait_cycles,35
 celestite,bench_lost_cells,82
 celestite,bench_next_cycle_pairs,382
 celestite,bench_one_macro_deq_per_kcycle,398
@@ -32,6 +33,7 @@ celestite,bench_one_queue_deq_per_kcycle,824
 celestite,bench_one_queue_enq_per_kcycle,996
 celestite,bench_refresh_gap_interval20,328
 celestite,bench_refresh_gap_interval32,521
+celestite,bench_reset_cut_write_busy_rounds,8
 celestite,bench_same_bank_write_pairs,0
 celestite,bench_same_bank_write_requests,232
 celestite,bench_same_cycle_pairs,12
@@ -92,6 +94,7 @@ channel,bench_follow_hazard_pairs,196
 channel,bench_held_read_rounds,6
 channel,bench_init_cycles,583
 channel,bench_lane_errors,8
+channel,bench_longest_output_wait_cycles,35
 channel,bench_lost_cells,82
 channel,bench_next_cycle_pairs,382
 channel,bench_one_macro_deq_per_kcycle,398
@@ -100,6 +103,7 @@ channel,bench_one_queue_deq_per_kcycle,824
 channel,bench_one_queue_enq_per_kcycle,996
 channel,bench_refresh_gap_interval20,328
 channel,bench_refresh_gap_interval32,521
+channel,bench_reset_cut_write_busy_rounds,8
 channel,bench_same_bank_write_pairs,0
 channel,bench_same_bank_write_requests,232
 channel,bench_same_cycle_pairs,12
