@@ -741,17 +741,20 @@ to the interface document, so no case can catch them:
 
 The tie rule of a response merge is not in that list. With the tie always
 given to one partition (top mutant 14, which in the mutated netlist gives
-every tie after the first to the south partition), the merge's unit
-testbench passes as well (seeds 1 to 3), and a partition is still refused
-for at most two cycles in a row. A breadth-first search of every state of
-merges 0 and 1 and the bank selection, with each partition presenting at
-most once every four cycles (``model/merge_refusal.py``), reached 4,480
-states without the mutant and 4,000 with it, and the longest refusal in
-both was two cycles. At a spacing of three cycles, which a partition never
-produces, it finds a lost response in both. The search runs on a
+every tie after the first to the south partition), the top bench passes,
+and a partition is still refused for at most two cycles in a row. A
+breadth-first search of every state of merges 0 and 1 and the bank
+selection, with each partition presenting at most once every four cycles
+(``model/merge_refusal.py``), reached 4,480 states without the mutant
+and 4,000 with it, and the longest refusal in both was two cycles. At a
+spacing of three cycles, which a partition never produces, it finds a lost response in both. The search runs on a
 hand-written model of the merges and the bank selection, not on the RTL
 itself. Only the order of two tied bank writes then differs by a cycle,
-which the ports leave open, so no case can catch it.
+which the top's ports leave open, so no case of the top bench can catch
+it. The merge's unit bench now checks the tie rule at the merge's own ports
+and fails on this fault at seeds 1 to 3 (run ``tie-south``), and it passes
+on the RTL in run unit-03. The sign-off's mutant check runs the top bench,
+so it still counts mutant 14 as a survivor.
 
 Top mutant 104 gives entry 22 of the window the wrong age against entry 9
 (``age`` bit 183 in the mutated netlist) when entry 22 is written while
@@ -819,16 +822,18 @@ or exit status and with no assertion of the RTL fired.
    * - ``tm_egress_tb``
      - every cell in order with its data, queue and flags under offer and
        ready rates from full to 5%, a 200-cycle stall and a reset in
-       mid-traffic; full rate at 100/100 and at least 47% at 100/50
+       mid-traffic; full rate at 100/100 and a cell in every ready cycle
+       at 100/50
    * - ``req_spine_tb``
      - each channel's requests in order with their payloads, no window or
        write-buffer overrun, no read ahead of an earlier write, reads in
        the next cycle; a frozen write buffer holds only its own channel
    * - ``rsp_merge_tb``
      - two merges and a bank selection: responses in order with their
-       fields, the longest refused partition first, and ``rsp_ready`` low
-       at most two cycles in a row over all 256 phases of four partitions
-       at their peak and with random gaps
+       fields, the longest refused partition first, a tie to the partition
+       not loaded the last time both presented, and ``rsp_ready`` low at
+       most two cycles in a row over all 256 phases of four partitions at
+       their peak and with random gaps
    * - ``three_cycle_spacing``
      - responses three cycles apart, which a partition never sends, must
        stop the merge at its assertion (two runs)
@@ -842,14 +847,20 @@ or exit status and with no assertion of the RTL fired.
      - twelve tests of the queue engine with a stand-in for the reorder
        buffer and the spine, from random register contents: every output
        in order per queue, no slot reused before its release, every miss
-       flag set and cleared by its own miss and return, initialization
-       within 1,100 cycles, 4,096 slots accounted for
+       flag set and cleared by its own miss and return, each truncation
+       three cycles after an uncorrectable return of a missed head and none
+       after one of a cached head, initialization within 1,100 cycles,
+       4,096 slots accounted for
    * - ``channel_tb``
      - nine runs of the partition against a PHY and RLDRAM model with
        drifting ``rqk``: write beats against the bench's own SEC-DED, bank
        timing, refresh, addresses, responses in READ order with their
-       flags, credits, reset in mid-traffic, a slipped lane, the
-       ``T_WL`` clamp
+       flags, each shown L + 9 or L + 10 edges after its READ, the data of
+       uncorrectable responses against the bench's decoding of the beats
+       received, credits, reset in mid-traffic, a slipped lane with
+       ``stat_lane_error`` for each later burst, no REFRESH after
+       REF_INTERVAL is written to 0 with refreshes due, the ``T_WL``
+       clamp
    * - ``ecc_tb``
      - the encoder against a reference code; every single-bit error
        corrected, 300 double errors flagged
@@ -857,10 +868,13 @@ or exit status and with no assertion of the RTL fired.
      - the lane pointer's one-bit step assertion, passing on the lane code
        and failing on a code whose wrap changes three bits
 
-Run unit-02 (``make unit`` on commit e12ef38, 4 threads, seed 1, 165 s)
-passed every bench and both runs of ``three_cycle_spacing``, as did run
-unit-01 on commit 9ab1cdd before the last four repairs below. The changed
-benches also passed at seeds 2 and 3.
+Run unit-03 (``make unit`` on commit 4551cda with the bench changes
+described below, 4 threads, seed 1, 149 s) passed every bench and both runs
+of ``three_cycle_spacing``. The changed benches of the top and the queue
+engine also passed at seeds 2 and 3, and ``channel_tb`` passed 54 further
+runs, seeds 11 to 16 in nine settings of its run options.
+Run unit-02 (commit e12ef38, 165 s) and run unit-01 (commit 9ab1cdd) passed
+as well, before these changes.
 Before that run, the partition's and the queue engine's lint stopped on the
 simulator's newer warning about the assertion enables, which start at 0 and
 are set by the first reset, and the partition's benches could not create
@@ -896,11 +910,46 @@ and then seen to fail on a copy of the unit's RTL with one fault planted:
   and on a REFRESH while REF_INTERVAL is 0 (seen to fail with lane errors
   reported for uncorrectable bursts, and with refresh never disabled).
 
+Further checks were then added for weaknesses that this section listed.
+Each was seen to fail on a copy of one RTL file with one fault, kept
+outside the repository, on which the bench before the change passed:
+
+* ``rsp_merge_tb`` now gives each tie of the load selection to the
+  partition not loaded the last time both presented, and fails on top
+  mutant 14's fault, ``south_first`` updated as if the north partition had
+  been loaded, at seeds 1 to 3 (run ``tie-south``).
+* ``tm_egress_tb`` now requires a cell in every ready cycle of its 100/50
+  phase, and fails on an output that skips a cycle at every eighth time it
+  is freed with one cell in the skid and none arriving (run
+  ``egress-bubble``).
+* ``channel_tb`` now requires each response L + 9 or L + 10 edges after its
+  READ, as the partition's specification gives, with L the read latency of
+  the later lane. It fails on ``rsp_valid`` raised a cycle after the
+  response register is loaded (run ``rsp-late``).
+* It now compares the data of every uncorrectable response with the beats
+  received, inverted at the syndrome's position when the parity is odd, and
+  fails on a decoder that inverts that bit also at even parity (run
+  ``double-flip``).
+* The slip run now requires ``stat_lane_error`` with the first cycle of
+  every response after the slip and at no other time, and fails on a lane
+  error taken from the first beat alone, which misses the first burst
+  (run ``lane-first-beat``).
+* Every run now ends with REF_INTERVAL at 1, so that refreshes are due,
+  and then writes it to 0. It fails on a refresh counter that keeps its
+  due refreshes when REF_INTERVAL is 0 (run ``ref-keep``).
+* ``queue_engine_tb`` now requires a truncation of the same queue three
+  cycles after each uncorrectable return of a missed head and at no other
+  time. It fails on a truncation pulse of two cycles (run
+  ``trunc-twice``). The ``truncation`` test now also returns uncorrectable
+  bursts of heads whose links are cached, which must not truncate, and
+  fails on a return that matches without its miss flag when it is
+  uncorrectable (run ``error-match``).
+
 These weaknesses of the unit benches remain:
 
-* ``rsp_merge_tb`` does not check the tie rule of the merges (top mutant
-  14, above), and its bank selection is a model of the reorder buffer's,
-  not the RTL.
+* ``rsp_merge_tb`` checks the tie rule of the load selection, but its
+  bank selection is a model of the reorder buffer's, not the RTL, so the
+  bank selection's tie rule is not checked on the RTL by this bench.
 * ``apb_regs_tb`` takes the timing of its counter model's snapshots and
   clears from signals inside the unit, so the model is not independent of
   it. A transfer through a ``presetn`` pulse that starts mid-transfer is
@@ -908,16 +957,14 @@ These weaknesses of the unit benches remain:
   at ``apb_ready``.
 * ``tm_egress_tb`` prints the rate of its 60/70 phase without a bar,
   because the credit loop rather than the two percentages sets it (1,589
-  to 1,684 cells over seeds 1 to 20), and holds its 100/50 phase to 47% of
-  the cycles rather than to the ready cycles counted.
-* ``channel_tb`` prints the read latency without a bar, does not check the
-  data of uncorrectable responses, asks the slip run for one lane error
-  rather than one for each burst after the slip, and never writes
-  REF_INTERVAL 0 while a refresh is due.
+  to 1,684 cells over seeds 1 to 20).
+* ``channel_tb`` slips a lane only by an extra beat on lane 1, never by a
+  lost beat, and decodes uncorrectable responses with its own copy of the
+  code, written from the same reading of the interface as its encoder.
 * ``queue_engine_tb`` checks ``wr_next`` and ``resolve_pointer`` only
-  through the output data, reads some state inside the unit, and does not
-  check that each truncation follows an uncorrectable return of a missed
-  head.
+  through the output data and reads some state inside the unit. The
+  truncation check takes the misses from the link cache's miss signal, as
+  the miss flag check does, because the ports do not show a miss.
 
 Checks seen to fail
 -------------------

@@ -150,6 +150,40 @@ module channel_tb;
     return burst;
   endfunction
 
+  // data of a received burst as the decoder gives it: the bit at the syndrome's position is
+  // inverted when the parity is odd, whatever the flags say
+  function automatic logic [277:0] decode(input logic [287:0] burst);
+    logic [8:0] position [287];
+    logic [8:0] syndrome;
+    logic [277:0] value;
+    int         index;
+    index = 0;
+    for (int code_position = 1; code_position < 288; code_position++) begin
+      if ((code_position & (code_position - 1)) != 0) begin
+        position[index] = 9'(code_position);
+        index++;
+      end
+    end
+    for (int bit_index = 0; bit_index < 9; bit_index++) begin
+      position[278 + bit_index] = 9'(1 << bit_index);
+    end
+    syndrome = '0;
+    for (int bit_index = 0; bit_index < 287; bit_index++) begin
+      if (burst[bit_index]) begin
+        syndrome = syndrome ^ position[bit_index];
+      end
+    end
+    value = burst[277:0];
+    if (^burst) begin
+      for (int bit_index = 0; bit_index < 278; bit_index++) begin
+        if (position[bit_index] == syndrome) begin
+          value[bit_index] = ~value[bit_index];
+        end
+      end
+    end
+    return value;
+  endfunction
+
   // requests as the bench sent them, kept per bank in order
   typedef struct {
     bit           is_write;
@@ -183,6 +217,7 @@ module channel_tb;
   int           corrected_seen;
   int           uncorrectable_seen;
   int           lane_errors_seen;
+  int           slipped_responses;
   bit           slipped_state;
   bit           in_reset;
 
@@ -215,6 +250,7 @@ module channel_tb;
   write_capture_t write_queue [$];
   read_return_t   read_queue [$];
   beat_t          lane_queue [2][$];
+  logic [35:0]    arrived [2][$];
   int             refresh_next_bank;
   longint         last_refresh [16];
   longint         last_command [16];
@@ -251,6 +287,8 @@ module channel_tb;
     response_queue.delete();
     write_queue.delete();
     read_queue.delete();
+    arrived[0].delete();
+    arrived[1].delete();
     writes_issued.delete();
     writes_done.delete();
     for (int slot = 0; slot < 512; slot++) begin
@@ -404,6 +442,7 @@ module channel_tb;
     if (lane_queue[lane].size() > 0 && (in_burst[lane] || lane_queue[lane][0].time_ps <= $time)) begin
       valid = 1'b1;
       data = lane_queue[lane][0].data;
+      arrived[lane].push_back(data);
       in_burst[lane] = !lane_queue[lane][0].last;
       void'(lane_queue[lane].pop_front());
     end else begin
@@ -437,7 +476,9 @@ module channel_tb;
   end
 
   always @(posedge clk_core) begin
-    response_t expected;
+    response_t    expected;
+    logic [287:0] received;
+    int           edges;
     rsp_ready_first = !rsp_valid_last;
     if (rst_n) begin
       if (credit_win) begin
@@ -451,6 +492,20 @@ module channel_tb;
         lane_errors_seen++;
       end
       check_that(!stat_lane_error || slipped_state, "stat_lane_error without a slipped lane");
+
+      // first cycle of each response
+      if (rsp_valid && rsp_ready_first && response_queue.size() > 0) begin
+        edges = int'(cycle - response_queue[0].issued) + 1;
+        latency_low = (latency_low == 0 || edges < latency_low) ? edges : latency_low;
+        latency_high = (edges > latency_high) ? edges : latency_high;
+        // the later lane's latency sets L
+        check_that(edges == read_latency + lane_offset + 9 || edges == read_latency + lane_offset + 10,
+                   $sformatf("tag %0d shown %0d edges after its READ, read latency %0d", rsp_tag, edges, read_latency + lane_offset));
+        check_that(stat_lane_error == response_queue[0].slipped,
+                   $sformatf("stat_lane_error %0b with the first cycle of tag %0d", stat_lane_error, rsp_tag));
+      end else begin
+        check_that(!stat_lane_error, "stat_lane_error outside the first cycle of a response");
+      end
 
       // response held until taken
       if (response_held) begin
@@ -466,9 +521,23 @@ module channel_tb;
           expected = response_queue.pop_front();
           outstanding_reads--;
           check_that(rsp_tag == expected.tag, $sformatf("tag %0d, expected %0d", rsp_tag, expected.tag));
-          if (rsp_ready_first) begin
-            latency_low = (latency_low == 0 || cycle - expected.issued < latency_low) ? int'(cycle - expected.issued) : latency_low;
-            latency_high = (cycle - expected.issued > latency_high) ? int'(cycle - expected.issued) : latency_high;
+
+          // the burst as the lanes delivered it, beat by beat in pop order
+          received = '0;
+          if (arrived[0].size() < 4 || arrived[1].size() < 4) begin
+            check_that(1'b0, $sformatf("response of tag %0d before its beats arrived", rsp_tag));
+          end else begin
+            for (int beat_number = 0; beat_number < 4; beat_number++) begin
+              received[beat_number*72 +: 36] = arrived[0].pop_front();
+              received[beat_number*72 + 36 +: 36] = arrived[1].pop_front();
+            end
+          end
+          if (rsp_uncorrectable) begin
+            check_that({rsp_queue, rsp_next, rsp_data} == decode(received)[276:0],
+                       $sformatf("data of uncorrectable tag %0d differs from the decoded burst", rsp_tag));
+          end
+          if (expected.slipped) begin
+            slipped_responses++;
           end
           if (rsp_corrected) begin
             corrected_seen++;
@@ -664,6 +733,7 @@ module channel_tb;
     logic [31:0] value;
     beat_t       extra;
     int          responses_before_reset;
+    int          refreshes_before_stop;
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("t_rc=%d", t_rc));
     void'($value$plusargs("t_ta=%d", t_ta));
@@ -754,7 +824,8 @@ module channel_tb;
         send_requests(1'b0);
       end
       drain(2000);
-      check_that(lane_errors_seen > 0, "no stat_lane_error after a lane slip");
+      check_that(slipped_responses > 0 && lane_errors_seen == slipped_responses,
+                 $sformatf("%0d stat_lane_error pulses for %0d bursts after a lane slip", lane_errors_seen, slipped_responses));
       apply_reset(27);
       program_registers();
       for (int index = 0; index < 200; index++) begin
@@ -763,6 +834,25 @@ module channel_tb;
       drain(2000);
     end
 
+    // REF_INTERVAL 0 while refreshes are due
+    current_ref_interval = 1;
+    for (int bank = 0; bank < 16; bank++) begin
+      last_refresh[bank] = cycle;
+    end
+    refreshes_before_stop = refreshes_seen;
+    cfg_access(1'b1, 2'd2, 32'd1, value);
+    repeat (100) idle_requests();
+    check_that(refreshes_seen - refreshes_before_stop >= 20,
+               $sformatf("%0d refreshes in 100 cycles at REF_INTERVAL 1", refreshes_seen - refreshes_before_stop));
+    cfg_access(1'b1, 2'd2, 32'd0, value);
+    // REF_INTERVAL reads 0 from the second cycle after cfg_sel, and a REFRESH chosen in
+    // that cycle still shows in the next one
+    idle_requests();
+    current_ref_interval = 0;
+    refreshes_before_stop = refreshes_seen;
+    repeat (300) idle_requests();
+    check_that(refreshes_seen == refreshes_before_stop, "REFRESH after REF_INTERVAL 0 was written");
+
     check_that(window_credits == WINDOW_DEPTH, $sformatf("%0d window credits back", window_credits));
     check_that(buffer_credits == WBUF_DEPTH, $sformatf("%0d buffer credits back", buffer_credits));
     check_that(response_queue.size() == 0, $sformatf("%0d responses missing", response_queue.size()));
@@ -770,7 +860,7 @@ module channel_tb;
     check_that(error_percent == 0 || corrected_seen > 0, "no corrected response");
     $display("channel_tb: %0d requests, %0d responses, %0d refreshes, %0d corrected, %0d uncorrectable, %0d lane errors, %0d cycles",
              sent_requests, received_responses, refreshes_seen, corrected_seen, uncorrectable_seen, lane_errors_seen, cycle);
-    $display("channel_tb: READ on ca_cmd to response taken, %0d to %0d cycles at a read latency of %0d", latency_low, latency_high, read_latency);
+    $display("channel_tb: READ on ca_cmd to response shown, %0d to %0d edges at a read latency of %0d", latency_low, latency_high, read_latency + lane_offset);
     $display("channel_tb: %0d checks, %0d failed", checks, failures);
     if (failures == 0) begin
       $display("PASS");

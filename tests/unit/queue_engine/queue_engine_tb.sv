@@ -484,6 +484,49 @@ module queue_engine_tb;
     flags_armed = rst_n && init_done;
   end
 
+  // a truncation pulses three cycles after the uncorrectable return of a missed head, with its queue, and
+  // at no other time
+  bit                    head_missed [ORDER_DEPTH];
+  bit                    truncation_due [3] = '{default: 1'b0};
+  logic [QUEUE_BITS-1:0] truncation_queue [3];
+  int                    truncations_checked = 0;
+  int                    error_returns_kept = 0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      head_missed = '{default: 1'b0};
+      truncation_due = '{default: 1'b0};
+    end else begin
+      if (trunc_valid && !truncation_due[2]) begin
+        fail($sformatf("truncation of queue %0d without an uncorrectable return of a missed head three cycles before",
+                       trunc_queue));
+      end else if (!trunc_valid && truncation_due[2]) begin
+        fail($sformatf("no truncation of queue %0d three cycles after the uncorrectable return of its missed head",
+                       truncation_queue[2]));
+      end else if (trunc_valid && trunc_queue != truncation_queue[2]) begin
+        fail($sformatf("truncation of queue %0d after the uncorrectable return of queue %0d", trunc_queue,
+                       truncation_queue[2]));
+      end else if (trunc_valid) begin
+        truncations_checked++;
+      end
+      for (int age = 2; age > 0; age--) begin
+        truncation_due[age] = truncation_due[age - 1];
+        truncation_queue[age] = truncation_queue[age - 1];
+      end
+      truncation_due[0] = ret_valid && ret_error && head_missed[ret_index];
+      if (ret_valid && ret_error && !head_missed[ret_index]) begin
+        error_returns_kept++;
+      end
+      truncation_queue[0] = ret_queue;
+      if (ret_valid) begin
+        head_missed[ret_index] = 1'b0;
+      end
+      if (dut.u_link_cache.miss_valid) begin
+        head_missed[dut.u_link_cache.miss_index] = 1'b1;
+      end
+    end
+  end
+
   task automatic run_cycles(input int count);
     repeat (count) @(posedge clk);
   endtask
@@ -741,7 +784,26 @@ module queue_engine_tb;
           repeat (4) deq_plan.push_back(QUEUE_BITS'(queue));
         end
         drain(4000);
+
+        // uncorrectable bursts of heads whose links are cached, which must not truncate
+        for (int queue = 0; queue < 8; queue++) begin
+          repeat (3) enq_plan.push_back(QUEUE_BITS'(queue));
+        end
+        drain(2000);
+        run_cycles(20);
+        for (int pointer = 0; pointer < 4096; pointer++) begin
+          if (burst_written[pointer] && burst_queue[pointer] < 8 && expected[burst_queue[pointer]].size() != 0) begin
+            error_pointer[pointer] = 1'b1;
+          end
+        end
+        for (int queue = 0; queue < 8; queue++) begin
+          repeat (3) deq_plan.push_back(QUEUE_BITS'(queue));
+        end
+        drain(4000);
         check_slots(lost);
+        if (error_returns_kept == 0) begin
+          fail("no uncorrectable return of a head whose link was cached");
+        end
       end
 
       // a parked dequeue whose chain is truncated returns empty, although a cell enqueued after the
@@ -957,6 +1019,12 @@ module queue_engine_tb;
 
     run_cycles(10);
     $display("FIGURE miss_flags set %0d cleared %0d", flag_sets, flag_clears);
+    $display("FIGURE truncation_rule truncations %0d error_returns_without_miss %0d", truncations_checked,
+             error_returns_kept);
+    if (truncations_checked != truncations) begin
+      fail($sformatf("%0d truncations, %0d of them after the uncorrectable return of a missed head", truncations,
+                     truncations_checked));
+    end
     if (dut.u_link_cache.miss_flag != '0 && order_count == 0) begin
       fail($sformatf("%0d miss flags still set with no dequeue open", $countones(dut.u_link_cache.miss_flag)));
     end

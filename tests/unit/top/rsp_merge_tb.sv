@@ -125,14 +125,42 @@ module rsp_merge_tb;
     return low_run[partition] > 3 ? 3 : low_run[partition];
   endfunction
 
+  // which partition each merge loaded the last time both presented
+  logic        both_loaded [2];
+  logic        south_loaded_last [2];
+  int unsigned ties_to_north;
+  int unsigned ties_to_south;
+
   always @(posedge clk) begin
     int column;
+    logic south_loaded;
     // the partition refused for longer loads first, and the bank sees the longer wait of a column
     for (int merge = 0; merge < 2; merge++) begin
       if (rst_n && valid[merge] && valid[merge + 2] && ready[merge] != ready[merge + 2]
           && counted(ready[merge] ? merge : merge + 2) < counted(ready[merge] ? merge + 2 : merge)) begin
         $fatal(1, "rsp_merge_tb: column %0d loaded the partition refused for fewer cycles", merge);
       end
+
+      // a tie goes to the partition not loaded the last time both presented
+      if (!rst_n) begin
+        both_loaded[merge] = 1'b0;
+      end else if (valid[merge] && valid[merge + 2] && ready[merge] != ready[merge + 2]) begin
+        south_loaded = ready[merge + 2];
+        if (both_loaded[merge] && counted(merge) == counted(merge + 2)) begin
+          if (south_loaded == south_loaded_last[merge]) begin
+            $fatal(1, "rsp_merge_tb: column %0d gave a tie at refusal count %0d to the %s partition again",
+                   merge, counted(merge), south_loaded ? "south" : "north");
+          end
+          if (south_loaded) begin
+            ties_to_south++;
+          end else begin
+            ties_to_north++;
+          end
+        end
+        both_loaded[merge] = 1'b1;
+        south_loaded_last[merge] = south_loaded;
+      end
+
       if (rst_n && column_wait[merge] != 2'(counted(merge) > counted(merge + 2) ? counted(merge) : counted(merge + 2))) begin
         $fatal(1, "rsp_merge_tb: column %0d shows a wait of %0d", merge, column_wait[merge]);
       end
@@ -271,6 +299,8 @@ module rsp_merge_tb;
     end
     bank_odd_first = 1'b0;
     bank_busy = 1'b0;
+    ties_to_north = 0;
+    ties_to_south = 0;
     quiet = 1'b0;
     sweep_longest_low = 0;
     repeat (4) @(negedge clk);
@@ -347,6 +377,11 @@ module rsp_merge_tb;
       if (expected[partition].size() != 0) begin
         $fatal(1, "rsp_merge_tb: responses of partition %0d left behind", partition);
       end
+    end
+    // the phases at the peak make ties both ways on every seed
+    $display("rsp_merge_tb: ties given to the north partition %0d, to the south %0d", ties_to_north, ties_to_south);
+    if (ties_to_north < 100 || ties_to_south < 100) begin
+      $fatal(1, "rsp_merge_tb: too few ties to test the tie rule both ways");
     end
     $display("rsp_merge_tb: %0d responses checked", delivered);
     $display("PASS");

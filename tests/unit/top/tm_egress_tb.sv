@@ -173,10 +173,11 @@ module tm_egress_tb;
       $fatal(1, "tm_egress_tb: %0d cells in %0d cycles, one per cycle expected", phase_delivered, phase_cycles);
     end
 
-    // random stalls on both sides; with the source never idle the port's ready alone sets the rate
+    // random stalls on the port; the source is never idle and the loop is full from the phase
+    // before, so every ready cycle takes a cell
     run_phase(100, 50, 3000);
-    if (phase_delivered < phase_cycles * 47 / 100) begin
-      $fatal(1, "tm_egress_tb: %0d cells in %0d cycles with the port ready half the time", phase_delivered, phase_cycles);
+    if (phase_delivered != phase_ready) begin
+      $fatal(1, "tm_egress_tb: %0d cells in %0d ready cycles with the port ready half the time", phase_delivered, phase_ready);
     end
 
     // no bar here: with both sides idle at random, the loop's four credits set the rate, not the two rates alone
