@@ -75,3 +75,4 @@ tb5-ch-mut,2026-12-25,channel,bench,-,-,-,-,-,-,-,signoff --only bench coverage 
 tb5-ce-mut,2026-12-25,celestite,bench,-,-,-,-,-,-,-,same on the top in 2595 s beside release-1.0.4: all pass; mutants 27 of 30 and 18 of 20 (survivors 7 8 14 90 102); two new figures in runs/signoff.csv
 release-1.0.4-channel,2026-12-25,channel,sign-off,70.2,0.0,7.0,0,0,2927.8,17437,clean clone of 753c913 built by make signoff as one command in 6337 s with the repaired benches and own checks: SIGNOFF PASS with 28 passed; same DEF as release-1.0.3
 release-1.0.4,2026-12-25,celestite,sign-off,23.7,0.0,16.5,0,0,16791.1,108371,same build: same DEF as top-16; SIGNOFF OPEN with 29 passed; open: size at 55785 logic cells; own checks and views test pass; handoff 28 files
+ci-24,2026-12-25,both,bench,-,-,-,-,-,-,-,.ci/run on a clean clone of 4551cda (empty HOME): passes in 1099 s with the REF_INTERVAL rounds and the output wait limit
