@@ -23,6 +23,8 @@ module channel_tb;
   int read_percent = 45;
   bit mid_reset = 1'b0;
   bit lane_slip = 1'b0;
+  bit lane_loss = 1'b0;
+  int lost_beat = 3;
   bit stream = 1'b0;
   int stream_bank;
 
@@ -202,6 +204,7 @@ module channel_tb;
     bit           single_error;
     bit           double_error;
     bit           slipped;
+    bit           late;
     longint       issued;
   } response_t;
 
@@ -219,6 +222,9 @@ module channel_tb;
   int           lane_errors_seen;
   int           slipped_responses;
   bit           slipped_state;
+  bit           late_state;
+  int           lose_lane = -1;
+  int           lose_beat;
   bit           in_reset;
 
   // PHY model: memory, write capture and read return
@@ -239,6 +245,8 @@ module channel_tb;
     logic [23:0]  key;
     logic [287:0] flips;
     int           writes;
+    int           lost_lane;
+    int           lost_beat;
   } read_return_t;
 
   typedef struct {
@@ -301,6 +309,8 @@ module channel_tb;
     last_read = -1000;
     last_write = -1000;
     slipped_state = 1'b0;
+    late_state = 1'b0;
+    lose_lane = -1;
   endtask
 
   // commands, sampled in the middle of their cycle
@@ -320,16 +330,23 @@ module channel_tb;
     while (read_queue.size() > 0 && read_queue[0].fetch <= cycle) begin
       check_that(count_of(writes_done, read_queue[0].key) == read_queue[0].writes, $sformatf("READ data of %h due before its write", read_queue[0].key));
       burst = (memory.exists(read_queue[0].key) ? memory[read_queue[0].key] : '0) ^ read_queue[0].flips;
-      void'(read_queue.pop_front());
       for (int beat_number = 0; beat_number < 4; beat_number++) begin
-        beat.time_ps = $time + longint'(1 + beat_number) * CORE_PERIOD - 600;
-        beat.last = beat_number == 3;
-        beat.data = burst[beat_number*72 +: 36];
-        lane_queue[0].push_back(beat);
-        beat.time_ps = beat.time_ps + longint'(lane_offset) * CORE_PERIOD;
-        beat.data = burst[beat_number*72 + 36 +: 36];
-        lane_queue[1].push_back(beat);
+        for (int lane = 0; lane < 2; lane++) begin
+          beat.time_ps = $time + longint'(1 + beat_number + lane * lane_offset) * CORE_PERIOD - 600;
+          beat.last = beat_number == 3;
+          beat.data = burst[beat_number*72 + lane*36 +: 36];
+
+          // a lost beat leaves rdL_valid low for its cycle
+          if (lane == read_queue[0].lost_lane && beat_number == read_queue[0].lost_beat) begin
+            if (beat_number > 0) begin
+              lane_queue[lane][$].last = 1'b1;
+            end
+          end else begin
+            lane_queue[lane].push_back(beat);
+          end
+        end
       end
+      void'(read_queue.pop_front());
     end
 
     if (reset_sampled || rst_n) begin
@@ -395,8 +412,15 @@ module channel_tb;
             response.known = request.known;
             response.single_error = 1'b0;
             response.double_error = 1'b0;
-            response.slipped = slipped_state;
             response.issued = cycle;
+
+            // the burst that loses a beat and every later one are flagged
+            if (lose_lane >= 0) begin
+              slipped_state = 1'b1;
+              late_state = 1'b1;
+            end
+            response.slipped = slipped_state;
+            response.late = late_state;
             flips = '0;
             if ($urandom_range(99) < error_percent && request.known) begin
               first = $urandom_range(287);
@@ -410,7 +434,8 @@ module channel_tb;
               end
             end
             response_queue.push_back(response);
-            read_queue.push_back('{cycle + longint'(read_latency) - 1, key, flips, count_of(writes_issued, key)});
+            read_queue.push_back('{cycle + longint'(read_latency) - 1, key, flips, count_of(writes_issued, key), lose_lane, lose_beat});
+            lose_lane = -1;
           end
         end
       end
@@ -498,9 +523,15 @@ module channel_tb;
         edges = int'(cycle - response_queue[0].issued) + 1;
         latency_low = (latency_low == 0 || edges < latency_low) ? edges : latency_low;
         latency_high = (edges > latency_high) ? edges : latency_high;
-        // the later lane's latency sets L
-        check_that(edges == read_latency + lane_offset + 9 || edges == read_latency + lane_offset + 10,
-                   $sformatf("tag %0d shown %0d edges after its READ, read latency %0d", rsp_tag, edges, read_latency + lane_offset));
+        // the later lane's latency sets L, and after a lost beat each burst waits for a beat of
+        // the next one, so only its earliest edge is known
+        if (response_queue[0].late) begin
+          check_that(edges >= read_latency + lane_offset + 9,
+                     $sformatf("tag %0d shown %0d edges after its READ after a lost beat, read latency %0d", rsp_tag, edges, read_latency + lane_offset));
+        end else begin
+          check_that(edges == read_latency + lane_offset + 9 || edges == read_latency + lane_offset + 10,
+                     $sformatf("tag %0d shown %0d edges after its READ, read latency %0d", rsp_tag, edges, read_latency + lane_offset));
+        end
         check_that(stat_lane_error == response_queue[0].slipped,
                    $sformatf("stat_lane_error %0b with the first cycle of tag %0d", stat_lane_error, rsp_tag));
       end else begin
@@ -747,6 +778,8 @@ module channel_tb;
     mid_reset = $test$plusargs("mid_reset");
     stream = $test$plusargs("stream");
     lane_slip = $test$plusargs("lane_slip");
+    lane_loss = $test$plusargs("lane_loss");
+    void'($value$plusargs("lost_beat=%d", lost_beat));
     void'($urandom(seed));
     forget_state();
 
@@ -828,6 +861,36 @@ module channel_tb;
                  $sformatf("%0d stat_lane_error pulses for %0d bursts after a lane slip", lane_errors_seen, slipped_responses));
       apply_reset(27);
       program_registers();
+      for (int index = 0; index < 200; index++) begin
+        send_requests(1'b0);
+      end
+      drain(2000);
+    end
+
+    // lane 0 and then lane 1 lose a beat of one burst
+    if (lane_loss) begin
+      for (int lane = 0; lane < 2; lane++) begin
+        int slipped_before;
+        int errors_before;
+        slipped_before = slipped_responses;
+        errors_before = lane_errors_seen;
+        lose_lane = lane;
+        lose_beat = (lost_beat + lane) % 4;
+        for (int index = 0; index < 200; index++) begin
+          send_requests(1'b0);
+        end
+        drain(2000);
+        check_that(lose_lane < 0 && late_state, $sformatf("no READ to lose a beat on lane %0d", lane));
+        check_that(slipped_responses > slipped_before && lane_errors_seen - errors_before == slipped_responses - slipped_before,
+                   $sformatf("%0d stat_lane_error pulses for %0d bursts after lane %0d lost beat %0d",
+                             lane_errors_seen - errors_before, slipped_responses - slipped_before, lane, lose_beat));
+
+        // the last burst lacks a beat of the lane that lost one, so its response stays due
+        check_that(response_queue.size() == 1,
+                   $sformatf("%0d responses due after lane %0d lost a beat, one expected", response_queue.size(), lane));
+        apply_reset(27);
+        program_registers();
+      end
       for (int index = 0; index < 200; index++) begin
         send_requests(1'b0);
       end

@@ -138,97 +138,183 @@ module apb_regs_tb;
     end
   end
 
-  // counter model: increments arrive two cycles after their pulses, a write wins
-  logic [31:0] model_corrected;
-  logic [31:0] model_uncorrectable;
-  logic [31:0] model_trunc;
-  logic [31:0] model_lane;
-  logic        model_truncated;
-  logic [8:0]  model_trunc_queue;
-  logic [3:0]  delay_corrected [2];
-  logic [3:0]  delay_uncorrectable [2];
-  logic [3:0]  delay_lane [2];
-  logic        delay_trunc [2];
-  logic [8:0]  delay_trunc_queue [2];
-  logic [31:0] model_snapshot [7];
+  // counter model from the ports
+  // the ports do not show the edge at which the core half starts an access, so a clear may fall
+  // on any edge after the setup edge of its transfer up to the edge that raised apb_ready, and a
+  // read may give the value after any edge in that span
+  localparam int COUNTERS = 4;
+
+  longint      core_edge = 0;
+  int          pulses [COUNTERS][$];
+  longint      arrived_sum [COUNTERS][$];
+  logic [8:0]  pulse_queue [$];
+  logic [8:0]  queue_at [$];
+  logic        init_at [$];
+  longint      clear_edges [COUNTERS][$];
+  logic [31:0] clear_base [COUNTERS];
+  longint      flag_clear_edges [$];
   logic        preset_counters;
   logic [31:0] preset_value;
 
-  function automatic logic [31:0] saturate(input logic [31:0] count, input logic [3:0] increment);
-    logic [32:0] sum;
-    sum = {1'b0, count} + 33'(increment);
-    return sum[32] ? 32'hFFFF_FFFF : sum[31:0];
+  // CORRECTED, UNCORRECTABLE, TRUNC_COUNT and LANE_ERRORS in that order
+  function automatic int counter_of(input int unsigned word);
+    case (word)
+      2: return 0;
+      3: return 1;
+      4: return 2;
+      6: return 3;
+      default: return -1;
+    endcase
   endfunction
 
-  always_ff @(posedge clk) begin
-    logic clear [7];
-    for (int word = 0; word < 7; word++) begin
-      clear[word] = dut.core_start && dut.access_write && dut.access_word == 10'(word);
+  function automatic logic [31:0] counter_value(input int counter, input longint cleared, input longint at);
+    longint value;
+    value = longint'(clear_base[counter]) + arrived_sum[counter][at] - arrived_sum[counter][cleared];
+    return (value > 64'hFFFF_FFFF) ? 32'hFFFF_FFFF : 32'(value);
+  endfunction
+
+  function automatic void restart_counters(input longint at, input logic [31:0] base, input bit with_flag);
+    for (int counter = 0; counter < COUNTERS; counter++) begin
+      clear_edges[counter] = '{at};
+      clear_base[counter] = base;
     end
-    if (dut.core_start && !dut.access_write && !dut.channel_access) begin
-      model_snapshot[0] <= 32'hCE57_0100;
-      model_snapshot[1] <= {30'd0, model_truncated, dut.init_done_q[1]};
-      model_snapshot[2] <= model_corrected;
-      model_snapshot[3] <= model_uncorrectable;
-      model_snapshot[4] <= model_trunc;
-      model_snapshot[5] <= 32'(model_trunc_queue);
-      model_snapshot[6] <= model_lane;
+    if (with_flag) begin
+      flag_clear_edges = '{at};
+    end
+  endfunction
+
+  initial begin
+    for (int counter = 0; counter < COUNTERS; counter++) begin
+      pulses[counter].push_back(0);
+      arrived_sum[counter].push_back(0);
+    end
+    pulse_queue.push_back('0);
+    queue_at.push_back('0);
+    init_at.push_back(1'b0);
+    restart_counters(0, '0, 1'b1);
+  end
+
+  // port history, one entry per clk_core edge
+  always @(posedge clk) begin
+    longint at;
+    at = core_edge + 1;
+    core_edge <= at;
+    pulses[0].push_back(core_rst_n ? int'(stat_corrected[0]) + int'(stat_corrected[1]) : 0);
+    pulses[1].push_back(core_rst_n ? int'(stat_uncorrectable[0]) + int'(stat_uncorrectable[1]) : 0);
+    pulses[2].push_back(core_rst_n ? int'(trunc_valid) : 0);
+    pulses[3].push_back(core_rst_n ? $countones(stat_lane_error) : 0);
+    pulse_queue.push_back(trunc_queue);
+    init_at.push_back(init_done);
+    for (int counter = 0; counter < COUNTERS; counter++) begin
+      arrived_sum[counter].push_back(arrived_sum[counter][at - 1] + longint'(at >= 2 ? pulses[counter][at - 2] : 0));
     end
     if (!core_rst_n) begin
-      model_corrected <= '0;
-      model_uncorrectable <= '0;
-      model_trunc <= '0;
-      model_lane <= '0;
-      model_truncated <= 1'b0;
-      model_trunc_queue <= '0;
-      for (int stage = 0; stage < 2; stage++) begin
-        delay_corrected[stage] <= '0;
-        delay_uncorrectable[stage] <= '0;
-        delay_lane[stage] <= '0;
-        delay_trunc[stage] <= 1'b0;
-      end
+      queue_at.push_back('0);
+      restart_counters(at, '0, 1'b1);
     end else begin
-      delay_corrected[0] <= 4'(stat_corrected[0]) + 4'(stat_corrected[1]);
-      delay_uncorrectable[0] <= 4'(stat_uncorrectable[0]) + 4'(stat_uncorrectable[1]);
-      delay_lane[0] <= 4'($countones(stat_lane_error));
-      delay_trunc[0] <= trunc_valid;
-      delay_trunc_queue[0] <= trunc_queue;
-      delay_corrected[1] <= delay_corrected[0];
-      delay_uncorrectable[1] <= delay_uncorrectable[0];
-      delay_lane[1] <= delay_lane[0];
-      delay_trunc[1] <= delay_trunc[0];
-      delay_trunc_queue[1] <= delay_trunc_queue[0];
-      model_corrected <= clear[2] ? '0 : saturate(model_corrected, delay_corrected[1]);
-      model_uncorrectable <= clear[3] ? '0 : saturate(model_uncorrectable, delay_uncorrectable[1]);
-      if (clear[4]) begin
-        model_trunc <= '0;
-        model_truncated <= 1'b0;
-      end else if (delay_trunc[1]) begin
-        model_trunc <= saturate(model_trunc, 4'd1);
-        model_truncated <= 1'b1;
-      end
-      if (delay_trunc[1]) begin
-        model_trunc_queue <= delay_trunc_queue[1];
-      end
-      model_lane <= clear[6] ? '0 : saturate(model_lane, delay_lane[1]);
+      queue_at.push_back((at >= 2 && pulses[2][at - 2] != 0) ? pulse_queue[at - 2] : queue_at[at - 1]);
+    end
 
-      // counters forced in the unit
-      if (preset_counters) begin
-        model_corrected <= preset_value;
-        model_uncorrectable <= preset_value;
-        model_trunc <= preset_value;
-        model_lane <= preset_value;
-      end
+    // counters forced in the unit
+    if (core_rst_n && preset_counters) begin
+      restart_counters(at, preset_value, 1'b0);
     end
   end
+
+  // a clear at one of the edges from first to last, winning over that edge's increment
+  function automatic void model_clear(input int unsigned word, input longint first, input longint last);
+    int counter;
+    counter = counter_of(word);
+    if (counter < 0) begin
+      return;
+    end
+    clear_edges[counter].delete();
+    for (longint at = first; at <= last; at++) begin
+      clear_edges[counter].push_back(at);
+    end
+    clear_base[counter] = '0;
+    if (counter == 2) begin
+      flag_clear_edges = clear_edges[counter];
+    end
+  endfunction
+
+  // a read keeps only the clear edges that agree with it
+  function automatic bit model_allows(input int unsigned word, input logic [31:0] value, input longint first, input longint last);
+    longint kept [$];
+    int     counter;
+    bit     found;
+    found = 1'b0;
+    counter = counter_of(word);
+    if (word == 5) begin
+      for (longint at = first; at <= last; at++) begin
+        found |= 32'(queue_at[at]) == value;
+      end
+      return found;
+    end
+    if (word == 1) begin
+      foreach (flag_clear_edges[index]) begin
+        bit agrees;
+        agrees = 1'b0;
+        for (longint at = first; at <= last; at++) begin
+          if (at >= flag_clear_edges[index] && value == {30'd0, arrived_sum[2][at] != arrived_sum[2][flag_clear_edges[index]], init_at[at - 1]}) begin
+            agrees = 1'b1;
+          end
+        end
+        if (agrees) begin
+          kept.push_back(flag_clear_edges[index]);
+        end
+      end
+      if (kept.size() > 0) begin
+        flag_clear_edges = kept;
+      end
+      return kept.size() > 0;
+    end
+    foreach (clear_edges[counter][index]) begin
+      bit agrees;
+      agrees = 1'b0;
+      for (longint at = first; at <= last; at++) begin
+        if (at >= clear_edges[counter][index] && counter_value(counter, clear_edges[counter][index], at) == value) begin
+          agrees = 1'b1;
+        end
+      end
+      if (agrees) begin
+        kept.push_back(clear_edges[counter][index]);
+      end
+    end
+    if (kept.size() > 0) begin
+      clear_edges[counter] = kept;
+    end
+    return kept.size() > 0;
+  endfunction
 
   // apb master
   int unsigned transfers;
   int unsigned errors;
+  int unsigned cut_transfers;
+  int unsigned completed_in_reset;
+  longint      window_first;
+  longint      window_last;
+
+  // after a cut transfer both outputs stay low from the second pclk edge in reset, the first that
+  // shows the reset's values, to the first edge after presetn rises
+  task automatic idle_through_reset(input logic [11:0] address);
+    int unsigned edges;
+    edges = 1;
+    cut_transfers++;
+    do begin
+      @(posedge pclk);
+      edges++;
+      if (apb_ready || apb_slverr) begin
+        $fatal(1, "apb_regs_tb: apb_ready %0d apb_slverr %0d at pclk edge %0d of presetn, after a transfer to %03h was cut",
+               apb_ready, apb_slverr, edges, address);
+      end
+    end while (!presetn);
+  endtask
 
   task automatic apb_transfer(input logic write, input logic [11:0] address, input logic [31:0] wdata,
                               output logic [31:0] rdata, output logic slverr, output int unsigned waits,
                               output logic completed);
+    longint edge_before;
     completed = 1'b0;
     waits = 0;
     rdata = '0;
@@ -240,26 +326,37 @@ module apb_regs_tb;
     apb_addr = address;
     apb_wdata = wdata;
     @(posedge pclk);
+    window_first = core_edge;
+    edge_before = core_edge;
     #0.1;
     if (!presetn) begin
       apb_sel = 1'b0;
+      idle_through_reset(address);
       return;
     end
     apb_enable = 1'b1;
+
+    // apb_ready seen at the first edge in reset was loaded before the reset and still completes
     forever begin
       @(posedge pclk);
-      if (!presetn) begin
-        #0.1;
-        apb_sel = 1'b0;
-        apb_enable = 1'b0;
-        return;
-      end
       if (apb_ready) begin
         rdata = apb_rdata;
         slverr = apb_slverr;
         completed = 1'b1;
+        window_last = edge_before;
+        if (!presetn) begin
+          completed_in_reset++;
+        end
         break;
       end
+      if (!presetn) begin
+        #0.1;
+        apb_sel = 1'b0;
+        apb_enable = 1'b0;
+        idle_through_reset(address);
+        return;
+      end
+      edge_before = core_edge;
       waits++;
       if (waits > 200) begin
         $fatal(1, "apb_regs_tb: transfer to %03h hangs", address);
@@ -269,6 +366,9 @@ module apb_regs_tb;
     apb_sel = 1'b0;
     apb_enable = 1'b0;
     transfers++;
+    if (write && !slverr && address[11:8] == 4'h0) begin
+      model_clear(address[4:2], window_first + 1, window_last);
+    end
   endtask
 
   task automatic expect_read(input logic [11:0] address, input logic [31:0] value);
@@ -306,15 +406,19 @@ module apb_regs_tb;
     errors++;
   endtask
 
-  // a global read checked against the counter model at the moment the core reads
+  // a global read against every value the model allows within its transfer
   task automatic check_global(input int unsigned word);
     logic [31:0] rdata;
     logic slverr;
     int unsigned waits;
     logic completed;
     apb_transfer(1'b0, 12'(word * 4), '0, rdata, slverr, waits, completed);
-    if (!completed || slverr || rdata != model_snapshot[word]) begin
-      $fatal(1, "apb_regs_tb: global register %0d read %08h, model %08h", word, rdata, model_snapshot[word]);
+    if (!completed || slverr) begin
+      $fatal(1, "apb_regs_tb: global register %0d read failed, slverr %0d", word, slverr);
+    end
+    if (!model_allows(word, rdata, window_first, window_last - 1)) begin
+      $fatal(1, "apb_regs_tb: global register %0d read %08h, a value the model gives after no clk_core edge from %0d to %0d",
+             word, rdata, window_first, window_last - 1);
     end
   endtask
 
@@ -359,6 +463,11 @@ module apb_regs_tb;
     logic [31:0] previous_value;
     channel = address[7:5];
     value = $urandom;
+
+    // a channel register read needs a value that no reset gives
+    if (!write && address[8]) begin
+      expect_write(address, ~value);
+    end
     previous_value = channel_register[channel][address[3:2]];
     pulses_before = total_pulses();
     fork
@@ -375,6 +484,12 @@ module apb_regs_tb;
     join
     if (which == 0 && !completed) begin
       $fatal(1, "apb_regs_tb: transfer abandoned by rst_n alone");
+    end
+
+    // the counters are clear in this phase
+    if (completed && !slverr && !write && rdata != (address[8] ? previous_value : 32'h0)) begin
+      $fatal(1, "apb_regs_tb: read of %03h completed at offset %0d with %08h, %08h expected",
+             address, offset_cycles, rdata, address[8] ? previous_value : 32'h0);
     end
     if (completed && !slverr && write) begin
       if (address[8] && channel_register[channel][address[3:2]] != value && which == 1) begin
@@ -647,7 +762,12 @@ module apb_regs_tb;
         reset_during_transfer(which, 1'b0, 12'h008, offset, 0.5);
       end
     end
-    $display("apb_regs_tb: rst_n alone, presetn alone and both at each cycle of a transfer checked");
+    if (cut_transfers == 0 || completed_in_reset == 0) begin
+      $fatal(1, "apb_regs_tb: %0d transfers cut by presetn and %0d completed at its first edge, both must occur",
+             cut_transfers, completed_in_reset);
+    end
+    $display("apb_regs_tb: rst_n alone, presetn alone and both at each cycle of a transfer checked, %0d transfers cut by presetn, %0d completed at its first edge",
+             cut_transfers, completed_in_reset);
 
     // presetn alone keeps the counters, the other global registers and the channel registers
     for (int word = 2; word < 7; word++) begin
