@@ -12,10 +12,13 @@ bench:
 	tests/run_bench.sh
 
 # unit testbenches with their lint, outside CI
+# every bench runs even after a failure, and any failure fails the target
 unit:
-	$(MAKE) -f tests/unit/top/Makefile all three_cycle_spacing
-	$(MAKE) -f tests/unit/channel/channel.mk unit
-	$(MAKE) -f tests/unit/queue_engine/Makefile all
+	status=0; \
+	$(MAKE) -k -f tests/unit/top/Makefile all three_cycle_spacing || status=1; \
+	$(MAKE) -k -f tests/unit/channel/channel.mk unit || status=1; \
+	$(MAKE) -k -f tests/unit/queue_engine/Makefile all || status=1; \
+	exit $$status
 
 # protocol models, outside CI
 model:

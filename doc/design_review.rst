@@ -435,6 +435,39 @@ section. Where that section already answers a case, the table says so.
        inverted outputs give the cell (Register polarity).
      - Every bench run compares cell data.
 
+Unit bench findings
+-------------------
+
+This case was found by the partition's unit bench, not by a review. It is
+open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 30 22
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - test or run
+   * - L1
+     - medium
+     - A lane loses the first beat of a burst, with ``rdL_valid`` low in
+       its cycle, and the next burst follows with no idle cycle. The lane's
+       beat counter restarts at the next beat and marks it ``first``, so
+       the lane frames its shifted beats exactly as the other lane frames
+       its own. The ``first`` flags agree in every beat, and
+       ``stat_lane_error`` stays low, against the rule that every burst
+       after a lost beat is flagged. The misaligned burst is then caught
+       only by its code, and by a reading of the code, not a run, a burst
+       of misaligned beats can decode as corrected.
+     - None yet. Within one lane the lost first beat looks like an idle
+       cycle before a burst of three, so the lanes must compare more than
+       the ``first`` flag, for example a flag for a beat that follows an
+       idle cycle, carried in each FIFO entry and compared at the pop. That
+       changes ``rd_lane`` and ``rsp_out`` and both layouts.
+     - ``channel_tb`` run ``lost`` (fails, unit-04)
+
 Results
 -------
 

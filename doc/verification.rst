@@ -840,9 +840,11 @@ or exit status and with no assertion of the RTL fired.
    * - ``apb_regs_tb``
      - error responses in core reset, initialization and on unmapped
        addresses; reset values, read-back of the channel registers over the
-       shared bus; the counters against a model over 3,000 cycles of
-       increments, reads and clearing writes; saturation; resets of either
-       domain at ten offsets of a transfer
+       shared bus; the counters over 3,000 cycles of increments, reads and
+       clearing writes against a model timed from the ports alone;
+       saturation; resets of either domain at ten offsets of a transfer, no
+       response to a transfer cut by ``presetn`` and the data of one
+       completed at its first edge
    * - ``queue_engine_tb``
      - twelve tests of the queue engine with a stand-in for the reorder
        buffer and the spine, from random register contents: every output
@@ -852,13 +854,15 @@ or exit status and with no assertion of the RTL fired.
        after one of a cached head, initialization within 1,100 cycles,
        4,096 slots accounted for
    * - ``channel_tb``
-     - nine runs of the partition against a PHY and RLDRAM model with
+     - eleven runs of the partition against a PHY and RLDRAM model with
        drifting ``rqk``: write beats against the bench's own SEC-DED, bank
        timing, refresh, addresses, responses in READ order with their
        flags, each shown L + 9 or L + 10 edges after its READ, the data of
        uncorrectable responses against the bench's decoding of the beats
        received, credits, reset in mid-traffic, a slipped lane with
-       ``stat_lane_error`` for each later burst, no REFRESH after
+       ``stat_lane_error`` for each later burst, a beat lost on lane 0 and
+       then on lane 1 with that burst and each later one flagged, no
+       REFRESH after
        REF_INTERVAL is written to 0 with refreshes due, the ``T_WL``
        clamp
    * - ``ecc_tb``
@@ -867,6 +871,31 @@ or exit status and with no assertion of the RTL fired.
    * - ``gray_step``
      - the lane pointer's one-bit step assertion, passing on the lane code
        and failing on a code whose wrap changes three bits
+
+Run unit-04 (``make unit`` on commit 1ee4bc5 with the bench changes
+described below, 4 threads, seed 1, 72 s with the build folders of earlier
+runs in place) failed. Every bench of the top, both runs of
+``three_cycle_spacing``, the partition's lint, ``ecc_tb`` and ten of the
+eleven runs of ``channel_tb`` passed. Run ``lost`` failed, as described
+below, and stopped ``make unit`` before ``gray_step`` and the queue engine,
+which then passed when run on their own. ``apb_regs_tb`` also passed at
+seeds 2 and 3.
+
+In run ``lost`` lane 1 loses the first beat of a burst, and the next burst
+follows on that lane with no idle cycle. The lane's beat counter restarts
+after the lost cycle and is not restarted before the next burst, so its
+``first`` flags move with its beats and the two lanes' flags agree in every
+beat of the damaged burst. ``stat_lane_error`` stays low with that
+response (tag 22, cycle 3957), although the partition's specification
+requires every burst after a lost beat to be flagged. The response is still
+uncorrectable through its code. The bench's check stays as the rule gives
+it, and the case is open as finding L1 of the design review.
+``make unit`` now runs every bench after a failure and fails at the end.
+So run unit-05 (the same build with that target, 102 s) ran them all.
+Every bench and run passed but ``lost``, which failed with the same two
+errors: ``stat_lane_error`` low with the first cycle of tag 22 (cycle
+3957), and 59 lane error pulses for the 60 bursts after lane 1 lost
+beat 0. It is listed in ``signoff/pending`` as ``unit_lane_lost_beat``.
 
 Run unit-03 (``make unit`` on commit 4551cda with the bench changes
 described below, 4 threads, seed 1, 149 s) passed every bench and both runs
@@ -944,23 +973,58 @@ outside the repository, on which the bench before the change passed:
   bursts of heads whose links are cached, which must not truncate, and
   fails on a return that matches without its miss flag when it is
   uncorrectable (run ``error-match``).
+* ``apb_regs_tb`` now models the counters from its ports. An increment
+  counts from the second ``clk_core`` edge after the edge that samples its
+  pulse, and a clear from its own edge, where it wins over that edge's
+  increment. The specification does not time the core half's start
+  against ``pclk``, so the model takes a clear at any ``clk_core`` edge
+  after the setup edge of its transfer up to the edge that raised
+  ``apb_ready``, and a read as the value after any edge in that span. Each
+  read keeps only the clear edges that agree with it. The model fails at
+  seeds 1 to 3 on a global write that the core half repeats while it sees
+  ``req``, so that the clear lands after the transfer has completed (run
+  ``clear-repeat``).
+* Its master now samples ``apb_ready`` at every edge of a transfer,
+  including the first edge in ``presetn``, whose value was loaded before
+  the reset and completes the transfer. A transfer cut by ``presetn``
+  returns the master to idle, and ``apb_ready`` and ``apb_slverr`` must
+  then stay low up to the first edge after ``presetn`` rises. This fails on
+  a front end that answers a transfer in progress with an error response
+  in its first reset cycle (run ``ready-in-reset``). A read completed at
+  the first edge in reset must return the register's value, which fails on
+  ``apb_rdata`` cleared asynchronously by ``presetn`` (run
+  ``rdata-async``). The old bench passed both faults at seeds 1 to 3.
+* ``channel_tb`` has two new runs, ``lost`` and ``lost_middle``, in which
+  lane 0 and then, after a reset, lane 1 lose one beat of a burst, with
+  ``rdL_valid`` low in its cycle. Run ``lost`` drops the last beat on lane 0
+  and the first on lane 1, run ``lost_middle`` the second and the third.
+  That burst and every later one must be uncorrectable, with their data as
+  the decoding of the beats received, and ``stat_lane_error`` must come
+  with the first cycle of each of them and at no other time. The last
+  burst lacks a beat, so its response must stay due until the reset. Run
+  ``lost`` fails on a lane error that ignores a mismatch in beat 3 and so
+  misses the burst whose last beat lane 0 lost, at cycle 1682, where the
+  unchanged RTL passes (run ``beat3-mismatch``). The old bench passed all
+  its runs on that fault.
 
 These weaknesses of the unit benches remain:
 
 * ``rsp_merge_tb`` checks the tie rule of the load selection, but its
   bank selection is a model of the reorder buffer's, not the RTL, so the
   bank selection's tie rule is not checked on the RTL by this bench.
-* ``apb_regs_tb`` takes the timing of its counter model's snapshots and
-  clears from signals inside the unit, so the model is not independent of
-  it. A transfer through a ``presetn`` pulse that starts mid-transfer is
-  ended by the bench's master at the first edge in reset without looking
-  at ``apb_ready``.
+* ``apb_regs_tb`` takes a counter read as the value after any
+  ``clk_core`` edge of its transfer, 18 edges in run ``clear-repeat``, so
+  a counter input path a cycle longer or shorter than the specified two
+  is not seen. The saturation test still forces the counters inside the
+  unit near the top.
 * ``tm_egress_tb`` prints the rate of its 60/70 phase without a bar,
   because the credit loop rather than the two percentages sets it (1,589
   to 1,684 cells over seeds 1 to 20).
-* ``channel_tb`` slips a lane only by an extra beat on lane 1, never by a
-  lost beat, and decodes uncorrectable responses with its own copy of the
-  code, written from the same reading of the interface as its encoder.
+* ``channel_tb`` adds an extra beat only on lane 1, and decodes
+  uncorrectable responses with its own copy of the code, written from the
+  same reading of the interface as its encoder. After a lost beat each
+  response waits for a beat of the next burst, which the specification
+  does not time, so only its earliest edge, L + 9, is checked.
 * ``queue_engine_tb`` checks ``wr_next`` and ``resolve_pointer`` only
   through the output data and reads some state inside the unit. The
   truncation check takes the misses from the link cache's miss signal, as
