@@ -1119,3 +1119,7 @@ Not covered
   read, so the output wait limit assumes neither happens for long.
 * ``crowd_window_rounds`` counts rounds that were set up, not windows seen
   full, which the ports cannot show.
+* A lane that loses the first beat of a burst followed by another burst
+  with no idle cycle. The partition's unit bench fails on it (finding L1
+  of the design review), and the top bench's lane faults lose only the
+  last beat.

@@ -76,3 +76,6 @@ tb5-ce-mut,2026-12-25,celestite,bench,-,-,-,-,-,-,-,same on the top in 2595 s be
 release-1.0.4-channel,2026-12-25,channel,sign-off,70.2,0.0,7.0,0,0,2927.8,17437,clean clone of 753c913 built by make signoff as one command in 6337 s with the repaired benches and own checks: SIGNOFF PASS with 28 passed; same DEF as release-1.0.3
 release-1.0.4,2026-12-25,celestite,sign-off,23.7,0.0,16.5,0,0,16791.1,108371,same build: same DEF as top-16; SIGNOFF OPEN with 29 passed; open: size at 55785 logic cells; own checks and views test pass; handoff 28 files
 ci-24,2026-12-25,both,bench,-,-,-,-,-,-,-,.ci/run on a clean clone of 4551cda (empty HOME): passes in 1099 s with the REF_INTERVAL rounds and the output wait limit
+unit-03,2026-12-25,both,unit,-,-,-,-,-,-,-,make unit on 4551cda with the merge tie rule and the response latency and data and lane error and truncation checks (4 threads): every unit bench passes in 149 s; the new checks failed on their planted faults (runs tie-south to error-match)
+unit-04,2026-12-25,both,unit,-,-,-,-,-,-,-,make unit on 1ee4bc5 with the APB counter model from the ports and the lost-beat runs: fails in run lost (stat_lane_error low for tag 22 after lane 1 lost beat 0; finding L1) and stopped before gray_step and the queue engine
+unit-05,2026-12-25,both,unit,-,-,-,-,-,-,-,make unit on 94d1a46 with every bench run after a failure: 102 s; all pass but run lost of the partition (2 errors; listed as unit_lane_lost_beat)
