@@ -461,12 +461,13 @@ open.
        after a lost beat is flagged. The misaligned burst is then caught
        only by its code, and by a reading of the code, not a run, a burst
        of misaligned beats can decode as corrected.
-     - None yet. Within one lane the lost first beat looks like an idle
-       cycle before a burst of three, so the lanes must compare more than
-       the ``first`` flag, for example a flag for a beat that follows an
-       idle cycle, carried in each FIFO entry and compared at the pop. That
-       changes ``rd_lane`` and ``rsp_out`` and both layouts.
-     - ``channel_tb`` run ``lost`` (fails, unit-04)
+     - None. Within one lane the lost first beat looks like an idle cycle
+       before a burst of three, and a flag for a beat after an idle cycle,
+       compared between the lanes, flagged ordinary traffic, because the
+       asynchronous ``rqk`` clocks give the lanes different gaps (run
+       lane-01). The rule needs a decision: flagged from the lane's next
+       idle cycle on, or a burst marker on the lane interface.
+     - ``channel_tb`` run ``lost`` (fails, unit-04 and unit-05)
 
 Results
 -------
