@@ -245,8 +245,26 @@ an estimate.
 Open items
 ----------
 
-The items that ``signoff/pending`` lists are open in the delivered block. At
-this writing it holds one: the top's synthesized size of 56,853 logic
-cells is over the sign-off size bar of 45,000, after the order buffer grew
-to all 256 reorder words; no function is cut. The block is therefore not
-signed off.
+The items that ``signoff/pending`` lists are open in the delivered block,
+which is therefore not signed off. At this writing it holds three.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - item
+     - what is open
+   * - ``celestite:size``
+     - The top's size is 55,785 logic cells against the sign-off bar of
+       45,000 (release 1.0.4), after the order buffer grew to all 256
+       reorder words. No function is cut.
+   * - ``floorplan_celestite``
+     - The placed top's utilization is 72.4% against the floorplan check's
+       own range of 60.9 to 71.8%. The outline is the frozen one.
+   * - ``unit_lane_lost_beat``
+     - A read lane that loses the first beat of a burst, with the next
+       burst following at once, is flagged as a lane error only from that
+       lane's next idle cycle. Until then its misaligned bursts are
+       caught only by their code, so a corrupted cell can in principle be
+       delivered as corrected, and LANE_ERRORS rises late. The PHY should
+       not drop beats, and LANE_ERRORS is the block's report when it does.
