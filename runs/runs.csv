@@ -80,3 +80,5 @@ unit-03,2026-12-25,both,unit,-,-,-,-,-,-,-,make unit on 4551cda with the merge t
 unit-04,2026-12-25,both,unit,-,-,-,-,-,-,-,make unit on 1ee4bc5 with the APB counter model from the ports and the lost-beat runs: fails in run lost (stat_lane_error low for tag 22 after lane 1 lost beat 0; finding L1) and stopped before gray_step and the queue engine
 unit-05,2026-12-25,both,unit,-,-,-,-,-,-,-,make unit on 94d1a46 with every bench run after a failure: 102 s; all pass but run lost of the partition (2 errors; listed as unit_lane_lost_beat)
 lane-01,2026-12-25,channel,unit,-,-,-,-,-,-,-,a gap flag per lane FIFO entry compared in rsp_out with a sticky lanes-apart register for finding L1 (copy of 65ba716): channel_tb fails 10 of 11 runs on ordinary traffic because the rqk clocks give the lanes different gaps; not kept
+ci-25,2026-12-25,both,bench,-,-,-,-,-,-,-,.ci/run on a clean clone of 1ee4bc5 (empty HOME): passes in 1113 s with make installed from the distribution when missing
+ci-26,2026-12-25,both,bench,-,-,-,-,-,-,-,.ci/run on a clean clone of 188728e (empty HOME): passes in 1172 s
