@@ -82,3 +82,4 @@ unit-05,2026-12-25,both,unit,-,-,-,-,-,-,-,make unit on 94d1a46 with every bench
 lane-01,2026-12-25,channel,unit,-,-,-,-,-,-,-,a gap flag per lane FIFO entry compared in rsp_out with a sticky lanes-apart register for finding L1 (copy of 65ba716): channel_tb fails 10 of 11 runs on ordinary traffic because the rqk clocks give the lanes different gaps; not kept
 ci-25,2026-12-25,both,bench,-,-,-,-,-,-,-,.ci/run on a clean clone of 1ee4bc5 (empty HOME): passes in 1113 s with make installed from the distribution when missing
 ci-26,2026-12-25,both,bench,-,-,-,-,-,-,-,.ci/run on a clean clone of 188728e (empty HOME): passes in 1172 s
+ci-27,2026-12-25,both,bench,-,-,-,-,-,-,-,.ci/run on a clean clone of 1498bb4 (empty HOME): passes in 1209 s
