@@ -1076,6 +1076,15 @@ on a reorder buffer that holds its release for 2,800 cycles after 601
 releases (run ``tb5-stall-fault``). The bench before these changes passed
 both.
 
+The bench cannot see whether ``tm_cell_valid`` depends combinationally on
+``tm_cell_ready``. The flat timing check of ``make checks`` therefore looks
+for any timing path, constrained or not, from that ready input to that
+valid output in every session of the top (``runs/flat_timing.rst``) and
+fails on one. It found none on the routed top of release 1.0.4 (run checks-05), and it
+failed on a copy of that netlist whose output buffer of ``tm_cell_valid``
+was fed from ``tm_cell_ready`` (case ``valid_on_ready`` of
+``tests/cases/sta_checks/bad_inputs.sh``).
+
 Not covered
 -----------
 
@@ -1087,7 +1096,6 @@ Not covered
   the specification gives only the ``LANE_ERRORS`` count.
 * The link-cache hit rate, which is not visible at the ports, and the
   rate that the reference model would predict for other window depths.
-* Whether a valid depends combinationally on a ready inside the block.
 * ``scan_en`` and the scan chains, which stay at 0, and ``test_mode``
   outside the last phase of ``apb``.
 * Timing values outside the register fields' ranges, and changes of

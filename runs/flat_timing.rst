@@ -170,6 +170,23 @@ Worst paths across the partition boundary
    "celestite with channel views", "shift", "slow", "u_ch7", "setup", "4464.4", "u_ch7/wr0_data[12]", "ch7_wr0_data[12]"
    "celestite with channel views", "shift", "slow", "u_ch7", "hold", "75.8", "u_ch7/rsp_data[74]", "u_rsp_merge3.column_data[74]$_DFF_P_/D"
 
+Cell output valid against its ready
+-----------------------------------
+
+Timing paths, constrained or not, from the ready input to the valid output of the cell output port.
+
+.. csv-table::
+   :header: "level", "mode", "corner", "from", "to", "paths", "result"
+
+   "celestite flat", "func", "fast", "tm_cell_ready", "tm_cell_valid", "0", "pass"
+   "celestite flat", "func", "slow", "tm_cell_ready", "tm_cell_valid", "0", "pass"
+   "celestite flat", "shift", "fast", "tm_cell_ready", "tm_cell_valid", "0", "pass"
+   "celestite flat", "shift", "slow", "tm_cell_ready", "tm_cell_valid", "0", "pass"
+   "celestite with channel views", "func", "fast", "tm_cell_ready", "tm_cell_valid", "0", "pass"
+   "celestite with channel views", "func", "slow", "tm_cell_ready", "tm_cell_valid", "0", "pass"
+   "celestite with channel views", "shift", "fast", "tm_cell_ready", "tm_cell_valid", "0", "pass"
+   "celestite with channel views", "shift", "slow", "tm_cell_ready", "tm_cell_valid", "0", "pass"
+
 Sessions
 --------
 

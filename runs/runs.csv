@@ -83,3 +83,4 @@ lane-01,2026-12-25,channel,unit,-,-,-,-,-,-,-,a gap flag per lane FIFO entry com
 ci-25,2026-12-25,both,bench,-,-,-,-,-,-,-,.ci/run on a clean clone of 1ee4bc5 (empty HOME): passes in 1113 s with make installed from the distribution when missing
 ci-26,2026-12-25,both,bench,-,-,-,-,-,-,-,.ci/run on a clean clone of 188728e (empty HOME): passes in 1172 s
 ci-27,2026-12-25,both,bench,-,-,-,-,-,-,-,.ci/run on a clean clone of 1498bb4 (empty HOME): passes in 1209 s
+checks-05,2026-12-25,celestite,checks,34.7,0.0,10.5,-,-,-,-,flat timing searches for a path from tm_cell_ready to tm_cell_valid: none in the 8 top sessions on the layouts of release 1.0.4 (top 948cc43d); bad input valid_on_ready (output buffer fed from tm_cell_ready) fails it and every other case of tests/cases/sta_checks still fails as it must

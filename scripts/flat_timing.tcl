@@ -44,6 +44,19 @@ foreach boundary $boundaries {
   }
 }
 
+# valid must not depend on ready at the traffic manager's cell output
+set handshake_paths {}
+if {$top ne $block_name} {
+  set ready_port [get_ports -quiet tm_cell_ready]
+  set valid_port [get_ports -quiet tm_cell_valid]
+  if {![llength $ready_port] || ![llength $valid_port]} {
+    give_up "no port tm_cell_ready or tm_cell_valid"
+  }
+  set handshake_paths [find_timing_paths -from $ready_port -to $valid_port -unconstrained -path_delay max \
+    -group_path_count 1]
+  puts $rows [list handshake $level $mode $corner tm_cell_ready tm_cell_valid [llength $handshake_paths]]
+}
+
 # full reports of the worst paths, beside the rows
 set report_file [file rootname $rows_file].txt
 set report [open $report_file w]
@@ -53,6 +66,9 @@ report_checks -path_delay max -group_path_count 3 -fields {slew cap fanout} -dig
 report_checks -path_delay min -group_path_count 3 -fields {slew cap fanout} -digits 1 >> $report_file
 
 set failures {}
+if {[llength $handshake_paths]} {
+  lappend failures "tm_cell_valid depends on tm_cell_ready"
+}
 foreach {name slack} [list setup $setup_slack hold $hold_slack] {
   if {$slack < 0} {
     lappend failures "negative $name slack"

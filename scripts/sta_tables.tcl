@@ -78,6 +78,13 @@ switch $kind {
         lassign $row level mode corner boundary side slack start end
         list $level $mode $corner $boundary [dict get {max setup min hold} $side] [ps $slack] $start $end
       }]]
+    append text "Cell output valid against its ready\n-----------------------------------\n\n"
+    append text "Timing paths, constrained or not, from the ready input to the valid output of the cell output port.\n\n"
+    append text [csv_table {level mode corner from to paths result} \
+      [lmap row [lsort [rows_of handshake]] {
+        lassign $row level mode corner from to count
+        list $level $mode $corner $from $to $count [expr {$count == 0 ? "pass" : "fail"}]
+      }]]
   }
   clocks {
     lassign [lindex [rows_of limits] 0] low high skew slvt

@@ -74,6 +74,27 @@ fi
 expect_failure port_net_spef "1 driven nets have no parasitics" \
   session flat_timing partition port_net_spef STA_CHANNEL_SPEF_slow="$out/no_wr0_data.spef"
 
+# the top's netlist with the driver of tm_cell_valid fed from tm_cell_ready;
+# the path from port to port also misses setup and hold against the budgets
+netlist=$(make -s --no-print-directory -f tools/checks_sta.mk --eval 'sta-netlist: ; @echo $(STA_TOP_NETLIST)' sta-netlist)
+awk '
+  /^ [A-Za-z]/ { start = NR }
+  { lines[NR] = $0 }
+  /\.Y\(tm_cell_valid\)\);/ { driver = start }
+  END {
+    for (line = 1; line <= NR; line++) {
+      if (line == driver) sub(/\.A\([^)]*\)/, ".A(tm_cell_ready)", lines[line])
+      print lines[line]
+    }
+  }
+' "$netlist" > "$out/valid_on_ready.v"
+if cmp -s "$netlist" "$out/valid_on_ready.v"; then
+  echo "valid_on_ready: no driver of tm_cell_valid changed in $netlist"
+  failed=1
+fi
+expect_failure valid_on_ready "missed: tm_cell_valid depends on tm_cell_ready, negative setup slack, negative hold slack$" \
+  session flat_timing flat valid_on_ready STA_TOP_NETLIST="$out/valid_on_ready.v"
+
 # an SLVT limit of 3%, below the top's own share
 expect_failure tight_slvt "missed: SLVT celestite, SLVT all$" \
   session clock_report flat tight_slvt STA_SLVT_MAX_PCT=3
