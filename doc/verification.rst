@@ -735,7 +735,9 @@ to the interface document, so no case can catch them:
 * a pool macro's read enable stuck high (top mutant 8): its output is
   used only in the cycle after an enabled read;
 * the early load of the bridge's read data register on a channel access
-  (top mutant 90): it is loaded again before the acknowledge;
+  (top mutant 90): it is loaded again before the acknowledge, and
+  ``apb_rdata`` takes it only when a transfer completes. The unit bench of
+  ``apb_regs`` passes with it too (run ``rdata-early``);
 * in-bank order between a READ and another request for a different
   slot, which neither data nor the bank order of WRITEs shows.
 
@@ -840,8 +842,9 @@ or exit status and with no assertion of the RTL fired.
    * - ``apb_regs_tb``
      - error responses in core reset, initialization and on unmapped
        addresses; reset values, read-back of the channel registers over the
-       shared bus; the counters over 3,000 cycles of increments, reads and
-       clearing writes against a model timed from the ports alone;
+       shared bus; the counters over 5,000 cycles of increments, reads and
+       clearing writes against a model timed from the ports alone, each
+       clear at the start edge of its write;
        saturation; resets of either domain at ten offsets of a transfer, no
        response to a transfer cut by ``presetn`` and the data of one
        completed at its first edge
@@ -976,14 +979,13 @@ outside the repository, on which the bench before the change passed:
 * ``apb_regs_tb`` now models the counters from its ports. An increment
   counts from the second ``clk_core`` edge after the edge that samples its
   pulse, and a clear from its own edge, where it wins over that edge's
-  increment. The specification does not time the core half's start
-  against ``pclk``, so the model takes a clear at any ``clk_core`` edge
-  after the setup edge of its transfer up to the edge that raised
-  ``apb_ready``, and a read as the value after any edge in that span. Each
-  read keeps only the clear edges that agree with it. The model fails at
-  seeds 1 to 3 on a global write that the core half repeats while it sees
-  ``req``, so that the clear lands after the transfer has completed (run
-  ``clear-repeat``).
+  increment. The first model took a clear at any ``clk_core`` edge after
+  the setup edge of its transfer up to the edge that raised
+  ``apb_ready``, and a read as the value after any edge in that span. It
+  failed at seeds 1 to 3 on a global write that the core half repeats
+  while it sees ``req``, so that the clear lands after the transfer has
+  completed (run ``clear-repeat``). Clears are now timed to the cycle, as
+  described below.
 * Its master now samples ``apb_ready`` at every edge of a transfer,
   including the first edge in ``presetn``, whose value was loaded before
   the reset and completes the transfer. A transfer cut by ``presetn``
@@ -1007,16 +1009,73 @@ outside the repository, on which the bench before the change passed:
   unchanged RTL passes (run ``beat3-mismatch``). The old bench passed all
   its runs on that fault.
 
+The counter model of ``apb_regs_tb`` now places each clear at the start
+edge of its write. The core half starts at the third ``clk_core`` edge
+after the ``pclk`` edge that raises ``req``, which covers the two stages of
+the synchronizer and the start cycle. No port shows that ``pclk`` edge. The
+bench therefore measures its offset from the setup edge in channel reads,
+where ``cfg_sel`` comes two edges after the start, and requires the same
+offset in every one of them (0 on the RTL). The offset holds only when the
+bridge is at rest, so every timed transfer follows two idle ``pclk``
+cycles. A counter write without them stops the bench, as a copy of the
+bench whose clears skip them showed (run ``untimed``). The specification
+does not give the cycle in which a global read loads its read data, only
+that this comes no later than ``ack``, which must rise before the third
+``pclk`` edge ahead of the completing one. A read may therefore load at any
+``clk_core`` edge from its start edge to the last one before that ``pclk``
+edge, two or three edges on the RTL, and returns the counter as it stood
+before that edge. At seed 1 the bench makes 81 such reads, 16 clears and 29
+timed channel reads. Each fault below was planted in a copy of the unit's
+RTL kept outside the repository.
+
+.. list-table:: Runs of the timed counter model
+   :header-rows: 1
+   :widths: 18 42 40
+
+   * - run
+     - fault
+     - result
+   * - ``counter-long``
+     - a third register on every counter input and on ``trunc_queue``
+     - fails at seeds 1 to 100; the bench before the change passed seeds
+       1 to 20
+   * - ``counter-short``
+     - the first register of those inputs bypassed
+     - fails at seeds 1 to 100; the bench before the change passed seeds
+       1 to 20
+   * - ``clear-repeat``
+     - a counter write repeated while the core half sees ``req``
+     - fails at seeds 1 to 3
+   * - ``req-late-odd``
+     - ``req`` raised one ``pclk`` edge late for odd word addresses
+     - fails at seeds 1 to 3 on the offset of the second channel read
+   * - ``rdata-early``
+     - top mutant 90, the core read data register also loaded in the
+       start cycle of a channel access
+     - passes at seeds 1 to 3, with every output of the unit the same in
+       every cycle as on the RTL
+
+Run unit-top-02 (``make -k -f tests/unit/top/Makefile all`` on commit
+59ff4c2 with these changes, 4 threads, seed 1, 31 s with the build folders
+of an earlier run in place) passed the lint and every bench of the top,
+with the ten cases of ``rob_tb``. ``apb_regs_tb`` passed at seeds 2 to 100
+as well.
+
 These weaknesses of the unit benches remain:
 
 * ``rsp_merge_tb`` checks the tie rule of the load selection, but its
   bank selection is a model of the reorder buffer's, not the RTL, so the
   bank selection's tie rule is not checked on the RTL by this bench.
-* ``apb_regs_tb`` takes a counter read as the value after any
-  ``clk_core`` edge of its transfer, 18 edges in run ``clear-repeat``, so
-  a counter input path a cycle longer or shorter than the specified two
-  is not seen. The saturation test still forces the counters inside the
-  unit near the top.
+* ``apb_regs_tb`` takes a counter read as the value after any of two or
+  three ``clk_core`` edges, because the specification leaves the cycle of
+  a global read between the start and ``ack``. A counter input path one
+  cycle shorter then reads like the value one edge later, so it is seen
+  only in reads after a clear. With the clearing writes of the random
+  phase removed, the bench passed ``counter-short`` at seeds 1 to 5 (run
+  ``short-noclear``). The start edge rests on the offset of ``req`` taken
+  from channel reads at rest, and only transfers after two idle ``pclk``
+  cycles are timed. The saturation test still forces the counters inside
+  the unit near the top.
 * ``tm_egress_tb`` prints the rate of its 60/70 phase without a bar,
   because the credit loop rather than the two percentages sets it (1,589
   to 1,684 cells over seeds 1 to 20).

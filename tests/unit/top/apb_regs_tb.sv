@@ -139,10 +139,12 @@ module apb_regs_tb;
   end
 
   // counter model from the ports
-  // the ports do not show the edge at which the core half starts an access, so a clear may fall
-  // on any edge after the setup edge of its transfer up to the edge that raised apb_ready, and a
-  // read may give the value after any edge in that span
+  // an increment sampled at clk_core edge k is in its counter after edge k + 2, and a write clears
+  // its counter at the start edge of the access
   localparam int COUNTERS = 4;
+
+  // two synchronizer stages and the start cycle
+  localparam int START_EDGES = 3;
 
   longint      core_edge = 0;
   int          pulses [COUNTERS][$];
@@ -150,11 +152,18 @@ module apb_regs_tb;
   logic [8:0]  pulse_queue [$];
   logic [8:0]  queue_at [$];
   logic        init_at [$];
-  longint      clear_edges [COUNTERS][$];
+  longint      clear_edge [COUNTERS];
   logic [31:0] clear_base [COUNTERS];
-  longint      flag_clear_edges [$];
+  longint      flag_clear_edge;
   logic        preset_counters;
   logic [31:0] preset_value;
+  longint      cfg_edge = -1;
+  int          req_offset = -1;
+  int unsigned timed_starts = 0;
+  int unsigned timed_reads = 0;
+  int unsigned timed_clears = 0;
+  int          narrowest = 99;
+  int          widest = 0;
 
   // CORRECTED, UNCORRECTABLE, TRUNC_COUNT and LANE_ERRORS in that order
   function automatic int counter_of(input int unsigned word);
@@ -167,19 +176,19 @@ module apb_regs_tb;
     endcase
   endfunction
 
-  function automatic logic [31:0] counter_value(input int counter, input longint cleared, input longint at);
+  function automatic logic [31:0] counter_value(input int counter, input longint at);
     longint value;
-    value = longint'(clear_base[counter]) + arrived_sum[counter][at] - arrived_sum[counter][cleared];
+    value = longint'(clear_base[counter]) + arrived_sum[counter][at] - arrived_sum[counter][clear_edge[counter]];
     return (value > 64'hFFFF_FFFF) ? 32'hFFFF_FFFF : 32'(value);
   endfunction
 
   function automatic void restart_counters(input longint at, input logic [31:0] base, input bit with_flag);
     for (int counter = 0; counter < COUNTERS; counter++) begin
-      clear_edges[counter] = '{at};
+      clear_edge[counter] = at;
       clear_base[counter] = base;
     end
     if (with_flag) begin
-      flag_clear_edges = '{at};
+      flag_clear_edge = at;
     end
   endfunction
 
@@ -205,6 +214,9 @@ module apb_regs_tb;
     pulses[3].push_back(core_rst_n ? $countones(stat_lane_error) : 0);
     pulse_queue.push_back(trunc_queue);
     init_at.push_back(init_done);
+    if (|cfg_sel) begin
+      cfg_edge = at;
+    end
     for (int counter = 0; counter < COUNTERS; counter++) begin
       arrived_sum[counter].push_back(arrived_sum[counter][at - 1] + longint'(at >= 2 ? pulses[counter][at - 2] : 0));
     end
@@ -221,70 +233,37 @@ module apb_regs_tb;
     end
   end
 
-  // a clear at one of the edges from first to last, winning over that edge's increment
-  function automatic void model_clear(input int unsigned word, input longint first, input longint last);
+  // a clear at its start edge, winning over that edge's increment
+  function automatic void model_clear(input int unsigned word, input longint at);
     int counter;
     counter = counter_of(word);
     if (counter < 0) begin
       return;
     end
-    clear_edges[counter].delete();
-    for (longint at = first; at <= last; at++) begin
-      clear_edges[counter].push_back(at);
-    end
+    clear_edge[counter] = at;
     clear_base[counter] = '0;
     if (counter == 2) begin
-      flag_clear_edges = clear_edges[counter];
+      flag_clear_edge = at;
     end
   endfunction
 
-  // a read keeps only the clear edges that agree with it
+  // the value after any edge from first to last
   function automatic bit model_allows(input int unsigned word, input logic [31:0] value, input longint first, input longint last);
-    longint kept [$];
-    int     counter;
-    bit     found;
-    found = 1'b0;
+    int counter;
     counter = counter_of(word);
-    if (word == 5) begin
-      for (longint at = first; at <= last; at++) begin
-        found |= 32'(queue_at[at]) == value;
+    for (longint at = first; at <= last; at++) begin
+      if (word == 5 && 32'(queue_at[at]) == value) begin
+        return 1'b1;
       end
-      return found;
-    end
-    if (word == 1) begin
-      foreach (flag_clear_edges[index]) begin
-        bit agrees;
-        agrees = 1'b0;
-        for (longint at = first; at <= last; at++) begin
-          if (at >= flag_clear_edges[index] && value == {30'd0, arrived_sum[2][at] != arrived_sum[2][flag_clear_edges[index]], init_at[at - 1]}) begin
-            agrees = 1'b1;
-          end
-        end
-        if (agrees) begin
-          kept.push_back(flag_clear_edges[index]);
-        end
+      if (word == 1 && at >= flag_clear_edge
+          && value == {30'd0, arrived_sum[2][at] != arrived_sum[2][flag_clear_edge], init_at[at - 1]}) begin
+        return 1'b1;
       end
-      if (kept.size() > 0) begin
-        flag_clear_edges = kept;
-      end
-      return kept.size() > 0;
-    end
-    foreach (clear_edges[counter][index]) begin
-      bit agrees;
-      agrees = 1'b0;
-      for (longint at = first; at <= last; at++) begin
-        if (at >= clear_edges[counter][index] && counter_value(counter, clear_edges[counter][index], at) == value) begin
-          agrees = 1'b1;
-        end
-      end
-      if (agrees) begin
-        kept.push_back(clear_edges[counter][index]);
+      if (counter >= 0 && at >= clear_edge[counter] && counter_value(counter, at) == value) begin
+        return 1'b1;
       end
     end
-    if (kept.size() > 0) begin
-      clear_edges[counter] = kept;
-    end
-    return kept.size() > 0;
+    return 1'b0;
   endfunction
 
   // apb master
@@ -292,8 +271,14 @@ module apb_regs_tb;
   int unsigned errors;
   int unsigned cut_transfers;
   int unsigned completed_in_reset;
-  longint      window_first;
-  longint      window_last;
+  int unsigned idle_edges = 0;
+  int unsigned idle_before;
+  longint      transfer_edges [$];
+
+  // idle pclk edges ahead of a setup edge
+  always @(posedge pclk) begin
+    idle_edges <= apb_sel ? 0 : idle_edges + 1;
+  end
 
   // after a cut transfer both outputs stay low from the second pclk edge in reset, the first that
   // shows the reset's values, to the first edge after presetn rises
@@ -311,10 +296,24 @@ module apb_regs_tb;
     end while (!presetn);
   endtask
 
+  // the ports do not show the pclk edge that raises req, so its offset from the setup edge comes from
+  // channel accesses, and it holds only for a transfer that finds the bridge at rest
+  function automatic longint access_start(input logic [11:0] address);
+    if (idle_before < 2 || req_offset < 0 || transfer_edges.size() <= req_offset) begin
+      $fatal(1, "apb_regs_tb: transfer to %03h cannot be timed, %0d idle pclk edges before it, req offset %0d",
+             address, idle_before, req_offset);
+    end
+    return transfer_edges[req_offset] + longint'(START_EDGES);
+  endfunction
+
+  // two idle pclk edges, so that ack has fallen before the next setup edge
+  task automatic settle();
+    repeat (2) @(posedge pclk);
+  endtask
+
   task automatic apb_transfer(input logic write, input logic [11:0] address, input logic [31:0] wdata,
                               output logic [31:0] rdata, output logic slverr, output int unsigned waits,
                               output logic completed);
-    longint edge_before;
     completed = 1'b0;
     waits = 0;
     rdata = '0;
@@ -326,8 +325,8 @@ module apb_regs_tb;
     apb_addr = address;
     apb_wdata = wdata;
     @(posedge pclk);
-    window_first = core_edge;
-    edge_before = core_edge;
+    idle_before = idle_edges;
+    transfer_edges = '{core_edge};
     #0.1;
     if (!presetn) begin
       apb_sel = 1'b0;
@@ -339,11 +338,11 @@ module apb_regs_tb;
     // apb_ready seen at the first edge in reset was loaded before the reset and still completes
     forever begin
       @(posedge pclk);
+      transfer_edges.push_back(core_edge);
       if (apb_ready) begin
         rdata = apb_rdata;
         slverr = apb_slverr;
         completed = 1'b1;
-        window_last = edge_before;
         if (!presetn) begin
           completed_in_reset++;
         end
@@ -356,7 +355,6 @@ module apb_regs_tb;
         idle_through_reset(address);
         return;
       end
-      edge_before = core_edge;
       waits++;
       if (waits > 200) begin
         $fatal(1, "apb_regs_tb: transfer to %03h hangs", address);
@@ -366,8 +364,9 @@ module apb_regs_tb;
     apb_sel = 1'b0;
     apb_enable = 1'b0;
     transfers++;
-    if (write && !slverr && address[11:8] == 4'h0) begin
-      model_clear(address[4:2], window_first + 1, window_last);
+    if (write && !slverr && address[11:8] == 4'h0 && counter_of(32'(address[4:2])) >= 0) begin
+      model_clear(address[4:2], access_start(address));
+      timed_clears++;
     end
   endtask
 
@@ -406,20 +405,67 @@ module apb_regs_tb;
     errors++;
   endtask
 
-  // a global read against every value the model allows within its transfer
+  // a read loads at the earliest in its start cycle and at the latest with its ack, which must rise
+  // before the third pclk edge ahead of the completing one to pass the synchronizer and apb_ready
   task automatic check_global(input int unsigned word);
     logic [31:0] rdata;
     logic slverr;
     int unsigned waits;
     logic completed;
+    longint first;
+    longint last;
+    settle();
     apb_transfer(1'b0, 12'(word * 4), '0, rdata, slverr, waits, completed);
-    if (!completed || slverr) begin
+    if (!completed || slverr || transfer_edges.size() < 4) begin
       $fatal(1, "apb_regs_tb: global register %0d read failed, slverr %0d", word, slverr);
     end
-    if (!model_allows(word, rdata, window_first, window_last - 1)) begin
+    first = access_start(12'(word * 4)) - 1;
+    last = transfer_edges[transfer_edges.size() - 4] - 1;
+    if (!model_allows(word, rdata, first, last)) begin
       $fatal(1, "apb_regs_tb: global register %0d read %08h, a value the model gives after no clk_core edge from %0d to %0d",
-             word, rdata, window_first, window_last - 1);
+             word, rdata, first, last);
     end
+    timed_reads++;
+    narrowest = int'(last - first + 1) < narrowest ? int'(last - first + 1) : narrowest;
+    widest = int'(last - first + 1) > widest ? int'(last - first + 1) : widest;
+  endtask
+
+  task automatic clear_register(input int unsigned word, input logic [31:0] value);
+    settle();
+    expect_write(12'(word * 4), value);
+  endtask
+
+  // cfg_sel comes in cycle 2 of a channel access
+  task automatic timed_channel_read(input int unsigned channel, input int unsigned register);
+    logic [31:0] rdata;
+    logic slverr;
+    int unsigned waits;
+    logic completed;
+    logic [31:0] value;
+    longint start;
+    int offset;
+    value = channel_register[channel][register];
+    settle();
+    apb_transfer(1'b0, 12'h100 + 12'(channel * 32 + register * 4), '0, rdata, slverr, waits, completed);
+    if (!completed || slverr || rdata != value) begin
+      $fatal(1, "apb_regs_tb: channel %0d register %0d read gave %08h slverr %0d, %08h expected", channel, register, rdata, slverr, value);
+    end
+    if (cfg_edge <= transfer_edges[0]) begin
+      $fatal(1, "apb_regs_tb: channel %0d read without cfg_sel", channel);
+    end
+    start = cfg_edge - 2;
+    offset = -1;
+    foreach (transfer_edges[index]) begin
+      if (transfer_edges[index] + longint'(START_EDGES) == start) begin
+        offset = index;
+      end
+    end
+    if (offset < 0 || (req_offset >= 0 && offset != req_offset)) begin
+      $fatal(1, "apb_regs_tb: channel access started at clk_core edge %0d, %0d edges after its setup edge, req offset %0d before",
+             start, start - transfer_edges[0], req_offset);
+    end
+    req_offset = offset;
+    timed_starts++;
   endtask
 
   task automatic wait_ready();
@@ -648,10 +694,18 @@ module apb_regs_tb;
     end
     $display("apb_regs_tb: channel registers checked");
 
+    // start of an access at rest
+    for (int channel = 0; channel < NUM_CHANNELS; channel++) begin
+      for (int register = 0; register < 3; register++) begin
+        timed_channel_read(channel, register);
+      end
+    end
+    $display("apb_regs_tb: channel accesses at rest start %0d pclk edges after the setup edge", req_offset);
+
     // counters under continuous increments, with clearing writes
     fork
       begin
-        repeat (3000) begin
+        repeat (5000) begin
           @(negedge clk);
           stat_corrected = 2'($urandom);
           stat_uncorrectable = 2'($urandom);
@@ -666,11 +720,14 @@ module apb_regs_tb;
         trunc_valid = 1'b0;
       end
       begin
-        repeat (40) begin
+        repeat (80) begin
           int unsigned word;
-          word = $urandom_range(1, 6);
-          if ($urandom_range(2) == 0) begin
-            expect_write(12'(word * 4), $urandom);
+          word = $urandom_range(1, 7);
+          if (word == 7) begin
+            timed_channel_read($urandom_range(NUM_CHANNELS - 1), $urandom_range(2));
+          end else if ($urandom_range(1) == 0) begin
+            clear_register(word, $urandom);
+            check_global(word);
           end else begin
             check_global(word);
           end
@@ -681,7 +738,8 @@ module apb_regs_tb;
     for (int word = 1; word < 7; word++) begin
       check_global(word);
     end
-    $display("apb_regs_tb: counters, clearing writes and TRUNC_QUEUE checked against the model");
+    $display("apb_regs_tb: counters, clearing writes and TRUNC_QUEUE checked against the model, %0d reads over %0d to %0d edges, %0d clears, %0d channel starts",
+             timed_reads, narrowest, widest, timed_clears, timed_starts);
 
     // saturation of every counter
     @(negedge clk);
@@ -724,7 +782,7 @@ module apb_regs_tb;
     end
     for (int word = 2; word < 7; word++) begin
       if (word != 5) begin
-        expect_write(12'(word * 4), 32'h0);
+        clear_register(word, 32'h0);
         expect_read(12'(word * 4), 32'h0);
       end
     end
@@ -772,7 +830,7 @@ module apb_regs_tb;
     // presetn alone keeps the counters, the other global registers and the channel registers
     for (int word = 2; word < 7; word++) begin
       if (word != 5) begin
-        expect_write(12'(word * 4), 32'h0);
+        clear_register(word, 32'h0);
       end
     end
 
