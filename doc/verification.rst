@@ -716,8 +716,9 @@ to the interface document, so no case can catch them:
   A stage of lane 0's pointer synchronizer held at its reset value
   (partition mutant 2) makes lane 0 look empty for a cycle in mid-burst
   with one beat held. The pop then waits for the next beat of the burst,
-  which always comes, and the response leaves a cycle later, which no
-  port check can see;
+  which always comes, and the response leaves a cycle later. The top
+  bench has no bound on that latency. The partition's unit bench has one
+  and fails on the mutant (run ``sync-held``);
 * the first stage of an ``rqk`` reset synchronizer left unreset
   (partition mutant 13), or its ``test_mode`` select stuck (top mutant
   102): the lane leaves reset one or two ``rqk`` edges apart. In
@@ -727,11 +728,15 @@ to the interface document, so no case can catch them:
   only under ``scan_clk``, where the 30 ns reset lasts three cycles and a
   burst in flight arrives after it. The unchanged design then builds a
   response from that burst with no READ outstanding, so such a case fails
-  with or without the mutant (see Not covered);
+  with or without the mutant (see Not covered). The partition's unit
+  bench drives stray beats up to the second ``rqk`` rise after a reset
+  and fails on mutant 13 (run ``lane0-stage1``);
 * a missing reset of the partition's write-buffer credit register (top
   mutant 7): the partition is held in reset for at least two
   ``clk_core`` cycles, also under ``scan_clk``, and the release pulse
-  that the register would carry over is cleared by the first of them;
+  that the register would carry over is cleared by the first of them.
+  At the partition's ports the pulse shows in the first cycle of the
+  reset, and the unit bench fails on it (run ``credit-reset-wbuf``);
 * a pool macro's read enable stuck high (top mutant 8): its output is
   used only in the cycle after an enabled read;
 * the early load of the bridge's read data register on a channel access
@@ -857,15 +862,16 @@ or exit status and with no assertion of the RTL fired.
        after one of a cached head, initialization within 1,100 cycles,
        4,096 slots accounted for
    * - ``channel_tb``
-     - eleven runs of the partition against a PHY and RLDRAM model with
+     - thirteen runs of the partition against a PHY and RLDRAM model with
        drifting ``rqk``: write beats against the bench's own SEC-DED, bank
        timing, refresh, addresses, responses in READ order with their
        flags, each shown L + 9 or L + 10 edges after its READ, the data of
        uncorrectable responses against the bench's decoding of the beats
-       received, credits, reset in mid-traffic, a slipped lane with
+       received, credits, reset in mid-traffic and in cycles with credits
+       due, an extra beat on lane 1 and then on lane 0 with
        ``stat_lane_error`` for each later burst, a beat lost on lane 0 and
-       then on lane 1 with that burst and each later one flagged, no
-       REFRESH after
+       then on lane 1 with that burst and each later one flagged, stray
+       beats up to the second ``rqk`` rise after a reset, no REFRESH after
        REF_INTERVAL is written to 0 with refreshes due, the ``T_WL``
        clamp
    * - ``ecc_tb``
@@ -1061,6 +1067,70 @@ of an earlier run in place) passed the lint and every bench of the top,
 with the ten cases of ``rob_tb``. ``apb_regs_tb`` passed at seeds 2 to 100
 as well.
 
+Run chan-07-unit (``make -k -f tests/unit/channel/channel.mk unit`` with
+the changes below, 4 threads, 46 s from an empty build folder) passed the
+partition's lint, ``ecc_tb``, ``gray_step`` and twelve of the thirteen runs
+of ``channel_tb``. Run ``lost`` failed with the same two errors as in run
+unit-05. Run chan-07-base, the same target before the changes, also took
+46 s and passed ten of the eleven runs, all but ``lost``. The runs that
+were there before keep their cycle and request counts. Run chan-07-seeds
+made ``slip``, ``credit_reset`` and ``lane_reset`` at seeds 1 to 8 in seven
+settings, and the slow setting without them at seeds 1 to 12 with the
+bench before and after the changes. Each new case below was seen to fail
+on a copy of the RTL with one fault, kept outside the repository. The
+bench before the change passed each of these faults in every run but
+``lost``, which failed with its own two errors.
+
+* ``slip`` now adds the extra beat on lane 1 and then, after a reset, on
+  lane 0, with the same checks for each. It fails on a lane error that
+  ignores the burst after lane 0 has held a burst start alone for four
+  cycles (run ``lane0-extra``, cycle 2062). A lane error that ignores a
+  mismatch in beat 1 in which only lane 0 shows a burst start already
+  fails ``lost_middle`` with the bench before the change (run
+  ``lane0-beat1``), because lane 0 losing beat 1 gives the same flags as
+  an extra beat on lane 0.
+* The new run ``credit_reset`` records 300 cycles of traffic after a reset
+  and the register writes. It then makes the same reset and writes three
+  times, replays the traffic, and lowers ``rst_n`` so that its first edge
+  starts a recorded cycle with both credits, one with ``credit_wbuf``
+  alone and one with ``credit_win`` alone, each at least 40 cycles into
+  the traffic (cycles 42, 51 and 40 at seed 12). The reset check of every
+  cycle then covers those cycles. It fails on top mutant 7,
+  ``credit_wbuf`` following its input through the reset, at cycles 1018
+  and 1180 (run ``credit-reset-wbuf``), and on the same fault of
+  ``credit_win`` at cycles 1018 and 1331 (run ``credit-reset-win``). The
+  old bench's reset in mid-traffic in ``reset`` passed both.
+* The replayed commands, addresses and credits must equal the recorded
+  ones up to the reset. This fails on a refresh interval counter that
+  keeps its count through a reset (run ``replay-refresh``).
+* The new run ``lane_reset`` makes eight resets with nothing outstanding.
+  Both lanes drive stray beats from four cycles before ``rst_n`` rises up
+  to the second ``rqk`` rise after it. No response or lane error may
+  follow, and the traffic after each reset must return correct data.
+  ``rst_n`` rises at least 100 ps away from every ``rqk`` rise, so the
+  simulator's order of events in one time step cannot decide which rise
+  is the first. The case fails on partition mutant 13 in lane 0 alone
+  (run ``lane0-stage1``, cycle 565) and in both lanes (run
+  ``stage1-both``, cycle 566). A copy of the bench that also drives the
+  third rise fails on the unchanged RTL, as the specification requires.
+* The counts that show these cases ran (stray beats at both rises of both
+  lanes, a recorded cycle of each kind, a rise of ``rst_n`` clear of the
+  ``rqk`` rises, a response after each reset) each fail on a copy of the
+  bench that breaks them.
+* The PHY model no longer requires the data of a READ to have been written
+  when that data is fetched during a reset, because the reset can cut the
+  beats of the WRITE. A replay in ``replay-refresh`` had failed on that
+  case before.
+
+Partition mutant 2 holds stage 2 of the synchronizer of bit 3 of lane 0's
+write pointer at 0. The response latency bound fails on it in every run but
+``stream``, with the bench before these changes as well (run
+``sync-held``). In ``default`` the first late response is shown 23 edges
+after its READ at a read latency of 12 (cycle 103), and the responses span
+22 to 23 edges against 21 to 22 on the unchanged RTL. Where lane 1 is a
+cycle later (``stream``, ``errors``, ``slow`` and ``lost_middle``), lane 1
+sets the pop and hides the delay in most or all bursts.
+
 These weaknesses of the unit benches remain:
 
 * ``rsp_merge_tb`` checks the tie rule of the load selection, but its
@@ -1079,11 +1149,22 @@ These weaknesses of the unit benches remain:
 * ``tm_egress_tb`` prints the rate of its 60/70 phase without a bar,
   because the credit loop rather than the two percentages sets it (1,589
   to 1,684 cells over seeds 1 to 20).
-* ``channel_tb`` adds an extra beat only on lane 1, and decodes
-  uncorrectable responses with its own copy of the code, written from the
-  same reading of the interface as its encoder. After a lost beat each
-  response waits for a beat of the next burst, which the specification
-  does not time, so only its earliest edge, L + 9, is checked.
+* ``channel_tb`` decodes uncorrectable responses with its own copy of the
+  code, written from the same reading of the interface as its encoder.
+  After a lost beat each response waits for a beat of the next burst,
+  which the specification does not time, so only its earliest edge,
+  L + 9, is checked. The credit resets reach only the first cycle of each
+  kind in one recording, and ``lane_reset`` never raises ``rst_n`` in the
+  time step of an ``rqk`` rise, which the specification leaves open.
+* The last phase of ``channel_tb`` fails at seed 9 with ``T_RC`` 31,
+  ``T_TA`` 15, ``T_WL`` 20 and a read latency of 16, before these changes
+  and after them, and at seed 3 with ``credit_reset`` added (run
+  chan-07-seeds). A REFRESH reaches ``ca_cmd`` two cycles after
+  REF_INTERVAL reads 0, because the window registers the pending refresh
+  a cycle before it chooses one, and the bench allows one cycle. The
+  partition's specification says that no refresh is issued while
+  REF_INTERVAL is 0 and does not time the change, so the case is open
+  between the bench and the RTL. The listed runs do not meet it.
 * ``queue_engine_tb`` checks ``wr_next`` and ``resolve_pointer`` only
   through the output data and reads some state inside the unit. The
   truncation check takes the misses from the link cache's miss signal, as

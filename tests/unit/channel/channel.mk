@@ -17,7 +17,9 @@ CHANNEL_RUNS := \
   lost_middle:+seed=11+lane_loss+lost_beat=1+lane_offset=1 \
   stream:+seed=7+stream+lane_offset=1+requests=600+ready=34 \
   order:+seed=8+ref_interval=0+t_rc=20 \
-  clamp:+seed=9+t_wl=27+t_rc=31+t_ta=9+requests=600
+  clamp:+seed=9+t_wl=27+t_rc=31+t_ta=9+requests=600 \
+  credit_reset:+seed=12+credit_reset+latency=16+requests=300 \
+  lane_reset:+seed=13+lane_reset+requests=300
 
 .PHONY: unit lint ecc channel gray_step
 

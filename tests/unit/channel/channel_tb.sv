@@ -27,6 +27,8 @@ module channel_tb;
   int lost_beat = 3;
   bit stream = 1'b0;
   int stream_bank;
+  bit credit_reset = 1'b0;
+  bit lane_reset = 1'b0;
 
   logic         clk_core = 1'b0;
   logic         rqk0 = 1'b0;
@@ -227,6 +229,21 @@ module channel_tb;
   int           lose_beat;
   bit           in_reset;
 
+  // traffic recorded once can be sent again after the same reset and register writes
+  typedef struct {
+    logic         wr_valid;
+    logic [8:0]   wr_slot;
+    logic [11:0]  wr_next;
+    logic [8:0]   wr_queue;
+    logic [255:0] wr_data;
+    logic         rd_valid;
+    logic [8:0]   rd_slot;
+    logic [4:0]   rd_tag;
+  } port_requests_t;
+
+  bit             recording;
+  port_requests_t recorded [$];
+
   // PHY model: memory, write capture and read return
   logic [287:0] memory [bit [23:0]];
   int           writes_issued [bit [23:0]];
@@ -328,7 +345,9 @@ module channel_tb;
 
     // read data leaves the memory one cycle before its first beat
     while (read_queue.size() > 0 && read_queue[0].fetch <= cycle) begin
-      check_that(count_of(writes_done, read_queue[0].key) == read_queue[0].writes, $sformatf("READ data of %h due before its write", read_queue[0].key));
+      // a reset can cut the beats of the WRITE that a READ issued before it was to find
+      check_that(reset_sampled || count_of(writes_done, read_queue[0].key) == read_queue[0].writes,
+                 $sformatf("READ data of %h due before its write", read_queue[0].key));
       burst = (memory.exists(read_queue[0].key) ? memory[read_queue[0].key] : '0) ^ read_queue[0].flips;
       for (int beat_number = 0; beat_number < 4; beat_number++) begin
         for (int lane = 0; lane < 2; lane++) begin
@@ -355,7 +374,8 @@ module channel_tb;
     if (reset_sampled) begin
       check_that(ca_cmd == CMD_NOP, "command during reset");
       check_that(!wr0_en && !wr1_en, "write enable during reset");
-      check_that(!rsp_valid && !credit_win && !credit_wbuf && !stat_lane_error, "response or credit during reset");
+      check_that(!rsp_valid && !stat_lane_error, "response or lane error during reset");
+      check_that(!credit_win && !credit_wbuf, $sformatf("credit during reset, window %0b, buffer %0b", credit_win, credit_wbuf));
     end else begin
       check_that(scan_out == 4'd0, "scan_out not tied low");
       if (ca_cmd == CMD_NOP) begin
@@ -461,27 +481,68 @@ module channel_tb;
   end
 
   // read lanes, data changes 300 ps after the rqk rise; the beats of a burst are consecutive
-  bit in_burst [2];
+  bit     in_burst [2];
+  bit     stray_beats;
+  bit     stray_driven [2];
+  int     released_rises [2];
+  int     stray_released [2][2];
+  int     stray_in_reset;
+  int     stray_after_reset;
+  longint last_rise [2];
 
   task automatic drive_lane(input int lane, output logic valid, inout logic [35:0] data);
+    stray_driven[lane] = 1'b0;
     if (lane_queue[lane].size() > 0 && (in_burst[lane] || lane_queue[lane][0].time_ps <= $time)) begin
       valid = 1'b1;
       data = lane_queue[lane][0].data;
       arrived[lane].push_back(data);
       in_burst[lane] = !lane_queue[lane][0].last;
       void'(lane_queue[lane].pop_front());
+    end else if (stray_beats && !in_burst[lane] && (!rst_n || released_rises[lane] <= 1)) begin
+      valid = 1'b1;
+      data = 36'(~data);
+      stray_driven[lane] = 1'b1;
     end else begin
       valid = 1'b0;
       data = 36'(~data);
     end
   endtask
 
+  // rises with rst_n high since it last fell, and the stray beats they take
+  task automatic note_rise(input int lane, input logic valid);
+    last_rise[lane] = $time;
+    released_rises[lane] = rst_n ? released_rises[lane] + 1 : 0;
+    if (valid && stray_driven[lane] && !rst_n) begin
+      stray_in_reset++;
+    end
+    if (valid && stray_driven[lane] && rst_n) begin
+      check_that(released_rises[lane] <= 2, $sformatf("lane %0d stray beat at rise %0d after the reset", lane, released_rises[lane]));
+      if (released_rises[lane] <= 2) begin
+        stray_released[lane][released_rises[lane] - 1]++;
+        stray_after_reset++;
+      end
+    end
+  endtask
+
+  function automatic bit clear_of_rqk(input longint time_ps);
+    longint phase;
+    for (int lane = 0; lane < 2; lane++) begin
+      phase = (time_ps - last_rise[lane]) % CORE_PERIOD;
+      if (phase < 100 || phase > CORE_PERIOD - 100) begin
+        return 1'b0;
+      end
+    end
+    return 1'b1;
+  endfunction
+
   always @(posedge rqk0) begin
+    note_rise(0, rd0_valid);
     #300;
     drive_lane(0, rd0_valid, rd0_data);
   end
 
   always @(posedge rqk1) begin
+    note_rise(1, rd1_valid);
     #300;
     drive_lane(1, rd1_valid, rd1_data);
   end
@@ -650,8 +711,7 @@ module channel_tb;
   endtask
 
   task automatic drive_requests(input bit allow_unknown);
-    request_t write_request;
-    request_t read_request;
+    logic [276:0] content;
     int       slot;
     bit       send_write;
     bit       send_read;
@@ -666,24 +726,14 @@ module channel_tb;
       end else begin
         slot = $urandom_range(511);
       end
-      write_request.is_write = 1'b1;
-      write_request.slot = 5'(slot);
-      write_request.tag = '0;
-      write_request.content = {9'($urandom()), 12'($urandom()), {8{32'($urandom())}}};
-      write_request.known = 1'b1;
-      write_request.order = sent_requests;
-      write_request.sent = cycle;
-      bank_queue[slot >> 5].push_back(write_request);
-      slot_content[slot] = write_request.content;
+      content = {9'($urandom()), 12'($urandom()), {8{32'($urandom())}}};
+      slot_content[slot] = content;
       slot_known[slot] = 1'b1;
       req_wr_valid = 1'b1;
       req_wr_slot = 9'(slot);
-      req_wr_queue = write_request.content[276:268];
-      req_wr_next = write_request.content[267:256];
-      req_wr_data = write_request.content[255:0];
-      window_credits--;
-      buffer_credits--;
-      sent_requests++;
+      req_wr_queue = content[276:268];
+      req_wr_next = content[267:256];
+      req_wr_data = content[255:0];
     end else begin
       req_wr_slot = 9'($urandom());
       req_wr_data = {8{32'($urandom())}};
@@ -705,24 +755,61 @@ module channel_tb;
       end
     end
     if (send_read) begin
-      read_request.is_write = 1'b0;
-      read_request.slot = 5'(slot);
-      read_request.tag = 5'($urandom());
-      read_request.content = slot_content[slot];
-      read_request.known = slot_known[slot];
-      read_request.order = sent_requests;
-      read_request.sent = cycle;
-      bank_queue[slot >> 5].push_back(read_request);
       req_rd_valid = 1'b1;
       req_rd_slot = 9'(slot);
-      req_rd_tag = read_request.tag;
-      window_credits--;
-      outstanding_reads++;
-      sent_requests++;
+      req_rd_tag = 5'($urandom());
     end else begin
       req_rd_slot = 9'($urandom());
     end
+    book_requests();
+    if (recording) begin
+      recorded.push_back('{req_wr_valid, req_wr_slot, req_wr_next, req_wr_queue, req_wr_data, req_rd_valid, req_rd_slot, req_rd_tag});
+    end
   endtask
+
+  // the model takes the requests as the ports show them, the write first
+  task automatic book_requests();
+    request_t request;
+    if (req_wr_valid) begin
+      request.is_write = 1'b1;
+      request.slot = req_wr_slot[4:0];
+      request.tag = '0;
+      request.content = {req_wr_queue, req_wr_next, req_wr_data};
+      request.known = 1'b1;
+      request.order = sent_requests;
+      request.sent = cycle;
+      bank_queue[req_wr_slot[8:5]].push_back(request);
+      slot_content[req_wr_slot] = request.content;
+      slot_known[req_wr_slot] = 1'b1;
+      window_credits--;
+      buffer_credits--;
+      sent_requests++;
+    end
+    if (req_rd_valid) begin
+      request.is_write = 1'b0;
+      request.slot = req_rd_slot[4:0];
+      request.tag = req_rd_tag;
+      request.content = slot_content[req_rd_slot];
+      request.known = slot_known[req_rd_slot];
+      request.order = sent_requests;
+      request.sent = cycle;
+      bank_queue[req_rd_slot[8:5]].push_back(request);
+      window_credits--;
+      outstanding_reads++;
+      sent_requests++;
+    end
+  endtask
+
+  task automatic replay_requests(input port_requests_t requests);
+    {req_wr_valid, req_wr_slot, req_wr_next, req_wr_queue, req_wr_data} =
+      {requests.wr_valid, requests.wr_slot, requests.wr_next, requests.wr_queue, requests.wr_data};
+    {req_rd_valid, req_rd_slot, req_rd_tag} = {requests.rd_valid, requests.rd_slot, requests.rd_tag};
+    book_requests();
+  endtask
+
+  function automatic logic [27:0] command_outputs();
+    return {ca_cmd, ca_bank, ca_addr, credit_win, credit_wbuf};
+  endfunction
 
   task automatic idle_requests();
     @(negedge clk_core);
@@ -741,6 +828,10 @@ module channel_tb;
 
   task automatic apply_reset(input int length);
     @(negedge clk_core);
+    hold_reset(length);
+  endtask
+
+  task automatic hold_reset(input int length);
     rst_n = 1'b0;
     req_wr_valid = 1'b0;
     req_rd_valid = 1'b0;
@@ -750,6 +841,41 @@ module channel_tb;
     forget_state();
     current_base = 0;
     current_ref_interval = 256;
+  endtask
+
+  // stray beats on both lanes from four cycles before the end of a reset up to the second rqk
+  // rise after it, with nothing outstanding
+  task automatic reset_with_stray_beats(input int round);
+    int delay;
+    @(negedge clk_core);
+    rst_n = 1'b0;
+    req_wr_valid = 1'b0;
+    req_rd_valid = 1'b0;
+    repeat (23) @(negedge clk_core);
+    stray_beats = 1'b1;
+    stray_released = '{'{0, 0}, '{0, 0}};
+    repeat (4) @(negedge clk_core);
+    check_that(lane_queue[0].size() == 0 && lane_queue[1].size() == 0 && !in_burst[0] && !in_burst[1], "read beats still due at a reset with stray beats");
+
+    // rst_n rises clear of every rqk rise, since the order of two events in one time step would
+    // decide which rise counts as the first after it
+    delay = (round * 70) % 500;
+    for (int attempt = 0; attempt < 20 && !clear_of_rqk($time + delay); attempt++) begin
+      delay = (delay + 25) % 500;
+    end
+    check_that(clear_of_rqk($time + delay), "no rise of rst_n clear of the rqk rises");
+    #(delay);
+    rst_n = 1'b1;
+    forget_state();
+    current_base = 0;
+    current_ref_interval = 256;
+    wait (released_rises[0] >= 3 && released_rises[1] >= 3);
+    stray_beats = 1'b0;
+    for (int lane = 0; lane < 2; lane++) begin
+      check_that(stray_released[lane][0] == 1 && stray_released[lane][1] == 1,
+                 $sformatf("lane %0d stray beats at the first and second rqk rise after the reset: %0d and %0d",
+                           lane, stray_released[lane][0], stray_released[lane][1]));
+    end
   endtask
 
   // watchdog
@@ -779,6 +905,8 @@ module channel_tb;
     stream = $test$plusargs("stream");
     lane_slip = $test$plusargs("lane_slip");
     lane_loss = $test$plusargs("lane_loss");
+    credit_reset = $test$plusargs("credit_reset");
+    lane_reset = $test$plusargs("lane_reset");
     void'($value$plusargs("lost_beat=%d", lost_beat));
     void'($urandom(seed));
     forget_state();
@@ -845,22 +973,29 @@ module channel_tb;
       drain(2000);
     end
 
-    // one extra beat on lane 1 puts the lanes out of step
+    // one extra beat on lane 1, and after a reset on lane 0, puts the lanes out of step
     if (lane_slip) begin
-      extra.time_ps = $time;
-      extra.data = '1;
-      extra.last = 1'b1;
-      lane_queue[1].push_back(extra);
-      repeat (4) idle_requests();
-      slipped_state = 1'b1;
-      for (int index = 0; index < 200; index++) begin
-        send_requests(1'b0);
+      for (int lane = 1; lane >= 0; lane--) begin
+        int slipped_before;
+        int errors_before;
+        slipped_before = slipped_responses;
+        errors_before = lane_errors_seen;
+        extra.time_ps = $time;
+        extra.data = '1;
+        extra.last = 1'b1;
+        lane_queue[lane].push_back(extra);
+        repeat (4) idle_requests();
+        slipped_state = 1'b1;
+        for (int index = 0; index < 200; index++) begin
+          send_requests(1'b0);
+        end
+        drain(2000);
+        check_that(slipped_responses > slipped_before && lane_errors_seen - errors_before == slipped_responses - slipped_before,
+                   $sformatf("%0d stat_lane_error pulses for %0d bursts after an extra beat on lane %0d",
+                             lane_errors_seen - errors_before, slipped_responses - slipped_before, lane));
+        apply_reset(27);
+        program_registers();
       end
-      drain(2000);
-      check_that(slipped_responses > 0 && lane_errors_seen == slipped_responses,
-                 $sformatf("%0d stat_lane_error pulses for %0d bursts after a lane slip", lane_errors_seen, slipped_responses));
-      apply_reset(27);
-      program_registers();
       for (int index = 0; index < 200; index++) begin
         send_requests(1'b0);
       end
@@ -895,6 +1030,77 @@ module channel_tb;
         send_requests(1'b0);
       end
       drain(2000);
+    end
+
+    // resets whose first edge starts a cycle with a credit due, found by recording traffic and
+    // replaying it after the same reset and register writes
+    if (credit_reset) begin
+      logic [27:0] observed [$];
+      int          target [3];
+      int          kind;
+      apply_reset(27);
+      program_registers();
+      recorded.delete();
+      recording = 1'b1;
+      for (int index = 0; index < 300; index++) begin
+        send_requests(1'b0);
+        observed.push_back(command_outputs());
+      end
+      recording = 1'b0;
+      drain(2000);
+
+      // both credits, the buffer credit alone, the window credit alone
+      target = '{-1, -1, -1};
+      for (int index = 40; index < observed.size(); index++) begin
+        case (observed[index][1:0])
+          2'b11: kind = 0;
+          2'b01: kind = 1;
+          2'b10: kind = 2;
+          default: kind = -1;
+        endcase
+        if (kind >= 0 && target[kind] < 0) begin
+          target[kind] = index;
+        end
+      end
+      $display("channel_tb: resets at cycles %0d, %0d and %0d of the recorded traffic (both credits, buffer credit, window credit)",
+               target[0], target[1], target[2]);
+      for (kind = 0; kind < 3; kind++) begin
+        check_that(target[kind] >= 40, $sformatf("no recorded cycle for credit reset %0d", kind));
+        if (target[kind] >= 40) begin
+          apply_reset(27);
+          program_registers();
+          for (int index = 0; index < target[kind]; index++) begin
+            @(negedge clk_core);
+            check_that(command_outputs() == observed[index], $sformatf("replayed traffic differs from the recording in its cycle %0d", index));
+            if (index < target[kind] - 1) begin
+              replay_requests(recorded[index]);
+            end
+          end
+          hold_reset(27);
+          program_registers();
+        end
+      end
+      for (int index = 0; index < 200; index++) begin
+        send_requests(1'b0);
+      end
+      drain(2000);
+    end
+
+    // stray beats around the end of a reset, then ordinary traffic
+    if (lane_reset) begin
+      for (int round = 0; round < 8; round++) begin
+        int responses_before;
+        drain(2000);
+        reset_with_stray_beats(round);
+        program_registers();
+        responses_before = received_responses;
+        for (int index = 0; index < 40; index++) begin
+          send_requests(1'b0);
+        end
+        drain(2000);
+        check_that(received_responses > responses_before, $sformatf("no response after the stray beats of round %0d", round));
+      end
+      $display("channel_tb: %0d stray beats in reset and %0d at the first two rqk rises after it", stray_in_reset, stray_after_reset);
     end
 
     // REF_INTERVAL 0 while refreshes are due
