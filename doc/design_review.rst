@@ -438,8 +438,8 @@ section. Where that section already answers a case, the table says so.
 Unit bench findings
 -------------------
 
-This case was found by the partition's unit bench, not by a review. It is
-open.
+These cases were found by the partition's unit bench, not by a review.
+L1 is open.
 
 .. list-table::
    :header-rows: 1
@@ -468,6 +468,21 @@ open.
        lane-01). The rule needs a decision: flagged from the lane's next
        idle cycle on, or a burst marker on the lane interface.
      - ``channel_tb`` run ``lost`` (fails, unit-04 and unit-05)
+   * - L2
+     - low
+     - The interface document said that read lane beats are discarded
+       while initialization runs. The partitions leave reset with
+       ``rst_n``, long before initialization ends, and each lane takes
+       beats from the third ``rqk`` rise after ``rst_n`` rises. A stray
+       beat during initialization would build a response with no READ
+       outstanding.
+     - The interface document (Resets) now says which beats are discarded,
+       and that none arrive during initialization, because no READ is
+       outstanding then and the PHY returns beats only for READs (Read
+       lanes). The design is unchanged.
+     - ``channel_tb`` run ``lane_reset``: stray beats up to the second
+       ``rqk`` rise after a reset are dropped (unit-06). No bench drives
+       beats during initialization, which the lane interface excludes.
 
 Results
 -------

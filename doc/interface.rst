@@ -387,7 +387,11 @@ While ``rst_n`` is low or initialization is running:
 
 * ``tm_enq_ready``, ``tm_deq_ready`` and ``tm_cell_valid`` are low;
 * every ``ca_cmd`` is NOP except REFRESH during initialization, and every
-  ``wrL_en`` is low; read lane beats are discarded;
+  ``wrL_en`` is low;
+* no READ is outstanding, so the PHY returns no beats. Beats that arrive
+  while ``rst_n`` is low, up to the second ``rqk`` rise after it rises,
+  are discarded. From then on the lanes take beats again, so a beat during
+  initialization would be taken as read data;
 * every APB transfer completes in its first access cycle with
   ``apb_slverr`` high and has no effect.
 
