@@ -483,6 +483,21 @@ L1 is open.
      - ``channel_tb`` run ``lane_reset``: stray beats up to the second
        ``rqk`` rise after a reset are dropped (unit-06). No bench drives
        beats during initialization, which the lane interface excludes.
+   * - L3
+     - low
+     - ``REF_INTERVAL`` is written to 0 while a refresh is pending. The
+       partition's specification said that no refresh is issued while it
+       is 0, but the window registers a refresh's readiness a cycle ahead,
+       so a REFRESH can still be on ``ca_cmd`` in the third cycle in which
+       the register holds 0. The unit bench allowed one cycle and failed
+       at seed 9 with ``T_RC`` 31, ``T_TA`` 15, ``T_WL`` 20 and a read
+       latency of 16 (run chan-07-seeds).
+     - The specification (Refresh) now gives that cycle. The interface
+       document leaves the order of a register write and a command that
+       uses the old value free, so nothing changes at the block's ports,
+       and the design is unchanged.
+     - ``channel_tb`` at that setting and seed, and a fault that issues
+       the refresh a cycle later.
 
 Results
 -------

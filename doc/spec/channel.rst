@@ -212,8 +212,13 @@ cycle after it became pending until it is issued. A due refresh is on
 interval counter runs on meanwhile, so two refreshes of one bank are at
 most ``16 * REF_INTERVAL + T_RC - 1`` cycles apart. The count grows past 1
 only when ``REF_INTERVAL`` is below about ``T_RC``, and it saturates at 31.
-Writing ``REF_INTERVAL`` to 0 clears the counter and the count, so no
-refresh is issued while it is 0. A refresh is never issued in two cycles in
+Writing ``REF_INTERVAL`` to 0 clears the counter and the count at the
+edge that ends the first cycle in which the register holds 0. The window
+registers a refresh's readiness a cycle before it issues it, so a refresh
+that was pending can still be on ``ca_cmd`` up to the third cycle in which
+the register holds 0, and none follows while it stays 0. At the block's
+ports this is the free order of a register write and a command that uses
+the old value. A refresh is never issued in two cycles in
 a row, because the second would still see the first as pending.
 
 Write path
