@@ -489,15 +489,19 @@ L1 is open.
        partition's specification said that no refresh is issued while it
        is 0, but the window registers a refresh's readiness a cycle ahead,
        so a REFRESH can still be on ``ca_cmd`` in the third cycle in which
-       the register holds 0. The unit bench allowed one cycle and failed
-       at seed 9 with ``T_RC`` 31, ``T_TA`` 15, ``T_WL`` 20 and a read
-       latency of 16 (run chan-07-seeds).
+       the register holds 0. The unit bench allowed fewer cycles and
+       failed at seed 4 with ``T_RC`` 31, ``T_TA`` 15, ``T_WL`` 20 and a
+       read latency of 16, and at seed 3 of ``credit_reset`` in that
+       setting (run chan-ref-seeds, on the bench before its repair).
      - The specification (Refresh) now gives that cycle. The interface
        document leaves the order of a register write and a command that
        uses the old value free, so nothing changes at the block's ports,
        and the design is unchanged.
-     - ``channel_tb`` at that setting and seed, and a fault that issues
-       the refresh a cycle later.
+     - ``channel_tb`` takes the register from its bus pins and writes 0
+       three times in its last phase, with refreshes timed into the first
+       three cycles at 0. Every run passes (chan-ref-unit, chan-ref-seeds),
+       and a due count cleared one edge late fails every run
+       (chan-ref-late).
 
 Results
 -------

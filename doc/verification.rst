@@ -871,9 +871,9 @@ or exit status and with no assertion of the RTL fired.
        due, an extra beat on lane 1 and then on lane 0 with
        ``stat_lane_error`` for each later burst, a beat lost on lane 0 and
        then on lane 1 with that burst and each later one flagged, stray
-       beats up to the second ``rqk`` rise after a reset, no REFRESH after
-       REF_INTERVAL is written to 0 with refreshes due, the ``T_WL``
-       clamp
+       beats up to the second ``rqk`` rise after a reset, REF_INTERVAL
+       written to 0 three times with refreshes due and a REFRESH allowed up
+       to the third cycle in which it holds 0, the ``T_WL`` clamp
    * - ``ecc_tb``
      - the encoder against a reference code; every single-bit error
        corrected, 300 double errors flagged
@@ -1131,6 +1131,67 @@ after its READ at a read latency of 12 (cycle 103), and the responses span
 cycle later (``stream``, ``errors``, ``slow`` and ``lost_middle``), lane 1
 sets the pop and hides the delay in most or all bursts.
 
+``channel_tb`` now takes REF_INTERVAL from the register bus pins. A write
+reaches the register one edge after the edge that samples ``cfg_sel``, so
+the register holds 0 from the second cycle after the access. A REFRESH may
+be on ``ca_cmd`` up to the third cycle in which it holds 0, as the Refresh
+section of the partition's specification allows, and a later one fails in
+any run while the register stays 0. The last phase writes REF_INTERVAL to
+1 and then to 0 three times, with refreshes due each time. The first write
+of 0 lands where the traffic leaves it. The other two are timed from a
+REFRESH on ``ca_cmd``, which comes every other cycle at REF_INTERVAL 1, to
+put refreshes in the first and third cycles at 0 and then in the second
+alone, and the bench fails when they land elsewhere. The traffic before
+the phase is unchanged.
+
+Run chan-ref-unit (``make -k -f tests/unit/channel/channel.mk unit`` with
+this change, 4 threads, 41 s from an empty build folder) passed the lint,
+``ecc_tb``, ``gray_step`` and twelve of the thirteen runs of
+``channel_tb``. Run ``lost`` failed with its two listed errors. Run
+chan-ref-base, the same target before the change, took 46 s with the same
+result. The slow setting below is ``T_RC`` 31, ``T_TA`` 15, ``T_WL`` 20
+and a read latency of 16. Seed 9 in it passed the bench before the change
+as well. Each fault was planted in a copy of one RTL file kept outside the
+repository.
+
+.. list-table:: Runs of the REF_INTERVAL 0 phase
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - run
+     - RTL or bench
+     - result
+   * - chan-ref-seeds
+     - unchanged RTL, the slow setting at seeds 1 to 12 with and without
+       the lane offset and 800 requests of run ``slow``, and
+       ``credit_reset`` with 300 requests in that setting at seeds 1 to 8
+       with and without the lane offset
+     - all 40 pass. Without the lane offset, the bench before the change
+       failed seed 4 (cycle 1997) and ``credit_reset`` seed 3 (cycle 2307),
+       each on a REFRESH in the third cycle at 0
+   * - chan-ref-late
+     - the due count of ``refresh`` cleared one edge late, through a
+       registered enable
+     - every run fails with a REFRESH in the fourth cycle at 0 after the
+       write timed for the second (cycle 2582 in ``default``, 2150 in
+       ``slow``), and ten runs also after the first write
+   * - chan-ref-keep
+     - the due count kept while REF_INTERVAL is 0
+     - every run fails from the fourth cycle at 0 on
+   * - chan-ref-one-cycle
+     - unchanged RTL, a copy of the bench that allows a REFRESH only in
+       the first two cycles at 0
+     - every run fails after the write timed for the first and third
+       cycles (cycle 2171 in ``default``, 1739 in ``slow``)
+   * - chan-ref-untimed
+     - unchanged RTL, a copy of the bench with the two timed writes
+       swapped
+     - every run fails both timing checks
+   * - chan-ref-old-late
+     - the bench before the change on the fault of chan-ref-late
+     - every run fails. In ``slip``, ``lost`` and ``order`` it fails on a
+       REFRESH in the third cycle at 0, which is allowed
+
 These weaknesses of the unit benches remain:
 
 * ``rsp_merge_tb`` checks the tie rule of the load selection, but its
@@ -1156,15 +1217,11 @@ These weaknesses of the unit benches remain:
   L + 9, is checked. The credit resets reach only the first cycle of each
   kind in one recording, and ``lane_reset`` never raises ``rst_n`` in the
   time step of an ``rqk`` rise, which the specification leaves open.
-* The last phase of ``channel_tb`` fails at seed 9 with ``T_RC`` 31,
-  ``T_TA`` 15, ``T_WL`` 20 and a read latency of 16, before these changes
-  and after them, and at seed 3 with ``credit_reset`` added (run
-  chan-07-seeds). A REFRESH reaches ``ca_cmd`` two cycles after
-  REF_INTERVAL reads 0, because the window registers the pending refresh
-  a cycle before it chooses one, and the bench allows one cycle. The
-  partition's specification says that no refresh is issued while
-  REF_INTERVAL is 0 and does not time the change, so the case is open
-  between the bench and the RTL. The listed runs do not meet it.
+* The ports do not show whether a REFRESH in the first three cycles at
+  REF_INTERVAL 0 was pending before the write, so an extra refresh there
+  passes. The two timed writes rely on refreshes every other cycle at
+  REF_INTERVAL 1, which the specification does not give, and fail their
+  timing checks if that changes.
 * ``queue_engine_tb`` checks ``wr_next`` and ``resolve_pointer`` only
   through the output data and reads some state inside the unit. The
   truncation check takes the misses from the link cache's miss signal, as

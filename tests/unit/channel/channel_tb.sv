@@ -287,7 +287,6 @@ module channel_tb;
   int             latency_high;
   bit             rsp_ready_first;
   int             current_base;
-  int             current_ref_interval = 256;
   int             reads_before_stream;
 
   function automatic int count_of(ref int counts [bit [23:0]], input logic [23:0] key);
@@ -329,6 +328,29 @@ module channel_tb;
     late_state = 1'b0;
     lose_lane = -1;
   endtask
+
+  // REF_INTERVAL from the register bus pins, written one edge after the pins take the access
+  bit          interval_write;
+  logic [15:0] interval_data;
+  logic [15:0] interval_held = 16'd256;
+  longint      interval_zero_start;
+  int          zero_refresh_cycles [$];
+
+  always @(posedge clk_core) begin
+    if (!rst_n) begin
+      interval_write <= 1'b0;
+      interval_held <= 16'd256;
+    end else begin
+      interval_write <= cfg_sel && cfg_write && cfg_addr == 2'd2;
+      interval_data <= cfg_wdata[15:0];
+      if (interval_write) begin
+        interval_held <= interval_data;
+        if (interval_data == 16'd0 && interval_held != 16'd0) begin
+          interval_zero_start <= cycle + 1;
+        end
+      end
+    end
+  end
 
   // commands, sampled in the middle of their cycle
   always @(negedge clk_core) begin
@@ -385,7 +407,13 @@ module channel_tb;
         last_command[ca_bank] = cycle;
       end
       if (ca_cmd == CMD_REFRESH) begin
-        check_that(current_ref_interval != 0, "REFRESH with REF_INTERVAL 0");
+        // the window registers a refresh's readiness a cycle ahead, so one that was pending may
+        // still show up to the third cycle in which REF_INTERVAL holds 0
+        if (interval_held == 16'd0) begin
+          zero_refresh_cycles.push_back(int'(cycle - interval_zero_start) + 1);
+          check_that(cycle - interval_zero_start < 3,
+                     $sformatf("REFRESH in cycle %0d in which REF_INTERVAL holds 0", cycle - interval_zero_start + 1));
+        end
         check_that(ca_addr == 20'd0, "REFRESH with an address");
         check_that(ca_bank == 4'(refresh_next_bank), $sformatf("REFRESH of bank %0d, expected %0d", ca_bank, refresh_next_bank));
         check_that(cycle - last_refresh[ca_bank] <= 16 * ref_interval + 64, $sformatf("bank %0d refreshed after %0d cycles", ca_bank, cycle - last_refresh[ca_bank]));
@@ -696,7 +724,6 @@ module channel_tb;
     current_base = base_address;
     check_that(value == 32'(base_address), $sformatf("BASE read back %h", value));
     cfg_access(1'b1, 2'd2, 32'(ref_interval) | 32'hFFFF0000, value);
-    current_ref_interval = int'(16'(ref_interval));
     check_that(value == 32'(ref_interval), $sformatf("REF_INTERVAL read back %h", value));
     cfg_access(1'b1, 2'd3, 32'hFFFFFFFF, value);
     check_that(value == 32'd0, "address 3 does not read zero");
@@ -840,7 +867,6 @@ module channel_tb;
     rst_n = 1'b1;
     forget_state();
     current_base = 0;
-    current_ref_interval = 256;
   endtask
 
   // stray beats on both lanes from four cycles before the end of a reset up to the second rqk
@@ -868,7 +894,6 @@ module channel_tb;
     rst_n = 1'b1;
     forget_state();
     current_base = 0;
-    current_ref_interval = 256;
     wait (released_rises[0] >= 3 && released_rises[1] >= 3);
     stray_beats = 1'b0;
     for (int lane = 0; lane < 2; lane++) begin
@@ -1103,24 +1128,51 @@ module channel_tb;
       $display("channel_tb: %0d stray beats in reset and %0d at the first two rqk rises after it", stray_in_reset, stray_after_reset);
     end
 
-    // REF_INTERVAL 0 while refreshes are due
-    current_ref_interval = 1;
-    for (int bank = 0; bank < 16; bank++) begin
-      last_refresh[bank] = cycle;
+    // REF_INTERVAL 1 and then 0, three times. The last two writes of 0 are timed from a REFRESH,
+    // which comes every other cycle at REF_INTERVAL 1, to put refreshes in the first and third
+    // cycles at 0 and then in the second, where a clear one cycle late would add one in the fourth.
+    for (int stop = 0; stop < 3; stop++) begin
+      int    wait_cycles;
+      string landed;
+      for (int bank = 0; bank < 16; bank++) begin
+        last_refresh[bank] = cycle;
+      end
+      refreshes_before_stop = refreshes_seen;
+      cfg_access(1'b1, 2'd2, 32'd1, value);
+      repeat (100) idle_requests();
+      check_that(refreshes_seen - refreshes_before_stop >= 20,
+                 $sformatf("%0d refreshes in 100 cycles at REF_INTERVAL 1", refreshes_seen - refreshes_before_stop));
+
+      if (stop > 0) begin
+        wait_cycles = 0;
+        while (ca_cmd != CMD_REFRESH && wait_cycles < 8) begin
+          idle_requests();
+          wait_cycles++;
+        end
+        check_that(ca_cmd == CMD_REFRESH, $sformatf("no REFRESH to time write %0d of REF_INTERVAL 0", stop));
+        if (stop == 1) begin
+          idle_requests();
+        end
+      end
+      zero_refresh_cycles.delete();
+      cfg_access(1'b1, 2'd2, 32'd0, value);
+      repeat (300) idle_requests();
+
+      landed = "";
+      foreach (zero_refresh_cycles[index]) begin
+        landed = {landed, $sformatf(" %0d", zero_refresh_cycles[index])};
+      end
+      $display("channel_tb: REF_INTERVAL 0 from cycle %0d, REFRESH in its cycles:%s", interval_zero_start,
+               (landed == "") ? " none" : landed);
+      if (stop == 1) begin
+        check_that(zero_refresh_cycles.size() >= 2 && zero_refresh_cycles[0] == 1 && zero_refresh_cycles[1] == 3,
+                   $sformatf("REFRESH timed for cycles 1 and 3 of REF_INTERVAL 0 came in cycles:%s", landed));
+      end
+      if (stop == 2) begin
+        check_that(zero_refresh_cycles.size() >= 1 && zero_refresh_cycles[0] == 2,
+                   $sformatf("REFRESH timed for cycle 2 of REF_INTERVAL 0 came in cycles:%s", landed));
+      end
     end
-    refreshes_before_stop = refreshes_seen;
-    cfg_access(1'b1, 2'd2, 32'd1, value);
-    repeat (100) idle_requests();
-    check_that(refreshes_seen - refreshes_before_stop >= 20,
-               $sformatf("%0d refreshes in 100 cycles at REF_INTERVAL 1", refreshes_seen - refreshes_before_stop));
-    cfg_access(1'b1, 2'd2, 32'd0, value);
-    // REF_INTERVAL reads 0 from the second cycle after cfg_sel, and a REFRESH chosen in
-    // that cycle still shows in the next one
-    idle_requests();
-    current_ref_interval = 0;
-    refreshes_before_stop = refreshes_seen;
-    repeat (300) idle_requests();
-    check_that(refreshes_seen == refreshes_before_stop, "REFRESH after REF_INTERVAL 0 was written");
 
     check_that(window_credits == WINDOW_DEPTH, $sformatf("%0d window credits back", window_credits));
     check_that(buffer_credits == WBUF_DEPTH, $sformatf("%0d buffer credits back", buffer_credits));
