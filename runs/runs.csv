@@ -87,3 +87,4 @@ checks-05,2026-12-25,celestite,checks,34.7,0.0,10.5,-,-,-,-,flat timing searches
 unit-top-02,2026-12-25,celestite,unit,-,-,-,-,-,-,-,make -k -f tests/unit/top/Makefile all with the counter model of apb_regs_tb timed to the start edge of each clear: lint and every top unit bench pass in 31 s; the new model fails counter paths one register longer and shorter at seeds 1 to 100 (runs counter-long and counter-short) which the old bench passed
 unit-06,2026-12-25,channel,unit,-,-,-,-,-,-,-,make -k -f tests/unit/channel/channel.mk unit with runs credit_reset and lane_reset and the extra beat on both lanes in slip: 12 of 13 runs pass in 31 s; lost fails with its two listed errors (finding L1); the new cases fail on top mutant 7 and partition mutant 13 planted in copies (runs credit-reset-wbuf and lane0-stage1)
 chan-ref-unit,2026-12-25,channel,unit,-,-,-,-,-,-,-,make -k -f tests/unit/channel/channel.mk unit with REF_INTERVAL taken from the register bus pins and a REFRESH allowed up to the third cycle in which it holds 0: 12 of 13 runs pass in 41 s from an empty build folder; lost fails with its two listed errors (finding L1); a due count cleared one edge late fails every run (run chan-ref-late)
+unit-07,2026-12-25,both,unit,-,-,-,-,-,-,-,make unit on af71057 with every bench run after a failure: all top and queue engine benches and 12 of 13 partition runs pass; lost fails with its two listed errors (finding L1)
