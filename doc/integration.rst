@@ -106,7 +106,7 @@ Clocks
      - 900 MHz from the chip PLL. The block's insertion delay is built to
        at most 595 ps to every flop and SRAM, which the PHY and traffic
        manager trees balance to. Measured flat on the routed block (runs
-       top-16, release-1.0.2 to release-1.0.4): 497.8 to 580.3 ps at SS (mean 541.5 ps, skew
+       top-16, release-1.0.2 to release-1.0.5): 497.8 to 580.3 ps at SS (mean 541.5 ps, skew
        82.5 ps) and 301.9 to 348.3 ps at FF (mean 326.6 ps, skew
        46.4 ps).
    * - ``chN_rqkL``
@@ -114,11 +114,11 @@ Clocks
        ``clk_core`` or to the other lanes is assumed. The insertion from
        the port to the lane's 236 registers is at most 75.0 ps at SS and
        44.0 ps at FF, with a spread of at most 3.7 ps within a lane, in
-       every placement (runs top-16, release-1.0.2 to release-1.0.4).
+       every placement (runs top-16, release-1.0.2 to release-1.0.5).
    * - ``chN_wckL``
      - output, the inverted ``clk_core`` of the lane's output registers.
        Write data and enables leave within -12.2 to +4.7 ps of ``wck`` at
-       the pins at SS and FF (limit 40 ps, runs top-16, release-1.0.2 to release-1.0.4).
+       the pins at SS and FF (limit 40 ps, runs top-16, release-1.0.2 to release-1.0.5).
    * - ``pclk``
      - 200 MHz APB clock, asynchronous
    * - ``scan_clk``
@@ -169,13 +169,13 @@ clock arcs carry the block's insertion, and with the chip's derates on
 their delay arcs. A test of the views in a wrapper (``make views-test``,
 ``runs/views.rst``) compares each mode's models with flat timing of the
 routed top on the same extraction. In ``func`` (runs top-16,
-release-1.0.2 to release-1.0.4) every port group agreed within 2.3 ps but two. The write
+release-1.0.2 to release-1.0.5) every port group agreed within 2.3 ps but two. The write
 lanes read 15 to 31 ps pessimistic through the model, which cannot credit
 the common clock path of data and ``wck``. The reset inputs read 67 ps
 (FF) to 199 ps (SS) better through the model, because the flat top's worst
 path from ``rst_n`` and ``presetn`` is the 1111 ps maximum delay into the
 ``test_mode`` reset bypass, a gate that the functional mode holds constant
-and the model leaves out. In ``shift`` (runs top-16, release-1.0.3 and release-1.0.4) the
+and the model leaves out. In ``shift`` (runs top-16, release-1.0.3 to release-1.0.5) the
 worst slack of every port group agreed within 2.3 ps but the write lanes,
 12 to 26 ps pessimistic, and the hold checks of the read lane inputs, 13
 to 49 ps pessimistic, and no port read more than 1.4 ps better through
@@ -256,7 +256,7 @@ which is therefore not signed off. At this writing it holds three.
      - what is open
    * - ``celestite:size``
      - The top's size is 55,785 logic cells against the sign-off bar of
-       45,000 (release 1.0.4), after the order buffer grew to all 256
+       45,000 (release 1.0.5), after the order buffer grew to all 256
        reorder words. No function is cut.
    * - ``floorplan_celestite``
      - The placed top's utilization is 72.4% against the floorplan check's
