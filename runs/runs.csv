@@ -90,3 +90,4 @@ chan-ref-unit,2026-12-25,channel,unit,-,-,-,-,-,-,-,make -k -f tests/unit/channe
 unit-07,2026-12-25,both,unit,-,-,-,-,-,-,-,make unit on af71057 with every bench run after a failure: all top and queue engine benches and 12 of 13 partition runs pass; lost fails with its two listed errors (finding L1)
 release-1.0.5-channel,2026-12-25,channel,sign-off,70.2,0.0,7.0,0,0,2927.8,17437,clean clone of 59ff4c2 built by make signoff as one command in 5477 s with the top bench's REF_INTERVAL rounds and 2000-cycle wait limit: SIGNOFF PASS with 28 passed; same DEF as release-1.0.4
 release-1.0.5,2026-12-25,celestite,sign-off,23.7,0.0,16.5,0,0,16791.1,108371,same build: same DEF as top-16; SIGNOFF OPEN with 29 passed; open: size at 55785 logic cells; record 72 of 72; own checks and views test pass; handoff 28 files
+ci-28,2026-12-25,both,bench,-,-,-,-,-,-,-,.ci/run on a clean clone of c8d13cd (empty HOME): passes in 1001 s
