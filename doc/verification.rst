@@ -177,13 +177,15 @@ Traffic manager port checks
 * The ports are ready within 1100 cycles of the rise of ``rst_n``.
 * The cell output holds its payload while ``tm_cell_ready`` is low.
 * Every output matches the reference model.
-* No output that is due stays away for 2000 cycles with ``tm_cell_ready``
-  high. Cycles with ready low are not counted and do not restart the count,
-  which starts again at a transfer, when nothing is owed, and while the
-  lanes of a channel are a beat apart. Such lanes hold the last burst of
-  their channel until its next READ, and the interface gives no bound for
-  that case, which only the lane faults of ``errors`` reach. Every run
-  prints its longest count as ``FIGURE longest_output_wait_cycles``.
+* No output that is due stays away for as many cycles as the output wait
+  bound below with ``tm_cell_ready`` high. Cycles with ready low are not
+  counted and do not restart the count, which starts again at a transfer,
+  when nothing is owed, and while the lanes of a channel are a beat apart.
+  Such lanes hold the last burst of their channel until its next READ, and
+  the interface gives no bound for that case, which only the lane faults
+  of ``errors`` reach. Every run prints the range of bounds it applied,
+  the channel and settings that gave the largest, and its longest count
+  as ``FIGURE longest_output_wait_cycles``.
 * At the end of every run all traffic is allowed to finish, every accepted
   cell must have been written, and the counters are read and compared.
 
@@ -191,49 +193,154 @@ The driver never lowers a valid before its transfer and never makes valid
 depend on ready. ``tm_cell_ready`` is drawn every cycle with the run's
 percentage.
 
-The limit of 2000 cycles is an estimate of the longest wait of
-the oldest due output, summed from the parts below at the bench's extremes
-of ``T_RC`` 31, ``T_WL`` 20, read latency 16 and ``REF_INTERVAL`` 20. A
-link miss adds no second READ, because a parked dequeue resumes when the
-burst of the head it waited for returns, which is before that head's
-output.
+Output wait bound
+~~~~~~~~~~~~~~~~~
+
+The bound is an estimate of the longest wait of the oldest due output,
+summed from the parts below. Each channel's sum is taken at the ``TIMING``
+and ``REF_INTERVAL`` values that the bench has written there and at the
+read latency drawn for it, and the worst channel gives the bound. The
+bench changes ``TIMING`` only while nothing is owed, but ``REF_INTERVAL``
+also in mid-traffic, so while a count runs the bound keeps the largest
+value seen since the count started. Every sum is capped at 2000 cycles,
+and a ``REF_INTERVAL`` value that the bench does not know, as after the
+field mask writes of ``apb``, gives the cap. A link miss adds no second
+READ, because a parked dequeue resumes when the burst of the head it
+waited for returns, which is before that head's output.
+
+In the formulas, s is the longest spacing that one request ahead can add,
+the largest of ``T_RC``, ``T_TA`` and 4. Two commands to one bank are
+``T_RC`` apart, a READ and a WRITE ``T_TA`` apart, and two READs or two
+WRITEs 4 apart. The refreshes of a bank come ``16 * REF_INTERVAL`` cycles
+apart and each takes the bank for ``T_RC``. N(w), the number of them that
+can fall within w cycles, is w divided by that period, rounded up, plus
+one, and 0 while ``REF_INTERVAL`` is 0.
 
 .. list-table::
    :header-rows: 1
-   :widths: 26 12 62
+   :widths: 20 22 10 48
 
    * - part
      - cycles
+     - at the extremes
      - reason
    * - older enqueue of its queue
-     - about 700
+     - 19 s + N(19 s) ``T_RC`` + ``T_WL`` + 3
+     - 705
      - The enqueue waits for its channel's holding register, which drains
        only with a write-buffer credit. The six WRITEs of the buffer can
-       wait behind 18 other requests of one bank (19 times 31, then
+       wait behind 18 other requests of one bank (19 spacings, then
        ``T_WL`` and three beats) and that bank's refreshes.
    * - READ of its cell
+     - 26 s + N(26 s) ``T_RC``
      - 930
      - 24 window entries and a held write of its bank ahead of it (26
-       times 31), and four refreshes of that bank, which come 320 cycles
-       apart
+       spacings), and the refreshes of that bank
    * - burst and response
+     - read latency + 12
      - 28
-     - read latency 16, the response 10 cycles later, two cycles refused
+     - the read latency, the response 10 cycles later, two cycles refused
        at the merge
    * - pointer return
+     - 258
      - 258
      - the pick takes the lowest channel first, so up to 255 other tags
        return before it, then three cycles
    * - dequeue and release pipelines
      - 15
+     - 15
      - eight cycles from acceptance to the READ at an idle bank, four from
        the return to the release and three to the port
 
-The parts add up to about 1,930 cycles. In run ``tb5-whole`` the longest
-count was 146 cycles (``order``), 129 in ``full`` and at most 49 in every
-other run. Run ``tb5-measure``, made before the lane fault phase of
-``errors`` was left out, read 3114 there, the wait of an output held by
-misaligned lanes until the reset.
+At the bench's extremes of ``T_RC`` 31, ``T_WL`` 20, read latency 16 and
+``REF_INTERVAL`` 20 the parts add up to 1,936 cycles, with three
+refreshes in the first part and four in the second. At the reset values
+of ``TIMING`` and ``REF_INTERVAL`` the bound is 786 cycles plus the read
+latency, and 40 cycles less with refresh stopped.
+
+The bounds and longest counts of run ``tb6-whole`` are these. Reset
+values stand for ``T_RC`` 10, ``T_TA`` 2, ``T_WL`` 8 and ``REF_INTERVAL``
+256.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 44 12 12
+
+   * - run
+     - bound
+     - largest from
+     - longest wait
+     - its bound
+   * - ``workload``
+     - 801
+     - channel 2, reset values, read latency 15
+     - 35
+     - 801
+   * - ``fills``
+     - 802
+     - channel 0, reset values, read latency 16
+     - 44
+     - 802
+   * - ``one_queue``
+     - 802
+     - channel 3, reset values, read latency 16
+     - 49
+     - 802
+   * - ``order``
+     - 762 to 1,831
+     - channel 4, ``T_RC`` 31, ``T_TA`` 15, ``T_WL`` 8, ``REF_INTERVAL``
+       256, read latency 16
+     - 146
+     - 1,824
+   * - ``full``
+     - 802 to 1,831
+     - channel 2, ``T_RC`` 31, ``T_TA`` 15, ``T_WL`` 8, ``REF_INTERVAL``
+       256, read latency 16
+     - 129
+     - 1,831
+   * - ``errors``
+     - 802
+     - channel 4, reset values, read latency 16
+     - 36
+     - 802
+   * - ``refresh``
+     - 802
+     - channel 0, reset ``TIMING``, ``REF_INTERVAL`` 32, read latency 16
+     - 36
+     - 802
+   * - ``apb``
+     - 802 to 1,773
+     - channel 3, ``T_RC`` 30, ``T_TA`` 5, ``T_WL`` 6, ``REF_INTERVAL``
+       350, read latency 9
+     - 41
+     - 1,773
+   * - ``resets``
+     - 802
+     - channel 0, reset values, read latency 16
+     - 35
+     - 802
+   * - ``bridge``
+     - 800
+     - channel 0, reset values, read latency 14
+     - 28
+     - 800
+   * - ``mix`` seed 11
+     - 1,439
+     - channel 5, ``T_RC`` 23, ``T_TA`` 1, ``T_WL`` 9, ``REF_INTERVAL``
+       123, read latency 15
+     - 19
+     - 1,439
+   * - ``mix`` seed 12
+     - 1,445
+     - channel 3, ``T_RC`` 23, ``T_TA`` 9, ``T_WL`` 15, ``REF_INTERVAL``
+       336, read latency 15
+     - 30
+     - 1,445
+
+The longest counts are the same as in run ``tb5-whole`` under the fixed
+limit of 2000 cycles. Run ``tb5-measure``, made before the lane fault
+phase of ``errors`` was left out, read 3114 there, the wait of an output
+held by misaligned lanes until the reset.
 
 Runs
 ----
@@ -254,9 +361,9 @@ simulation and mutants slow. Run ``tb3-ce-bench``, with about 119,000
 cycles, read 24.7 s on an idle machine.
 
 Every run prints its seed, ``FIGURE cycles``,
-``FIGURE longest_output_wait_cycles`` and the counts of commands and cells,
-and ends with ``BENCH PASS`` or ``BENCH FAIL``. A watchdog ends
-every run.
+``FIGURE longest_output_wait_cycles``, the range of output wait bounds it
+applied and the counts of commands and cells, and ends with ``BENCH PASS``
+or ``BENCH FAIL``. A watchdog ends every run.
 
 .. list-table::
    :header-rows: 1
@@ -578,7 +685,7 @@ Figures
      - the longest initialization seen, from the rise of ``rst_n``
    * - ``longest_output_wait_cycles``
      - the longest count of the output wait check, which must stay below
-       2000
+       the bound in force
    * - ``reset_cut_write_busy_rounds``
      - ``REF_INTERVAL`` rounds of ``bridge`` with traffic in flight at the
        fall of ``rst_n``, which must be all of them
@@ -1271,7 +1378,13 @@ register block, so that the write is carried out when ``rst_n`` rises (run
 ``tb5-bridge-fault``). The output wait limit of 2000 failed in ``refresh``
 on a reorder buffer that holds its release for 2,800 cycles after 601
 releases (run ``tb5-stall-fault``). The bench before these changes passed
-both.
+both. The output wait bound that replaced that limit failed in
+``workload`` at its bound of 801 cycles on a reorder buffer that holds its
+release for 900 cycles after 601 releases (run ``tb6-stall-900``). The
+bench with the fixed limit passed the same fault with a longest count of
+900 cycles (run ``tb6-stall-900-old``). A run in which no output was owed
+with ``tm_cell_ready`` high fails, and ``refresh`` did so on a copy of the
+bench whose count never runs (run ``tb6-never-counted``).
 
 The bench cannot see whether ``tm_cell_valid`` depends combinationally on
 ``tm_cell_ready``. The flat timing check of ``make checks`` therefore looks
@@ -1313,15 +1426,18 @@ Not covered
   flight. ``bridge`` cuts writes of ``BASE`` with the traffic stopped,
   because one that lands before the reset moves the bursts, and cuts
   writes of ``REF_INTERVAL`` in mid-traffic on one seed.
-* Output stalls shorter than 2000 ready cycles while traffic runs, and
-  any stall while the lanes of a channel are a beat apart. The longest
-  wait seen in run ``tb5-whole`` was 146 cycles, so stalls between that
-  and the limit pass.
+* Output stalls shorter than the output wait bound while traffic runs,
+  and any stall while the lanes of a channel are a beat apart. The bound
+  is an estimate summed from the design documents, not a measured worst
+  case. In run ``tb6-whole`` it was 762 to 1,831 cycles, and the longest
+  wait was 146 cycles (``order``, under a bound of 1,824). A stall of
+  several hundred cycles still passes, and in the slowed phases of
+  ``order`` and ``full`` one of over 1,600.
 * Waits caused by WRITEs that reach a channel after the READ of the
   oldest due cell. The specification bounds neither how long WRITEs four
   cycles apart keep READs off the bus at a ``T_TA`` above 4, nor how often
   a new WRITE may take the channel's holding register ahead of a waiting
-  read, so the output wait limit assumes neither happens for long.
+  read, so the output wait bound assumes neither happens for long.
 * ``crowd_window_rounds`` counts rounds that were set up, not windows seen
   full, which the ports cannot show.
 * A lane that loses the first beat of a burst followed by another burst

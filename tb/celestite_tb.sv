@@ -516,6 +516,7 @@ module celestite_tb;
              phy_reads.sum(), phy_writes.sum(), phy_refreshes.sum(), u_tm.enq_count, u_tm.cell_count, u_tm.empty_count, u_tm.error_output_count);
     $display("FIGURE same_bank_write_pairs %0d", pairs);
     $display("FIGURE init_cycles %0d", u_tm.init_cycles_max);
+    u_tm.report_output_wait();
     $display("FIGURE longest_output_wait_cycles %0d", u_tm.longest_output_wait);
     $display("FIGURE cycles %0d", cycle);
     $display("run %s seed %0d: %0d errors", test_name, run_seed, error_count);

@@ -19,13 +19,18 @@ module tm_agent (
   import bench_pkg::*;
   import reference_model_pkg::*;
 
-  // The oldest due cell may wait about 700 cycles for an older enqueue of
-  // its queue to find write-buffer room, 930 for its READ behind 25 requests
-  // and four refreshes of its bank at T_RC 31 and REF_INTERVAL 20, and 300
-  // for the burst, the pointer return behind the other 255 tags and the
-  // release. A parked dequeue resumes before the output of the head it
-  // waited for, so a link miss adds no second READ.
-  localparam int OUTPUT_TIMEOUT = 2000;
+  // The oldest due cell may wait for an older enqueue of its queue to find
+  // write-buffer room, for its READ behind 25 requests and the refreshes of
+  // its bank, and for the burst, the pointer return behind the other 255
+  // tags and the release. A parked dequeue resumes before the output of the
+  // head it waited for, so a link miss adds no second READ. The sum comes to
+  // 1936 cycles at the bench's extremes and is capped at 2000.
+  localparam int OUTPUT_WAIT_CAP = 2000;
+  localparam int ENQUEUE_REQUESTS = 19;
+  localparam int READ_REQUESTS = 26;
+  localparam int BURST_RESPONSE_CYCLES = 12;
+  localparam int POINTER_RETURN_CYCLES = 258;
+  localparam int PIPELINE_CYCLES = 15;
 
   // traffic settings, changed by the tests between clock edges
   int enq_percent = 0;
@@ -81,6 +86,23 @@ module tm_agent (
   int quiet_output_cycles;
   int longest_output_wait;
 
+  // output wait bound, the largest since the count last started
+  typedef struct {
+    int channel;
+    int t_rc;
+    int t_ta;
+    int t_wl;
+    int ref_interval;
+    int read_latency;
+  } bound_settings;
+
+  int wait_bound;
+  bound_settings wait_settings;
+  int smallest_bound;
+  int largest_bound;
+  bound_settings largest_settings;
+  int longest_wait_bound;
+
   // statistics
   int enq_count;
   int deq_count;
@@ -119,6 +141,10 @@ module tm_agent (
     cell_stalled = 0;
     quiet_output_cycles = 0;
     longest_output_wait = 0;
+    wait_bound = OUTPUT_WAIT_CAP;
+    smallest_bound = OUTPUT_WAIT_CAP;
+    largest_bound = 0;
+    longest_wait_bound = 0;
     enq_count = 0;
     deq_count = 0;
     cell_count = 0;
@@ -257,6 +283,67 @@ module tm_agent (
     deq_pending_queue = queue;
   endfunction
 
+  // REFRESH commands of one bank that can fall within a wait of the given length
+  function automatic int bank_refreshes(int cycles, int interval);
+    if (interval == 0) begin
+      return 0;
+    end
+    return (cycles + 16 * interval - 1) / (16 * interval) + 1;
+  endfunction
+
+  // An interval the bench does not know, as after the field mask writes of
+  // apb, leaves the cap in force.
+  function automatic int channel_wait_bound(int channel);
+    int spacing;
+    int enqueue_wait;
+    int read_wait;
+    int total;
+    if (ref_interval[channel] < 0) begin
+      return OUTPUT_WAIT_CAP;
+    end
+    spacing = t_rc[channel] > t_ta[channel] ? t_rc[channel] : t_ta[channel];
+    spacing = spacing > 4 ? spacing : 4;
+    enqueue_wait = ENQUEUE_REQUESTS * spacing + t_rc[channel] * bank_refreshes(ENQUEUE_REQUESTS * spacing, ref_interval[channel])
+                   + t_wl[channel] + 3;
+    read_wait = READ_REQUESTS * spacing + t_rc[channel] * bank_refreshes(READ_REQUESTS * spacing, ref_interval[channel]);
+    total = enqueue_wait + read_wait + read_latency[channel] + BURST_RESPONSE_CYCLES + POINTER_RETURN_CYCLES + PIPELINE_CYCLES;
+    return total < OUTPUT_WAIT_CAP ? total : OUTPUT_WAIT_CAP;
+  endfunction
+
+  function automatic int worst_channel();
+    int worst;
+    int worst_bound;
+    int bound;
+    worst = 0;
+    worst_bound = channel_wait_bound(0);
+    for (int channel = 1; channel < 8; channel++) begin
+      bound = channel_wait_bound(channel);
+      if (bound > worst_bound) begin
+        worst = channel;
+        worst_bound = bound;
+      end
+    end
+    return worst;
+  endfunction
+
+  function automatic bound_settings channel_settings(int channel);
+    return '{channel, t_rc[channel], t_ta[channel], t_wl[channel], ref_interval[channel], read_latency[channel]};
+  endfunction
+
+  function automatic string settings_text(bound_settings settings);
+    return $sformatf("channel %0d at T_RC %0d, T_TA %0d, T_WL %0d, REF_INTERVAL %0d, read latency %0d", settings.channel,
+                     settings.t_rc, settings.t_ta, settings.t_wl, settings.ref_interval, settings.read_latency);
+  endfunction
+
+  function automatic void report_output_wait();
+    if (largest_bound == 0) begin
+      fail("no output was owed with tm_cell_ready high, so the output wait check never ran");
+    end else begin
+      $display("output wait bound %0d to %0d cycles, the largest from %s", smallest_bound, largest_bound, settings_text(largest_settings));
+      $display("longest output wait %0d cycles, under a bound of %0d", longest_output_wait, longest_wait_bound);
+    end
+  endfunction
+
   function automatic void check_init();
     if (!core_ready) begin
       if (enq_ready === 1'b1 || deq_ready === 1'b1) begin
@@ -297,6 +384,8 @@ module tm_agent (
     bit cell_fire;
     bit was_empty;
     int queue;
+    int bound;
+    int bound_channel;
     string message;
     enq_fire = 0;
     deq_fire = 0;
@@ -389,16 +478,36 @@ module tm_agent (
 
       // Ready cycles since the last transfer while outputs are owed. A
       // channel whose lanes are a beat apart holds its last burst until its
-      // next READ, so no wait is judged until the reset realigns them.
+      // next READ, so no wait is judged until the reset realigns them. The
+      // bound keeps the largest settings seen since the count started.
+      bound_channel = worst_channel();
+      bound = channel_wait_bound(bound_channel);
       if (cell_fire || outstanding() == 0 || lane_suspect.or()) begin
         quiet_output_cycles = 0;
-      end else if (cell_ready) begin
-        quiet_output_cycles++;
-        if (quiet_output_cycles > longest_output_wait) begin
-          longest_output_wait = quiet_output_cycles;
+        wait_bound = bound;
+        wait_settings = channel_settings(bound_channel);
+      end else begin
+        if (bound > wait_bound) begin
+          wait_bound = bound;
+          wait_settings = channel_settings(bound_channel);
         end
-        if (quiet_output_cycles == OUTPUT_TIMEOUT) begin
-          fail($sformatf("no cell output in %0d cycles with tm_cell_ready high, %0d dequeues outstanding", OUTPUT_TIMEOUT, outstanding()));
+        if (cell_ready) begin
+          quiet_output_cycles++;
+          if (wait_bound < smallest_bound) begin
+            smallest_bound = wait_bound;
+          end
+          if (wait_bound > largest_bound) begin
+            largest_bound = wait_bound;
+            largest_settings = wait_settings;
+          end
+          if (quiet_output_cycles > longest_output_wait) begin
+            longest_output_wait = quiet_output_cycles;
+            longest_wait_bound = wait_bound;
+          end
+          if (quiet_output_cycles == wait_bound) begin
+            fail($sformatf("no cell output in %0d cycles with tm_cell_ready high, %0d dequeues outstanding, output wait bound from %s",
+                           wait_bound, outstanding(), settings_text(wait_settings)));
+          end
         end
       end
 
