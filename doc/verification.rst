@@ -743,6 +743,8 @@ Runs ``tb5-ch-mut`` (1,829 s) and ``tb5-ce-mut`` (2,595 s), with the
 ``REF_INTERVAL`` rounds of ``bridge`` and the output wait limit of 2000
 cycles, passed bench, coverage, gate simulation and mutants at both levels
 and left the same survivors.
+Runs ``tb6-ch-mut`` (1,152 s) and ``tb6-ce-mut`` (1,876 s), with the
+output wait bound taken from each run's settings, did the same.
 Run ``ci-16`` is the continuous integration run on a clean clone of the
 commit that added the top entries case of ``order``. Top mutant 104 is
 caught there. Two mutants of the control draw were proved to change no
