@@ -91,7 +91,8 @@ unit-07,2026-12-25,both,unit,-,-,-,-,-,-,-,make unit on af71057 with every bench
 release-1.0.5-channel,2026-12-25,channel,sign-off,70.2,0.0,7.0,0,0,2927.8,17437,clean clone of 59ff4c2 built by make signoff as one command in 5477 s with the top bench's REF_INTERVAL rounds and 2000-cycle wait limit: SIGNOFF PASS with 28 passed; same DEF as release-1.0.4
 release-1.0.5,2026-12-25,celestite,sign-off,23.7,0.0,16.5,0,0,16791.1,108371,same build: same DEF as top-16; SIGNOFF OPEN with 29 passed; open: size at 55785 logic cells; record 72 of 72; own checks and views test pass; handoff 28 files
 ci-28,2026-12-25,both,bench,-,-,-,-,-,-,-,.ci/run on a clean clone of c8d13cd (empty HOME): passes in 1001 s
-tb6-whole,2026-12-25,celestite,bench,-,-,-,-,-,-,-,top bench on 1da41e3 with the output wait bound from each run's settings: all 12 runs pass; bounds 800 to 1831 cycles, longest waits as in tb5-whole (at most 146)
+tb6-whole,2026-12-25,celestite,bench,-,-,-,-,-,-,-,top bench on bf121a2 with the output wait bound from each run's settings: all 12 runs pass; bounds 800 to 1831 cycles, longest waits as in tb5-whole (at most 146)
 tb6-stall-900,2026-12-25,celestite,bench,-,-,-,-,-,-,-,workload on a copy of rob that holds its release for 900 cycles once: the new bench fails at its bound of 801 cycles and the old bench passes (tb6-stall-900-old, longest wait 900)
 tb6-ch-mut,2026-12-25,channel,bench,-,-,-,-,-,-,-,signoff --only lock design bench coverage mutants gatesim on af2c822: all pass in 1152 s; survivors 2 and 13 as before
 tb6-ce-mut,2026-12-25,celestite,bench,-,-,-,-,-,-,-,signoff --only lock design bench coverage mutants gatesim on af2c822: all pass in 1876 s; survivors 7 8 14 90 102 as before
+ci-29,2026-12-25,both,bench,-,-,-,-,-,-,-,.ci/run on a clean clone of 847674a (empty HOME): passes in 1104 s
