@@ -187,11 +187,12 @@ Resets
 ``rst_n`` and ``presetn`` assert asynchronously and are released through
 two-stage synchronizers in each clock. Each must be held low for at least
 30 ns, alone or together, in any order, and the ``rqk`` clocks must run
-while ``rst_n`` is low. After ``rst_n`` rises the block initializes for at
-most 1100 ``clk_core`` cycles, then sets STATUS.INIT_DONE and raises its
-traffic manager ready outputs. Until then every APB transfer completes at
-once with ``apb_slverr``. The interface document's Resets section gives
-the behaviour of each port.
+while ``rst_n`` is low and until the read lanes leave reset a few cycles
+after it rises. After ``rst_n`` rises the block initializes for at most
+1100 ``clk_core`` cycles, then sets STATUS.INIT_DONE and raises its
+traffic manager ready outputs. Until then, and for up to four ``pclk``
+cycles longer, every APB transfer completes with ``apb_slverr``. The
+interface document's Resets section gives the behaviour of each port.
 
 Test
 ----

@@ -64,7 +64,9 @@ Traffic manager
 All three traffic manager interfaces use valid/ready handshakes on
 ``clk_core``. A transfer happens in a cycle in which valid and ready are both
 high at the rising edge. Valid must not depend on ready, and the payload must
-be held while valid is high and ready is low. Ready may change in any cycle.
+be held while valid is high and ready is low. The traffic manager may lower
+``tm_enq_valid`` or ``tm_deq_valid`` before the transfer. Ready may change
+in any cycle.
 Once the block raises ``tm_cell_valid`` it keeps it high until the transfer,
 unless ``rst_n`` falls.
 
@@ -247,11 +249,15 @@ the channel's TIMING register.
 * A READ and the next WRITE, or a WRITE and the next READ, are at least
   ``T_TA`` cycles apart.
 * Each bank receives a REFRESH at least once in every
-  ``16 * REF_INTERVAL + 64`` cycles while ``REF_INTERVAL`` is not zero.
-  Refreshes visit the banks in order 0 to 15.
+  ``16 * REF_INTERVAL + 64`` cycles while ``REF_INTERVAL`` is in its
+  range. Refreshes visit the banks in order 0 to 15.
 * A READ of a slot is never issued before the WRITE of that slot that it
   must return, and a WRITE of a slot is never issued while an earlier READ
   of the slot is still unissued.
+
+A READ returns the burst of the last WRITE command to its bank and address
+before it, also when the beats of that WRITE leave the write lanes after
+the READ command.
 
 Traffic behaviour
 -----------------
@@ -283,13 +289,16 @@ initialization. Afterwards:
 
 * ``tm_enq_ready`` falls while no free slot can be allocated, that is when
   3584 cells are held, counting cells whose dequeue has been accepted but
-  whose burst has not yet been read. It also falls for short stalls inside
-  the enqueue pipeline (a channel without request credit whose holding
-  register is already occupied, and head/tail table conflicts).
+  whose burst has not yet been read and the cells lost by truncation since
+  the last reset. It also falls for short stalls inside the enqueue
+  pipeline (a channel without request credit whose holding register is
+  already occupied, and head/tail table conflicts).
 * An enqueue is accepted only with the slot for its successor already
   reserved, so ``tm_enq_ready`` counts that slot.
-* ``tm_deq_ready`` falls while the order buffer (256 outstanding dequeues),
-  the parked table (four dequeues of queues that wait on a link) or the
+* ``tm_deq_ready`` falls while the order buffer (256 dequeues whose cells
+  have not yet been released to the four-entry cell output, so up to 260
+  outputs can be outstanding), the parked table (four dequeues of queues
+  that wait on a link) or the
   resolve buffer (four dequeues whose read waits for a reorder slot or a
   window credit) is full, and for head/tail table conflicts. It may fall
   one dequeue before the parked table is full.
@@ -372,8 +381,11 @@ In ``test_mode`` both synchronizers are bypassed.
      -
 
 The minimum covers two synchronizer stages and the reset pipeline to the
-channel partitions in the slowest clock. The ``rqk`` clocks must run during
-``rst_n``.
+channel partitions in the slowest clock. The partitions leave reset at the
+third rising edge of ``clk_core`` after ``rst_n`` rises, and each read lane
+at the second ``rqk`` rise after that. The ``rqk`` clocks must run while
+``rst_n`` is low and until the lanes leave reset, and may stop while no
+READ is outstanding.
 
 In ``test_mode`` the core runs on ``scan_clk`` and the lanes leave reset
 with ``rst_n`` itself. A READ burst whose beats are still due when
@@ -387,17 +399,20 @@ While ``rst_n`` is low or initialization is running:
 
 * ``tm_enq_ready``, ``tm_deq_ready`` and ``tm_cell_valid`` are low;
 * every ``ca_cmd`` is NOP except REFRESH during initialization, and every
-  ``wrL_en`` is low;
+  ``wrL_en`` is low, from the second rising edge of ``clk_core`` after
+  ``rst_n`` falls. A write under way then loses its remaining beats;
 * no READ is outstanding, so the PHY returns no beats. Beats that arrive
-  while ``rst_n`` is low, up to the second ``rqk`` rise after it rises,
-  are discarded. From then on the lanes take beats again, so a beat during
+  while ``rst_n`` is low, and until the lanes leave reset, are discarded.
+  From then on the lanes take beats again, so a beat during
   initialization would be taken as read data;
 * every APB transfer completes in its first access cycle with
-  ``apb_slverr`` high and has no effect.
+  ``apb_slverr`` high and has no effect, or in the next cycle when its
+  setup cycle fell in the last cycle of the ``presetn`` synchronizer.
 
 While ``presetn`` is low, the APB slave accepts no transfer. A transfer that
-starts in the first ``pclk`` cycle after either reset ends is carried out
-normally (after initialization for ``rst_n``). Cells, dequeues and outputs
+starts in the first ``pclk`` cycle after a ``presetn`` reset ends is carried
+out normally, and after ``rst_n`` one that starts four or more ``pclk``
+cycles after the traffic manager ports become ready. Cells, dequeues and outputs
 that were in flight when ``rst_n`` fell are lost, and the traffic manager
 must restart its own state with the block.
 
@@ -469,11 +484,14 @@ over the internal register bus, which adds several ``pclk`` wait states.
      - REF_INTERVAL (channel c)
      - RW
      - 256
-     - bits 15:0, cycles between REFRESH commands; 0 stops refresh
+     - bits 15:0, cycles between REFRESH commands (``T_RC + 2`` to
+       65535); 0 stops refresh
 
 Counters count up to 0xFFFFFFFF and stay there. A value written outside a
 field's range is stored as written and gives undefined command timing.
-Timing registers should be written only while no traffic is in flight.
+TIMING and BASE should be written only while no traffic is in flight, and
+BASE only while its channel holds no cells. REF_INTERVAL may be written at
+any time.
 
 An access to any other address completes with ``apb_slverr`` high and has
 no effect (reads return zero).

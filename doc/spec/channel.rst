@@ -207,11 +207,13 @@ and not yet issued, and a 4-bit bank counter names the bank of the next
 one, starting at bank 0 after reset. While the count is not zero a refresh
 is pending. It is issued before any window entry in the first cycle in
 which its bank timer allows, and no entry of its bank is eligible from the
-cycle after it became pending until it is issued. A due refresh is on
-``ca_cmd`` between 2 and ``T_RC + 1`` cycles after it became due, and the
-interval counter runs on meanwhile, so two refreshes of one bank are at
-most ``16 * REF_INTERVAL + T_RC - 1`` cycles apart. The count grows past 1
-only when ``REF_INTERVAL`` is below about ``T_RC``, and it saturates at 31.
+cycle after it became pending until it is issued. With no refresh ahead of
+it, a due refresh is on ``ca_cmd`` between 2 and ``T_RC + 1`` cycles after
+it became due. For ``REF_INTERVAL`` of at least ``T_RC + 2`` a refresh
+therefore always issues before the next one is due, and as the interval
+counter runs on meanwhile, two refreshes of one bank are at most
+``16 * REF_INTERVAL + T_RC - 1`` cycles apart. Below that the count can
+grow past 1, and it saturates at 31.
 Writing ``REF_INTERVAL`` to 0 clears the counter and the count at the
 edge that ends the first cycle in which the register holds 0. The window
 registers a refresh's readiness a cycle before it issues it, so a refresh
@@ -440,9 +442,10 @@ Resets
 ``clk_core`` domain takes its reset value at the first rising edge with
 ``rst_n`` low, so one cycle of reset clears the core domain. Data registers
 (window fields, buffer entries, assembly, response payload and lane data)
-are not reset, because they are read only under a reset valid flag. While
-``rst_n`` is low ``ca_cmd`` is NOP, ``wrL_en``, ``rsp_valid``, both credits
-and ``stat_lane_error`` are low, requests and register accesses are
+are not reset, because they are read only under a reset valid flag. From
+the first rising edge with ``rst_n`` low, and while it stays low,
+``ca_cmd`` is NOP, ``wrL_en``, ``rsp_valid``, both credits and
+``stat_lane_error`` are low, requests and register accesses are
 ignored, and the lane FIFOs are empty. The first request or register access
 after reset is taken in the first cycle with ``rst_n`` high.
 
@@ -452,7 +455,9 @@ Each ``rqk`` domain has its own ``reset_sync``, which asserts with
 the lane is in reset are dropped. A READ that was issued before ``rst_n``
 fell has delivered its last beat after at most 16 + 4 cycles, so a reset of
 at least 21 cycles drops all of them, and the interface's minimum of 27
-cycles covers this. The ``rqk`` clocks must run during the reset.
+cycles covers this. The ``rqk`` clocks must run during the reset and up
+to the second ``rqk`` rise after it, and may stop while no READ is
+outstanding.
 
 Assertions
 ^^^^^^^^^^

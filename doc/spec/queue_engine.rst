@@ -447,7 +447,8 @@ cell of a chain overwrites another's entry.
 ``tm_enq_ready`` is registered high only while the free-slot count, less a
 take in this cycle, exceeds the number of accepted enqueues that have not
 been taken. An accepted enqueue therefore always finds a slot, and the port
-refuses the 3585th cell when 3584 are held. The count one up and the count
+refuses the next cell when 3584 are held, the cells lost by truncation
+since the last reset included. The count one up and the count
 one down are both formed from the count alone, and a release only selects
 one of them, because the release comes from the link cache at the other
 end of the pools and has no time left for a carry chain.
