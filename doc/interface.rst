@@ -234,7 +234,8 @@ next rise. The read latency, from the READ command to the first beat, is
 between 8 and 16 ``clk_core`` cycles and is the same for both lanes of a
 channel within one cycle. The four beats of one burst are consecutive on
 each lane. Bursts follow each other with no gap when READ commands are four
-cycles apart.
+cycles apart. A gap on a lane inside a burst, or between the bursts of two
+READs four cycles apart, is taken as a lost beat.
 
 Command rules
 ~~~~~~~~~~~~~
@@ -467,8 +468,10 @@ over the internal register bus, which adds several ``pclk`` wait states.
      - LANE_ERRORS
      - RW
      - 0
-     - bursts whose lanes disagreed on the first beat, saturating; any
-       write clears it
+     - bursts flagged with a lane error, saturating; any write clears
+       it. A burst is flagged when its lanes disagree on the first beat
+       or a lane has a gap where the read lane rules allow none, and so
+       is every later burst until the next reset
    * - 0x100 + 0x20 * c + 0x0
      - TIMING (channel c)
      - RW
@@ -560,8 +563,9 @@ The partition ``channel`` is instantiated eight times as ``u_ch0`` to
        until the next ``cfg_sel``
    * - ``stat_lane_error``
      - out
-     - one-cycle pulse for each burst whose lanes disagreed on the first
-       beat
+     - one-cycle pulse for each burst flagged with a lane error (a
+       disagreement of the lanes on the first beat or a gap where the read
+       lane rules allow none, and every later burst until the next reset)
 
 Requests and credits
 ~~~~~~~~~~~~~~~~~~~~

@@ -285,16 +285,20 @@ the middle of each beat. The data registers are not reset.
 Read lanes
 ^^^^^^^^^^
 
-Each read lane has an asynchronous FIFO of six entries of 37 bits,
-``{first, data[35:0]}``. In the ``rqk`` domain every beat with
+Each read lane has an asynchronous FIFO of six entries of 38 bits,
+``{gap, first, data[35:0]}``. In the ``rqk`` domain every beat with
 ``rdL_valid`` high is written straight from the port into the entry that
 a one-hot write select names, with no register in front. ``first`` is set
 when the lane's 2-bit beat counter is 0. The counter steps with each beat
 and restarts at 0 after every cycle without ``rdL_valid``. A burst that
 follows a gap therefore always starts with ``first``, and a lane that
-gains or loses a beat marks its next burst start in another entry than
-the other lane. The beat counter, the write select and the write pointer
-are reset by the lane's own ``reset_sync`` of ``rst_n``.
+gains or loses a beat marks its next burst start after a gap in another
+entry than the other lane. ``gap`` is set when the lane had no beat in the
+previous ``rqk`` cycle, which a register of ``rdL_valid`` keeps. A beat
+with ``gap`` set also has ``first`` set. The beat counter,
+the previous valid register, the write select and the write pointer are
+reset by the lane's own ``reset_sync`` of ``rst_n``, so the first beat
+after reset has ``gap`` set.
 
 The write and read pointers count through a cycle of twelve 4-bit Gray
 codes, the codes of the counts 2 to 13. The step from 13 back to 2 changes
@@ -363,9 +367,10 @@ Responses
 
 ``rsp_out`` pops both lanes together in every cycle in which neither is
 empty. The two entries are loaded into the beat register (72 data bits, the
-beat number and whether the two ``first`` flags differ), which is the only
-register that the crossing paths reach. A 2-bit counter numbers the beats
-of a burst.
+beat number and a lane error bit), which is the only register that the
+crossing paths reach. A 5-bit pop counter numbers the beats of a burst in
+its two low bits, and its three upper bits name the tag FIFO entry of the
+burst being popped.
 
 From the beat register, beat k goes into slice k of the assembly
 register, and ``ecc_dec`` adds its share to the syndrome. Each slice has a
@@ -385,36 +390,53 @@ cycle. The next burst's beat 0 reaches slice 0 at that edge at the
 earliest, so the assembly register holds the whole burst while it is
 decoded.
 
+A beat has a lane error when the two ``first`` flags differ, when either
+lane has ``gap`` set on beat 1, 2 or 3, or when either lane has ``gap`` set
+on beat 0 of a burst whose READ was on ``ca_cmd`` exactly four cycles after
+the previous READ. The PHY returns such bursts with no gap, so a gap there
+means a lost beat. The lanes are not realigned after a lost or extra beat.
+The first lane error therefore sets a flag that only reset clears, and
+every later burst is flagged until then.
+
 .. list-table:: Response flags
    :header-rows: 1
 
    * - case
      - ``rsp_corrected``
      - ``rsp_uncorrectable``
-   * - syndrome 0, even parity, lanes agree, written flag set
+   * - syndrome 0, even parity, lane error flag clear, written flag set
      - 0
      - 0
-   * - odd parity, syndrome at most 287, lanes agree, corrected written
-       flag set
+   * - odd parity, syndrome at most 287, lane error flag clear, corrected
+       written flag set
      - 1
      - 0
    * - even parity and syndrome not 0, odd parity and syndrome above 287,
-       corrected written flag clear, or the lanes' ``first`` flags
-       differ in any beat of the burst
+       corrected written flag clear, or lane error flag set by this burst
+       or an earlier one
      - 0
      - 1
 
-``stat_lane_error`` is high in the cycle in which the response of a burst
-whose ``first`` flags differed is presented. The lanes are not realigned,
-so after a lost or extra beat every later burst is flagged until the next
-reset.
+``stat_lane_error`` is high in the first cycle in which a response with
+the lane error flag set is presented.
 
-The tag FIFO has eight entries of 5 bits. The tag of the chosen entry is
-written when its READ is on ``ca_cmd``, and the head is read into the
-response register with each burst, so responses leave in READ command
-order. A response is taken L + 9 or L + 10 cycles after its READ was on
-``ca_cmd``, where L is the read latency, so at L = 16 at most seven READs
-four cycles apart are outstanding and eight entries suffice.
+Not every lost beat is seen at once. When beat 0 is lost from a burst that
+follows an idle cycle on its lane, and the following bursts come back to
+back, that lane looks one cycle late, which the interface allows. The lane
+error is then flagged only from the lane's next idle cycle on, where the
+``first`` flags disagree, and every burst in between is decoded by the code
+alone. An extra beat is likewise flagged only from its lane's next idle
+cycle on.
+
+The tag FIFO has eight entries of 6 bits, each holding a tag and a bit
+that is set when the READ came exactly four cycles after the previous one.
+A 4-bit shift register of READ commands supplies that bit. The entry is
+written when its READ is on ``ca_cmd``, its bit is read when the burst's
+beat 0 is popped, and the head tag is read into the response register with
+each burst, so responses leave in READ command order. A response is taken
+L + 9 or L + 10 cycles after its READ was on ``ca_cmd``, where L is the
+read latency, so at L = 16 at most seven READs four cycles apart are
+outstanding and eight entries suffice.
 
 The response register holds ``rsp_tag``, ``rsp_data``, ``rsp_next``,
 ``rsp_queue`` and both flags behind a clock gate, and ``rsp_valid`` stays
@@ -519,13 +541,13 @@ Sizes
      - 2 x 37
      - output data and enable
    * - ``rd_lane``
-     - 2 x 244
-     - entries 6 x 37, ``rqk`` side 14 with the reset synchronizer,
+     - 2 x 251
+     - entries 6 x 38, ``rqk`` side 15 with the reset synchronizer,
        pointer synchronizers 8
    * - ``rsp_out`` with ``ecc_dec``
-     - 710
-     - beat register and read pointer 88, assembly 278, syndrome 10,
-       response 286, tag FIFO 46, counters and flags 2
+     - 725
+     - beat register and read pointer 91, assembly 278, syndrome 10,
+       response 286, tag FIFO 54, READ history 4, counters and flags 2
    * - ``cfg_regs``
      - 96
      - registers 50, bus input 25, read data 21

@@ -81,9 +81,11 @@ module channel
   logic [3:0]            read_pointer;
   logic [LANE_FIFO_DEPTH-1:0] read_select_lane;
   logic                  lane0_empty;
+  logic                  lane0_gap;
   logic                  lane0_first;
   logic [35:0]           lane0_data;
   logic                  lane1_empty;
+  logic                  lane1_gap;
   logic                  lane1_first;
   logic [35:0]           lane1_data;
 
@@ -229,6 +231,7 @@ module channel
     .read_pointer(read_pointer),
     .read_select(read_select_lane),
     .empty(lane0_empty),
+    .head_gap(lane0_gap),
     .head_first(lane0_first),
     .head_data(lane0_data)
   );
@@ -243,6 +246,7 @@ module channel
     .read_pointer(read_pointer),
     .read_select(read_select_lane),
     .empty(lane1_empty),
+    .head_gap(lane1_gap),
     .head_first(lane1_first),
     .head_data(lane1_data)
   );
@@ -252,9 +256,11 @@ module channel
     .rst_n(rst_n),
     .scan_en(scan_en),
     .lane0_empty(lane0_empty),
+    .lane0_gap(lane0_gap),
     .lane0_first(lane0_first),
     .lane0_data(lane0_data),
     .lane1_empty(lane1_empty),
+    .lane1_gap(lane1_gap),
     .lane1_first(lane1_first),
     .lane1_data(lane1_data),
     .read_pointer(read_pointer),

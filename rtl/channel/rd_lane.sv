@@ -11,15 +11,17 @@ module rd_lane
   input  logic [3:0]                 read_pointer,
   input  logic [LANE_FIFO_DEPTH-1:0] read_select,
   output logic                       empty,
+  output logic                       head_gap,
   output logic                       head_first,
   output logic [35:0]                head_data
 );
 
   logic                       lane_rst_n;
+  logic                       previous_valid;
   logic [1:0]                 beat_count;
   logic [LANE_FIFO_DEPTH-1:0] write_select;
   logic [3:0]                 write_pointer;
-  logic [36:0]                entry [LANE_FIFO_DEPTH];
+  logic [37:0]                entry [LANE_FIFO_DEPTH];
   logic [3:0]                 crossing_code;
   logic [3:0]                 synchronized_code;
   logic [3:0]                 write_pointer_core;
@@ -52,11 +54,20 @@ module rd_lane
     end
   end
 
+  // valid in the previous rqk cycle
+  always_ff @(posedge rqk) begin
+    if (!lane_rst_n) begin
+      previous_valid <= 1'b0;
+    end else begin
+      previous_valid <= rd_valid;
+    end
+  end
+
   // entries load through a data enable, because no clock gate may sit in the rqk tree
   always_ff @(posedge rqk) begin
     for (int index = 0; index < LANE_FIFO_DEPTH; index++) begin
       if (rd_valid && write_select[index]) begin
-        entry[index] <= {beat_count == 2'd0, rd_data};
+        entry[index] <= {!previous_valid, beat_count == 2'd0, rd_data};
       end
     end
   end
@@ -79,9 +90,9 @@ module rd_lane
   assign empty = write_pointer_core == read_pointer;
 
   always_comb begin
-    {head_first, head_data} = '0;
+    {head_gap, head_first, head_data} = '0;
     for (int index = 0; index < LANE_FIFO_DEPTH; index++) begin
-      {head_first, head_data} = {head_first, head_data} | (entry[index] & {37{read_select[index]}});
+      {head_gap, head_first, head_data} = {head_gap, head_first, head_data} | (entry[index] & {38{read_select[index]}});
     end
   end
 

@@ -7,9 +7,11 @@ module rsp_out
   input  logic         rst_n,
   input  logic         scan_en,
   input  logic         lane0_empty,
+  input  logic         lane0_gap,
   input  logic         lane0_first,
   input  logic [35:0]  lane0_data,
   input  logic         lane1_empty,
+  input  logic         lane1_gap,
   input  logic         lane1_first,
   input  logic [35:0]  lane1_data,
   output logic [3:0]   read_pointer,
@@ -32,11 +34,12 @@ module rsp_out
   localparam int PAIR_BITS = 72;
 
   logic                 pop;
-  logic [1:0]           pop_count;
+  logic [4:0]           pop_count;
+  logic                 gap_allowed;
   logic                 beat_valid;
   logic [1:0]           beat_index;
   logic [PAIR_BITS-1:0] beat_data;
-  logic                 beat_mismatch;
+  logic                 beat_lane_error;
   logic [BEATS-1:0]     slice_clk;
   logic [DATA_BITS-1:0] stored_data;
   logic                 lane_error;
@@ -44,7 +47,8 @@ module rsp_out
   logic [DATA_BITS-2:0] corrected_data;
   logic                 corrected;
   logic                 uncorrectable;
-  logic [4:0]           tag_entry [TAG_DEPTH];
+  logic [3:0]           read_history;
+  logic [5:0]           tag_entry [TAG_DEPTH];
   logic [2:0]           tag_write_pointer;
   logic [2:0]           tag_read_pointer;
   logic                 response_clk;
@@ -67,17 +71,21 @@ module rsp_out
       pop_count <= '0;
       beat_valid <= 1'b0;
     end else begin
-      pop_count <= pop_count + {1'b0, pop};
+      pop_count <= pop_count + {4'd0, pop};
       beat_valid <= pop;
     end
   end
+
+  // a lane may pause only before beat 0 of a burst whose READ was not back to back,
+  // and the upper pop count bits name that READ's tag entry
+  assign gap_allowed = (pop_count[1:0] == 2'd0) && !tag_entry[pop_count[4:2]][5];
 
   // beat register, the only register the crossing paths reach
   always_ff @(posedge clk) begin
     if (pop) begin
       beat_data <= {lane1_data, lane0_data};
-      beat_mismatch <= lane0_first != lane1_first;
-      beat_index <= pop_count;
+      beat_lane_error <= (lane0_first != lane1_first) || ((lane0_gap || lane1_gap) && !gap_allowed);
+      beat_index <= pop_count[1:0];
     end
   end
 
@@ -101,9 +109,12 @@ module rsp_out
     assign stored_data[slice*PAIR_BITS +: WIDTH] = assembly;
   end
 
+  // the lanes are not realigned, so the flag holds until reset
   always_ff @(posedge clk) begin
-    if (beat_valid) begin
-      lane_error <= ((beat_index == 2'd0) ? 1'b0 : lane_error) || beat_mismatch;
+    if (!rst_n) begin
+      lane_error <= 1'b0;
+    end else if (beat_valid && beat_lane_error) begin
+      lane_error <= 1'b1;
     end
   end
 
@@ -127,12 +138,14 @@ module rsp_out
     .uncorrectable(uncorrectable)
   );
 
-  // reorder tags
+  // reorder tags, each with whether its READ came four cycles after the previous one
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      read_history <= '0;
       tag_write_pointer <= '0;
       tag_read_pointer <= '0;
     end else begin
+      read_history <= {read_history[2:0], read_issued};
       tag_write_pointer <= tag_write_pointer + {2'd0, read_issued};
       tag_read_pointer <= tag_read_pointer + {2'd0, burst_done};
     end
@@ -140,7 +153,7 @@ module rsp_out
 
   always_ff @(posedge clk) begin
     if (read_issued) begin
-      tag_entry[tag_write_pointer] <= read_tag;
+      tag_entry[tag_write_pointer] <= {read_history[3], read_tag};
     end
   end
 
@@ -153,7 +166,7 @@ module rsp_out
   );
 
   always_ff @(posedge response_clk) begin
-    rsp_tag <= tag_entry[tag_read_pointer];
+    rsp_tag <= tag_entry[tag_read_pointer][4:0];
     rsp_data <= corrected_data[255:0];
     rsp_next <= corrected_data[267:256];
     rsp_queue <= corrected_data[276:268];
