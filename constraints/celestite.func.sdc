@@ -88,6 +88,16 @@ foreach channel {0 1 2 3 4 5 6 7} {
 set_max_delay 1111 -from [get_ports {rst_n presetn}]
 set_false_path -hold -from [get_ports {rst_n presetn}]
 
+# tm_enq_ready, tm_deq_ready and tm_cell_valid are gated with the clk_core
+# synchronizer output of rst_n, and apb_ready with the pclk one of presetn, so
+# each falls with its reset through the synchronizer's asynchronous clear. The
+# timer skips clear arcs unless told, and the bound is one period of the port's
+# clock with its output budget inside, so that the traffic manager and the APB
+# master see the port low at every edge a period or more after the fall.
+set ::sta_preset_clear_arcs_enabled 1
+set_max_delay -ignore_clock_latency 1111 -from [get_ports rst_n] -to [get_ports {tm_enq_ready tm_deq_ready tm_cell_valid}]
+set_max_delay -ignore_clock_latency 5000 -from [get_ports presetn] -to [get_ports apb_ready]
+
 # APB bridge and reset synchronizers between pclk and clk_core
 # the bridge's toggle handshake and data are read only after the toggle has
 # passed its synchronizer, so a bound of one clk_core period replaces the

@@ -432,9 +432,13 @@ APB front end
 ~~~~~~~~~~~~~
 
 The APB3 slave runs on ``pclk``. ``apb_ready``, ``apb_slverr`` and
-``apb_rdata`` are registers. A transfer starts in the first cycle in which
-``apb_sel`` is high while the slave is idle, which is the setup cycle unless
-the setup cycle fell in the last cycle of the ``presetn`` synchronizer. The
+``apb_rdata`` are registers, and ``apb_ready`` is also gated with the
+``pclk`` synchronizer output of ``presetn``, so it is low from the moment
+``presetn`` falls. The other two are not gated, because a master reads them
+only with ``apb_ready``, and a gate on ``apb_slverr`` could close before the
+one on ``apb_ready`` and show an error response as OKAY. A transfer starts in
+the first cycle in which ``apb_sel`` is high while the slave is idle, which is
+the setup cycle unless the setup cycle fell in the front end's reset. The
 address is decoded in that cycle.
 
 .. list-table:: Outcome of a transfer
@@ -446,7 +450,7 @@ address is decoded in that cycle.
      - effect
    * - ``presetn`` asserted
      - low
-     - low
+     - low from the second ``pclk`` edge of the reset
      - no transfer is accepted
    * - core reset, bridge reset or initialization running
      - first access cycle
@@ -467,13 +471,15 @@ address is decoded in that cycle.
      - read or write in the partition
 
 Writes to ID, STATUS and TRUNC_QUEUE are ignored and complete without
-``apb_slverr``. A transfer that is waiting for the bridge when the bridge
-reset is asserted, or when initialization restarts, completes in the next
-cycle with ``apb_slverr`` high. The wait states depend on the phase of
-``pclk`` against ``clk_core``. After initialization the slave answers
-normally within four ``pclk`` cycles of the traffic manager ports becoming
-ready, the time that INIT_DONE takes through the counter pipeline and its
-synchronizer.
+``apb_slverr``. The bridge sees ``rst_n`` from the first ``pclk`` edge after
+it falls, so a transfer whose setup edge is that edge is started normally,
+and one that is waiting for the bridge completes normally there if its
+acknowledge has arrived. Otherwise both are answered with ``apb_slverr``
+high at the second edge, and later transfers as the table gives. The wait
+states depend on the phase of ``pclk`` against ``clk_core``. After
+initialization the slave answers normally within four ``pclk`` cycles of the
+traffic manager ports becoming ready, the time that INIT_DONE takes through
+the counter pipeline and its synchronizer.
 
 Bridge
 ~~~~~~
@@ -497,25 +503,47 @@ transfer in the first cycle after a ``presetn`` reset goes through.
    * - half
      - reset
    * - APB front end
-     - ``presetn`` synchronized into ``pclk``
+     - ``presetn``, synchronized into ``pclk`` and registered
+       (``preset_reg_n``)
    * - ``pclk`` half of the bridge (``req`` and the ``ack`` synchronizer)
-     - ``presetn`` or ``rst_n``, each synchronized into ``pclk``
+     - ``bridge_pclk_rst_n``, the AND of ``preset_reg_n`` and
+       ``core_pclk_reg_n``
    * - ``core_ready`` synchronizer
-     - ``rst_n`` synchronized into ``pclk``
+     - ``rst_n``, synchronized into ``pclk`` and registered
+       (``core_pclk_reg_n``)
    * - ``clk_core`` half of the bridge (access state, ``ack``, ``req``
        synchronizer)
-     - the core reset or ``presetn`` synchronized into ``clk_core``
+     - ``bridge_core_rst_n``, the AND of the core reset and ``presetn``
+       synchronized into ``clk_core`` and registered (``preset_core_reg_n``)
    * - global registers and counters, register bus
      - the core reset only
 
-Both resets assert asynchronously at their synchronizers, so either one
-clears both halves of the bridge within one cycle of each clock. ``req`` is
-low in the ``pclk`` half for the whole reset, and both halves stay in reset
-for at least 25 ns after that, so neither half sees a stale level of the other
-when it leaves reset. A transfer is therefore completed once, with
-``apb_slverr`` if a reset met it, and is never repeated. Register-bus pulses
-that left the bridge before a ``presetn`` reset still reach their partition,
-which is the case of a core half that had started.
+Both resets assert asynchronously at their synchronizers. Each synchronizer
+output passes one register before it reaches the bridge, as it does before
+the rest of the core, so every register of a half and every clock gate
+enable that the half drives sees an assertion at the same edge.
+``bridge_pclk_rst_n`` and ``bridge_core_rst_n`` change only at a rising edge
+of their own clock. Either reset clears both halves within two cycles of
+each clock, ``req`` is low in the ``pclk`` half from then to the end of the
+reset, and both halves stay in reset for at least 25 ns after that, so
+neither half sees a stale level of the other when it leaves reset.
+
+The outcome of a transfer that a reset meets follows from those edges:
+
+* The ``clk_core`` half can start an access at the first ``clk_core`` edge
+  after ``presetn`` falls and at no later edge. A started access is carried
+  out in full, because the channel select and the first register-bus stage's
+  clock gate take the same start, and its register-bus pulses reach the
+  partition, because the bus is reset by the core reset only. A transfer cut
+  by ``presetn`` is therefore carried out in the core if and only if its core
+  half had started.
+* In the front end, completion and abandonment are decided at each edge from
+  registers alone, and ``apb_ready``, ``apb_slverr`` and ``apb_rdata`` load
+  the same decision, so a read that completes without error returns the value
+  that the core half read. A transfer is completed once, with ``apb_slverr``
+  if a reset met it, and the bridge never repeats it. A master that holds a
+  transfer through ``presetn`` has it started again as a new transfer after
+  the reset.
 
 Register bus
 ~~~~~~~~~~~~
@@ -599,31 +627,41 @@ their partitions, and the ``wck`` ports come straight from them.
      - drives
    * - ``rst_n``
      - ``clk_core``
-     - the core reset register, whose output resets the queue engine, the
-       units of this section and each partition's ``rst_n``
+     - the gates of ``tm_enq_ready``, ``tm_deq_ready`` and
+       ``tm_cell_valid``, and the core reset register, whose output resets
+       the queue engine, the units of this section and each partition's
+       ``rst_n``
    * - ``rst_n``
      - ``pclk``
-     - the ``pclk`` half of the bridge
+     - the bridge's register of the core reset
    * - ``presetn``
      - ``pclk``
-     - the APB front end and the ``pclk`` half of the bridge
+     - the bridge's register of the APB reset, and the gate of ``apb_ready``
    * - ``presetn``
      - ``clk_core``
-     - the ``clk_core`` half of the bridge
+     - the bridge's register of the APB reset in ``clk_core``
 
 Each is a ``reset_sync`` (asynchronous assertion, release after two clock
 edges, bypassed under ``test_mode``). Every other register has a synchronous
-reset or none. A ``rst_n`` pulse reaches the partitions after the
-synchronizer and the core reset register, within three ``clk_core`` cycles
-of its falling edge.
+reset or none. A synchronizer output reaches synchronous logic only through
+a register, so that the registers behind it see an assertion at the same
+edge, and reaches a port only through an AND gate. A ``rst_n`` pulse reaches
+the partitions after the synchronizer and the core reset register, within
+three ``clk_core`` cycles of its falling edge.
 
 ``tm_enq_ready``, ``tm_deq_ready`` and ``tm_cell_valid`` are gated with the
 output of the ``clk_core`` synchronizer of ``rst_n``. That output falls as
 soon as ``rst_n`` does, so the traffic manager ports take no transfer while
 the synchronous reset is still on its way through the core reset register.
 Transfers that the units take internally in those cycles are cleared by the
-reset. The gate is a path from the ``rst_n`` port through the synchronizer's
-asynchronous clear to the three outputs, which the constraints must bound.
+reset. On release the synchronizer output rises one edge ahead of the core
+reset register, while the three sources are still low from the reset. The
+gate is a path from the ``rst_n`` port through the synchronizer's
+asynchronous clear to the three outputs, and ``apb_ready`` has the same path
+from ``presetn``. The constraints bound each at one period of the port's
+clock, with the port's output budget inside, so the traffic manager or the
+APB master sees the port low at every edge that comes a period or more after
+the reset falls.
 
 Scan chains 4c to 4c + 3 of the top ports connect to ``scan_in`` and
 ``scan_out`` of partition c. Chains 32 to 35 belong to the top's own
@@ -736,9 +774,9 @@ clock gates and, for ``rob``, the eight macros.
      - 1,932
      - four entries of 267 bits
    * - ``apb_regs``
-     - 529
+     - 532
      - 1,783
      - counters 128, read chain 128, register bus 86
 
 In a synthesis of the whole top with the partitions as black boxes, these
-units hold 8,792 registers and 227 of the top's 333 clock gates.
+units hold 8,795 registers and 227 of the top's 333 clock gates.

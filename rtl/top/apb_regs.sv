@@ -37,7 +37,10 @@ module apb_regs
   // register bus read data is sampled this many cycles after the access starts
   localparam logic [3:0] CFG_WAIT = 4'd8;
 
-  // the bridge is held in reset while either reset is asserted
+  // resets, each synchronizer output registered once
+  logic        preset_reg_n;
+  logic        core_pclk_reg_n;
+  logic        preset_core_reg_n;
   logic        bridge_pclk_rst_n;
   logic        bridge_core_rst_n;
 
@@ -49,6 +52,8 @@ module apb_regs
   logic        complete;
   logic        abandon;
   logic        busy;
+  logic        ready_reg;
+  logic        slverr_reg;
   logic        req;
   logic        ack_seen;
   logic        core_ready_seen;
@@ -126,15 +131,27 @@ module apb_regs
     end
   endfunction
 
-  assign bridge_pclk_rst_n = preset_n && core_pclk_rst_n;
-  assign bridge_core_rst_n = rst_n && preset_core_n;
+  // a synchronizer output clears asynchronously and could reach the registers
+  // and gate enables behind it at different edges, so each passes one register
+  always_ff @(posedge pclk) begin
+    preset_reg_n <= preset_n;
+    core_pclk_reg_n <= core_pclk_rst_n;
+  end
+
+  always_ff @(posedge clk) begin
+    preset_core_reg_n <= preset_core_n;
+  end
+
+  // the bridge is held in reset while either reset is asserted
+  assign bridge_pclk_rst_n = preset_reg_n && core_pclk_reg_n;
+  assign bridge_core_rst_n = rst_n && preset_core_reg_n;
 
   // the byte offset is ignored, and a transfer starts on apb_sel alone, so one whose
   // setup cycle met the end of reset still starts in its access cycle
   logic [2:0] unused_apb_inputs;
 
   assign unused_apb_inputs = {apb_enable, apb_addr[1:0]};
-  assign request = apb_sel && !busy && !apb_ready;
+  assign request = apb_sel && !busy && !ready_reg;
 
   // address decode
   assign mapped = (apb_addr[11:5] == 7'd0 && apb_addr[4:2] != 3'd7)
@@ -146,33 +163,41 @@ module apb_regs
   assign abandon = busy && bridge_down;
 
   always_ff @(posedge pclk) begin
-    if (!preset_n) begin
+    if (!preset_reg_n) begin
       busy <= 1'b0;
-      apb_ready <= 1'b0;
-      apb_slverr <= 1'b0;
+      ready_reg <= 1'b0;
+      slverr_reg <= 1'b0;
     end else begin
-      apb_ready <= 1'b0;
+      ready_reg <= 1'b0;
       if (request && !start) begin
-        apb_ready <= 1'b1;
-        apb_slverr <= 1'b1;
+        ready_reg <= 1'b1;
+        slverr_reg <= 1'b1;
       end
       if (start) begin
         busy <= 1'b1;
       end
       if (abandon) begin
         busy <= 1'b0;
-        apb_ready <= 1'b1;
-        apb_slverr <= 1'b1;
+        ready_reg <= 1'b1;
+        slverr_reg <= 1'b1;
       end else if (complete) begin
         busy <= 1'b0;
-        apb_ready <= 1'b1;
-        apb_slverr <= 1'b0;
+        ready_reg <= 1'b1;
+        slverr_reg <= 1'b0;
       end
     end
   end
 
+  // apb_ready falls with presetn through the synchronizer's clear, because the
+  // reset register would let a completion out at the first edge of the reset
+  assign apb_ready = ready_reg && preset_n;
+
+  // apb_slverr and apb_rdata stay ungated, because a master reads them only with
+  // apb_ready and a second gate could close before that one
+  assign apb_slverr = slverr_reg;
+
   // read data, cleared by the reset through its gate
-  assign rdata_load = !preset_n || (request && !start) || abandon || complete;
+  assign rdata_load = !preset_reg_n || (request && !start) || abandon || complete;
 
   clock_gate u_rdata_gate (
     .clk(pclk),
@@ -182,7 +207,7 @@ module apb_regs
   );
 
   always_ff @(posedge rdata_clk) begin
-    if (!preset_n || abandon || access_write || !complete) begin
+    if (!preset_reg_n || abandon || access_write || !complete) begin
       apb_rdata <= '0;
     end else begin
       apb_rdata <= core_rdata;
@@ -223,7 +248,7 @@ module apb_regs
   // a presetn reset alone leaves the core ready, so the first transfer after it goes through
   sync_bit u_core_ready_sync (
     .clk(pclk),
-    .rst_n(core_pclk_rst_n),
+    .rst_n(core_pclk_reg_n),
     .d(core_ready),
     .q(core_ready_seen)
   );

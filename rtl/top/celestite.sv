@@ -174,7 +174,6 @@ module celestite
   logic core_sync_n;
   logic core_rst_n;
   logic [3:0] column_rst_n;
-  logic ports_open;
   logic core_in_pclk_n;
   logic preset_pclk_n;
   logic preset_core_n;
@@ -333,16 +332,12 @@ module celestite
     column_rst_n <= {4{core_sync_n}};
   end
 
-  // the handshakes close at the first edge after rst_n falls, one edge ahead
-  // of the synchronous reset behind the core reset register; the register is
-  // a copy of that one, kept apart so that it can sit at the ports
-  always_ff @(posedge core_clk) begin
-    ports_open <= core_sync_n;
-  end
-
-  assign tm_enq_ready = enq_ready && ports_open;
-  assign tm_deq_ready = deq_ready && ports_open;
-  assign tm_cell_valid = egress_valid && ports_open;
+  // the handshakes close through the synchronizer's asynchronous clear as soon
+  // as rst_n falls, ahead of the core reset register, and on release their
+  // sources are still low from the reset
+  assign tm_enq_ready = enq_ready && core_sync_n;
+  assign tm_deq_ready = deq_ready && core_sync_n;
+  assign tm_cell_valid = egress_valid && core_sync_n;
 
   // queues, allocation and dequeue control
   queue_engine u_queue_engine (
