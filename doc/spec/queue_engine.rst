@@ -16,8 +16,8 @@ rest of the top over the contract ports listed in the first table.
      - contents
    * - ``tm_ingress``
      - enqueue buffer of three entries (queue and cell), dequeue buffer of
-       two entries (queue and order index), the same-queue ordering masks,
-       registered ``tm_enq_ready`` and ``tm_deq_ready``
+       two entries (queue, order index and committed tail), the same-queue
+       ordering masks, registered ``tm_enq_ready`` and ``tm_deq_ready``
    * - ``alloc``
      - eight pool SRAMs, the bank counts, one prefetched slot a channel,
        the slot offered to the next enqueue, releases, the count of free
@@ -114,8 +114,12 @@ the oldest unissued entry of its buffer (or a resumed parked dequeue) and
 leaves E1 in the cycle in which it advances. Every SRAM read is issued at
 the end of its stage and its data is used in the next stage. Both
 pipelines commit at E2: an enqueue in the cycle its write is taken, a
-dequeue in its single E2 cycle. Operations on one queue commit in port
-acceptance order.
+dequeue in its single E2 cycle. A dequeue commits after every older
+enqueue of its queue. An enqueue does not wait for older dequeues of its
+queue, so a dequeue held in E1 by the cell output never stops the enqueue
+port. Every operation on one queue still has the outcome it would have in
+port acceptance order, because a dequeue passed by an enqueue uses the
+tail that enqueue found (see Passed dequeues).
 
 .. list-table:: Enqueue pipeline
    :header-rows: 1
@@ -130,10 +134,9 @@ acceptance order.
        from the registered queues: every dequeue then held, one accepted
        in the same cycle included.
    * - E1
-     - Cache lookup. Advances when E2 is free or its operation is taken,
-       no older dequeue of the queue is still before E2 (or it leaves E1
-       in this cycle), and the macro arbitration allows it. An advancing
-       miss reads the head/tail word and takes a cache entry.
+     - Cache lookup. Advances when E2 is free or its operation is taken
+       and the macro arbitration allows it. An advancing miss reads the
+       head/tail word and takes a cache entry.
    * - E2
      - One or more cycles. T is the tail from the SRAM and return buffer
        in the first cycle, from the cache after that. The write is taken
@@ -142,7 +145,8 @@ acceptance order.
        return buffer does not block. In that cycle ``wr_valid`` is high
        with ``wr_pointer`` = T, ``wr_next`` = N and the cell, the cache
        tail becomes N, and N is taken from the allocator. A truncated
-       queue also gets head = T and its flag cleared.
+       queue also gets head = T and its flag cleared. The older dequeues
+       of the queue that have not reached E2 are passed.
    * - E3
      - Head/tail write of the tail (and head and flag if changed), merged
        with the dequeue's write of the same word; link write
@@ -170,7 +174,8 @@ acceptance order.
      - Exactly one cycle. Head H is the cache head, the SRAM and return
        buffer word on a cache miss, or the new head of a dequeue of the
        same queue in E3. H, the tail (the committed tail for a resumed
-       dequeue) and the truncated flag are registered for E3. It parks
+       or passed dequeue) and the truncated flag (set for a forced-empty
+       dequeue) are registered for E3. It parks
        when the queue's waiting flag is set, the parked table holds the
        queue, or the dequeue of the queue in E3 missed or parks. The link
        word of H is read.
@@ -186,6 +191,29 @@ acceptance order.
 
 The latency from acceptance to ``resolve_valid`` is four cycles with no
 conflict, and the contract's eight-cycle path to the READ command holds.
+
+Passed dequeues
+^^^^^^^^^^^^^^^
+
+When an enqueue is taken, each older dequeue of its queue in the dequeue
+buffer is passed. The enqueue's mask of older dequeues names them, and it
+loses the bit of a dequeue that leaves E1. A passed dequeue that holds no
+committed tail takes T, so only the first enqueue that passes it counts.
+The dequeue that leaves E1 in the cycle of the take carries T into E2,
+and the dequeue in E2 in that cycle commits first and sees the tail
+before the enqueue. A passed dequeue tests for empty against its
+committed tail, as a resumed one does, and parks with it.
+
+An enqueue changes the head only when it clears the truncated flag, and
+then sets head = T. For the first enqueue that passes a dequeue this
+equals the committed tail, so the dequeue is empty, as it would be in
+acceptance order. A later passing enqueue finds the flag set only when a
+truncation fell in between, and its head = T lies past the committed tail.
+Its take therefore also forces the passed dequeues empty. This is their
+outcome in acceptance order, where they commit while the queue waits for
+the failed burst and are forced empty by the truncation. A forced-empty
+dequeue that parks lands forced empty, and so does any dequeue that parks
+while its queue's truncated flag is set.
 
 Back-to-back dequeues of one queue form the design's single-cycle loop:
 link SRAM output, lane select, tag compare, the choice between next and H,
@@ -230,7 +258,9 @@ from earlier signals and the late one only selects.
      - the next resumed parked entry, searched for with and without the
        removal of the entry that leaves E1
    * - enqueue take
-     - the next offered channel, chosen for both outcomes of the take
+     - the next offered channel, chosen for both outcomes of the take; the
+       committed tail of a passed dequeue, which loads T while the
+       enqueue waits in E2
    * - release
      - the free-slot count one up or one down
    * - head/tail SRAM output
@@ -315,7 +345,8 @@ table or the order buffer is full, for head/tail table conflicts, and
 while the resolve buffer has no place for the dequeue in E1 (see Resolve
 buffer and the oldest dequeue). In the last two cases the dequeue waits in
 E1, and ``tm_deq_ready`` falls once the two-entry dequeue buffer behind it
-is full.
+is full. Enqueues pass such a dequeue, so none of these stalls holds
+``tm_enq_ready`` low.
 
 The waiting flags are read once, at the queue of the dequeue at the head
 of the dequeue buffer, because only a dequeue from the port can park and a
@@ -370,13 +401,14 @@ chain are not released.
 The truncation takes effect in the R2 cycle, at one point in the queue's
 own order: enqueues taken in or before that cycle are lost, enqueues
 taken after it are kept, dequeues parked before it return empty, and
-later dequeues see the queue as the kept enqueues leave it. Because the
-operations of one queue commit in acceptance order, this point is also a
-point in the port order of that queue. It lies after the dequeue of the
-failed cell and before every operation accepted after ``trunc_valid``. An
-operation accepted earlier than that can fall on either side of it, when
-it was still waiting inside the engine (for example an enqueue behind an
-older dequeue of its queue that waits for room in the parked table).
+later dequeues see the queue as the kept enqueues leave it. Because every
+operation of one queue has its outcome in acceptance order, this point is
+also a point in the port order of that queue. It lies after the dequeue of
+the failed cell and before every operation accepted after
+``trunc_valid``. An operation accepted earlier than that can fall on
+either side of it, when it was still waiting inside the engine (for
+example a dequeue that waits in E1 for room in the parked table while
+younger enqueues of its queue are taken).
 
 Resolve buffer and the oldest dequeue
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -502,8 +534,9 @@ reset has the reset in its gate's enable.
      - gated groups (bits)
      - gates
    * - ``tm_ingress``
-     - each enqueue buffer entry (265), each dequeue buffer entry (17)
-     - 5
+     - each enqueue buffer entry (265), each dequeue buffer entry (17) and
+       its committed tail (12)
+     - 7
    * - ``alloc``
      - free-slot count (13, with reset)
      - 1
@@ -516,7 +549,7 @@ reset has the reset in its gate's enable.
      - registered return (42), return to the table and dequeue (22)
      - 2
    * - ``dequeue``
-     - E2 (35), E3 (47), queue, order index and committed tail of each
+     - E2 (36), E3 (47), queue, order index and committed tail of each
        parked entry (29), each resolve buffer entry (21), the copy of the
        shown entry (21), ``trunc_queue`` (9, with reset)
      - 12
@@ -596,13 +629,15 @@ Assertions
        most one return buffer entry per word; the buffer never overflows
    * - ``tm_ingress``
      - no dequeue leaves the buffer before an older enqueue of its queue is
-       taken
+       taken; at a take every held dequeue of the queue is either passed
+       or waits for the enqueue; only a held entry has a committed tail
    * - ``dequeue``
      - the parked table and resolve buffer never overflow; a resumed
        dequeue never finds its queue waiting; a dequeue parks only with a
        reserved place; the waiting flag carried in E2 and E3 equals the
        flag of the queue; the copy of the shown resolve entry equals the
-       entry
+       entry; a resumed or forced-empty dequeue in E2 has a committed tail
+       and tests against it
    * - ``link_cache``
      - a miss never finds its miss flag set
    * - ``alloc``

@@ -9,6 +9,9 @@ module dequeue
   input  logic [QUEUE_BITS-1:0]   port_queue,
   input  logic [ORDER_BITS-1:0]   port_index,
   input  logic                    port_blocked,
+  input  logic                    port_committed,
+  input  logic [POINTER_BITS-1:0] port_tail,
+  input  logic                    port_forced,
 
   output logic                    e1_valid,
   output logic [QUEUE_BITS-1:0]   e1_queue,
@@ -94,6 +97,7 @@ module dequeue
   // E1
   logic [ORDER_BITS-1:0]   e1_index;
   logic                    e1_resumed;
+  logic                    e1_committed;
   logic [POINTER_BITS-1:0] e1_tail;
   logic                    e1_forced;
   logic                    e1_oldest;
@@ -110,6 +114,7 @@ module dequeue
   logic [QUEUE_BITS-1:0]   d2_queue;
   logic [ORDER_BITS-1:0]   d2_index;
   logic                    d2_resumed;
+  logic                    d2_committed;
   logic [POINTER_BITS-1:0] d2_tail;
   logic                    d2_forced;
   logic                    d2_follows;
@@ -181,8 +186,9 @@ module dequeue
   assign e1_valid = resume_valid ? (parked_valid[resume_position] && parked_ready[resume_position]) : port_valid;
   assign e1_queue = resume_valid ? parked_queue[resume_position] : port_queue;
   assign e1_index = resume_valid ? parked_index[resume_position] : port_index;
-  assign e1_tail = parked_tail[resume_position];
-  assign e1_forced = parked_forced[resume_position];
+  assign e1_committed = resume_valid || port_committed;
+  assign e1_tail = resume_valid ? parked_tail[resume_position] : port_tail;
+  assign e1_forced = resume_valid ? parked_forced[resume_position] : port_forced;
   assign e1_oldest = e1_index == oldest_index;
 
   // The waiting flags are read once, in E1. E2 and E3 carry the flag of their queue along with this
@@ -213,7 +219,7 @@ module dequeue
   assign d3_empty = d3_flagged || (d3_head == d3_tail);
   assign d3_writes = d3_valid && !d3_empty && !d3_park;
   assign head_in = (d2_follows && d3_writes) ? (lookup_hit ? lookup_next : d3_head) : table_head;
-  assign tail_in = d2_resumed ? d2_tail : table_tail;
+  assign tail_in = d2_committed ? d2_tail : table_tail;
   assign flagged = d2_forced || table_flag;
   assign park = !d2_resumed && (d2_waiting || parked_has(d2_queue, parked_valid, parked_queue)
                                 || (d2_follows && d3_valid && (d3_park || (d3_writes && !lookup_hit))));
@@ -249,8 +255,9 @@ module dequeue
     d2_queue <= e1_queue;
     d2_index <= e1_index;
     d2_resumed <= e1_resumed;
+    d2_committed <= e1_committed;
     d2_tail <= e1_tail;
-    d2_forced <= e1_resumed && e1_forced;
+    d2_forced <= e1_forced;
     d2_follows <= d2_valid && d2_queue == e1_queue;
     d2_may_park <= e1_may_park;
     d2_may_resolve <= !e1_must_park;
@@ -295,7 +302,7 @@ module dequeue
   assign remove = resume_valid && advance;
   assign land = d3_valid && d3_park;
   assign land_ready = !d3_waiting || (return_valid && return_queue == d3_queue);
-  assign land_forced = (return_valid && return_error && return_queue == d3_queue)
+  assign land_forced = d3_flagged || (return_valid && return_error && return_queue == d3_queue)
                        || (trunc_valid && trunc_queue == d3_queue);
 
   always_comb begin
@@ -558,6 +565,8 @@ module dequeue
         else $error("dequeue: waiting flag of queue %0d lost in E3", d3_queue);
       assert (!(d2_valid && d2_resumed && waiting[d2_queue]))
         else $error("dequeue: resumed dequeue of queue %0d finds it waiting", d2_queue);
+      assert (!(d2_valid && (d2_resumed || d2_forced)) || (d2_committed && tail_in == d2_tail))
+        else $error("dequeue: dequeue of queue %0d in E2 without its committed tail", d2_queue);
       assert (!(d3_valid && !d3_park && !d3_may_resolve))
         else $error("dequeue: dequeue of queue %0d resolved without a reserved place", d3_queue);
       assert (!(d3_valid && d3_park && !d3_may_park))

@@ -66,10 +66,9 @@ module queue_engine
   // enqueue pipeline
   logic                    enq_e1_valid;
   logic [QUEUE_BITS-1:0]   enq_e1_queue;
-  logic                    enq_e1_waits_other;
-  logic                    enq_e1_waits_head;
   logic                    enq_advance;
   logic                    enq_take;
+  logic                    enq_flag;
   logic                    link_write_valid;
   logic [POINTER_BITS-1:0] link_write_pointer;
   logic [POINTER_BITS-1:0] link_write_next;
@@ -79,6 +78,9 @@ module queue_engine
   logic [QUEUE_BITS-1:0]   deq_head_queue;
   logic [ORDER_BITS-1:0]   deq_head_index;
   logic                    deq_head_blocked;
+  logic                    deq_head_committed;
+  logic [POINTER_BITS-1:0] deq_head_tail;
+  logic                    deq_head_forced;
   logic                    deq_e1_valid;
   logic [QUEUE_BITS-1:0]   deq_e1_queue;
   logic                    deq_e1_is_port;
@@ -142,15 +144,18 @@ module queue_engine
     .free_slots(free_slots),
     .enq_e1_valid(enq_e1_valid),
     .enq_e1_queue(enq_e1_queue),
-    .enq_e1_waits_other(enq_e1_waits_other),
-    .enq_e1_waits_head(enq_e1_waits_head),
     .enq_advance(enq_advance),
     .enq_e2_data(wr_data),
+    .enq_e2_tail(wr_pointer),
+    .enq_e2_flag(enq_flag),
     .enq_take(enq_take),
     .deq_head_valid(deq_head_valid),
     .deq_head_queue(deq_head_queue),
     .deq_head_index(deq_head_index),
     .deq_head_blocked(deq_head_blocked),
+    .deq_head_committed(deq_head_committed),
+    .deq_head_tail(deq_head_tail),
+    .deq_head_forced(deq_head_forced),
     .deq_head_advance(deq_advance && deq_e1_is_port)
   );
 
@@ -178,11 +183,8 @@ module queue_engine
     .init_pointer(init_write_pointer),
     .enq_e1_valid(enq_e1_valid),
     .enq_e1_queue(enq_e1_queue),
-    .enq_e1_waits_other(enq_e1_waits_other),
-    .enq_e1_waits_head(enq_e1_waits_head),
     .deq_e1_valid(deq_e1_valid),
     .deq_e1_queue(deq_e1_queue),
-    .deq_e1_is_port(deq_e1_is_port),
     .deq_e1_ready(deq_e1_ready),
     .enq_advance(enq_advance),
     .deq_advance(deq_advance),
@@ -194,6 +196,7 @@ module queue_engine
     .wr_pointer(wr_pointer),
     .wr_next(wr_next),
     .wr_queue(wr_queue),
+    .wr_flag(enq_flag),
     .link_write_valid(link_write_valid),
     .link_write_pointer(link_write_pointer),
     .link_write_next(link_write_next),
@@ -246,6 +249,9 @@ module queue_engine
     .port_queue(deq_head_queue),
     .port_index(deq_head_index),
     .port_blocked(deq_head_blocked),
+    .port_committed(deq_head_committed),
+    .port_tail(deq_head_tail),
+    .port_forced(deq_head_forced),
     .e1_valid(deq_e1_valid),
     .e1_queue(deq_e1_queue),
     .e1_is_port(deq_e1_is_port),

@@ -11,11 +11,8 @@ module queue_table
 
   input  logic                    enq_e1_valid,
   input  logic [QUEUE_BITS-1:0]   enq_e1_queue,
-  input  logic                    enq_e1_waits_other,
-  input  logic                    enq_e1_waits_head,
   input  logic                    deq_e1_valid,
   input  logic [QUEUE_BITS-1:0]   deq_e1_queue,
-  input  logic                    deq_e1_is_port,
   input  logic                    deq_e1_ready,
   output logic                    enq_advance,
   output logic                    deq_advance,
@@ -28,6 +25,7 @@ module queue_table
   output logic [POINTER_BITS-1:0] wr_pointer,
   output logic [POINTER_BITS-1:0] wr_next,
   output logic [QUEUE_BITS-1:0]   wr_queue,
+  output logic                    wr_flag,
   output logic                    link_write_valid,
   output logic [POINTER_BITS-1:0] link_write_pointer,
   output logic [POINTER_BITS-1:0] link_write_next,
@@ -247,12 +245,12 @@ module queue_table
 
   assign return_block = return_count >= 3'(RETURN_BLOCK);
   assign starve_block = enq2_valid && enq2_yielded && same_macro_other_word(enq2_queue, deq_e1_queue);
-  assign enq_can_go = enq_e1_valid && (!enq2_valid || enq_take) && !enq_e1_waits_other;
+  assign enq_can_go = enq_e1_valid && (!enq2_valid || enq_take);
   assign deq_can_go = deq_e1_valid && deq_e1_ready && !return_block && !starve_block;
   assign enq_grant = !conflict || !deq_can_go || enq_priority;
   assign deq_grant = !conflict || !enq_can_go || !enq_priority;
   assign deq_advance = deq_can_go && deq_grant;
-  assign enq_advance = enq_can_go && enq_grant && (!enq_e1_waits_head || (deq_advance && deq_e1_is_port));
+  assign enq_advance = enq_can_go && enq_grant;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -405,6 +403,7 @@ module queue_table
   assign wr_pointer = enq_tail;
   assign wr_next = offer_pointer;
   assign wr_queue = enq2_queue;
+  assign wr_flag = enq_flag;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

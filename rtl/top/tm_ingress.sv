@@ -23,16 +23,19 @@ module tm_ingress
 
   output logic                    enq_e1_valid,
   output logic [QUEUE_BITS-1:0]   enq_e1_queue,
-  output logic                    enq_e1_waits_other,
-  output logic                    enq_e1_waits_head,
   input  logic                    enq_advance,
   output logic [CELL_BITS-1:0]    enq_e2_data,
+  input  logic [POINTER_BITS-1:0] enq_e2_tail,
+  input  logic                    enq_e2_flag,
   input  logic                    enq_take,
 
   output logic                    deq_head_valid,
   output logic [QUEUE_BITS-1:0]   deq_head_queue,
   output logic [ORDER_BITS-1:0]   deq_head_index,
   output logic                    deq_head_blocked,
+  output logic                    deq_head_committed,
+  output logic [POINTER_BITS-1:0] deq_head_tail,
+  output logic                    deq_head_forced,
   input  logic                    deq_head_advance
 );
 
@@ -66,6 +69,14 @@ module tm_ingress
   logic [DEQ_DEPTH-1:0]  deq_held_next;
   logic [DEQ_DEPTH-1:0]  head_select;
 
+  // committed tails of dequeues passed by a younger enqueue of their queue
+  logic [DEQ_DEPTH-1:0]    deq_committed;
+  logic [DEQ_DEPTH-1:0]    deq_forced;
+  logic [POINTER_BITS-1:0] deq_tail [DEQ_DEPTH];
+  logic                    enq_in_e2;
+  logic [DEQ_DEPTH-1:0]    passing;
+  logic [DEQ_DEPTH-1:0]    passed;
+
   // ordering masks, formed in the cycle after an entry is written
   logic [ENQ_DEPTH-1:0]  enq_fresh;
   logic [DEQ_DEPTH-1:0]  deq_fresh;
@@ -95,8 +106,16 @@ module tm_ingress
   assign take_select = enq_take ? ENQ_DEPTH'(1) << enq_commit : '0;
   assign head_select = deq_head_advance ? DEQ_DEPTH'(1) << deq_read : '0;
   assign deq_head_blocked = |(deq_mask[deq_read] & ~take_select);
-  assign enq_e1_waits_head = enq_mask[enq_issue][deq_read];
-  assign enq_e1_waits_other = enq_mask[enq_issue][!deq_read];
+
+  // An enqueue passes older dequeues of its queue that have not reached E2, and the first one taken
+  // gives them its T as their tail. A later take that clears the truncated flag sets the head past
+  // that tail, so it forces them empty.
+  assign enq_in_e2 = enq_held[enq_commit] && enq_issued[enq_commit];
+  assign passing = enq_in_e2 ? enq_older[enq_commit] : '0;
+  assign passed = enq_take ? passing : '0;
+  assign deq_head_committed = deq_committed[deq_read] || passed[deq_read];
+  assign deq_head_tail = deq_committed[deq_read] ? deq_tail[deq_read] : enq_e2_tail;
+  assign deq_head_forced = deq_forced[deq_read] || (passed[deq_read] && enq_e2_flag);
 
   // An entry's mask is formed in the cycle after its acceptance from the registered queues, so the
   // port's queue goes straight into the entry. Every dequeue held then is older than a fresh enqueue,
@@ -148,6 +167,8 @@ module tm_ingress
       deq_write <= 1'b0;
       deq_read <= 1'b0;
       deq_ready <= 1'b0;
+      deq_committed <= '0;
+      deq_forced <= '0;
     end else begin
       enq_held <= enq_held_next;
       enq_fresh <= enq_accept ? ENQ_DEPTH'(1) << enq_write : '0;
@@ -173,6 +194,8 @@ module tm_ingress
         deq_read <= !deq_read;
       end
       deq_ready <= enable && !(&deq_held_next) && !parked_full;
+      deq_committed <= (deq_committed | passed) & ~head_select;
+      deq_forced <= (deq_forced | (enq_e2_flag ? passed : '0)) & ~head_select;
     end
   end
 
@@ -208,9 +231,11 @@ module tm_ingress
   end
 
   for (genvar entry = 0; entry < DEQ_DEPTH; entry++) begin : g_deq_entry
-    logic                  entry_clk;
-    logic [QUEUE_BITS-1:0] entry_queue;
-    logic [ORDER_BITS-1:0] entry_index;
+    logic                    entry_clk;
+    logic                    tail_clk;
+    logic [QUEUE_BITS-1:0]   entry_queue;
+    logic [ORDER_BITS-1:0]   entry_index;
+    logic [POINTER_BITS-1:0] entry_tail;
 
     clock_gate u_gate (
       .clk(clk),
@@ -224,8 +249,21 @@ module tm_ingress
       entry_index <= order_push_index;
     end
 
+    // T loads while the enqueue waits in E2, so the late take sets only the committed flag
+    clock_gate u_tail_gate (
+      .clk(clk),
+      .enable(passing[entry] && !deq_committed[entry]),
+      .scan_en(scan_en),
+      .gated_clk(tail_clk)
+    );
+
+    always_ff @(posedge tail_clk) begin
+      entry_tail <= enq_e2_tail;
+    end
+
     assign deq_queue[entry] = entry_queue;
     assign deq_index[entry] = entry_index;
+    assign deq_tail[entry] = entry_tail;
   end
 
   // the checks hold from the first reset on, because the state before it is arbitrary
@@ -245,6 +283,14 @@ module tm_ingress
         else $error("tm_ingress: enqueue taken with none in E2");
       assert (!deq_head_advance || (deq_head_valid && !deq_head_blocked))
         else $error("tm_ingress: dequeue advance past an older enqueue of its queue");
+      for (int entry = 0; entry < DEQ_DEPTH; entry++) begin
+        assert (!(enq_take && deq_held[entry] && deq_queue[entry] == enq_queue[enq_commit])
+                || (passing[entry] != deq_mask[entry][enq_commit]))
+          else $error("tm_ingress: dequeue of queue %0d neither older nor younger than the enqueue taken",
+                      deq_queue[entry]);
+        assert (!deq_committed[entry] || deq_held[entry])
+          else $error("tm_ingress: committed tail held by a free dequeue entry");
+      end
     end
   end
 
