@@ -959,9 +959,12 @@ or exit status and with no assertion of the RTL fired.
        shared bus; the counters over 5,000 cycles of increments, reads and
        clearing writes against a model timed from the ports alone, each
        clear at the start edge of its write;
-       saturation; resets of either domain at ten offsets of a transfer, no
-       response to a transfer cut by ``presetn`` and the data of one
-       completed at its first edge
+       saturation; resets of either domain at ten offsets of a transfer,
+       ``apb_ready`` low at every ``pclk`` edge with ``presetn`` low, also
+       with ``presetn`` falling at 60 points of a held channel read; the
+       bridge's two reset nets changing only at an edge of their own clock;
+       no register-bus write to a channel that was not sent it, also under
+       an emulated skew of the bridge's core reset
    * - ``queue_engine_tb``
      - twelve tests of the queue engine with a stand-in for the reorder
        buffer and the spine, from random register contents: every output
@@ -971,15 +974,17 @@ or exit status and with no assertion of the RTL fired.
        after one of a cached head, initialization within 1,100 cycles,
        4,096 slots accounted for
    * - ``channel_tb``
-     - thirteen runs of the partition against a PHY and RLDRAM model with
+     - fourteen runs of the partition against a PHY and RLDRAM model with
        drifting ``rqk``: write beats against the bench's own SEC-DED, bank
        timing, refresh, addresses, responses in READ order with their
        flags, each shown L + 9 or L + 10 edges after its READ, the data of
        uncorrectable responses against the bench's decoding of the beats
        received, credits, reset in mid-traffic and in cycles with credits
        due, an extra beat on lane 1 and then on lane 0 with
-       ``stat_lane_error`` for each later burst, a beat lost on lane 0 and
-       then on lane 1 with that burst and each later one flagged, stray
+       ``stat_lane_error`` for each later burst, a beat lost on lane 0, on
+       lane 1 and again on lane 0 with that burst and each later one
+       flagged, beat 0 among READs four cycles apart, beat 0 lost after an
+       idle gap with every burst flagged from the lane's next gap on, stray
        beats up to the second ``rqk`` rise after a reset, REF_INTERVAL
        written to 0 three times with refreshes due and a REFRESH allowed up
        to the third cycle in which it holds 0, the ``T_WL`` clamp
@@ -1006,14 +1011,13 @@ after the lost cycle and is not restarted before the next burst, so its
 beat of the damaged burst. ``stat_lane_error`` stays low with that
 response (tag 22, cycle 3957), although the partition's specification
 requires every burst after a lost beat to be flagged. The response is still
-uncorrectable through its code. The bench's check stays as the rule gives
-it, and the case is open as finding L1 of the design review.
+uncorrectable through its code. This was finding L1 of the design review.
 ``make unit`` now runs every bench after a failure and fails at the end.
 So run unit-05 (the same build with that target, 102 s) ran them all.
 Every bench and run passed but ``lost``, which failed with the same two
 errors: ``stat_lane_error`` low with the first cycle of tag 22 (cycle
 3957), and 59 lane error pulses for the 60 bursts after lane 1 lost
-beat 0. It is listed in ``signoff/pending`` as ``unit_lane_lost_beat``.
+beat 0.
 
 Run unit-03 (``make unit`` on commit 4551cda with the bench changes
 described below, 4 threads, seed 1, 149 s) passed every bench and both runs
@@ -1101,20 +1105,17 @@ outside the repository, on which the bench before the change passed:
   while it sees ``req``, so that the clear lands after the transfer has
   completed (run ``clear-repeat``). Clears are now timed to the cycle, as
   described below.
-* Its master now samples ``apb_ready`` at every edge of a transfer,
-  including the first edge in ``presetn``, whose value was loaded before
-  the reset and completes the transfer. A transfer cut by ``presetn``
-  returns the master to idle, and ``apb_ready`` and ``apb_slverr`` must
-  then stay low up to the first edge after ``presetn`` rises. This fails on
-  a front end that answers a transfer in progress with an error response
-  in its first reset cycle (run ``ready-in-reset``). A read completed at
-  the first edge in reset must return the register's value, which fails on
-  ``apb_rdata`` cleared asynchronously by ``presetn`` (run
-  ``rdata-async``). The old bench passed both faults at seeds 1 to 3.
+* Its master samples ``apb_ready`` at every edge of a transfer and fails
+  on ``apb_ready`` at an edge with ``presetn`` low. A transfer cut by
+  ``presetn`` returns the master to idle, and ``apb_ready`` and
+  ``apb_slverr`` must then stay low up to the first edge after ``presetn``
+  rises. This fails on a front end that answers a transfer in progress with
+  an error response in its first reset cycle (run ``ready-in-reset``).
 * ``channel_tb`` has two new runs, ``lost`` and ``lost_middle``, in which
   lane 0 and then, after a reset, lane 1 lose one beat of a burst, with
   ``rdL_valid`` low in its cycle. Run ``lost`` drops the last beat on lane 0
   and the first on lane 1, run ``lost_middle`` the second and the third.
+  Both runs now add a third loss, described below.
   That burst and every later one must be uncorrectable, with their data as
   the decoding of the beats received, and ``stat_lane_error`` must come
   with the first cycle of each of them and at no other time. The last
@@ -1301,6 +1302,136 @@ repository.
      - every run fails. In ``slip``, ``lost`` and ``order`` it fails on a
        REFRESH in the third cycle at 0, which is allowed
 
+``apb_regs_tb`` checks that no transfer is accepted while ``presetn`` is
+low with a TIMING read of a channel that the master holds through the
+reset, ``apb_sel`` and ``apb_enable`` high. ``presetn`` falls at one of 60
+points, 200 ps plus 750 ps per point after the setup edge, and stays low
+for 30 ns. The points lie 50 ps to 4.95 ns ahead of a ``pclk`` edge and
+meet every cycle of the transfer. ``apb_ready`` must be low at every
+``pclk`` edge with ``presetn`` low. After the reset the slave takes the
+held transfer again as a new one, which must return the register's value
+without ``apb_slverr``.
+
+A race between two paths of one reset net cannot occur in a zero-delay
+simulation, so the bench checks the bridge's resets in two ways:
+
+* ``bridge_core_rst_n`` may change only in a time step with a rising edge
+  of ``clk_core``, and ``bridge_pclk_rst_n`` only in one with a rising edge
+  of ``pclk``. This holds when each net is a register behind its
+  synchronizers, and it is checked through the whole run. In addition, 27
+  resets (``rst_n``, ``presetn`` and both, each 20 ps, 40 ps and 150 ps to
+  1.05 ns in steps of 150 ps ahead of the edge) are placed before the
+  ``clk_core`` edge at which the core half starts a channel read, timed
+  from the start offset that the bench measures at rest.
+* For the effect, the bench emulates a path skew. While the emulation is
+  on, a fall of ``bridge_core_rst_n`` between two ``clk_core`` edges forces
+  ``core_start`` to its value before the fall and ``cfg_start``, the
+  enable of the first register-bus stage's clock gate, low until just
+  after the next edge. The channel select then takes a start that the gate
+  does not see. The sequence writes BASE of channel 3 and then reads BASE
+  of channel 5 with ``presetn`` falling 20 ps or 50 ps before the start
+  edge. Exactly one register-bus pulse must reach channel 5, and every
+  register-bus write, here and in the rest of the run, must carry a
+  channel, address and value that the master sent to that channel.
+
+The emulation acts only when the net changes between edges. On a bridge
+whose reset nets are registers it never acts, and the check then sees the
+design as it is, whereas a force applied at every reset would fail a
+correct bridge as well.
+
+Run ``lost`` of ``channel_tb`` now has a third loss. After a reset, lane 0
+loses beat 0 of a burst. Beat 0 lost on lane 1 in the second loss is
+placed the same way: 100 mixed request cycles are followed by 40 cycles of
+reads alone, and the first READ of that stream that comes four cycles
+after the previous READ on ``ca_cmd`` loses the beat. The bench requires
+the next READ four cycles later as well, so the lane has no idle cycle on
+either side of the lost beat and stays a beat behind afterwards. From that
+burst to the reset every response must be uncorrectable with
+``stat_lane_error``. Run ``lost_middle`` gets beat 2 lost on lane 0 at any
+spacing as its third loss.
+
+The new run ``lost_gap`` writes 64 slots, leaves the lanes idle for 20
+cycles and then reads those slots alone for 60 request cycles, so that the
+READs come four cycles apart. Lane 0 loses beat 0 of the first burst, which
+follows the idle gap. The reads stop until the lanes are idle, and a second
+stream follows. The partition's specification flags such a loss only from
+the lane's next gap on. The bench counts lane 0's beats and requires every
+burst that takes a beat driven after the lane's next idle cycle to be
+uncorrectable with ``stat_lane_error``. The bursts before it are the
+specification's limit, decoded by the code alone. They must come without
+``stat_lane_error`` and with the flags and data that the code gives for
+the beats received, and the run prints how many of them were not
+uncorrectable.
+
+The PHY model drives the first beat of a burst whose READ came four cycles
+after the previous READ right after the last beat of the burst before it,
+because the interface's Read lanes section puts no gap between such
+bursts. Timed from its READ alone, that beat comes one rise late each time
+the drifting phase of ``rqk`` passes the beat's time, and the partition
+takes that gap as a lost beat. A copy of the bench without the rule failed
+runs ``default``, ``lost``, ``stream`` and ``lost_gap`` on the RTL of
+commit 7d7747d with lane errors, the first at cycle 102 of ``default`` (run
+``nochain``). A burst that lost its last beat does not pull the next one
+forward.
+
+The runs below were made with 2 threads at seed 1 (seed 14 for
+``lost_gap``). They name the RTL they ran on: that of release 1.0.5, or
+that of commit 7d7747d, which has the partition's gap bit and the bridge's
+reset registers. Each planted fault sits in a copy of one RTL file kept
+outside the repository.
+
+.. list-table:: Runs of the reset and lane checks
+   :header-rows: 1
+   :widths: 20 30 50
+
+   * - run
+     - RTL
+     - result
+   * - tbunit-apb-base
+     - release 1.0.5, ``apb_regs_tb``
+     - fails. ``apb_ready`` high with ``apb_slverr`` low at the first
+       ``pclk`` edge of ``presetn`` at 6 of 60 points, those falling 25.70
+       to 29.45 ns after the setup edge, in the cycle before the completing
+       edge. A reset net of the bridge changed between edges at 27 of 27
+       resets, 78 times in ``clk_core`` and 88 in ``pclk`` up to then. Both
+       cut reads left channel 3's BASE value in BASE of channel 5. Seeds 2
+       and 3 give the same counts
+   * - tbunit-apb-after
+     - 7d7747d, ``apb_regs_tb``
+     - passes at seeds 1 to 5, with 0 of 60 points, no change of a reset
+       net between edges and the skew emulation never acting
+   * - tbunit-chan-base
+     - release 1.0.5, ``channel_tb``
+     - thirteen of fourteen runs pass. ``lost`` fails with 75 errors:
+       22 lane error pulses for 43 bursts after lane 1 lost beat 0 (first
+       at tag 30, cycle 4033) and 3 for 41 after lane 0 lost beat 0.
+       ``lost_gap`` passes, flagging from the gap on as 7d7747d does
+   * - tbunit-chan-after
+     - 7d7747d, ``channel_tb``
+     - all fourteen runs pass. In ``lost_gap`` 36 bursts came between the
+       lost beat and the gap, 7 of them not uncorrectable, and 39 were
+       flagged from the gap on, as on release 1.0.5
+   * - gap-beat3
+     - lane error ignored in beat 3, on release 1.0.5 and on 7d7747d
+     - ``lost_gap`` fails on both at cycle 1937, with ``stat_lane_error``
+       low for tag 17, the burst across the gap
+   * - gap-nocorr
+     - ``rsp_corrected`` never set, on release 1.0.5
+     - ``lost_gap`` fails at cycle 1807 on flags 00 where the code gives
+       10 for a burst before the gap
+
+Run tbunit-top-all (``make -f tests/unit/top/Makefile all`` on 7d7747d, 2
+threads, seed 1, 179 s with ``apb_regs_tb`` already built) passed the
+lint, every bench of the top and the ten cases of ``rob_tb``. Run
+tbunit-chan-unit (``make -f tests/unit/channel/channel.mk unit`` on
+7d7747d, 2 threads, 78 s with the build folder of earlier runs in place)
+passed the lint, ``ecc_tb``, the fourteen runs of ``channel_tb`` and
+``gray_step``. The channel makefile takes its thread count in
+``SIM_FLAGS``, which these runs set with ``-j 2``. The top makefile now keeps the
+simulator's model functions whole, because a split of the long initial
+block of ``apb_regs_tb`` between a fork's set-up and its branches does
+not compile.
+
 These weaknesses of the unit benches remain:
 
 * ``rsp_merge_tb`` checks the tie rule of the load selection, but its
@@ -1316,6 +1447,14 @@ These weaknesses of the unit benches remain:
   from channel reads at rest, and only transfers after two idle ``pclk``
   cycles are timed. The saturation test still forces the counters inside
   the unit near the top.
+* The reset checks of ``apb_regs_tb`` name nets inside the unit
+  (``bridge_core_rst_n``, ``bridge_pclk_rst_n``, ``core_start`` and
+  ``cfg_start``). The skew is emulated only between the channel select and
+  the first bus stage's gate, with ``presetn``. The other registers behind
+  the core reset net (access state, ``ack``, counter clears) and the
+  ``pclk`` side's choice between completion and abandonment are covered
+  only by the check that the two nets change at edges, which sees the
+  cause and not the effect.
 * ``tm_egress_tb`` prints the rate of its 60/70 phase without a bar,
   because the credit loop rather than the two percentages sets it (1,589
   to 1,684 cells over seeds 1 to 20).
@@ -1326,6 +1465,13 @@ These weaknesses of the unit benches remain:
   L + 9, is checked. The credit resets reach only the first cycle of each
   kind in one recording, and ``lane_reset`` never raises ``rst_n`` in the
   time step of an ``rqk`` rise, which the specification leaves open.
+* ``lost_gap`` passes on the partition of release 1.0.5 as well, which
+  flags that loss from the lane's next gap on too, so it was seen to fail
+  only on planted faults. Its limit depends on the gap that the read
+  stream leaves, and only one loss after a gap, on lane 0, is made. The
+  losses of beat 0 among back-to-back bursts rely on a read stream in
+  which the next READ comes four cycles later, which the bench checks but
+  does not force.
 * The ports do not show whether a REFRESH in the first three cycles at
   REF_INTERVAL 0 was pending before the write, so an extra refresh there
   passes. The two timed writes rely on refreshes every other cycle at
@@ -1354,6 +1500,11 @@ mutants 0 and 106, all in run ``tb3-ch-mut2``. The 27-cycle
 ``test_mode`` resets of ``apb``, shortened to three cycles in a copy of
 the bench, failed on the unchanged design with the ``rsp_out`` assertion
 "burst without an outstanding READ" (run ``tm-reset-test/short``).
+
+The reset checks of ``apb_regs_tb`` and the lane checks of runs ``lost``
+and ``lost_gap`` of ``channel_tb`` were seen to fail on the RTL of release
+1.0.5 and on planted faults, as the table of their runs under Other unit
+benches gives.
 
 A later reading of the bench's code found checks that could not
 fail, and each was repaired and seen to fail on a copy of one RTL file with
@@ -1442,7 +1593,7 @@ Not covered
   read, so the output wait bound assumes neither happens for long.
 * ``crowd_window_rounds`` counts rounds that were set up, not windows seen
   full, which the ports cannot show.
-* A lane that loses the first beat of a burst followed by another burst
-  with no idle cycle. The partition's unit bench fails on it (finding L1
-  of the design review), and the top bench's lane faults lose only the
-  last beat.
+* In the top bench, a lane that loses the first beat of a burst followed
+  by another burst with no idle cycle. The top bench's lane faults lose
+  only the last beat, and the partition's unit bench covers this case
+  (runs ``lost`` and ``lost_gap``).

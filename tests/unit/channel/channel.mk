@@ -15,6 +15,7 @@ CHANNEL_RUNS := \
   slip:+seed=6+lane_slip+ref_interval=0 \
   lost:+seed=10+lane_loss+ref_interval=0 \
   lost_middle:+seed=11+lane_loss+lost_beat=1+lane_offset=1 \
+  lost_gap:+seed=14+gap_loss+ref_interval=0 \
   stream:+seed=7+stream+lane_offset=1+requests=600+ready=34 \
   order:+seed=8+ref_interval=0+t_rc=20 \
   clamp:+seed=9+t_wl=27+t_rc=31+t_ta=9+requests=600 \

@@ -25,6 +25,7 @@ module channel_tb;
   bit lane_slip = 1'b0;
   bit lane_loss = 1'b0;
   int lost_beat = 3;
+  bit gap_loss = 1'b0;
   bit stream = 1'b0;
   int stream_bank;
   bit credit_reset = 1'b0;
@@ -188,6 +189,31 @@ module channel_tb;
     return value;
   endfunction
 
+  // flags that the code alone gives a received burst, {corrected, uncorrectable}
+  function automatic logic [1:0] code_flags(input logic [287:0] burst);
+    logic [8:0] syndrome;
+    int         index;
+    syndrome = '0;
+    index = 0;
+    for (int code_position = 1; code_position < 288; code_position++) begin
+      if ((code_position & (code_position - 1)) != 0) begin
+        if (burst[index]) begin
+          syndrome = syndrome ^ 9'(code_position);
+        end
+        index++;
+      end
+    end
+    for (int bit_index = 0; bit_index < 9; bit_index++) begin
+      if (burst[278 + bit_index]) begin
+        syndrome = syndrome ^ 9'(1 << bit_index);
+      end
+    end
+    if (!(^burst)) begin
+      return (syndrome == '0 && burst[277]) ? 2'b00 : 2'b01;
+    end
+    return (syndrome <= 9'd287 && decode(burst)[277]) ? 2'b10 : 2'b01;
+  endfunction
+
   // requests as the bench sent them, kept per bank in order
   typedef struct {
     bit           is_write;
@@ -207,6 +233,7 @@ module channel_tb;
     bit           double_error;
     bit           slipped;
     bit           late;
+    bit           limit;
     longint       issued;
   } response_t;
 
@@ -228,6 +255,27 @@ module channel_tb;
   int           lose_lane = -1;
   int           lose_beat;
   bit           in_reset;
+
+  // the READ that loses a beat: 0 exactly four cycles after the previous READ, 1 more than four,
+  // -1 any
+  int           lose_gap = -1;
+  int           lost_spacing;
+  int           spacing_after_loss;
+  bit           loss_follows;
+  int           read_spacing;
+
+  // beat 0 lost after a gap: the lane's beats are counted so that the bursts that take a beat
+  // driven after the lane's next gap can be told from the earlier ones
+  bit           limit_state;
+  int           limit_lane;
+  bit           gap_watch [2];
+  longint       gap_beat [2];
+  longint       beats_driven [2];
+  longint       beats_taken [2];
+  int           limit_bursts;
+  int           limit_clean;
+  int           flagged_after_gap;
+  int           limit_back_to_back;
 
   // traffic recorded once can be sent again after the same reset and register writes
   typedef struct {
@@ -264,12 +312,16 @@ module channel_tb;
     int           writes;
     int           lost_lane;
     int           lost_beat;
+    bit           chained;
   } read_return_t;
 
   typedef struct {
     longint time_ps;
     logic [35:0] data;
     bit          last;
+    bit          after_loss;
+    bit          chained;
+    bit          closes;
   } beat_t;
 
   write_capture_t write_queue [$];
@@ -327,6 +379,13 @@ module channel_tb;
     slipped_state = 1'b0;
     late_state = 1'b0;
     lose_lane = -1;
+    limit_state = 1'b0;
+    for (int lane = 0; lane < 2; lane++) begin
+      gap_watch[lane] = 1'b0;
+      gap_beat[lane] = 64'h7FFF_FFFF_FFFF_FFFF;
+      beats_driven[lane] = 0;
+      beats_taken[lane] = 0;
+    end
   endtask
 
   // REF_INTERVAL from the register bus pins, written one edge after the pins take the access
@@ -362,6 +421,7 @@ module channel_tb;
     logic [287:0] flips;
     int          first;
     int          second;
+    int          lost_lane_here;
     beat_t       beat;
     check_that(wck0 == ~clk_core && wck1 == ~clk_core, "wck is not the inverted clk_core");
 
@@ -376,6 +436,9 @@ module channel_tb;
           beat.time_ps = $time + longint'(1 + beat_number + lane * lane_offset) * CORE_PERIOD - 600;
           beat.last = beat_number == 3;
           beat.data = burst[beat_number*72 + lane*36 +: 36];
+          beat.after_loss = lane == read_queue[0].lost_lane && beat_number == read_queue[0].lost_beat + 1;
+          beat.chained = read_queue[0].chained && beat_number == 0;
+          beat.closes = beat_number == 3;
 
           // a lost beat leaves rdL_valid low for its cycle
           if (lane == read_queue[0].lost_lane && beat_number == read_queue[0].lost_beat) begin
@@ -424,6 +487,7 @@ module channel_tb;
       if (ca_cmd == CMD_READ || ca_cmd == CMD_WRITE) begin
         if (ca_cmd == CMD_READ) begin
           reads_seen++;
+          read_spacing = int'(cycle - last_read);
           check_that(cycle - last_read >= 4, "READs closer than four cycles");
           check_that(cycle - last_write >= t_ta, "READ closer than T_TA to a WRITE");
           last_read = cycle;
@@ -462,12 +526,29 @@ module channel_tb;
             response.double_error = 1'b0;
             response.issued = cycle;
 
-            // the burst that loses a beat and every later one are flagged
-            if (lose_lane >= 0) begin
+            // the burst that loses a beat and every later one are flagged, except that beat 0 lost
+            // after a gap is flagged only from the lane's next gap on
+            lost_lane_here = -1;
+            if (loss_follows) begin
+              spacing_after_loss = read_spacing;
+              loss_follows = 1'b0;
+            end
+            if (lose_lane >= 0 && (lose_gap < 0 || lose_gap == int'(read_spacing > 4))) begin
+              lost_lane_here = lose_lane;
+              lost_spacing = read_spacing;
+              spacing_after_loss = 0;
+              loss_follows = 1'b1;
               slipped_state = 1'b1;
               late_state = 1'b1;
+              limit_state = lose_beat == 0 && lose_gap == 1;
+              limit_lane = lose_lane;
+              lose_lane = -1;
             end
-            response.slipped = slipped_state;
+            if (limit_state && lost_lane_here < 0 && read_spacing == 4 && gap_beat[limit_lane] > beats_driven[limit_lane]) begin
+              limit_back_to_back++;
+            end
+            response.slipped = slipped_state && !limit_state;
+            response.limit = limit_state;
             response.late = late_state;
             flips = '0;
             if ($urandom_range(99) < error_percent && request.known) begin
@@ -482,8 +563,7 @@ module channel_tb;
               end
             end
             response_queue.push_back(response);
-            read_queue.push_back('{cycle + longint'(read_latency) - 1, key, flips, count_of(writes_issued, key), lose_lane, lose_beat});
-            lose_lane = -1;
+            read_queue.push_back('{cycle + longint'(read_latency) - 1, key, flips, count_of(writes_issued, key), lost_lane_here, lose_beat, read_spacing == 4});
           end
         end
       end
@@ -508,8 +588,12 @@ module channel_tb;
     end
   end
 
-  // read lanes, data changes 300 ps after the rqk rise; the beats of a burst are consecutive
+  // read lanes, data changes 300 ps after the rqk rise; the beats of a burst are consecutive, and
+  // so are two bursts whose READs were four cycles apart. The lane's phase drifts against
+  // clk_core, so the second burst's first beat is driven after the first burst's last beat
+  // even where its own time has not yet come.
   bit     in_burst [2];
+  bit     burst_closed [2];
   bit     stray_beats;
   bit     stray_driven [2];
   int     released_rises [2];
@@ -519,11 +603,17 @@ module channel_tb;
   longint last_rise [2];
 
   task automatic drive_lane(input int lane, output logic valid, inout logic [35:0] data);
+    bit follows;
+    follows = burst_closed[lane];
+    burst_closed[lane] = 1'b0;
     stray_driven[lane] = 1'b0;
-    if (lane_queue[lane].size() > 0 && (in_burst[lane] || lane_queue[lane][0].time_ps <= $time)) begin
+    if (lane_queue[lane].size() > 0 && (in_burst[lane] || lane_queue[lane][0].time_ps <= $time || (lane_queue[lane][0].chained && follows))) begin
+      burst_closed[lane] = lane_queue[lane][0].closes;
       valid = 1'b1;
       data = lane_queue[lane][0].data;
       arrived[lane].push_back(data);
+      beats_driven[lane]++;
+      gap_watch[lane] = gap_watch[lane] || lane_queue[lane][0].after_loss;
       in_burst[lane] = !lane_queue[lane][0].last;
       void'(lane_queue[lane].pop_front());
     end else if (stray_beats && !in_burst[lane] && (!rst_n || released_rises[lane] <= 1)) begin
@@ -533,6 +623,10 @@ module channel_tb;
     end else begin
       valid = 1'b0;
       data = 36'(~data);
+      if (gap_watch[lane]) begin
+        gap_watch[lane] = 1'b0;
+        gap_beat[lane] = beats_driven[lane];
+      end
     end
   endtask
 
@@ -593,6 +687,7 @@ module channel_tb;
     response_t    expected;
     logic [287:0] received;
     int           edges;
+    bit           after_gap;
     rsp_ready_first = !rsp_valid_last;
     if (rst_n) begin
       if (credit_win) begin
@@ -621,8 +716,19 @@ module channel_tb;
           check_that(edges == read_latency + lane_offset + 9 || edges == read_latency + lane_offset + 10,
                      $sformatf("tag %0d shown %0d edges after its READ, read latency %0d", rsp_tag, edges, read_latency + lane_offset));
         end
-        check_that(stat_lane_error == response_queue[0].slipped,
-                   $sformatf("stat_lane_error %0b with the first cycle of tag %0d", stat_lane_error, rsp_tag));
+        if (response_queue[0].limit) begin
+          // a burst that takes a beat driven after the lane's next gap is flagged, and one before
+          // it is decoded by the code alone
+          after_gap = beats_taken[limit_lane] + 3 >= gap_beat[limit_lane];
+          if (after_gap) begin
+            check_that(stat_lane_error, $sformatf("stat_lane_error low with the first cycle of tag %0d, after the gap of lane %0d", rsp_tag, limit_lane));
+          end else begin
+            check_that(!stat_lane_error, $sformatf("stat_lane_error high with the first cycle of tag %0d, before the gap of lane %0d", rsp_tag, limit_lane));
+          end
+        end else begin
+          check_that(stat_lane_error == response_queue[0].slipped,
+                     $sformatf("stat_lane_error %0b with the first cycle of tag %0d", stat_lane_error, rsp_tag));
+        end
       end else begin
         check_that(!stat_lane_error, "stat_lane_error outside the first cycle of a response");
       end
@@ -640,6 +746,7 @@ module channel_tb;
         end else begin
           expected = response_queue.pop_front();
           outstanding_reads--;
+          after_gap = expected.limit && beats_taken[limit_lane] + 3 >= gap_beat[limit_lane];
           check_that(rsp_tag == expected.tag, $sformatf("tag %0d, expected %0d", rsp_tag, expected.tag));
 
           // the burst as the lanes delivered it, beat by beat in pop order
@@ -651,6 +758,8 @@ module channel_tb;
               received[beat_number*72 +: 36] = arrived[0].pop_front();
               received[beat_number*72 + 36 +: 36] = arrived[1].pop_front();
             end
+            beats_taken[0] += 4;
+            beats_taken[1] += 4;
           end
           if (rsp_uncorrectable) begin
             check_that({rsp_queue, rsp_next, rsp_data} == decode(received)[276:0],
@@ -665,8 +774,22 @@ module channel_tb;
           if (rsp_uncorrectable) begin
             uncorrectable_seen++;
           end
-          if (expected.slipped) begin
+          if (expected.limit && !after_gap) begin
+            limit_bursts++;
+            limit_clean += !rsp_uncorrectable;
+          end
+          if (after_gap) begin
+            flagged_after_gap++;
+          end
+          if (expected.slipped || after_gap) begin
             check_that(rsp_uncorrectable && !rsp_corrected, "slipped lane not flagged");
+          end else if (expected.limit) begin
+            // before the gap the code alone gives the flags and the data
+            check_that({rsp_corrected, rsp_uncorrectable} == code_flags(received),
+                       $sformatf("flags %0b%0b of tag %0d before the gap of lane %0d, the code gives %02b",
+                                 rsp_corrected, rsp_uncorrectable, rsp_tag, limit_lane, code_flags(received)));
+            check_that({rsp_queue, rsp_next, rsp_data} == decode(received)[276:0],
+                       $sformatf("data of tag %0d before the gap of lane %0d differs from the decoded burst", rsp_tag, limit_lane));
           end else if (!expected.known) begin
             check_that(rsp_uncorrectable && !rsp_corrected, "unwritten slot not flagged");
           end else if (expected.double_error) begin
@@ -838,6 +961,15 @@ module channel_tb;
     return {ca_cmd, ca_bank, ca_addr, credit_win, credit_wbuf};
   endfunction
 
+  function automatic int bank_requests();
+    int count;
+    count = 0;
+    for (int bank = 0; bank < 16; bank++) begin
+      count += bank_queue[bank].size();
+    end
+    return count;
+  endfunction
+
   task automatic idle_requests();
     @(negedge clk_core);
     req_wr_valid = 1'b0;
@@ -930,6 +1062,7 @@ module channel_tb;
     stream = $test$plusargs("stream");
     lane_slip = $test$plusargs("lane_slip");
     lane_loss = $test$plusargs("lane_loss");
+    gap_loss = $test$plusargs("gap_loss");
     credit_reset = $test$plusargs("credit_reset");
     lane_reset = $test$plusargs("lane_reset");
     void'($value$plusargs("lost_beat=%d", lost_beat));
@@ -1027,30 +1160,108 @@ module channel_tb;
       drain(2000);
     end
 
-    // lane 0 and then lane 1 lose a beat of one burst
+    // lane 0, then lane 1 and then lane 0 again lose a beat of one burst; a burst that loses
+    // beat 0 follows the previous one with no gap, its READ four cycles after the previous READ
     if (lane_loss) begin
-      for (int lane = 0; lane < 2; lane++) begin
+      int loss_lane [3];
+      int loss_beat [3];
+      loss_lane = '{0, 1, 0};
+      loss_beat = '{lost_beat, (lost_beat + 1) % 4, (lost_beat + 1) % 4};
+      for (int phase = 0; phase < 3; phase++) begin
         int slipped_before;
         int errors_before;
         slipped_before = slipped_responses;
         errors_before = lane_errors_seen;
-        lose_lane = lane;
-        lose_beat = (lost_beat + lane) % 4;
-        for (int index = 0; index < 200; index++) begin
-          send_requests(1'b0);
+        lose_beat = loss_beat[phase];
+        if (lose_beat == 0) begin
+          // a read stream keeps the READs four cycles apart on both sides of the lost beat
+          for (int index = 0; index < 100; index++) begin
+            send_requests(1'b0);
+          end
+          lose_lane = loss_lane[phase];
+          lose_gap = 0;
+          write_percent = 0;
+          read_percent = 100;
+          for (int index = 0; index < 40; index++) begin
+            send_requests(1'b0);
+          end
+          write_percent = 45;
+          read_percent = 45;
+          for (int index = 0; index < 60; index++) begin
+            send_requests(1'b0);
+          end
+        end else begin
+          lose_lane = loss_lane[phase];
+          lose_gap = -1;
+          for (int index = 0; index < 200; index++) begin
+            send_requests(1'b0);
+          end
         end
         drain(2000);
-        check_that(lose_lane < 0 && late_state, $sformatf("no READ to lose a beat on lane %0d", lane));
+        check_that(lose_lane < 0 && late_state, $sformatf("no READ to lose beat %0d on lane %0d", loss_beat[phase], loss_lane[phase]));
+        if (lose_beat == 0) begin
+          check_that(lost_spacing == 4 && spacing_after_loss == 4,
+                     $sformatf("the READ whose beat 0 lane %0d lost came %0d cycles after the previous READ and %0d before the next, four expected",
+                               loss_lane[phase], lost_spacing, spacing_after_loss));
+        end
         check_that(slipped_responses > slipped_before && lane_errors_seen - errors_before == slipped_responses - slipped_before,
                    $sformatf("%0d stat_lane_error pulses for %0d bursts after lane %0d lost beat %0d",
-                             lane_errors_seen - errors_before, slipped_responses - slipped_before, lane, lose_beat));
+                             lane_errors_seen - errors_before, slipped_responses - slipped_before, loss_lane[phase], lose_beat));
 
         // the last burst lacks a beat of the lane that lost one, so its response stays due
         check_that(response_queue.size() == 1,
-                   $sformatf("%0d responses due after lane %0d lost a beat, one expected", response_queue.size(), lane));
+                   $sformatf("%0d responses due after lane %0d lost a beat, one expected", response_queue.size(), loss_lane[phase]));
         apply_reset(27);
         program_registers();
       end
+      lose_gap = -1;
+      for (int index = 0; index < 200; index++) begin
+        send_requests(1'b0);
+      end
+      drain(2000);
+    end
+
+    // lane 0 loses beat 0 of a burst that follows a gap, and the bursts after it follow with no
+    // gap until the read stream stops; only those that take a beat after the lane's next gap
+    // are flagged
+    if (gap_loss) begin
+      write_percent = 100;
+      read_percent = 0;
+      for (int index = 0; index < 64; index++) begin
+        send_requests(1'b0);
+      end
+      drain(2000);
+      repeat (20) idle_requests();
+
+      lose_lane = 0;
+      lose_beat = 0;
+      lose_gap = 1;
+      write_percent = 0;
+      read_percent = 100;
+      for (int stream_round = 0; stream_round < 2; stream_round++) begin
+        for (int index = 0; index < 60; index++) begin
+          send_requests(1'b0);
+        end
+        for (int wait_cycle = 0; wait_cycle < 400 && bank_requests() > 0; wait_cycle++) begin
+          idle_requests();
+        end
+        repeat (20) idle_requests();
+      end
+      drain(2000);
+      write_percent = 45;
+      read_percent = 45;
+      lose_gap = -1;
+      check_that(lose_lane < 0 && limit_state, "no READ after a gap to lose beat 0 on lane 0");
+      check_that(lost_spacing > 4, $sformatf("the READ whose beat 0 lane 0 lost came %0d cycles after the previous READ", lost_spacing));
+      check_that(gap_beat[0] < beats_driven[0], "no gap on lane 0 after the lost beat");
+      check_that(flagged_after_gap > 0, "no burst after the gap of lane 0");
+      check_that(limit_back_to_back >= 4, $sformatf("%0d READs four cycles apart after the lost beat before the gap of lane 0", limit_back_to_back));
+      check_that(response_queue.size() == 1,
+                 $sformatf("%0d responses due after lane 0 lost a beat, one expected", response_queue.size()));
+      $display("channel_tb: lane 0 lost beat 0 of a READ %0d cycles after the previous one, then %0d READs four cycles apart; %0d bursts before its next gap, %0d of them without rsp_uncorrectable; %0d bursts flagged from the gap on",
+               lost_spacing, limit_back_to_back, limit_bursts, limit_clean, flagged_after_gap);
+      apply_reset(27);
+      program_registers();
       for (int index = 0; index < 200; index++) begin
         send_requests(1'b0);
       end

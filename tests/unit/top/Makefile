@@ -20,7 +20,9 @@ TOP_FILES = rtl/celestite_pkg.sv $(CHANNEL_PACKAGES) $(wildcard rtl/common/*.sv)
 CELL_DIR = $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 CELL_MODELS = $(CELL_DIR)/asap7sc7p5t_SEQ_RVT_TT_220101.v $(BUILD)/invbuf_lvt.v
 
-VERILATOR_FLAGS = --binary --timing --timescale 1ns/1ps --assert -j $(THREADS) -Wno-fatal -Wno-UNUSEDPARAM
+# the simulator can split a long initial block's function between a fork's set-up and its branches,
+# which then does not compile, so model functions are kept whole
+VERILATOR_FLAGS = --binary --timing --timescale 1ns/1ps --assert -j $(THREADS) -Wno-fatal -Wno-UNUSEDPARAM --output-split-cfuncs 0
 
 .PHONY: all lint run three_cycle_spacing $(BENCHES) $(addprefix rob_tb.,$(ROB_CASES))
 

@@ -266,11 +266,91 @@ module apb_regs_tb;
     return 1'b0;
   endfunction
 
+  // every register bus write must carry a write that the master sent to that channel
+  bit          sent_writes [NUM_CHANNELS][logic [33:0]];
+  int unsigned foreign_writes = 0;
+
+  always @(posedge clk) begin
+    for (int channel = 0; channel < NUM_CHANNELS; channel++) begin
+      if (core_rst_n && cfg_sel[channel] && cfg_write && !sent_writes[channel].exists({cfg_addr, cfg_wdata})) begin
+        foreign_writes++;
+        $display("ERROR apb_regs_tb: channel %0d received a write of %08h to register %0d at %0.3f ns that was not sent to it",
+                 channel, cfg_wdata, cfg_addr, $realtime);
+      end
+    end
+  end
+
+  // the bridge's reset nets may change only at an edge of their own clock
+  realtime     core_rise_time = -1.0;
+  realtime     pclk_rise_time = -1.0;
+  realtime     core_period = 1.111;
+  int unsigned core_net_changes = 0;
+  int unsigned pclk_net_changes = 0;
+
+  always @(posedge clk) begin
+    if (core_rise_time >= 0.0) begin
+      core_period = $realtime - core_rise_time;
+    end
+    core_rise_time = $realtime;
+  end
+
+  always @(posedge pclk) begin
+    pclk_rise_time = $realtime;
+  end
+
+  always @(dut.bridge_core_rst_n) begin
+    if ($realtime > 0.0 && $realtime != core_rise_time) begin
+      core_net_changes++;
+      if (core_net_changes <= 5) begin
+        $display("ERROR apb_regs_tb: bridge_core_rst_n changed to %0d at %0.3f ns, %0.3f ns after a clk_core edge",
+                 dut.bridge_core_rst_n, $realtime, $realtime - core_rise_time);
+      end
+    end
+  end
+
+  always @(dut.bridge_pclk_rst_n) begin
+    if ($realtime > 0.0 && $realtime != pclk_rise_time) begin
+      pclk_net_changes++;
+      if (pclk_net_changes <= 5) begin
+        $display("ERROR apb_regs_tb: bridge_pclk_rst_n changed to %0d at %0.3f ns, %0.3f ns after a pclk edge",
+                 dut.bridge_pclk_rst_n, $realtime, $realtime - pclk_rise_time);
+      end
+    end
+  end
+
+  // path skew on the bridge's core reset. Zero-delay simulation gives every register the new
+  // value of a net that changes between edges, but a real path can bring it to one register
+  // before the edge and to another after it. When the net falls between edges, the cfg_sel
+  // register therefore takes core_start as it was before the fall at the next edge, while the
+  // enable of the first bus stage's clock gate already sees the reset.
+  bit          skew_on = 1'b0;
+  logic        start_before_reset = 1'b0;
+  int unsigned skewed_edges = 0;
+
+  always @(dut.core_start) begin
+    if (dut.bridge_core_rst_n) begin
+      start_before_reset = dut.core_start;
+    end
+  end
+
+  always @(dut.bridge_core_rst_n) begin
+    if (skew_on && !dut.bridge_core_rst_n && $realtime != core_rise_time) begin
+      skewed_edges++;
+      if (start_before_reset) begin
+        force dut.core_start = 1'b1;
+      end
+      force dut.cfg_start = 1'b0;
+      @(posedge clk);
+      #0.01;
+      release dut.core_start;
+      release dut.cfg_start;
+    end
+  end
+
   // apb master
   int unsigned transfers;
   int unsigned errors;
   int unsigned cut_transfers;
-  int unsigned completed_in_reset;
   int unsigned idle_edges = 0;
   int unsigned idle_before;
   longint      transfer_edges [$];
@@ -324,6 +404,9 @@ module apb_regs_tb;
     apb_write = write;
     apb_addr = address;
     apb_wdata = wdata;
+    if (write && address[11:8] == 4'h1 && !address[4] && address[3:2] != 2'd3) begin
+      sent_writes[address[7:5]][{address[3:2], wdata}] = 1'b1;
+    end
     @(posedge pclk);
     idle_before = idle_edges;
     transfer_edges = '{core_edge};
@@ -335,17 +418,16 @@ module apb_regs_tb;
     end
     apb_enable = 1'b1;
 
-    // apb_ready seen at the first edge in reset was loaded before the reset and still completes
     forever begin
       @(posedge pclk);
       transfer_edges.push_back(core_edge);
+      if (apb_ready && !presetn) begin
+        $fatal(1, "apb_regs_tb: apb_ready high with presetn low, transfer to %03h after %0d wait states", address, waits);
+      end
       if (apb_ready) begin
         rdata = apb_rdata;
         slverr = apb_slverr;
         completed = 1'b1;
-        if (!presetn) begin
-          completed_in_reset++;
-        end
         break;
       end
       if (!presetn) begin
@@ -560,6 +642,100 @@ module apb_regs_tb;
     end
   endtask
 
+  // presetn falls 200 ps plus 750 ps per point after the setup edge of a TIMING read, and the
+  // master holds apb_sel and apb_enable until apb_ready comes with presetn high
+  task automatic ready_reset_point(input int point, output bit ready_in_reset);
+    int unsigned channel;
+    logic [31:0] value;
+    realtime     setup_time;
+    realtime     fall_time;
+    channel = point % NUM_CHANNELS;
+    value = channel_register[channel][0];
+    ready_in_reset = 1'b0;
+    settle();
+    fork
+      begin
+        #0.1;
+        apb_sel = 1'b1;
+        apb_enable = 1'b0;
+        apb_write = 1'b0;
+        apb_addr = 12'h100 + 12'(channel * 32);
+        @(posedge pclk);
+        setup_time = $realtime;
+        #0.1;
+        apb_enable = 1'b1;
+        do begin
+          @(posedge pclk);
+          if (apb_ready && !presetn) begin
+            if (!ready_in_reset) begin
+              $display("ERROR apb_regs_tb: point %0d, presetn fell %0.2f ns after the setup edge, apb_ready %0d apb_slverr %0d at the pclk edge %0.2f ns later",
+                       point, fall_time - setup_time, apb_ready, apb_slverr, $realtime - fall_time);
+            end
+            ready_in_reset = 1'b1;
+          end
+        end while (!apb_ready || !presetn);
+
+        // completed before the fall, or taken again once presetn rose
+        if (apb_slverr || apb_rdata != value) begin
+          $fatal(1, "apb_regs_tb: point %0d, TIMING of channel %0d read %08h slverr %0d, %08h expected",
+                 point, channel, apb_rdata, apb_slverr, value);
+        end
+        #0.1;
+        apb_sel = 1'b0;
+        apb_enable = 1'b0;
+      end
+      begin
+        #0.1;
+        @(posedge pclk);
+        #(0.2 + 0.75 * point);
+        presetn = 1'b0;
+        fall_time = $realtime;
+        #30.0;
+        presetn = 1'b1;
+      end
+    join
+    @(posedge pclk);
+  endtask
+
+  // a read of BASE of a channel at rest, with rst_n (0), presetn (1) or both (2) falling a lead
+  // before the clk_core edge at which the core half starts the access
+  task automatic reset_before_start(input int unsigned which, input int unsigned channel, input realtime lead,
+                                    output int unsigned pulses);
+    logic [31:0] rdata;
+    logic slverr;
+    int unsigned waits;
+    logic completed;
+    int unsigned pulses_before;
+    settle();
+    pulses_before = cfg_pulses[channel];
+    fork
+      apb_transfer(1'b0, 12'h104 + 12'(channel * 32), '0, rdata, slverr, waits, completed);
+      begin
+        longint start;
+        #0.1;
+        repeat (req_offset + 1) @(posedge pclk);
+        #0.05;
+        start = transfer_edges[req_offset] + longint'(START_EDGES);
+        if (core_edge >= start - 1) begin
+          $fatal(1, "apb_regs_tb: start edge %0d of a read of channel %0d already near at edge %0d", start, channel, core_edge);
+        end
+        wait (core_edge == start - 1);
+        #(core_period - lead);
+        if (which != 1) rst_n = 1'b0;
+        if (which != 0) presetn = 1'b0;
+        #30.0;
+        rst_n = 1'b1;
+        presetn = 1'b1;
+      end
+    join
+    pulses = cfg_pulses[channel] - pulses_before;
+    if (which != 1) begin
+      wait_ready();
+    end else begin
+      @(posedge pclk);
+    end
+  endtask
+
   initial begin
     int unsigned seed;
     logic [31:0] rdata;
@@ -574,6 +750,9 @@ module apb_regs_tb;
     int unsigned pulses_start;
     int unsigned reset_cycles;
     logic [31:0] kept [7];
+    int unsigned ready_points;
+    int unsigned changed_points;
+    int unsigned skewed_points;
     if (!$value$plusargs("seed=%d", seed)) begin
       seed = 1;
     end
@@ -812,6 +991,62 @@ module apb_regs_tb;
     end
     $display("apb_regs_tb: counters cleared by rst_n alone");
 
+    // presetn across a channel read held by the master
+    ready_points = 0;
+    for (int point = 0; point < 60; point++) begin
+      bit ready_in_reset;
+      ready_reset_point(point, ready_in_reset);
+      ready_points += ready_in_reset;
+    end
+    $display("apb_regs_tb: apb_ready high at a pclk edge with presetn low at %0d of 60 points of a channel read", ready_points);
+
+    // resets falling within the cycle before the core half starts a read
+    changed_points = 0;
+    for (int which = 0; which < 3; which++) begin
+      for (int step = 0; step < 9; step++) begin
+        int unsigned changes;
+        int unsigned pulses;
+        changes = core_net_changes + pclk_net_changes;
+        reset_before_start(which, (which * 9 + step) % NUM_CHANNELS, step < 2 ? 0.02 * (step + 1) : 0.15 * (step - 1), pulses);
+        changed_points += (core_net_changes + pclk_net_changes != changes);
+      end
+    end
+    $display("apb_regs_tb: a bridge reset net changed between edges of its clock at %0d of 27 resets before a core start, %0d times in clk_core and %0d in pclk over the run",
+             changed_points, core_net_changes, pclk_net_changes);
+
+    // a write of BASE of channel 3, then a read of channel 5 whose start edge presetn falls just before
+    skewed_points = 0;
+    for (int trial = 0; trial < 2; trial++) begin
+      logic [31:0] base_three;
+      logic [31:0] base_five;
+      int unsigned foreign_before;
+      int unsigned pulses;
+      base_three = $urandom;
+      base_five = channel_register[5][1];
+      settle();
+      expect_write(12'h164, base_three);
+      foreign_before = foreign_writes;
+      skew_on = 1'b1;
+      reset_before_start(1, 5, 0.02 + 0.03 * trial, pulses);
+      skew_on = 1'b0;
+      if (pulses != 1) begin
+        $fatal(1, "apb_regs_tb: %0d register bus pulses to channel 5 from a read cut at its start edge, one expected", pulses);
+      end
+      apb_transfer(1'b0, 12'h1A4, '0, rdata, slverr, waits, completed);
+      if (!completed || slverr || rdata != base_five) begin
+        $display("ERROR apb_regs_tb: BASE of channel 5 read %08h slverr %0d after the cut read, %08h expected (channel 3 was sent %08h)",
+                 rdata, slverr, base_five, base_three);
+      end
+      expect_read(12'h164, base_three);
+      skewed_points += (foreign_writes != foreign_before || rdata != base_five);
+    end
+    $display("apb_regs_tb: a partition wrote a foreign register bus write after %0d of 2 reads cut at their start edge, %0d edges with the reset skew emulated",
+             skewed_points, skewed_edges);
+    if (ready_points != 0 || core_net_changes + pclk_net_changes != 0 || skewed_points != 0) begin
+      $fatal(1, "apb_regs_tb: resets at the bridge failed, apb_ready in presetn at %0d points, %0d reset net changes between edges, a foreign write after %0d cut reads",
+             ready_points, core_net_changes + pclk_net_changes, skewed_points);
+    end
+
     // resets at every pclk cycle of a transfer, read and write, global and channel
     for (int which = 0; which < 3; which++) begin
       for (int offset = 0; offset < 10; offset++) begin
@@ -820,12 +1055,11 @@ module apb_regs_tb;
         reset_during_transfer(which, 1'b0, 12'h008, offset, 0.5);
       end
     end
-    if (cut_transfers == 0 || completed_in_reset == 0) begin
-      $fatal(1, "apb_regs_tb: %0d transfers cut by presetn and %0d completed at its first edge, both must occur",
-             cut_transfers, completed_in_reset);
+    if (cut_transfers == 0) begin
+      $fatal(1, "apb_regs_tb: no transfer cut by presetn");
     end
-    $display("apb_regs_tb: rst_n alone, presetn alone and both at each cycle of a transfer checked, %0d transfers cut by presetn, %0d completed at its first edge",
-             cut_transfers, completed_in_reset);
+    $display("apb_regs_tb: rst_n alone, presetn alone and both at each cycle of a transfer checked, %0d transfers cut by presetn",
+             cut_transfers);
 
     // presetn alone keeps the counters, the other global registers and the channel registers
     for (int word = 2; word < 7; word++) begin
@@ -874,6 +1108,9 @@ module apb_regs_tb;
     expect_read(12'h144, 32'h0000_ABCD);
     $display("apb_regs_tb: STATUS, the counters, TRUNC_QUEUE and a channel register kept through presetn alone");
 
+    if (foreign_writes != 0) begin
+      $fatal(1, "apb_regs_tb: %0d register bus writes to a channel that was not sent them", foreign_writes);
+    end
     $display("apb_regs_tb: %0d transfers, %0d error responses checked", transfers, errors);
     $display("PASS");
     $finish;
