@@ -69,11 +69,12 @@ a copy.
   accepted while 3584 cells are held is an error. Cells lost by truncation
   stay held until reset.
 * A cell whose READ returned an uncorrectable burst must be output with
-  ``tm_cell_error`` high. The next output of its queue is then either the
-  following cell, or empty; an empty output there is taken as the
-  truncation, and every cell behind the failed one is counted lost. When
-  nothing was behind it, the two cases look alike and the run counts the
-  truncation as undecided.
+  ``tm_cell_error`` high. So must a cell read in its channel from the
+  burst that lost beat 0 on lane 0 on, until the next reset. The next
+  output of its queue is then either the following cell, or empty; an
+  empty output there is taken as the truncation, and every cell behind the
+  failed one is counted lost. When nothing was behind it, the two cases
+  look alike and the run counts the truncation as undecided.
 * ``TRUNC_COUNT`` must lie between the truncations seen at the ports and
   that number plus the undecided ones. ``TRUNC_QUEUE`` must name one of
   those queues. ``CORRECTED`` and ``UNCORRECTABLE`` must equal the
@@ -150,30 +151,41 @@ checked, because the entry cycles of requests are not visible at the ports.
 
 Each read lane has its own ``rqk`` clock. Its period starts within 0.8% of
 the ``clk_core`` period and wanders in steps of 0.05%, never beyond 0.9%.
-Each edge is the ideal drifting edge moved to the nearest point of a grid
-of one sixteenth of the ``clk_core`` period, offset so that no point meets
-a ``clk_core`` edge. The sixteen lanes then share simulator time steps,
-which roughly halves the run time, while the mean period and its drift stay
-as drawn (the rounding moves an edge by at most 35 ps at 900 MHz). Data and
-valid change at the falling edge, half a period after the rise and so
-inside the 150 to 600 ps window. Without delays in the simulation only the
-order of events matters, so a separately wandering launch delay would only
-add events. The read latency of each channel is drawn between 8 and 16 cycles for every
-run. The burst of a READ is looked up one cycle before its first beat
-leaves, and both lanes of a channel start it at the first ``rqk`` rise
-after that time, so they stay within one cycle of each other. Bursts to
-back-to-back READs follow each other with no gap. A burst can be damaged
-on its way out (one bit, two bits, the parity bit and one more, three check
-bits whose positions add up past 287, or a valid code with the written flag
-clear). Single-bit errors of a channel take the 288 codeword positions in
-turn from a random start, so that a few hundred reads correct an error at
-every position.
+The drift acts between bursts only. While a lane sends a burst, and in the
+cycle after its last beat, the period is that of ``clk_core``, because the
+memory sends its beats at the rate of its own clock. Each edge is the ideal
+drifting edge moved to the nearest point of a grid of one sixteenth of the
+``clk_core`` period, offset so that no point meets a ``clk_core`` edge. The
+sixteen lanes then share simulator time steps, which roughly halves the run
+time, while the drift between bursts stays as drawn (the rounding moves
+an edge by at most 35 ps at 900 MHz). Data and valid change at the falling
+edge, half a period after the rise and so inside the 150 to 600 ps window.
+Without delays in the simulation only the order of events matters, so a
+separately wandering launch delay would only add events. The read latency
+of each channel is drawn between 8 and 16 cycles for every run. The burst
+of a READ is looked up one cycle before its first beat leaves, and both
+lanes of a channel start it at the first ``rqk`` rise that is at most half
+a period ahead of its due time, so they stay within one cycle of each
+other. The burst of a READ four cycles after the one before starts right
+behind that one's last beat, so such bursts follow each other with no gap,
+and every run fails if one did not. A burst can be damaged on its way out
+(one bit, two bits, the parity bit and one more, three check bits whose
+positions add up past 287, or a valid code with the written flag clear).
+Single-bit errors of a channel take the 288 codeword positions in turn from
+a random start, so that a few hundred reads correct an error at every
+position.
+
+Two lane faults can be asked for. Lane 1 can lose the last beat of the next
+burst of a channel. Lane 0 can lose beat 0 of the first burst whose READ
+comes four cycles after the one before it, with ``rdL_valid`` low in that
+beat's cycle. Either fault leaves the lanes a beat apart until the reset.
 
 Traffic manager port checks
 ---------------------------
 
-* ``tm_enq_ready``, ``tm_deq_ready`` and ``tm_cell_valid`` are low from the
-  second rising edge after ``rst_n`` falls, and until initialization ends.
+* ``tm_enq_ready``, ``tm_deq_ready`` and ``tm_cell_valid`` are low at every
+  rising edge at which ``rst_n`` is low, the first one included, and until
+  initialization ends.
 * The ports are ready within 1100 cycles of the rise of ``rst_n``.
 * The cell output holds its payload while ``tm_cell_ready`` is low.
 * Every output matches the reference model.
@@ -182,10 +194,10 @@ Traffic manager port checks
   counted and do not restart the count, which starts again at a transfer,
   when nothing is owed, and while the lanes of a channel are a beat apart.
   Such lanes hold the last burst of their channel until its next READ, and
-  the interface gives no bound for that case, which only the lane faults
-  of ``errors`` reach. Every run prints the range of bounds it applied,
-  the channel and settings that gave the largest, and its longest count
-  as ``FIGURE longest_output_wait_cycles``.
+  the interface gives no bound for that case, which only the lane faults of
+  ``errors`` and ``lane_first_beat`` reach. Every run prints the range of
+  bounds it applied, the channel and settings that gave the largest, and
+  its longest count as ``FIGURE longest_output_wait_cycles``.
 * At the end of every run all traffic is allowed to finish, every accepted
   cell must have been written, and the counters are read and compared.
 
@@ -342,6 +354,26 @@ limit of 2000 cycles. Run ``tb5-measure``, made before the lane fault
 phase of ``errors`` was left out, read 3114 there, the wait of an output
 held by misaligned lanes until the reset.
 
+Enqueue stall bound
+~~~~~~~~~~~~~~~~~~~
+
+The interface lets ``tm_enq_ready`` fall only when no free slot can be
+allocated and for short stalls inside the enqueue pipeline, while
+``tm_cell_ready`` may stay low for any time. In the rounds of
+``output_stall`` fewer than 600 cells are held, so no enqueue may wait
+long for the stalled output. Each round offers 40 enqueues back to back and
+requires all of them to be written within 40 s + N(40 s) ``T_RC`` +
+``T_WL`` + 23 cycles of the offer of the first, with s and N(w) as in the
+output wait bound and the worst channel taken. At the reset values of
+``TIMING`` and ``REF_INTERVAL`` this is 451 cycles. No other request is in
+a window then, because the READs of the dequeued heads have been issued
+and a dequeue that waits for a read tag has not reached a window. Each of
+the 40 WRITEs therefore issues at most s cycles after the one before it in
+its channel, even when all of them go to one bank, apart from the
+refreshes of that bank, and its burst ends ``T_WL`` + 3 cycles after the
+command. The last 20 cycles are an allowance for the enqueue pipeline and
+the request spine, which the specification does not time.
+
 Runs
 ----
 
@@ -352,8 +384,11 @@ design files come from the design description in ``designs/`` when it
 exists; ``RTL_FILES`` replaces them and ``BENCH_OUT`` moves the build
 folder. Logs are ``build/tb/run.NAME.log``.
 
-The twelve runs together simulate about 157,000 cycles, and read 76 s
-in all in run ``tb5-whole`` on a shared machine. In the landing
+The fifteen runs together simulate about 175,000 cycles, and read 119 s
+in all in run ``tbtop-after`` on a loaded machine. Of these,
+``output_stall``, ``reset_edges`` and ``lane_first_beat`` simulate 2,710,
+11,340 and 3,760 cycles and read 2.5 s, 9.7 s and 1.8 s there. The twelve
+runs before them read 76 s in run ``tb5-whole``. In the landing
 checks of commit ``6ce6a77`` the sign-off command's bench check read 93 s
 for all of them at the top and 94 s at the partition, on a machine that
 was also running a whole sign-off; it notes that over 40 s makes gate
@@ -514,6 +549,43 @@ or ``BENCH FAIL``. A watchdog ends every run.
        six phases of random queue sets, rates, fill bands, backpressure,
        dequeue runs and single-bit errors
      - common checks
+   * - ``output_stall``
+     - after initialization one cell to each of queues 1 to 399, until
+       every WRITE has left the lanes; ``tm_cell_ready`` then low, 40 of
+       those queues whose head is in channel 0 dequeued back to back, and
+       400 cycles later 40 enqueues back to back, the first to the last
+       dequeued queue and the others to queues not dequeued; the output
+       released; one cell to every empty queue, and the same round on the
+       channel with the most heads, after 100 to 500 cycles, with the
+       enqueue to a dequeued queue whose cell has had no READ at a random
+       place among the 40
+     - in each round all 40 enqueues written within the enqueue stall
+       bound while the output stays stalled, and at least one accepted
+       dequeue without its READ when the enqueues are offered
+   * - ``reset_edges``
+     - on an idle block, an enqueue and a dequeue offered from a rising
+       edge, and ``rst_n`` falling (k + 0.25)/11 of a period after it for
+       k = 0 to 10; then four falls at (k + 0.25)/4 of a period with a cell
+       held at the output under ``tm_cell_ready`` low, which rises right
+       after the fall; each reset 30 ns long and followed by
+       initialization
+     - ``tm_enq_ready``, ``tm_deq_ready`` and ``tm_cell_valid`` low 5 ps
+       before the first rising edge after every fall; the offered enqueue
+       and dequeue taken in the first ready cycle
+   * - ``lane_first_beat``
+     - one cell in every queue; refresh stopped in a random channel, and
+       heads of up to eight of its banks dequeued back to back, so that
+       their READs come four cycles apart; lane 0 loses beat 0 of the
+       first burst that follows the one before it; 300 cycles later one
+       more head there, whose READ follows a gap; then ``rst_n`` and random
+       traffic
+     - every READ from the damaged burst on four cycles after the one
+       before it at the command bus, and no lane gap between their
+       bursts; every cell read from the damaged burst on delivered with
+       ``tm_cell_error`` high; ``LANE_ERRORS`` and ``UNCORRECTABLE`` up by
+       one for each such burst that completed, which is all but the last
+       until the extra READ completes it; ``LANE_ERRORS`` 0 after the
+       reset
 
 Random ``TIMING`` values keep ``T_WL`` at most ``T_RC + 2``, raising
 ``T_RC`` where needed. With the shortest read latency the PHY model then
@@ -623,6 +695,9 @@ Design review findings
        a new dequeue taking a parked dequeue's cell
      - ``full``: heads concentrated in one channel, slowed channel, parked
        dequeues followed by an enqueue of their queue
+   * - L1
+     - a read lane a beat behind with no idle cycle is not flagged
+     - ``lane_first_beat``
 
 Figures
 -------
@@ -689,6 +764,16 @@ Figures
    * - ``reset_cut_write_busy_rounds``
      - ``REF_INTERVAL`` rounds of ``bridge`` with traffic in flight at the
        fall of ``rst_n``, which must be all of them
+   * - ``output_stall_enqueue_cycles``,
+       ``output_stall_variant_enqueue_cycles``
+     - cycles from the offer of the first of the 40 enqueues of a stall
+       round until all of them were written, or the bound if they were not
+   * - ``reset_open_points``
+     - falls of ``rst_n`` in ``reset_edges`` after which a port was open
+       just before the first rising edge; must be 0
+   * - ``lane_first_beat_flagged``
+     - outputs of ``lane_first_beat`` flagged from the damaged burst on,
+       the one completed by the extra READ included
    * - ``cycles``
      - length of the run
 
@@ -1539,6 +1624,33 @@ bench with the fixed limit passed the same fault with a longest count of
 with ``tm_cell_ready`` high fails, and ``refresh`` did so on a copy of the
 bench whose count never runs (run ``tb6-never-counted``).
 
+The runs ``output_stall``, ``reset_edges`` and ``lane_first_beat`` were
+made for three faults of release 1.0.5. They failed on its RTL (run
+``tbtop-before``, the whole bench on commit 232f989 with these runs) as
+follows, and pass on the mended RTL (run ``tbtop-after``).
+
+* ``output_stall``: 3 of the 40 enqueues were accepted and none was
+  written within the bound of 451 cycles. In the second round (channel 7,
+  the waiting queue at place 10, 397 cycles after the dequeues) 13 were
+  accepted and 10 written.
+* ``reset_edges``: ``tm_enq_ready`` and ``tm_deq_ready`` were high just
+  before the first rising edge after all 11 falls, and ``tm_cell_valid``
+  as well after all 4 falls with a cell held. The port check at the first
+  edge failed in ``errors``, ``apb``, ``resets`` and ``bridge`` as well.
+* ``lane_first_beat``: of the six bursts of channel 3 completed from the
+  damaged one on, three came out with ``tm_cell_error`` low (cells 116, 12
+  and 20), ``LANE_ERRORS`` did not rise, and ``UNCORRECTABLE`` rose by 3.
+  ``LANE_ERRORS`` rose by 1 only after the extra READ that follows a gap.
+
+The checks that these cases were reached failed on copies of the bench
+(run ``tbtop-copy``, on the same RTL). With the 40 heads of
+``output_stall`` taken from every channel, no accepted dequeue waited for
+its READ in either round. With every burst started from its due time
+alone and the lane clocks drifting within bursts, one burst of channel 3
+in ``lane_first_beat`` started after a gap on its lane, and with the
+dequeues there paused for 40 cycles after the third, the READ after the
+pause came 32 cycles after the one before it.
+
 The bench cannot see whether ``tm_cell_valid`` depends combinationally on
 ``tm_cell_ready``. The flat timing check of ``make checks`` therefore looks
 for any timing path, constrained or not, from that ready input to that
@@ -1555,8 +1667,10 @@ Not covered
   bench of ``apb_regs`` forces each counter near the top), and an APB write
   to a counter in the cycle of an increment, which the unit bench's random
   clears can meet but do not count.
-* Which cells a lane fault spoils, and whether their outputs come at all:
-  the specification gives only the ``LANE_ERRORS`` count.
+* Which cells the lane faults of ``errors`` spoil. The partition's
+  specification flags every burst after a lost beat, but ``errors`` still
+  takes a cell read from its misaligned lanes as either flagged or
+  correct, and does not require its output to come.
 * The link-cache hit rate, which is not visible at the ports, and the
   rate that the reference model would predict for other window depths.
 * ``scan_en`` and the scan chains, which stay at 0, and ``test_mode``
@@ -1593,7 +1707,13 @@ Not covered
   read, so the output wait bound assumes neither happens for long.
 * ``crowd_window_rounds`` counts rounds that were set up, not windows seen
   full, which the ports cannot show.
-* In the top bench, a lane that loses the first beat of a burst followed
-  by another burst with no idle cycle. The top bench's lane faults lose
-  only the last beat, and the partition's unit bench covers this case
-  (runs ``lost`` and ``lost_gap``).
+* In the top bench, a lane that loses beat 0 of a burst that follows an
+  idle gap, with bursts back to back after it. The specification flags
+  those bursts only from the lane's next gap on (the partition's unit bench
+  runs ``lost_gap`` on it), and ``lane_first_beat`` loses beat 0 only in a
+  burst right behind another. Lane 1 never loses beat 0 at the top,
+  and no lane gains a beat.
+* A fall of ``rst_n`` in the time step of a ``clk_core`` rising edge.
+  Without delays the order of events decides whether that edge sees the
+  reset, so the port check at the first edge holds only for falls between
+  edges. ``reset_edges`` keeps every fall at least 25 ps from an edge.

@@ -92,6 +92,16 @@ package bench_pkg;
   bit lane_fault [8] = '{default: 0};
   bit lane_suspect [8] = '{default: 0};
 
+  // Beat 0 lost on lane 0 in the first READ that comes four cycles after
+  // the one before it, from the armed cycle on. The spacing of that READ and
+  // of every later one of the channel is kept, and so is the count of bursts
+  // of READs four cycles apart that still started after a gap on a lane.
+  bit lane_first_fault [8] = '{default: 0};
+  int lane_first_armed [8] = '{default: 0};
+  bit lane_broken [8] = '{default: 0};
+  int broken_read_gaps [8][$];
+  int lane_gaps [8] = '{default: 0};
+
   // the lanes wait for the seed and period from the command line
   bit configured = 0;
   bit report_request = 0;

@@ -512,6 +512,9 @@ module celestite_tb;
     for (int channel = 0; channel < 8; channel++) begin
       pairs += close_write_pairs[channel];
     end
+    if (lane_gaps.sum() != 0) begin
+      fail($sformatf("%0d bursts of READs four cycles apart started after a gap on their lane", lane_gaps.sum()));
+    end
     $display("PHY: %0d READ, %0d WRITE, %0d REFRESH commands; %0d cells in, %0d out, %0d empty, %0d errors",
              phy_reads.sum(), phy_writes.sum(), phy_refreshes.sum(), u_tm.enq_count, u_tm.cell_count, u_tm.empty_count, u_tm.error_output_count);
     $display("FIGURE same_bank_write_pairs %0d", pairs);
@@ -2408,6 +2411,366 @@ module celestite_tb;
     finish_run();
   endtask
 
+  localparam int STALL_DEQUEUES = 40;
+
+  // enqueue stall bound of the worst channel
+  function automatic int enqueue_stall_bound();
+    int spacing;
+    int bound;
+    int worst;
+    worst = 0;
+    for (int channel = 0; channel < 8; channel++) begin
+      spacing = t_rc[channel] > t_ta[channel] ? t_rc[channel] : t_ta[channel];
+      spacing = spacing > 4 ? spacing : 4;
+      bound = STALL_DEQUEUES * spacing + t_rc[channel] * u_tm.bank_refreshes(STALL_DEQUEUES * spacing, ref_interval[channel])
+              + t_wl[channel] + 23;
+      worst = bound > worst ? bound : worst;
+    end
+    return worst;
+  endfunction
+
+  // With tm_cell_ready low, 40 heads of one channel are dequeued back to
+  // back, so that the channel's read tags run out and the last dequeues
+  // wait. After the delay, 40 enqueues follow back to back. The one at the
+  // given place goes to a dequeued queue whose cell has had no READ, the
+  // others to queues that were not dequeued. All 40 must be written before
+  // the output is released.
+  task automatic output_stall_round(string name, int channel, int delay, int place, bit last_queue);
+    int chosen [$];
+    int chosen_cell [$];
+    int others [$];
+    int waiting [$];
+    int start;
+    int queue;
+    int waiting_queue;
+    int first_id;
+    int offered;
+    int bound;
+    int accepted;
+    int written;
+    int unread;
+    int undequeued;
+    bit picked [512];
+
+    // heads of the channel, single cells first
+    picked = '{default: 0};
+    start = random.below(512);
+    for (int length = 1; length < 4 && chosen.size() < STALL_DEQUEUES; length++) begin
+      for (int step = 0; step < 512 && chosen.size() < STALL_DEQUEUES; step++) begin
+        queue = (start + step) % 512;
+        if (queue_length(queue) == length && u_tm.head_in_channels(queue, 1 << channel)) begin
+          chosen.push_back(queue);
+          chosen_cell.push_back(head_cell(queue));
+          picked[queue] = 1;
+        end
+      end
+    end
+    for (int step = 0; step < 512 && others.size() < STALL_DEQUEUES - 1; step++) begin
+      queue = (start + 7 * step) % 512;
+      if (!picked[queue] && !doubt[queue] && pending_failures[queue] == 0) begin
+        others.push_back(queue);
+        picked[queue] = 1;
+      end
+    end
+    if (chosen.size() < STALL_DEQUEUES || others.size() < STALL_DEQUEUES - 1) begin
+      fail($sformatf("%s: only %0d heads in channel %0d and %0d other queues for the stall round", name, chosen.size(), channel, others.size()));
+      return;
+    end
+
+    u_tm.cell_ready_percent = 0;
+    wait_cycles(2);
+    foreach (chosen[index]) begin
+      u_tm.deq_list.push_back(chosen[index]);
+    end
+    wait_cycles(delay);
+
+    // dequeues accepted whose cell has had no READ
+    undequeued = 0;
+    foreach (chosen_cell[index]) begin
+      if (!cell_dequeue_cycle.exists(chosen_cell[index])) begin
+        undequeued++;
+      end else if (!cell_read_cycle.exists(chosen_cell[index])) begin
+        waiting.push_back(chosen[index]);
+      end
+    end
+    unread = waiting.size();
+    waiting_queue = chosen[STALL_DEQUEUES - 1];
+    if (!last_queue && waiting.size() > 0) begin
+      waiting_queue = waiting[random.below(waiting.size())];
+    end
+    others.insert(place, waiting_queue);
+
+    first_id = next_id;
+    offered = cycle;
+    bound = enqueue_stall_bound();
+    foreach (others[index]) begin
+      u_tm.enq_list.push_back(others[index]);
+    end
+    written = 0;
+    while (written < STALL_DEQUEUES && cycle - offered < bound) begin
+      @(negedge clk_core);
+      written = 0;
+      for (int id = first_id; id < first_id + STALL_DEQUEUES; id++) begin
+        written += cell_location.exists(id) ? 1 : 0;
+      end
+    end
+    accepted = 0;
+    for (int id = first_id; id < first_id + STALL_DEQUEUES; id++) begin
+      accepted += cell_accept_cycle.exists(id) ? 1 : 0;
+    end
+    $display("%s: channel %0d, %0d dequeues refused and %0d waiting for a READ when the enqueues came %0d cycles after the dequeues, the one to queue %0d at place %0d",
+             name, channel, undequeued, unread, delay, waiting_queue, place);
+    $display("%s: %0d enqueues accepted and %0d written %0d cycles after the first offer, bound %0d", name, accepted, written, cycle - offered, bound);
+    $display("FIGURE %s_enqueue_cycles %0d", name, cycle - offered);
+    if (unread == 0) begin
+      fail($sformatf("%s: no accepted dequeue was still waiting for its READ, so the case was not reached", name));
+    end
+    if (written < STALL_DEQUEUES) begin
+      fail($sformatf("%s: %0d of %0d enqueues accepted and %0d written within %0d cycles with tm_cell_ready low, tm_enq_ready %b",
+                     name, accepted, STALL_DEQUEUES, written, bound, tm_enq_ready));
+    end
+
+    u_tm.cell_ready_percent = 100;
+    wait_outputs();
+    settle();
+  endtask
+
+  // channel with the most heads written
+  function automatic int busiest_channel();
+    int counts [8];
+    int channel;
+    counts = '{default: 0};
+    for (int queue = 0; queue < 512; queue++) begin
+      for (int index = 0; index < 8; index++) begin
+        counts[index] += u_tm.head_in_channels(queue, 1 << index) ? 1 : 0;
+      end
+    end
+    channel = 0;
+    for (int index = 1; index < 8; index++) begin
+      channel = counts[index] > counts[channel] ? index : channel;
+    end
+    return channel;
+  endfunction
+
+  task automatic test_output_stall();
+    start_run(40000.0);
+    all_queues();
+    for (int queue = 1; queue < 400; queue++) begin
+      u_tm.add_step(STEP_ENQUEUE, queue);
+    end
+    wait_steps(3000);
+    settle();
+    output_stall_round("output_stall", 0, 400, 0, 1);
+
+    // again at a random delay, with the waiting queue at a random place
+    for (int queue = 0; queue < 512; queue++) begin
+      if (queue_length(queue) == 0) begin
+        u_tm.add_step(STEP_ENQUEUE, queue);
+      end
+    end
+    wait_steps(3000);
+    settle();
+    output_stall_round("output_stall_variant", busiest_channel(), random.range(100, 500), random.below(STALL_DEQUEUES), 0);
+    finish_run();
+  endtask
+
+  // rst_n falls at the given point of a clk_core cycle, after an enqueue and
+  // a dequeue were offered at its start or with a cell held at the output.
+  // The ports are sampled just ahead of the first rising edge.
+  task automatic reset_at_point(int point, int points, bit cell_held, inout int open_count);
+    real offset;
+    int waited;
+    int queue;
+    logic enq_open;
+    logic deq_open;
+    logic cell_open;
+    settle();
+    if (cell_held) begin
+      queue = find_queue(0, -1);
+      u_tm.add_step(STEP_ENQUEUE, queue);
+      wait_steps(500);
+      settle();
+      u_tm.cell_ready_percent = 0;
+      wait_cycles(2);
+      u_tm.add_step(STEP_DEQUEUE, queue);
+      waited = 0;
+      while (tm_cell_valid !== 1'b1 && waited < 1000) begin
+        @(negedge clk_core);
+        waited++;
+      end
+      wait_cycles(3);
+      if (tm_cell_valid !== 1'b1) begin
+        fail("no cell waited at the output for the reset");
+      end
+    end else begin
+      u_tm.present_enqueue(random.below(512));
+      u_tm.present_dequeue(random.below(512));
+    end
+
+    @(posedge clk_core);
+    offset = (real'(point) + 0.25) * core_period / real'(points);
+    #(offset);
+    rst_n = 1'b0;
+    if (cell_held) begin
+      u_tm.raise_cell_ready();
+    end
+    #(core_period - offset - 0.005);
+    enq_open = tm_enq_ready;
+    deq_open = tm_deq_ready;
+    cell_open = tm_cell_valid;
+    $display("rst_n fell %0.3f ns after a rising edge%s: tm_enq_ready %b tm_deq_ready %b tm_cell_valid %b just before the next",
+             offset, cell_held ? " with a cell held" : "", enq_open, deq_open, cell_open);
+    if (enq_open !== 1'b0 || deq_open !== 1'b0 || cell_open !== 1'b0) begin
+      open_count++;
+    end
+    #(RESET_NS - core_period + offset + 0.005);
+    rst_n = 1'b1;
+    wait_ready(INIT_LIMIT + 50);
+    wait_cycles(2);
+    if (!cell_held) begin
+      check_first_transfers();
+    end
+  endtask
+
+  task automatic test_reset_edges();
+    int open_idle;
+    int open_held;
+    start_run(40000.0);
+    all_queues();
+    open_idle = 0;
+    open_held = 0;
+    for (int point = 0; point < 11; point++) begin
+      reset_at_point(point, 11, 0, open_idle);
+    end
+    for (int point = 0; point < 4; point++) begin
+      reset_at_point(point, 4, 1, open_held);
+    end
+    $display("FIGURE reset_open_points %0d", open_idle + open_held);
+    if (open_idle + open_held != 0) begin
+      fail($sformatf("a port open at the first rising edge with rst_n low after %0d of 11 falls with valids high and %0d of 4 with a cell held",
+                     open_idle, open_held));
+    end
+    finish_run();
+  endtask
+
+  // READs of heads in distinct banks of one channel come four cycles apart,
+  // and lane 0 loses beat 0 of a burst that follows the one before it with
+  // no gap. The last burst then waits for a beat of the next one, so one
+  // more READ after a gap completes it. A reset realigns the lanes.
+  task automatic test_lane_first_beat();
+    int channel;
+    int bank_head [16];
+    int heads [$];
+    int gaps [$];
+    int spare;
+    int queue;
+    int cell_id;
+    int bank;
+    int failures_before;
+    int flagged;
+    logic [31:0] lane_before;
+    logic [31:0] uncorrectable_before;
+    logic [31:0] uncorrectable;
+    logic [31:0] value;
+    bit error;
+    start_run(30000.0);
+    all_queues();
+    channel = random.below(8);
+    for (queue = 0; queue < 512; queue++) begin
+      u_tm.add_step(STEP_ENQUEUE, queue);
+    end
+    wait_steps(3000);
+    settle();
+
+    // refresh stopped, so that no REFRESH comes between the READs
+    write_ref_interval(channel, 0);
+    wait_cycles(300);
+
+    bank_head = '{default: -1};
+    spare = -1;
+    for (queue = 0; queue < 512; queue++) begin
+      cell_id = head_cell(queue);
+      if (queue_length(queue) == 1 && u_tm.head_in_channels(queue, 1 << channel)) begin
+        bank = (cell_location[cell_id] >> 5) % 16;
+        if (bank_head[bank] < 0) begin
+          bank_head[bank] = queue;
+        end else begin
+          spare = queue;
+        end
+      end
+    end
+    for (bank = 0; bank < 16 && heads.size() < 8; bank++) begin
+      if (bank_head[bank] >= 0) begin
+        heads.push_back(bank_head[bank]);
+      end
+    end
+    if (heads.size() < 6 || spare < 0) begin
+      fail($sformatf("channel %0d has heads in only %0d banks for the lane case", channel, heads.size()));
+      finish_run();
+    end
+
+    register_read(REG_LANE_ERRORS, lane_before, error);
+    register_read(REG_UNCORRECTABLE, uncorrectable_before, error);
+    failures_before = failures;
+    lane_first_armed[channel] = cycle;
+    lane_first_fault[channel] = 1;
+    foreach (heads[index]) begin
+      u_tm.deq_list.push_back(heads[index]);
+    end
+    wait_steps(200);
+    wait_cycles(300);
+
+    gaps = broken_read_gaps[channel];
+    $display("channel %0d: %0d heads dequeued, READ gaps from the damaged burst on: %p", channel, heads.size(), gaps);
+    if (gaps.size() < 3) begin
+      fail($sformatf("channel %0d: %0d READs from the damaged burst on, at least 3 are needed", channel, gaps.size()));
+    end
+    foreach (gaps[index]) begin
+      if (gaps[index] != 4) begin
+        fail($sformatf("channel %0d: READ %0d of the damaged bursts came %0d cycles after the one before it, not 4", channel, index, gaps[index]));
+      end
+    end
+    if (lane_gaps[channel] != 0) begin
+      fail($sformatf("channel %0d: %0d bursts of READs four cycles apart started after a gap on their lane", channel, lane_gaps[channel]));
+    end
+
+    // every burst from the damaged one on but the last is flagged and counted
+    flagged = failures - failures_before;
+    register_read(REG_LANE_ERRORS, value, error);
+    register_read(REG_UNCORRECTABLE, uncorrectable, error);
+    $display("channel %0d: %0d bursts complete from the damaged one on, %0d outputs flagged, LANE_ERRORS up by %0d, UNCORRECTABLE by %0d",
+             channel, gaps.size() - 1, flagged, value - lane_before, uncorrectable - uncorrectable_before);
+    if (flagged != gaps.size() - 1 || value - lane_before != 32'(gaps.size() - 1)) begin
+      fail($sformatf("channel %0d: of %0d complete bursts from the damaged one on, %0d came out flagged and LANE_ERRORS counted %0d",
+                     channel, gaps.size() - 1, flagged, value - lane_before));
+    end
+    if (uncorrectable - uncorrectable_before != 32'(gaps.size() - 1)) begin
+      fail($sformatf("channel %0d: UNCORRECTABLE counted %0d of %0d flagged bursts", channel, uncorrectable - uncorrectable_before, gaps.size() - 1));
+    end
+
+    // a READ after a gap completes the held burst, which is flagged as well
+    u_tm.deq_list.push_back(spare);
+    wait_steps(200);
+    wait_cycles(300);
+    flagged = failures - failures_before;
+    register_read(REG_LANE_ERRORS, value, error);
+    if (flagged != gaps.size() || value - lane_before != 32'(gaps.size())) begin
+      fail($sformatf("channel %0d: after one more READ, %0d of %0d bursts came out flagged and LANE_ERRORS counted %0d",
+                     channel, flagged, gaps.size(), value - lane_before));
+    end
+    $display("FIGURE lane_first_beat_flagged %0d", flagged);
+
+    // realigned by the reset
+    pulse_rst_n();
+    wait_ready(INIT_LIMIT + 50);
+    wait_cycles(20);
+    expect_register(REG_LANE_ERRORS, 0);
+    u_tm.deq_stored_only = 0;
+    set_traffic(100, 100, 100, 100, 400);
+    wait_cycles(600);
+    finish_run();
+  endtask
+
   // T_WL at most T_RC + 2, so that a WRITE's data is in before a READ of
   // its bank needs it; +write_latency=N gives channel c the latency N + c,
   // counted on from 4 past 20, so that runs can share out every value
@@ -2487,6 +2850,9 @@ module celestite_tb;
       "resets": test_resets();
       "bridge": test_bridge();
       "mix": test_mix();
+      "output_stall": test_output_stall();
+      "reset_edges": test_reset_edges();
+      "lane_first_beat": test_lane_first_beat();
       default: begin
         fail($sformatf("unknown test %s", test_name));
         $display("BENCH FAIL");

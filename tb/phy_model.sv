@@ -87,8 +87,13 @@ module phy_model #(
   logic [143:0] lane_burst [2][$];
   int lane_length [2][$];
   int lane_limit [2] = '{4, 4};
+  bit lane_skip [2][$];
+  bit lane_follow [2][$];
   logic [143:0] lane_current [2];
   int lane_beat [2] = '{-1, -1};
+  bit lane_skip_current [2] = '{1'b0, 1'b0};
+  bit lane_ended [2] = '{1'b0, 1'b0};
+  int previous_read;
 
   random_source damage_random;
 
@@ -105,6 +110,7 @@ module phy_model #(
   initial begin
     last_read = NEVER;
     last_write = NEVER;
+    previous_read = NEVER;
     for (int bank = 0; bank < 16; bank++) begin
       last_bank_command[CHANNEL][bank] = NEVER;
       last_refresh[bank] = 0;
@@ -166,6 +172,9 @@ module phy_model #(
     end
     lane_fault[CHANNEL] = 0;
     lane_suspect[CHANNEL] = 0;
+    lane_first_fault[CHANNEL] = 0;
+    lane_broken[CHANNEL] = 0;
+    previous_read = NEVER;
   endfunction
 
   function automatic void restart_refresh(int now);
@@ -328,10 +337,14 @@ module phy_model #(
     int id;
     int kind;
     bit lose_beat;
+    bit skip_first;
+    bit follows;
     logic [287:0] burst;
     logic [143:0] lane_bits;
     burst = '0;
     lose_beat = 0;
+    skip_first = 0;
+    follows = 0;
     if (memory.exists(key)) begin
       burst = memory[key];
     end
@@ -363,6 +376,24 @@ module phy_model #(
       if (lane_suspect[CHANNEL] && in_life(id)) begin
         cell_lane_suspect[id] = 1;
       end
+
+      // Lane 0 loses beat 0 of a burst that follows the one before it with
+      // no gap. That burst and every later one of the channel must come out
+      // uncorrectable, so their cells count as failed reads.
+      follows = command_cycle - previous_read == 4;
+      if (lane_first_fault[CHANNEL] && previous_read >= lane_first_armed[CHANNEL] && command_cycle - previous_read == 4) begin
+        lane_first_fault[CHANNEL] = 0;
+        lane_broken[CHANNEL] = 1;
+        lane_suspect[CHANNEL] = 1;
+        skip_first = 1;
+      end
+      if (lane_broken[CHANNEL]) begin
+        broken_read_gaps[CHANNEL].push_back(command_cycle - previous_read);
+        if (in_life(id)) begin
+          cell_failed[id] = 1;
+        end
+      end
+      previous_read = command_cycle;
     end
     for (int lane = 0; lane < 2; lane++) begin
       for (int beat = 0; beat < 4; beat++) begin
@@ -371,6 +402,8 @@ module phy_model #(
       lane_due[lane].push_back($realtime + core_period);
       lane_burst[lane].push_back(lane_bits);
       lane_length[lane].push_back(lane == 1 && lose_beat ? 3 : 4);
+      lane_skip[lane].push_back(lane == 0 && skip_first);
+      lane_follow[lane].push_back(follows);
     end
   endfunction
 
@@ -626,22 +659,35 @@ module phy_model #(
     ideal_ps = $realtime;
     ideal_ps = ideal_ps * 1000.0 + lane_random.fraction() * core_period * 1000.0;
     forever begin
-      period = core_period * (1.0 + offset);
+      // The DRAM sends a burst at the rate of clk_core, so the drift acts
+      // between bursts only and bursts of READs four cycles apart meet.
+      period = core_period * (lane_beat[lane] >= 0 || lane_ended[lane] ? 1.0 : 1.0 + offset);
       high = period / 2.0;
       wait_until(grid_point(ideal_ps));
       rqk_q[lane] = 1'b1;
-      if (lane_beat[lane] < 0 && lane_due[lane].size() > 0 && lane_due[lane][0] <= $realtime + high) begin
+
+      // The burst of a READ four cycles after the one before starts right
+      // behind it, even where rounding puts this rise just ahead of its time.
+      if (lane_beat[lane] < 0 && lane_due[lane].size() > 0
+          && (lane_due[lane][0] <= $realtime + high || (lane_follow[lane][0] && lane_ended[lane]))) begin
+        if (lane_follow[lane][0] && !lane_ended[lane] && !(lane_suspect[CHANNEL] && !lane_broken[CHANNEL])) begin
+          lane_gaps[CHANNEL]++;
+        end
         lane_current[lane] = lane_burst[lane].pop_front();
         lane_limit[lane] = lane_length[lane].pop_front();
+        lane_skip_current[lane] = lane_skip[lane].pop_front();
+        void'(lane_follow[lane].pop_front());
         void'(lane_due[lane].pop_front());
         lane_beat[lane] = 0;
       end
+      lane_ended[lane] = 0;
       if (lane_beat[lane] >= 0) begin
-        next_valid = 1'b1;
+        next_valid = !(lane_beat[lane] == 0 && lane_skip_current[lane]);
         next_data = lane_current[lane][36*lane_beat[lane] +: 36];
         lane_beat[lane]++;
         if (lane_beat[lane] == lane_limit[lane]) begin
           lane_beat[lane] = -1;
+          lane_ended[lane] = lane_limit[lane] == 4;
         end
       end else begin
         noise = lane_random.next();

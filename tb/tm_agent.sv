@@ -58,6 +58,10 @@ module tm_agent (
   int step_kind [$];
   int step_queue [$];
 
+  // queues offered back to back on one port, whatever the other port does
+  int enq_list [$];
+  int deq_list [$];
+
   // transfers presented
   bit enq_pending;
   int enq_pending_queue;
@@ -180,8 +184,14 @@ module tm_agent (
     end
   endfunction
 
+  // ready raised between edges, for a transfer offered at the next one
+  function automatic void raise_cell_ready();
+    cell_ready = 1'b1;
+    cell_ready_percent = 100;
+  endfunction
+
   function automatic bit steps_done();
-    return step_kind.size() == 0 && !step_active;
+    return step_kind.size() == 0 && !step_active && enq_list.size() == 0 && deq_list.size() == 0;
   endfunction
 
   function automatic bit idle();
@@ -401,6 +411,8 @@ module tm_agent (
           cell_stalled = 0;
           step_kind.delete();
           step_queue.delete();
+          enq_list.delete();
+          deq_list.delete();
           step_active = 0;
           idle_left = 0;
           run_left = 0;
@@ -410,7 +422,7 @@ module tm_agent (
             enq_pending_cell = new_cell(enq_pending_queue);
           end
         end
-        if (low_edges >= (powered_up ? 2 : POWER_UP_EDGES) && (enq_ready !== 1'b0 || deq_ready !== 1'b0 || cell_valid !== 1'b0)) begin
+        if (low_edges >= (powered_up ? 1 : POWER_UP_EDGES) && (enq_ready !== 1'b0 || deq_ready !== 1'b0 || cell_valid !== 1'b0)) begin
           fail($sformatf("rising edge %0d with rst_n low: tm_enq_ready %b tm_deq_ready %b tm_cell_valid %b", low_edges, enq_ready, deq_ready, cell_valid));
         end
       end else begin
@@ -517,6 +529,12 @@ module tm_agent (
       end
       if (deq_fire) begin
         deq_pending = 0;
+      end
+      if (!enq_pending && enq_list.size() > 0) begin
+        present_enqueue(enq_list.pop_front());
+      end
+      if (!deq_pending && deq_list.size() > 0) begin
+        present_dequeue(deq_list.pop_front());
       end
       if (idle_left > 0) begin
         idle_left--;
