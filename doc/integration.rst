@@ -81,12 +81,12 @@ mesh, which the chip feeds from its bumps above the block.
      - ``ch4_*`` to ``ch7_*``, in the same order
      - the partitions' pin layers
    * - west
-     - ``clk_core`` at mid-height and ``scan_clk`` just below it; the
-       enqueue and dequeue ports above them and the cell output ports
-       below
-     - M6 for the clocks, M4 and M6
+     - ``clk_core`` at mid-height, ``scan_clk`` just below it and
+       ``rst_n`` just above it; the enqueue and dequeue ports above them
+       and the cell output ports below
+     - M6 for the clocks and ``rst_n``, M4 and M6
    * - east
-     - ``rst_n``, ``pclk``, ``presetn`` and the APB ports above
+     - ``pclk``, ``presetn`` and the APB ports above
        mid-height, ``test_mode``, ``scan_en``, ``scan_in`` and
        ``scan_out`` below
      - M4 and M6

@@ -55,9 +55,10 @@ PLANS = {
         "top_layer": "M7",
         "supply_pin_layer": "M9",
         "edges": {
-            # scan_clk beside clk_core, so that in shift it enters the same trunk
-            "left": [["tm_*", "clk_core", "scan_clk"]],
-            "right": [["scan_*", "test_mode"], ["apb_*", "pclk", "presetn", "rst_n"]],
+            # scan_clk beside clk_core, so that in shift it enters the same trunk, and
+            # rst_n beside them, since it closes the traffic manager ports
+            "left": [["tm_*", "clk_core", "scan_clk", "rst_n"]],
+            "right": [["scan_*", "test_mode"], ["apb_*", "pclk", "presetn"]],
             "top": [["ch0_*"], ["ch1_*"], ["ch2_*"], ["ch3_*"]],
             "bottom": [["ch4_*"], ["ch5_*"], ["ch6_*"], ["ch7_*"]],
         },

@@ -176,11 +176,11 @@ Pins
      - layers
    * - west
      - ``tm_enq_*`` and ``tm_deq_*`` in the north half of the strip,
-       ``clk_core`` at mid-height with ``scan_clk`` just below it,
-       ``tm_cell_*`` in the south half
-     - M4 and M6 in turn, the clocks on M6
+       ``clk_core`` at mid-height with ``scan_clk`` just below it and
+       ``rst_n`` just above it, ``tm_cell_*`` in the south half
+     - M4 and M6 in turn, the clocks and ``rst_n`` on M6
    * - east
-     - ``rst_n``, ``pclk``, ``presetn`` and ``apb_*`` in the north half of
+     - ``pclk``, ``presetn`` and ``apb_*`` in the north half of
        the strip, ``test_mode``, ``scan_en``, ``scan_in`` and ``scan_out``
        in the south half
      - M4 and M6 in turn
@@ -190,6 +190,10 @@ Pins
    * - south
      - the PHY ports of channels 4 to 7
      - M5
+
+``rst_n`` enters beside ``clk_core`` because it closes the traffic manager
+ports through the ``clk_core`` reset synchronizer within one period of its
+fall.
 
 Each PHY port ``chN_X`` stands on the die edge straight outside the pin
 ``X`` of ``u_chN``, so the top keeps each partition's order ``wr0``, ``wr1``,

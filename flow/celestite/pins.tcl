@@ -101,6 +101,12 @@ set test_clock_track [lindex [tracks_between M6 [expr {$middle - 0.8}] [expr {$m
 place_pin -pin_name scan_clk -layer M6 -location [list [microns [$die xMin]] $test_clock_track] -pin_size {0.4 0.032} -force_to_die_boundary
 lappend placed scan_clk
 
+# rst_n beside it, because it closes the traffic manager ports through the
+# clk_core reset synchronizer within one period of its fall
+set reset_track [lindex [tracks_between M6 [expr {$middle + 0.3}] [expr {$middle + 0.8}]] 0]
+place_pin -pin_name rst_n -layer M6 -location [list [microns [$die xMin]] $reset_track] -pin_size {0.4 0.032} -force_to_die_boundary
+lappend placed rst_n
+
 # traffic manager on the west edge
 # enqueue above the clock, cell output below it, north to south
 set north_ports [concat [bus tm_enq_valid] [bus tm_enq_ready] [bus tm_enq_queue] [bus tm_enq_data] \
@@ -111,8 +117,8 @@ place_along_edge [lreverse $north_ports] west {M4 M6} [expr {$middle + 1.0}] [ex
 place_along_edge [lreverse $south_ports] west {M4 M6} [expr {$strip_low + 1.0}] [expr {$middle - 1.0}]
 lappend placed {*}$north_ports {*}$south_ports
 
-# resets and APB above scan on the east edge
-set apb_ports [concat [bus rst_n] [bus pclk] [bus presetn] [bus apb_sel] [bus apb_enable] [bus apb_write] \
+# presetn and APB above scan on the east edge
+set apb_ports [concat [bus pclk] [bus presetn] [bus apb_sel] [bus apb_enable] [bus apb_write] \
   [bus apb_addr] [bus apb_wdata] [bus apb_rdata] [bus apb_ready] [bus apb_slverr]]
 set scan_ports [concat [bus test_mode] [bus scan_en] [bus scan_in] [bus scan_out]]
 place_along_edge [lreverse $apb_ports] east {M4 M6} [expr {$middle + 1.0}] [expr {$strip_high - 1.0}]

@@ -143,7 +143,7 @@ def write_top(path, unmirrored=False, north_row=NORTH_ROW, fault=None):
 
     middle = (SOUTH_ROW + PARTITION[1] + NORTH_ROW) / 2
     pins = [("tm_enq_valid", 0.0, middle + 1.0), ("clk_core", 0.0, middle), ("scan_clk", 0.0, middle - 0.5),
-            ("apb_sel", die[0], middle + 1.0), ("pclk", die[0], middle + 2.0), ("rst_n", die[0], middle + 3.0)]
+            ("rst_n", 0.0, middle + 0.5), ("apb_sel", die[0], middle + 1.0), ("pclk", die[0], middle + 2.0)]
     scan_ports = ["test_mode", "scan_en"] + [f"scan_{way}[{chain}]" for chain in range(36) for way in ("in", "out")]
     for index, name in enumerate(scan_ports):
         pins.append((name, die[0], middle - 1.0 - index * 0.3))
