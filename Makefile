@@ -3,7 +3,7 @@ BUILD_DIR ?= $(PROJECT_DIR)/build
 
 include $(PROJECT_DIR)/flow/flow.mk
 
-.PHONY: all bench unit model ci-flow early signoff-function signoff checks checks-scan checks-reset checks-timing views-test
+.PHONY: all bench unit model ci-flow early signoff-function signoff checks checks-scan checks-reset checks-timing checks-formal views-test
 
 all: channel-place
 
@@ -61,7 +61,7 @@ CHANNEL_CHAINS = 4
 CELESTITE_CHAINS = 36
 CHECKS_DIR ?= $(BUILD_DIR)/checks
 
-checks: checks-scan checks-reset checks-timing
+checks: checks-scan checks-reset checks-timing checks-formal
 
 checks-scan: $(CHANNEL_FINAL_NETLIST) $(CELESTITE_FINAL_NETLIST)
 	python3 scripts/scan_shift.py --level channel --netlist $(CHANNEL_FINAL_NETLIST) --chains $(CHANNEL_CHAINS) \
@@ -78,6 +78,11 @@ checks-reset: $(CHANNEL_FINAL_NETLIST) $(CELESTITE_FINAL_NETLIST)
 
 checks-timing:
 	$(MAKE) -k -f tools/checks_sta.mk sta-checks
+
+# proof of the reset synchronizer's bypass in test_mode, on which the shift
+# constraints' exception on the synchronizer stages rests
+checks-formal:
+	tests/formal/run.sh $(CHECKS_DIR)/formal
 
 # the top's LEF and Liberty in a wrapper, timed against the flat top at SS
 # and FF with the same port budgets; a test of the views, table in runs/views.rst

@@ -51,6 +51,15 @@ set_input_delay {*}$tester_clock -min 0 $tester_inputs
 set_output_delay {*}$tester_clock -max $tester_budget $tester_outputs
 set_output_delay {*}$tester_clock -min 0 $tester_outputs
 
+# reset synchronizers
+# in test_mode each synchronizer passes its reset input straight through
+# (proved for every state of its stages by make checks-formal), and its two
+# stages are on no scan chain, so nothing that they hold reaches a register
+# or port. Their recovery and removal against scan_clk are left out,
+# because repair for them would pad rst_n, whose fall must reach the traffic
+# manager ports within a period in func.
+set_false_path -to [get_pins {u_*reset_sync.stage*/RESETN}]
+
 # write lanes
 # the write data leaves with its forwarded wck in every mode, so it keeps the
 # PHY's window around wck at the pins, as in the functional constraints
