@@ -161,3 +161,26 @@ puts [format "clock trunk: %d padding cells, centre at %.1f, branches at %.1f an
   $::env(CLOCK_ROOT_PADDING) $centre $west $east $trunk_y $counts]
 
 detailed_placement
+
+# input port buffers
+# repair after the tree folded the buffer of a traffic manager input into the
+# logic behind it and left the port driving that logic, so the buffers that
+# the data inputs drive are kept from here on
+set kept 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[regexp {^BUF} [[$inst getMaster] getName]]} {
+      set_dont_touch [get_cells [$inst getName]]
+      incr kept
+    }
+  }
+}
+puts "input port buffers kept: $kept"
