@@ -439,7 +439,6 @@ Unit bench findings
 -------------------
 
 These cases were found by the partition's unit bench, not by a review.
-L1 is open.
 
 .. list-table::
    :header-rows: 1
@@ -461,13 +460,14 @@ L1 is open.
        after a lost beat is flagged. The misaligned burst is then caught
        only by its code, and by a reading of the code, not a run, a burst
        of misaligned beats can decode as corrected.
-     - None. Within one lane the lost first beat looks like an idle cycle
-       before a burst of three, and a flag for a beat after an idle cycle,
-       compared between the lanes, flagged ordinary traffic, because the
-       asynchronous ``rqk`` clocks give the lanes different gaps (run
-       lane-01). The rule needs a decision: flagged from the lane's next
-       idle cycle on, or a burst marker on the lane interface.
-     - ``channel_tb`` run ``lost`` (fails, unit-04 and unit-05)
+     - Each lane entry carries a gap bit, and a gap on beat 0 of a READ
+       that came four cycles after the previous one, or on beat 1 to 3,
+       is a lane error, because the interface forbids it. The flag holds
+       until reset. A beat 0 lost after an idle cycle still looks like a
+       lane one cycle late and is flagged from the lane's next idle cycle,
+       as the partition specification states (runs lane-01, lane-02).
+     - ``channel_tb`` runs ``lost`` and ``lost_gap``, top bench run
+       ``lane_first_beat``
    * - L2
      - low
      - The interface document said that read lane beats are discarded

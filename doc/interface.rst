@@ -406,9 +406,10 @@ While ``rst_n`` is low or initialization is running:
   while ``rst_n`` is low, and until the lanes leave reset, are discarded.
   From then on the lanes take beats again, so a beat during
   initialization would be taken as read data;
-* every APB transfer completes in its first access cycle with
-  ``apb_slverr`` high and has no effect, or in the next cycle when its
-  setup cycle fell in the last cycle of the ``presetn`` synchronizer.
+* every APB transfer completes with ``apb_slverr`` high and has no
+  effect, in its first access cycle, or in the next one when its setup
+  edge is the first ``pclk`` edge after ``rst_n`` falls or its setup cycle
+  fell in the last cycle of the ``presetn`` synchronizer.
 
 While ``presetn`` is low, the APB slave accepts no transfer. A transfer that
 starts in the first ``pclk`` cycle after a ``presetn`` reset ends is carried

@@ -201,8 +201,9 @@ Traffic manager port checks
 * At the end of every run all traffic is allowed to finish, every accepted
   cell must have been written, and the counters are read and compared.
 
-The driver never lowers a valid before its transfer and never makes valid
-depend on ready. ``tm_cell_ready`` is drawn every cycle with the run's
+The driver never lowers a valid before its transfer, which the interface
+allows for ``tm_enq_valid`` and ``tm_deq_valid``, so that case is not
+exercised. It never makes valid depend on ready. ``tm_cell_ready`` is drawn every cycle with the run's
 percentage.
 
 Output wait bound
@@ -266,7 +267,9 @@ one, and 0 while ``REF_INTERVAL`` is 0.
 
 At the bench's extremes of ``T_RC`` 31, ``T_WL`` 20, read latency 16 and
 ``REF_INTERVAL`` 20 the parts add up to 1,936 cycles, with three
-refreshes in the first part and four in the second. At the reset values
+refreshes in the first part and four in the second. That ``REF_INTERVAL``
+lies below the range that the interface gives at that ``T_RC``
+(``T_RC + 2`` up), so the bound is generous there. At the reset values
 of ``TIMING`` and ``REF_INTERVAL`` the bound is 786 cycles plus the read
 latency, and 40 cycles less with refresh stopped.
 
@@ -590,7 +593,8 @@ or ``BENCH FAIL``. A watchdog ends every run.
 Random ``TIMING`` values keep ``T_WL`` at most ``T_RC + 2``, raising
 ``T_RC`` where needed. With the shortest read latency the PHY model then
 has the data of a WRITE before a READ of the same bank needs it. The
-specification leaves that case open. The plusarg ``+write_latency=N``
+interface gives the outcome of the other case (a READ returns the last
+WRITE to its address), but no run reaches it. The plusarg ``+write_latency=N``
 gives channel c the write latency N + c, counted on from 4 past 20. The
 runs ``mix`` (N = 4 and 12) and ``apb`` (N = 20) so program every value
 from 4 to 20 in some channel, and each channel three of them, and the
@@ -1560,7 +1564,8 @@ These weaknesses of the unit benches remain:
 * The ports do not show whether a REFRESH in the first three cycles at
   REF_INTERVAL 0 was pending before the write, so an extra refresh there
   passes. The two timed writes rely on refreshes every other cycle at
-  REF_INTERVAL 1, which the specification does not give, and fail their
+  REF_INTERVAL 1, which lies outside the field's range and whose refresh
+  timing the specification does not give, and fail their
   timing checks if that changes.
 * ``queue_engine_tb`` checks ``wr_next`` and ``resolve_pointer`` only
   through the output data and reads some state inside the unit. The
@@ -1677,8 +1682,8 @@ Not covered
   outside the last phase of ``apb``.
 * Timing values outside the register fields' ranges, and changes of
   ``TIMING`` or ``BASE`` with traffic in flight.
-* The ``rqk`` clocks stopping, and lanes of one channel more than one
-  cycle apart.
+* The ``rqk`` clocks stopping while no READ is outstanding, which the
+  interface allows, and lanes of one channel more than one cycle apart.
 * A READ burst in flight across a 30 ns ``rst_n`` under ``scan_clk``.
   A trial of this case failed on the unchanged design: the lanes leave
   reset with ``rst_n`` and take the rest of the burst, and an assertion in
