@@ -126,3 +126,10 @@ from = ["rst_n"]
 to = ["u_rd_lane0.u_reset_sync.*", "u_rd_lane1.u_reset_sync.*"]
 modes = ["func"]
 reason = "rst_n asserts each lane's reset synchronizer at once and is released through its two rqk stages"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+to = ["u_rd_lane*.write_select", "u_rd_lane*.write_pointer", "u_rd_lane*.beat_count", "u_rd_lane*.previous_valid"]
+modes = ["func"]
+reason = "the lane synchronizer's test bypass, which synthesis merges into the reset logic of the lane registers (an OA222 of test_mode, rst_n and the second stage); test_mode holds it on the second stage in func, so rst_n reaches these registers only through the synchronizer"
