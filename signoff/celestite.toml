@@ -98,6 +98,13 @@ reason = "rst_n and presetn assert each reset synchronizer at once and are relea
 
 [[crossing]]
 scheme = "other"
+from = ["rst_n", "presetn"]
+to = ["core_rst_n", "column_rst_n", "u_apb_regs.core_pclk_reg_n", "u_apb_regs.preset_reg_n"]
+modes = ["func"]
+reason = "the registers behind the reset synchronizers, reached through the synchronizers' test bypass, which synthesis merges with other logic so that the case analysis of test_mode does not close it; test_mode holds it on the second stage in func, so the reset reaches these registers only through the synchronizer"
+
+[[crossing]]
+scheme = "other"
 from = ["column_rst_n"]
 to = ["u_ch*.rst_n"]
 modes = ["func"]
