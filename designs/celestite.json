@@ -170,10 +170,7 @@
    "+test=resets +seed=9",
    "+test=bridge +seed=10",
    "+test=mix +seed=11 +write_latency=4",
-   "+test=mix +seed=12 +write_latency=12",
-   "+test=output_stall +seed=13",
-   "+test=reset_edges +seed=14",
-   "+test=lane_first_beat +seed=15"
+   "+test=mix +seed=12 +write_latency=12"
   ]
  },
  "spec": "doc/specification.rst",

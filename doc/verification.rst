@@ -194,8 +194,8 @@ Traffic manager port checks
   counted and do not restart the count, which starts again at a transfer,
   when nothing is owed, and while the lanes of a channel are a beat apart.
   Such lanes hold the last burst of their channel until its next READ, and
-  the interface gives no bound for that case, which only the lane faults of
-  ``errors`` and ``lane_first_beat`` reach. Every run prints the range of
+  the interface gives no bound for that case, which only the two lane fault
+  phases of ``errors`` reach. Every run prints the range of
   bounds it applied, the channel and settings that gave the largest, and
   its longest count as ``FIGURE longest_output_wait_cycles``.
 * At the end of every run all traffic is allowed to finish, every accepted
@@ -362,8 +362,8 @@ Enqueue stall bound
 
 The interface lets ``tm_enq_ready`` fall only when no free slot can be
 allocated and for short stalls inside the enqueue pipeline, while
-``tm_cell_ready`` may stay low for any time. In the rounds of
-``output_stall`` fewer than 600 cells are held, so no enqueue may wait
+``tm_cell_ready`` may stay low for any time. In the output stall rounds of
+``full`` fewer than 600 cells are held, so no enqueue may wait
 long for the stalled output. Each round offers 40 enqueues back to back and
 requires all of them to be written within 40 s + N(40 s) ``T_RC`` +
 ``T_WL`` + 23 cycles of the offer of the first, with s and N(w) as in the
@@ -387,13 +387,17 @@ design files come from the design description in ``designs/`` when it
 exists; ``RTL_FILES`` replaces them and ``BENCH_OUT`` moves the build
 folder. Logs are ``build/tb/run.NAME.log``.
 
-The fifteen runs together simulate about 175,000 cycles, and read 119 s
-in all in run ``tbtop-after`` on a loaded machine. Of these,
-``output_stall``, ``reset_edges`` and ``lane_first_beat`` simulate 2,710,
-11,340 and 3,760 cycles and read 2.5 s, 9.7 s and 1.8 s there. The twelve
-runs before them read 76 s in run ``tb5-whole``. In the landing
-checks of commit ``6ce6a77`` the sign-off command's bench check read 93 s
-for all of them at the top and 94 s at the partition, on a machine that
+The twelve runs together simulate about 174,000 cycles and read 93 s in
+all in run ``tbmerge-after``, on a machine shared with a sign-off run.
+There ``full``, ``errors`` and ``resets`` simulate 17,153, 19,456 and
+15,660 cycles, against 14,669, 15,707 and 4,949 without their output stall,
+first-beat and edge phases in run ``tbtop-after``. The first two phases
+start after a core reset of their own, because they need an empty block.
+With the three phases as runs of their own, the fifteen runs took 175,000
+cycles and 119 s in run ``tbtop-after`` on a loaded machine. The twelve
+runs without these phases read 76 s in run ``tb5-whole``, and in the
+landing checks of commit ``6ce6a77`` the sign-off command's bench check
+read 93 s for them at the top and 94 s at the partition, on a machine that
 was also running a whole sign-off; it notes that over 40 s makes gate
 simulation and mutants slow. Run ``tb3-ce-bench``, with about 119,000
 cycles, read 24.7 s on an idle machine.
@@ -475,11 +479,26 @@ or ``BENCH FAIL``. A watchdog ends every run.
        busy before the queue is enqueued and dequeued, so that the WRITE
        and the READ of one slot wait together behind up to five other
        requests; and 1500 cycles in which every enqueue to 64 drained
-       queues is followed by a dequeue of its queue
+       queues is followed by a dequeue of its queue; then a core reset and
+       the output stall phase
      - exactly 3584 cells accepted before ``tm_enq_ready`` stays low for
        400 cycles; exactly one more after one dequeue; at least one
        next-cycle case on the slowed channel;
-       every codeword position corrected in some channel
+       every codeword position corrected in some channel; the counters
+       before the reset
+   * - ``full``, output stall phase
+     - after the reset, read latency still 16, one cell to each of queues
+       1 to 399, until every WRITE has left the lanes; ``tm_cell_ready``
+       then low, 40 of those queues whose head is in channel 0 dequeued
+       back to back, and 400 cycles later 40 enqueues back to back, the
+       first to the last dequeued queue and the others to queues not
+       dequeued; the output released; one cell to every empty queue, and
+       the same round on the channel with the most heads, after 100 to 500
+       cycles, with the enqueue to a dequeued queue whose cell has had no
+       READ at a random place among the 40
+     - in each round all 40 enqueues written within the enqueue stall
+       bound while the output stays stalled, and at least one accepted
+       dequeue without its READ when the enqueues are offered
    * - ``errors``
      - 2000 cells with 6% planned damage of every kind, drained with runs
        of dequeues and output backpressure; one more dequeue of each queue
@@ -489,7 +508,8 @@ or ``BENCH FAIL``. A watchdog ends every run.
        its head/tail macro; enqueue to capacity; then lane 1 of each
        channel in turn loses the last beat of a burst; with every counter
        non-zero, CORRECTED, UNCORRECTABLE, LANE_ERRORS and TRUNC_COUNT are
-       written in turn, and a core reset follows
+       written in turn, and a core reset follows; then another core reset
+       and the first-beat phase
      - counters as above; truncation seen; in each round ``TRUNC_COUNT``
        rises exactly when the outputs show a truncation, and
        ``TRUNC_QUEUE`` names the queue; capacity 3584 less the lost cells;
@@ -497,7 +517,22 @@ or ``BENCH FAIL``. A watchdog ends every run.
        misaligned lanes is either flagged as an error or correct; each
        counter write clears that counter only, the others, TRUNC_QUEUE and
        STATUS keep their values, and only the TRUNC_COUNT write clears
-       STATUS.TRUNCATED
+       STATUS.TRUNCATED; ``LANE_ERRORS`` 0 after the first reset, and the
+       counters before the second
+   * - ``errors``, first-beat phase
+     - one cell in every queue; refresh stopped in a random channel, and
+       heads of up to eight of its banks dequeued back to back, so that
+       their READs come four cycles apart; lane 0 loses beat 0 of the
+       first burst that follows the one before it; 300 cycles later one
+       more head there, whose READ follows a gap; then ``rst_n`` and random
+       traffic
+     - every READ from the damaged burst on four cycles after the one
+       before it at the command bus, and no lane gap between their
+       bursts; every cell read from the damaged burst on delivered with
+       ``tm_cell_error`` high; ``LANE_ERRORS`` and ``UNCORRECTABLE`` up by
+       one for each such burst that completed, which is all but the last
+       until the extra READ completes it; ``LANE_ERRORS`` 0 after the
+       reset
    * - ``refresh``
      - ``REF_INTERVAL`` 32 on six channels, 20 on one and 0 on the last,
        which is later set to 48, under load
@@ -529,11 +564,23 @@ or ``BENCH FAIL``. A watchdog ends every run.
      - ``rst_n`` alone for 30 ns in mid-traffic with STATUS reads through
        reset and initialization; ``presetn`` alone for 30 ns in
        mid-traffic while a master holds a transfer; both together for
-       30 ns; ``rst_n`` again during initialization
+       30 ns; ``rst_n`` again during initialization; then the traffic
+       stopped and the edge phase
      - slverr without wait states during core reset and initialization;
        the first read without slverr shows INIT_DONE; enqueue and dequeue
        taken in the first ready cycle; a transfer in the first ``pclk``
-       cycle after ``presetn``; no transfer taken while ``presetn`` is low
+       cycle after ``presetn``; no transfer taken while ``presetn`` is low;
+       the counters before the edge phase
+   * - ``resets``, edge phase
+     - on the idle block, an enqueue and a dequeue offered from a rising
+       edge, and ``rst_n`` falling (k + 0.25)/11 of a period after it for
+       k = 0 to 10; then four falls at (k + 0.25)/4 of a period with a cell
+       held at the output under ``tm_cell_ready`` low, which rises right
+       after the fall; each reset 30 ns long and followed by
+       initialization
+     - ``tm_enq_ready``, ``tm_deq_ready`` and ``tm_cell_valid`` low 5 ps
+       before the first rising edge after every fall; the offered enqueue
+       and dequeue taken in the first ready cycle
    * - ``bridge``
      - ``presetn`` asserted for 30 ns in each ``pclk`` cycle of a read of
        ID and of a write of a channel register, then ``rst_n`` in each
@@ -552,43 +599,6 @@ or ``BENCH FAIL``. A watchdog ends every run.
        six phases of random queue sets, rates, fill bands, backpressure,
        dequeue runs and single-bit errors
      - common checks
-   * - ``output_stall``
-     - after initialization one cell to each of queues 1 to 399, until
-       every WRITE has left the lanes; ``tm_cell_ready`` then low, 40 of
-       those queues whose head is in channel 0 dequeued back to back, and
-       400 cycles later 40 enqueues back to back, the first to the last
-       dequeued queue and the others to queues not dequeued; the output
-       released; one cell to every empty queue, and the same round on the
-       channel with the most heads, after 100 to 500 cycles, with the
-       enqueue to a dequeued queue whose cell has had no READ at a random
-       place among the 40
-     - in each round all 40 enqueues written within the enqueue stall
-       bound while the output stays stalled, and at least one accepted
-       dequeue without its READ when the enqueues are offered
-   * - ``reset_edges``
-     - on an idle block, an enqueue and a dequeue offered from a rising
-       edge, and ``rst_n`` falling (k + 0.25)/11 of a period after it for
-       k = 0 to 10; then four falls at (k + 0.25)/4 of a period with a cell
-       held at the output under ``tm_cell_ready`` low, which rises right
-       after the fall; each reset 30 ns long and followed by
-       initialization
-     - ``tm_enq_ready``, ``tm_deq_ready`` and ``tm_cell_valid`` low 5 ps
-       before the first rising edge after every fall; the offered enqueue
-       and dequeue taken in the first ready cycle
-   * - ``lane_first_beat``
-     - one cell in every queue; refresh stopped in a random channel, and
-       heads of up to eight of its banks dequeued back to back, so that
-       their READs come four cycles apart; lane 0 loses beat 0 of the
-       first burst that follows the one before it; 300 cycles later one
-       more head there, whose READ follows a gap; then ``rst_n`` and random
-       traffic
-     - every READ from the damaged burst on four cycles after the one
-       before it at the command bus, and no lane gap between their
-       bursts; every cell read from the damaged burst on delivered with
-       ``tm_cell_error`` high; ``LANE_ERRORS`` and ``UNCORRECTABLE`` up by
-       one for each such burst that completed, which is all but the last
-       until the extra READ completes it; ``LANE_ERRORS`` 0 after the
-       reset
 
 Random ``TIMING`` values keep ``T_WL`` at most ``T_RC + 2``, raising
 ``T_RC`` where needed. With the shortest read latency the PHY model then
@@ -701,7 +711,7 @@ Design review findings
        dequeues followed by an enqueue of their queue
    * - L1
      - a read lane a beat behind with no idle cycle is not flagged
-     - ``lane_first_beat``
+     - ``errors``, first-beat phase
 
 Figures
 -------
@@ -771,13 +781,14 @@ Figures
    * - ``output_stall_enqueue_cycles``,
        ``output_stall_variant_enqueue_cycles``
      - cycles from the offer of the first of the 40 enqueues of a stall
-       round until all of them were written, or the bound if they were not
+       round of ``full`` until all of them were written, or the bound if
+       they were not
    * - ``reset_open_points``
-     - falls of ``rst_n`` in ``reset_edges`` after which a port was open
-       just before the first rising edge; must be 0
+     - falls of ``rst_n`` in the edge phase of ``resets`` after which a
+       port was open just before the first rising edge; must be 0
    * - ``lane_first_beat_flagged``
-     - outputs of ``lane_first_beat`` flagged from the damaged burst on,
-       the one completed by the extra READ included
+     - outputs of the first-beat phase of ``errors`` flagged from the
+       damaged burst on, the one completed by the extra READ included
    * - ``cycles``
      - length of the run
 
@@ -1629,10 +1640,12 @@ bench with the fixed limit passed the same fault with a longest count of
 with ``tm_cell_ready`` high fails, and ``refresh`` did so on a copy of the
 bench whose count never runs (run ``tb6-never-counted``).
 
-The runs ``output_stall``, ``reset_edges`` and ``lane_first_beat`` were
-made for three faults of release 1.0.5. They failed on its RTL (run
-``tbtop-before``, the whole bench on commit 232f989 with these runs) as
-follows, and pass on the mended RTL (run ``tbtop-after``).
+The output stall phase of ``full``, the edge phase of ``resets`` and the
+first-beat phase of ``errors`` were made for three faults of release 1.0.5,
+first as runs of their own named ``output_stall``, ``reset_edges`` and
+``lane_first_beat``. These runs failed on its RTL (run ``tbtop-before``,
+the whole bench on commit 232f989 with these runs) as follows, and passed
+on the mended RTL (run ``tbtop-after``).
 
 * ``output_stall``: 3 of the 40 enqueues were accepted and none was
   written within the bound of 451 cycles. In the second round (channel 7,
@@ -1647,12 +1660,47 @@ follows, and pass on the mended RTL (run ``tbtop-after``).
   and 20), ``LANE_ERRORS`` did not rise, and ``UNCORRECTABLE`` rose by 3.
   ``LANE_ERRORS`` rose by 1 only after the extra READ that follows a gap.
 
+The phases now run inside ``full``, ``errors`` and ``resets``. Run
+``tbmerge-after`` (the whole bench) passed on the mended RTL, and run
+``tbmerge-before`` made those three runs on the RTL of commit 232f989. Each
+failed there with the message of its phase, besides the port check at the
+first rising edge after each core reset (18 times in ``resets``, 3 in
+``errors`` and once in ``full``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 54 30
+
+   * - run
+     - message on commit 232f989 (``tbmerge-before``)
+     - figure on the mended RTL (``tbmerge-after``)
+   * - ``full``
+     - "output_stall: 3 of 40 enqueues accepted and 0 written within 451
+       cycles with tm_cell_ready low, tm_enq_ready 0". The second round
+       (channel 7, the waiting queue at place 16, 182 cycles after the
+       dequeues) wrote all 40 in 61 cycles, so only the first round caught
+       the fault at seed 5.
+     - ``output_stall_enqueue_cycles`` 58,
+       ``output_stall_variant_enqueue_cycles`` 61
+   * - ``resets``
+     - "a port open at the first rising edge with rst_n low after 11 of 11
+       falls with valids high and 4 of 4 with a cell held"
+     - ``reset_open_points`` 0
+   * - ``errors``
+     - "channel 0: of 6 complete bursts from the damaged one on, 5 came out
+       flagged and LANE_ERRORS counted 0", "channel 0: UNCORRECTABLE
+       counted 5 of 6 flagged bursts" and "channel 0: after one more READ,
+       6 of 7 bursts came out flagged and LANE_ERRORS counted 1", with the
+       unflagged cell 5602 of queue 40 reported by the output check
+     - ``lane_first_beat_flagged`` 7
+
 The checks that these cases were reached failed on copies of the bench
-(run ``tbtop-copy``, on the same RTL). With the 40 heads of
-``output_stall`` taken from every channel, no accepted dequeue waited for
-its READ in either round. With every burst started from its due time
-alone and the lane clocks drifting within bursts, one burst of channel 3
-in ``lane_first_beat`` started after a gap on its lane, and with the
+(run ``tbtop-copy``, on the same RTL), while the phases were still runs of
+their own. With the 40 heads of the output stall rounds taken from every
+channel, no accepted dequeue waited for its READ in either round. With
+every burst started from its due time alone and the lane clocks drifting
+within bursts, one burst of channel 3 in the first-beat case started after
+a gap on its lane, and with the
 dequeues there paused for 40 cycles after the third, the READ after the
 pause came 32 cycles after the one before it.
 
@@ -1715,10 +1763,11 @@ Not covered
 * In the top bench, a lane that loses beat 0 of a burst that follows an
   idle gap, with bursts back to back after it. The specification flags
   those bursts only from the lane's next gap on (the partition's unit bench
-  runs ``lost_gap`` on it), and ``lane_first_beat`` loses beat 0 only in a
-  burst right behind another. Lane 1 never loses beat 0 at the top,
+  runs ``lost_gap`` on it), and the first-beat phase of ``errors`` loses
+  beat 0 only in a burst right behind another. Lane 1 never loses beat 0 at the top,
   and no lane gains a beat.
 * A fall of ``rst_n`` in the time step of a ``clk_core`` rising edge.
   Without delays the order of events decides whether that edge sees the
   reset, so the port check at the first edge holds only for falls between
-  edges. ``reset_edges`` keeps every fall at least 25 ps from an edge.
+  edges. The edge phase of ``resets`` keeps every fall at least 25 ps from
+  an edge.

@@ -498,15 +498,26 @@ module celestite_tb;
     expect_register(REG_STATUS, {30'd0, value != 0, 1'b1});
   endtask
 
+  task automatic check_settled();
+    settle();
+    check_counters();
+    if (unwritten != 0) begin
+      fail($sformatf("%0d accepted cells were never written", unwritten));
+    end
+  endtask
+
+  // a later phase that needs an empty block starts after a core reset
+  task automatic restart_block();
+    pulse_rst_n();
+    wait_ready(INIT_LIMIT + 50);
+    wait_cycles(4);
+  endtask
+
   task automatic finish_run();
     int pairs;
     int requests;
     if (core_ready && rst_n) begin
-      settle();
-      check_counters();
-      if (unwritten != 0) begin
-        fail($sformatf("%0d accepted cells were never written", unwritten));
-      end
+      check_settled();
     end
     pairs = 0;
     for (int channel = 0; channel < 8; channel++) begin
@@ -1520,6 +1531,11 @@ module celestite_tb;
     end
     single_errors(0);
     check_single_positions();
+
+    // output stall rounds at read latency 16
+    check_settled();
+    restart_block();
+    output_stall_phase();
     finish_run();
   endtask
 
@@ -1681,6 +1697,11 @@ module celestite_tb;
     wait_ready(INIT_LIMIT + 50);
     wait_cycles(20);
     expect_register(REG_LANE_ERRORS, 0);
+
+    // lane 0 loses a first beat
+    check_settled();
+    restart_block();
+    lane_first_beat_phase();
     finish_run();
   endtask
 
@@ -2288,6 +2309,11 @@ module celestite_tb;
     wait_cycles(2);
     check_first_transfers();
     wait_cycles(300);
+
+    // rst_n falls across the clk_core cycle
+    check_settled();
+    u_tm.cell_ready_percent = 100;
+    reset_edges_phase();
     finish_run();
   endtask
 
@@ -2552,8 +2578,7 @@ module celestite_tb;
     return channel;
   endfunction
 
-  task automatic test_output_stall();
-    start_run(40000.0);
+  task automatic output_stall_phase();
     all_queues();
     for (int queue = 1; queue < 400; queue++) begin
       u_tm.add_step(STEP_ENQUEUE, queue);
@@ -2571,7 +2596,6 @@ module celestite_tb;
     wait_steps(3000);
     settle();
     output_stall_round("output_stall_variant", busiest_channel(), random.range(100, 500), random.below(STALL_DEQUEUES), 0);
-    finish_run();
   endtask
 
   // rst_n falls at the given point of a clk_core cycle, after an enqueue and
@@ -2632,10 +2656,9 @@ module celestite_tb;
     end
   endtask
 
-  task automatic test_reset_edges();
+  task automatic reset_edges_phase();
     int open_idle;
     int open_held;
-    start_run(40000.0);
     all_queues();
     open_idle = 0;
     open_held = 0;
@@ -2650,14 +2673,13 @@ module celestite_tb;
       fail($sformatf("a port open at the first rising edge with rst_n low after %0d of 11 falls with valids high and %0d of 4 with a cell held",
                      open_idle, open_held));
     end
-    finish_run();
   endtask
 
   // READs of heads in distinct banks of one channel come four cycles apart,
   // and lane 0 loses beat 0 of a burst that follows the one before it with
   // no gap. The last burst then waits for a beat of the next one, so one
   // more READ after a gap completes it. A reset realigns the lanes.
-  task automatic test_lane_first_beat();
+  task automatic lane_first_beat_phase();
     int channel;
     int bank_head [16];
     int heads [$];
@@ -2673,7 +2695,6 @@ module celestite_tb;
     logic [31:0] uncorrectable;
     logic [31:0] value;
     bit error;
-    start_run(30000.0);
     all_queues();
     channel = random.below(8);
     for (queue = 0; queue < 512; queue++) begin
@@ -2768,7 +2789,6 @@ module celestite_tb;
     u_tm.deq_stored_only = 0;
     set_traffic(100, 100, 100, 100, 400);
     wait_cycles(600);
-    finish_run();
   endtask
 
   // T_WL at most T_RC + 2, so that a WRITE's data is in before a READ of
@@ -2850,9 +2870,6 @@ module celestite_tb;
       "resets": test_resets();
       "bridge": test_bridge();
       "mix": test_mix();
-      "output_stall": test_output_stall();
-      "reset_edges": test_reset_edges();
-      "lane_first_beat": test_lane_first_beat();
       default: begin
         fail($sformatf("unknown test %s", test_name));
         $display("BENCH FAIL");

@@ -16,10 +16,7 @@ runs='+test=workload +seed=1
 +test=resets +seed=9
 +test=bridge +seed=10
 +test=mix +seed=11 +write_latency=4
-+test=mix +seed=12 +write_latency=12
-+test=output_stall +seed=13
-+test=reset_edges +seed=14
-+test=lane_first_beat +seed=15'
++test=mix +seed=12 +write_latency=12'
 bench="model/reference_model.sv tb/bench_pkg.sv tb/phy_model.sv tb/tm_agent.sv tb/apb_driver.sv tb/celestite_tb.sv"
 
 # runs and sources from the design description when it exists
