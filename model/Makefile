@@ -17,7 +17,8 @@ MESSAGE_FAULTS := READ_WAITS_FOR_HOLD PARK_RECORDS_TAIL TRUNCATION_EMPTIES_PARKE
 ONE_CHANNEL_FAULTS := RESERVE_LAST_SLOT
 PIPELINE_FAULTS := FORWARD_LINK_WRITE BYPASS_E2 ARBITRATE_BY_MACRO IN_ORDER_ADMISSION \
                    READ_WAITS_FOR_HOLD E2_WRITE_TAKES_RETURN RETURN_SEES_PARKING \
-                   PARK_RECORDS_TAIL SLOT_AT_ACCEPTANCE
+                   PARK_RECORDS_TAIL SLOT_AT_ACCEPTANCE PASSED_DEQUEUE_TAKES_TAIL \
+                   PASSING_TRUNCATED_FORCES_EMPTY
 
 .PHONY: all faults rate clean
 

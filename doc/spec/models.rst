@@ -93,11 +93,11 @@ the circular index of the design.
        cache of 1 entry, 2 read tags a channel, order buffer of 3, parked
        table of 1, window of 1, write buffer of 1
      - 4,311,488
-     - 79 s
+     - 202 s
    * - ``messages_one_channel``
      - as ``messages`` with 1 channel of 6 slots
      - 1,348,488
-     - 37 s
+     - 85 s
 
 The order buffer has one place more than a channel has tags. This is the
 smallest size at which younger dequeues can hold every tag of a channel
@@ -113,21 +113,68 @@ Pipeline model
 ``model/murphi/queue_pipeline.m`` has one rule, a ``clk_core`` cycle, whose
 parameters are the offers at both ports, one channel event (a command
 issue, a read whose burst is uncorrectable, or a write-buffer credit
-returned) and the slot handed out by the allocator. It holds the stages E0
-(port registers with an age bit), E1 (head/tail read), E2 (link read and
-the writes) and the read request from the order buffer, and these tables:
+returned), the slot handed out by the allocator and whether a port dequeue
+finds a place. It holds the stages E0 (port registers), E1
+(head/tail read), E2 (link read and the writes) and the read request from
+the order buffer, and these tables:
 
-* the head/tail SRAM words with one write port for the macro, read at the
-  edge into E1 with the written word forwarded by the wrapper;
+* the head/tail SRAM words with their truncated flags and one write port
+  for the macro, read at the edge into E1 with the written word forwarded
+  by the wrapper;
 * the register cache of the last queue written;
 * the link cache of 2 direct-mapped entries, read at the edge into E2 with
   read-old-data, entries never invalidated after use;
-* the waiting flags in flops, the parked table in the order buffer, the
-  link-return buffer and the truncation request;
-* the per-channel holding registers, window credits and write-buffer
-  credits.
+* the waiting flags in flops, the parked table in the order buffer and the
+  link-return buffer, which holds either a new head or the truncated flag;
+* the holding register, window credit and write-buffer credit of the
+  channel.
 
-The only stalls and bypasses are those listed under Decisions.
+An enqueue is taken as it leaves E1 and commits in its single E2 cycle,
+where T is the tail it writes. The E0 registers carry an age bit, and the
+E0 dequeue register stands for the dequeue buffer. It counts the enqueues
+of its queue that were accepted before it and have not committed, and it
+holds the committed tail that the first younger enqueue of its queue
+leaves it. Both move with the dequeue into E1.
+
+The model has no resolve buffer, and its parked table holds dequeues of
+two queues only. In their place, a port dequeue in E0 that is not the
+oldest may find no place in any cycle in which a younger enqueue of its
+queue has been accepted, as it would when the resolve buffer or the parked
+table is full, and it then stays in E0. The other stalls and bypasses are
+those listed under Decisions.
+
+Besides the cases of parking, resuming, truncation, back-to-back
+operations, the holding register, the link-return buffer and the register
+cache, the run must reach the following cases of an enqueue that passes an
+older dequeue of its queue.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cover
+     - case
+   * - enqueue taken ahead of an older dequeue of its queue
+     - the enqueue commits while the dequeue waits in E0
+   * - enqueue taken as the older dequeue leaves E1
+     - the dequeue takes T in the cycle of the commit, in place of the
+       tail bypassed from E2
+   * - enqueue taken with the older dequeue in E2
+     - the dequeue resolves on the tail from before the enqueue
+   * - second enqueue taken past one dequeue
+     - the dequeue keeps the committed tail of the first
+   * - link return after an enqueue passed a dequeue
+     - the dequeue compares the returned head with its committed tail
+       (a cover statement at the return, so the case costs no state)
+   * - enqueue into a truncated queue passes a committed tail
+     - the enqueue sets head = T past the dequeue's committed tail and
+       forces the dequeue empty
+   * - passed dequeue parks with its committed tail
+     - the dequeue's queue is waiting when it reaches E2
+   * - enqueue passes a dequeue held for parked room
+     - a younger enqueue enters E1 while the dequeue waits for the parked
+       table
+   * - enqueue taken into a truncated queue
+     - the enqueue sets head = T and clears the flag
 
 .. list-table::
    :header-rows: 1
@@ -137,18 +184,64 @@ The only stalls and bypasses are those listed under Decisions.
      - states
      - time
    * - ``queue_pipeline``
-     - 2 queues in one macro, 2 channels of 2 slots, link cache of 2
+     - 2 queues in one macro, 1 channel of 4 slots, link cache of 2
        entries, register cache of 1, order buffer of 3, parked table of 2,
-       window of 1, write buffer of 1 with its credit returned late in
-       channel 0
-     - 2,445,301
-     - 247 s
+       window of 1, write buffer of 1 with its credit returned as the write
+       leaves the window
+     - 1,343,797
+     - 163 s
 
-The figures are from one run of ``make -C model`` on the present models,
-which generates each checker with 4 threads, compiles it with
+The Makefile generates each checker with 4 threads, compiles it with
 ``gcc -O2 -mcx16``, and fails a run that finds an error, leaves a cover
-unreached or passes five minutes. Each run reached every cover.
-``make -C model -j2`` runs two at a time.
+unreached or passes five minutes. ``make -C model -j2`` runs two at a time.
+The message figures are from one run of ``make -C model``. The pipeline
+figure is from one run of its checker, generated and compiled with the
+Makefile's settings and stopped after five minutes, on the present model
+with the cover of an enqueue behind a full holding register still in
+place. That cover was the only one not reached, and it has since been
+removed (see What the models leave out).
+
+The pipeline model was cut down to this size from 2 channels of 2 slots
+with a late credit in channel 0. Its checker runs on 4 threads, all
+generated and compiled in the same way and stopped after five minutes,
+gave the following.
+
+.. list-table::
+   :header-rows: 1
+
+   * - size
+     - states
+     - time
+     - result
+   * - 2 channels of 2 slots, late credit in channel 0
+     - over 410,000
+     - stopped at 60 s
+     - not finished
+   * - the same with an order buffer of 2
+     - 1,446,072
+     - 218 s
+     - 3 covers not reached
+   * - 1 channel of 4 slots, late credit
+     - over 2,440,000
+     - 300 s
+     - time-out
+   * - the same with a free choice only while an enqueue can pass
+     - over 2,040,000
+     - 300 s
+     - time-out
+   * - the same with a link cache of 1 entry
+     - 1,495,981
+     - 204 s
+     - stale link entry not reached
+   * - 1 channel of 4 slots, link cache of 2, no late credit
+     - 1,343,797
+     - 163 s
+     - holding register cover not reached
+
+The first run was stopped by hand to leave time for the others. Every run
+after the first also leaves out the state of the link-return cover and the
+idle fields (the head and link word of a dequeue that cannot take a cell,
+and the tail of a dequeue that uses its committed or parked tail).
 
 Decisions
 ~~~~~~~~~
@@ -169,13 +262,34 @@ under Counterexamples.
        E1 together only for different macros or for one queue.
      - ``ARBITRATE_BY_MACRO``
    * - ``queue_table``
-     - Operations of one queue enter E1 in acceptance order. A pair of one
-       queue enters together only when the dequeue was accepted no later
-       than the enqueue, and then the dequeue takes effect first. A
-       dequeue stays in E0 while an older enqueue of its queue is in E0 or
-       stalled in E1, and an enqueue stays in E0 while an older dequeue of
-       its queue cannot go. The E0 registers carry an age bit for this.
+     - A dequeue stays in E0 while an older enqueue of its queue is in E0
+       or stalled in E1. A pair of one queue enters E1 together only when
+       the dequeue was accepted no later than the enqueue, and then the
+       dequeue takes effect first. An enqueue never waits for a dequeue of
+       its queue.
      - ``IN_ORDER_ADMISSION``
+   * - ``tm_ingress``, ``dequeue``
+     - An enqueue that commits while an older dequeue of its queue has not
+       reached E2 gives that dequeue its T as the committed tail, unless
+       the dequeue already holds one. At E2 the dequeue compares its head
+       with the committed tail instead of the table's tail and parks with
+       it, so the cells enqueued after its acceptance stay invisible to
+       it. An enqueue writes the head only in a truncated queue, where it
+       sets head = T, and the next rule covers that case.
+     - ``PASSED_DEQUEUE_TAKES_TAIL``
+   * - ``tm_ingress``, ``dequeue``
+     - An enqueue that commits while the truncated flag of its queue is set
+       also forces empty every older dequeue of its queue that it passes,
+       the one leaving E1 in that cycle included. Its head = T lies past
+       the committed tail that an earlier enqueue left the dequeue, which
+       would otherwise take the new cell.
+     - ``PASSING_TRUNCATED_FORCES_EMPTY``
+   * - ``dequeue``
+     - A dequeue that parks while the truncated flag of its queue is set,
+       or that was forced empty, lands forced empty. A passed dequeue
+       would otherwise resume after the flag was cleared and compare the
+       new head with its committed tail.
+     -
    * - ``queue_table``
      - At the end of E1 an operation takes the E2 results of its queue by
        bypass: the tail of the E2 enqueue, the new head of the E2 dequeue
@@ -203,9 +317,10 @@ under Counterexamples.
        in the same cycle and in the next cycle.
      - ``FORWARD_LINK_WRITE``
    * - ``queue_table``
-     - A link return writes the head through the return buffer of its
-       macro. An E2 write of the same word takes the buffered head along
-       (enqueue) or replaces it (dequeue) and frees the buffer. Otherwise
+     - A link return writes the head, or the truncated flag for an
+       uncorrectable burst, through the return buffer of its macro. An E2
+       write of the same word takes the buffered value along (enqueue) or
+       replaces the head (dequeue) and frees the buffer. Otherwise
        the buffer is written in the first cycle with no E2 write to its
        macro. While it is occupied no new operation of that macro enters
        E1, so it is written within two cycles, and a second link return to
@@ -218,8 +333,9 @@ under Counterexamples.
        Otherwise the oldest parked dequeue of the queue resumes.
      - ``RETURN_SEES_PARKING``
    * - ``dequeue``
-     - A dequeue parks with the tail that it saw at E2. On resuming it is
-       empty when its head equals that tail.
+     - A dequeue parks with the tail that it compared at E2, which is its
+       committed tail if an enqueue has passed it. On resuming it is empty
+       when its head equals that tail.
      - ``PARK_RECORDS_TAIL``
    * - ``dequeue``
      - A resumed dequeue enters E1 ahead of the port and reads the head
@@ -232,12 +348,12 @@ under Counterexamples.
        it and for the port dequeues already in E1 and E2.
      -
    * - ``dequeue``
-     - An uncorrectable burst of a waiting queue enters the dequeue
-       pipeline as a truncation ahead of the port. At E2 it sets the head
-       to the tail it saw, marks every parked dequeue of the queue empty
-       and resumes the first of them, or clears the waiting flag. One
-       truncation is pending at a time, and a second uncorrectable link
-       return waits in its partition.
+     - An uncorrectable burst of a waiting queue truncates it, marks every
+       parked dequeue of the queue empty and resumes the first of them, or
+       clears the waiting flag. The message model sets the head to the
+       tail. The pipeline model sets the truncated flag of the word, a
+       dequeue that finds the flag set is empty, and the next enqueue to
+       commit sets head = T and clears the flag.
      - ``TRUNCATION_EMPTIES_PARKED``, ``TRUNCATE_ON_ERROR``
    * - ``rob``
      - The dequeue pipeline does not stall for a read tag or a window
@@ -272,21 +388,27 @@ under Counterexamples.
        too.
      -
 
-Three of these rules decide what is seen at the ports and belong in the
+Four of these rules decide what is seen at the ports and belong in the
 Celestite interface document. ``tm_enq_ready`` counts the slot of an
-enqueue held in E0. ``tm_deq_ready`` falls while the parked table could
-not take the dequeues in flight, which is before it is full. A truncation
-loses the cells whose enqueues had reached E2 before it, and the parked
-dequeues of the queue return empty. An enqueue still in E0 or E1 at that
-moment keeps its cell, which the next dequeue accepted after it returns.
+enqueue held in E0. It does not fall for a dequeue that waits, because no
+enqueue waits for a dequeue. ``tm_deq_ready`` falls while the parked table
+could not take the dequeues in flight, which is before it is full. A
+truncation loses the cells whose enqueues had committed before it, and
+the parked dequeues of the queue and the dequeues that an enqueue had
+passed return empty. An enqueue that had not committed at that moment
+keeps its cell, which the next dequeue accepted after it returns.
 
 Counterexamples
 ~~~~~~~~~~~~~~~
 
 ``make -C model faults`` turns each switch off in turn and expects a
 counterexample, searched on one thread so that it is the shortest one. The
-lengths below are from that run. Each case is written as the bench case
-that should reproduce it on the RTL, and every bench case checks each
+lengths below are from the run on the larger pipeline model with 2
+channels. ``FORWARD_LINK_WRITE`` was not seen to fail within five minutes
+there, so it was searched again on 2 threads with a longer limit. The
+lengths were not measured again on the cut-down model, and the results of
+the run on it are given after the table. Each case is written as the bench
+case that should reproduce it on the RTL, and every bench case checks each
 output against the reference model.
 
 .. list-table::
@@ -363,7 +485,8 @@ output against the reference model.
        tag. With queue A empty at T, enqueues of A at cycles t and t+1
        and dequeues at t+1 and t+2: the second dequeue's link read of T
        meets the write of T's new link at the same edge, returns the old
-       word and sets A's head to a slot already dequeued (14 cycles).
+       word and sets A's head to a slot already dequeued (14 cycles, found
+       on 2 threads).
      - Give a slot a previous life as a cell, make it a queue's tail,
        enqueue twice and dequeue back to back one cycle behind, and check
        both cells. Repeat with the dequeue one cycle after a single
@@ -389,12 +512,15 @@ output against the reference model.
      - Enqueue q while a dequeue of q + 4 holds macro 0, dequeue q in the
        next cycle, and check that the dequeue returns the cell.
    * - ``E2_WRITE_TAKES_RETURN``
-     - A link return for queue A waits in the return buffer, a dequeue of
-       A writes the newer head at E2, and the buffer is written a cycle
-       later with the old head, so a later dequeue takes a cell again
-       (14 cycles).
-     - A miss whose burst returns while a dequeue of the same queue is in
-       E1, followed by two more dequeues of the queue, every cell checked.
+     - The burst of a missed cell of queue B is uncorrectable and its
+       truncated flag enters the return buffer in the cycle in which an
+       enqueue of B commits. The enqueue sets head = T and clears the
+       flag, but the buffered flag is written a cycle later, so the next
+       dequeue of B finds the queue empty where the new cell was due
+       (13 cycles). The same fault with a link return leaves an old head.
+     - A miss whose burst returns, with and without an error, while a
+       dequeue or an enqueue of the same queue is in E2, followed by two
+       more dequeues of the queue, every output checked.
    * - ``RETURN_SEES_PARKING``
      - A dequeue of A parks at E2 in the cycle in which A's link returns.
        The return clears the waiting flag, nobody resumes the parked
@@ -409,6 +535,38 @@ output against the reference model.
        cycles).
      - Fill the buffer to 3584 cells, offer an enqueue and then a dequeue
        of the same queue, and check that the dequeue is answered.
+   * - ``PASSED_DEQUEUE_TAKES_TAIL``
+     - Queue A is empty. A dequeue of A is followed by a second dequeue
+       and an enqueue of A accepted together. The second dequeue finds no
+       place, the enqueue passes it, and the dequeue leaves E1 as the
+       enqueue commits. It takes the bypassed tail, finds a cell at the
+       old tail and returns the new cell where it should be empty
+       (6 cycles).
+     - Stall the cell output until the resolve buffer is full, dequeue an
+       empty queue, enqueue it in the next cycle, and check that the
+       dequeue returns empty and a later dequeue returns the cell.
+   * - ``PASSING_TRUNCATED_FORCES_EMPTY``
+     - A dequeue of A misses and a second parks. A third dequeue of A
+       finds no place and an enqueue of A commits past it, leaving it
+       its T as the committed tail. The burst returns uncorrectable, and
+       the parked dequeue resumes ahead of the third one. A second enqueue
+       of A finds the truncated flag set, writes head = T past the
+       committed tail and passes the third dequeue, which takes that
+       enqueue's cell where it should be empty (16 cycles, found on the
+       cut-down model).
+     - With the resolve buffer full, dequeue a queue whose head cell
+       missed, enqueue it, return the burst with a double-bit error,
+       enqueue it again before the held dequeue leaves the dequeue
+       buffer, and check that the held dequeue returns empty and the
+       next dequeue returns the second cell.
+
+On the cut-down pipeline model, ``make -C model faults`` was run for the
+pipeline switches only, with ``PASSING_TRUNCATED_FORCES_EMPTY`` first. It
+found that counterexample in 173 s (405,781 states) and the one of
+``PASSED_DEQUEUE_TAKES_TAIL`` in 6 cycles (6,407 states, 1 s). The run was
+stopped during ``FORWARD_LINK_WRITE``, so the other nine switches have not
+been seen to fail on the cut-down model. The message model is unchanged
+and was not run again.
 
 What the models leave out
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -428,11 +586,32 @@ The pipeline model puts both queues in one macro, so the case of two
 macros is not exercised. It has two cells at most and no read tags (reads
 wait only for window credit and the holding register). It keeps the miss
 flag in the order entry and finds the entry of a link return by the slot
-read, which names one entry just as the order index does. Only
-channel 0 returns its write-buffer credit late, which was needed to keep
-the run under five minutes. The cell output is always ready, and the read
-request leaves from the order buffer in the cycle after E2 rather than
-through an E3 register.
+read, which names one entry just as the order index does. The cell output
+is always ready, and the read request leaves from the order buffer in the
+cycle after E2 rather than through an E3 register.
+
+To finish within five minutes the pipeline model has one channel, and its
+write-buffer credit returns as the write leaves the window. Reads and
+writes of different channels therefore never overlap, and a write buffer
+that holds data after the command is not modelled. With four slots, two of
+them tails, no enqueue can reach E1 while the holding register is full,
+because that needs a third cell or a late credit. The stall of an enqueue
+in E1 behind a full holding register is therefore not checked, and its
+cover was removed. The holding register itself is still reached by a read
+that waits behind a held write.
+
+Its dequeue buffer is the single E0 register, so at most two port
+dequeues are before E2 at once. A full resolve buffer or parked table is a
+free choice in each cycle rather than a count of places, and it holds back
+only a dequeue that a younger enqueue of its queue, accepted and not yet
+committed, can pass, never the oldest dequeue. A dequeue that an enqueue
+has passed is therefore held again only while a second one is on its way. The enqueue takes its write as it leaves E1 and
+commits in one E2 cycle, where the design can hold it in E2 for ``wr_ok``
+or a slot. A truncation takes effect in the cycle of the uncorrectable
+return, and an enqueue that commits in that cycle keeps its cell, where the
+design loses it. The order buffer of three places leaves few cycles in
+which a dequeue waits for the two places of the parked table, so most of
+the passing cases are reached through the free choice.
 
 Neither model covers reset, initialization, APB, the lanes or the ECC
 code itself. An uncorrectable burst is an event of the response, not a

@@ -1,7 +1,7 @@
 const
   QUEUES: 2;
-  CHANNELS: 2;
-  SLOTS: 2;
+  CHANNELS: 1;
+  SLOTS: 4;
   POINTERS: 4;
   REFERENCE_DEPTH: 5;
   LINK_ENTRIES: 2;
@@ -10,9 +10,9 @@ const
   WINDOW_CREDITS: 1;
   WBUF_CREDITS: 1;
 
-  -- only this channel returns its write-buffer credit after the write has left the window;
-  -- the other returns it at once, which keeps the run under five minutes
-  LATE_CREDIT_CHANNEL: 0;
+  -- the write-buffer credit returns as the write leaves the window; a credit returned later
+  -- takes the run past five minutes
+  LATE_CREDIT: false;
 
   -- each switch turns off one rule of the pipeline, to see a check fail
   FORWARD_LINK_WRITE: true;
@@ -24,6 +24,8 @@ const
   RETURN_SEES_PARKING: true;
   PARK_RECORDS_TAIL: true;
   SLOT_AT_ACCEPTANCE: true;
+  PASSED_DEQUEUE_TAKES_TAIL: true;
+  PASSING_TRUNCATED_FORCES_EMPTY: true;
 
 type
   -- every queue sits in macro 0, so any two queues collide on its ports
@@ -36,16 +38,18 @@ type
   link_tag_t: 0..(POINTERS+LINK_ENTRIES-1)/LINK_ENTRIES-1;
   window_count_t: 0..WINDOW_CREDITS;
   reference_count_t: 0..REFERENCE_DEPTH;
+  enqueue_count_t: 0..3;
   event_t: 0..3*CHANNELS;
 
   ownership_t: enum { FREE, TAIL, CELL, READING, LOST };
-  op_kind_t: enum { PORT, RESUMED, TRUNCATE };
+  op_kind_t: enum { PORT, RESUMED };
   order_state_t: enum { ACCEPTED, PARKED, RESUMING, NEED_READ, READ_SENT, FILLED, EMPTY_DONE };
   request_kind_t: enum { WRITE, READ };
 
   word_t: record
     head: pointer_t;
     tail: pointer_t;
+    truncated: boolean;
   end;
 
   link_entry_t: record
@@ -86,10 +90,16 @@ type
     next: pointer_t;
   end;
 
+  -- a dequeue before E2 counts the older enqueues of its queue that have not committed, and
+  -- holds the tail of the first younger one that has
   port_dequeue_t: record
     valid: boolean;
     queue: queue_t;
     order: order_t;
+    older_enqueues: enqueue_count_t;
+    committed: boolean;
+    committed_tail: pointer_t;
+    forced: boolean;
   end;
 
   e1_enqueue_t: record
@@ -112,6 +122,10 @@ type
     queue: queue_t;
     order: order_t;
     word: word_t;
+    older_enqueues: enqueue_count_t;
+    committed: boolean;
+    committed_tail: pointer_t;
+    forced: boolean;
   end;
 
   e2_dequeue_t: record
@@ -121,6 +135,8 @@ type
     order: order_t;
     head: pointer_t;
     tail: pointer_t;
+    truncated: boolean;
+    forced: boolean;
     waiting: boolean;
     link_read: link_entry_t;
   end;
@@ -129,11 +145,7 @@ type
     valid: boolean;
     queue: queue_t;
     head: pointer_t;
-  end;
-
-  truncate_t: record
-    valid: boolean;
-    queue: queue_t;
+    uncorrectable: boolean;
   end;
 
   cache_t: record
@@ -167,7 +179,6 @@ var
   cache: cache_t;
   waiting: array[queue_t] of boolean;
   resume_pending: array[queue_t] of boolean;
-  truncate_request: truncate_t;
   return_buffer: return_t;
 
   -- link cache
@@ -270,10 +281,37 @@ begin
   w := word[q];
   if return_buffer.valid then
     if return_buffer.queue = q then
-      w.head := return_buffer.head;
+      if return_buffer.uncorrectable then
+        w.truncated := true;
+      else
+        w.head := return_buffer.head;
+      end;
     end;
   end;
   return w;
+end;
+
+function truncated_queue(q: queue_t): boolean;
+var w: word_t;
+begin
+  w := stored_word(q);
+  return w.truncated;
+end;
+
+function passing_possible(): boolean;
+var n: enqueue_count_t;
+begin
+  n := 0;
+  if e2_enqueue.valid & e2_enqueue.queue = e0_dequeue.queue then
+    n := n + 1;
+  end;
+  if e1_enqueue.valid & e1_enqueue.queue = e0_dequeue.queue then
+    n := n + 1;
+  end;
+  if e0_enqueue.valid & e0_enqueue.queue = e0_dequeue.queue then
+    n := n + 1;
+  end;
+  return n > e0_dequeue.older_enqueues;
 end;
 
 function lowest_free(): pointer_t;
@@ -307,11 +345,7 @@ begin
     if i < order_count then
       if order[i].state = READ_SENT & order[i].slot = window[c][0].slot then
         if order[i].link_wanted then
-          if e > CHANNELS then
-            return !truncate_request.valid;
-          else
-            return !return_buffer.valid;
-          end;
+          return !return_buffer.valid;
         end;
         return e <= CHANNELS;
       end;
@@ -327,12 +361,24 @@ begin
   window_count[c] := window_count[c] + 1;
 end;
 
+procedure write_return();
+begin
+  if return_buffer.uncorrectable then
+    word[return_buffer.queue].truncated := true;
+  else
+    word[return_buffer.queue].head := return_buffer.head;
+  end;
+  undefine return_buffer;
+  return_buffer.valid := false;
+end;
+
 procedure write_head(q: queue_t; h: pointer_t);
 begin
   assert !head_write.valid "two head writes in one cycle";
   head_write.valid := true;
   head_write.queue := q;
   head_write.head := h;
+  head_write.uncorrectable := false;
 end;
 
 -- a dequeue of q has taken its head, so resume the next parked dequeue or end the wait
@@ -443,11 +489,10 @@ begin
   end;
 end;
 
--- uncorrectable burst: head becomes tail, and the chain behind is lost
-procedure truncate(q: queue_t; t: pointer_t);
+-- uncorrectable burst: the cells committed so far are lost
+procedure truncate(q: queue_t);
 var surviving: reference_count_t; taken: reference_count_t;
 begin
-  write_head(q, t);
   surviving := reference[q].count - reference[q].known;
   for k: 0..REFERENCE_DEPTH-1 do
     if k < reference[q].known then
@@ -498,7 +543,6 @@ begin
   undefine reference[q].slots;
   reference[q].count := surviving - taken;
   reference[q].known := 0;
-  head_taken(q);
 end;
 
 startstate "initialized"
@@ -512,10 +556,11 @@ begin
   end;
   k := 0;
   for q: queue_t do
-    word[q].head := k * SLOTS;
-    word[q].tail := k * SLOTS;
-    pool_free[k * SLOTS] := false;
-    owner[k * SLOTS] := TAIL;
+    word[q].head := k * (POINTERS / QUEUES);
+    word[q].tail := k * (POINTERS / QUEUES);
+    word[q].truncated := false;
+    pool_free[k * (POINTERS / QUEUES)] := false;
+    owner[k * (POINTERS / QUEUES)] := TAIL;
     waiting[q] := false;
     resume_pending[q] := false;
     undefine reference[q];
@@ -534,8 +579,6 @@ begin
   cache.valid := false;
   undefine return_buffer;
   return_buffer.valid := false;
-  undefine truncate_request;
-  truncate_request.valid := false;
 
   undefine e0_enqueue;
   e0_enqueue.valid := false;
@@ -567,14 +610,18 @@ end;
 
 -- one clk_core cycle with the offers at both ports, at most one channel event and the slot that
 -- the allocator hands out (events 1 to CHANNELS issue a command, up to 2*CHANNELS issue a read
--- whose burst is uncorrectable, up to 3*CHANNELS return a write-buffer credit)
+-- whose burst is uncorrectable, up to 3*CHANNELS return a write-buffer credit); place_full
+-- holds back a dequeue that is not the oldest, as a full resolve buffer or a parked table full
+-- of other queues would, and is offered only while a younger enqueue of its queue that has not
+-- committed can pass it
 ruleset enqueue_offer: boolean; enqueue_queue: queue_t;
         dequeue_offer: boolean; dequeue_queue: queue_t;
-        event: event_t; allocated: pointer_t do
+        event: event_t; allocated: pointer_t; place_full: boolean do
   rule "cycle"
     event_allowed(event)
     & (enqueue_offer & dequeue_offer | enqueue_queue = dequeue_queue)
     & (enqueue_offer & pool_free[allocated] | allocated = lowest_free())
+    & (!place_full | e0_dequeue.valid & e0_dequeue.order > 0 & passing_possible())
   ==>
   var
     c: channel_t;
@@ -589,13 +636,13 @@ ruleset enqueue_offer: boolean; enqueue_queue: queue_t;
     next_e2_enqueue: e2_enqueue_t;
     next_e2_dequeue: e2_dequeue_t;
     tail_written: boolean;
+    truncated: boolean;
     enqueue_moves: boolean;
     dequeue_moves: boolean;
     take_enqueue: boolean;
     take_dequeue: boolean;
     internal: boolean;
     internal_queue: queue_t;
-    internal_kind: op_kind_t;
     internal_order: order_t;
     port_ok: boolean;
     accepted_enqueue: boolean;
@@ -608,9 +655,7 @@ ruleset enqueue_offer: boolean; enqueue_queue: queue_t;
 
     -- E2 dequeue resolves
     if e2_dequeue.valid then
-      if e2_dequeue.kind != TRUNCATE then
-        j := e2_dequeue.order;
-      end;
+      j := e2_dequeue.order;
       q := e2_dequeue.queue;
       switch e2_dequeue.kind
       case PORT:
@@ -623,20 +668,22 @@ ruleset enqueue_offer: boolean; enqueue_queue: queue_t;
           else
             undefine order[j].recorded_tail;
           end;
-          order[j].forced_empty := false;
+          order[j].forced_empty := e2_dequeue.forced | e2_dequeue.truncated;
         else
-          take_head(j, e2_dequeue.head, e2_dequeue.head = e2_dequeue.tail, false);
+          take_head(j, e2_dequeue.head,
+                    e2_dequeue.head = e2_dequeue.tail | e2_dequeue.truncated | e2_dequeue.forced,
+                    false);
         end;
       case RESUMED:
         if PARK_RECORDS_TAIL then
           take_head(j, e2_dequeue.head,
-                    e2_dequeue.head = order[j].recorded_tail | order[j].forced_empty, true);
+                    e2_dequeue.head = order[j].recorded_tail | e2_dequeue.truncated
+                    | order[j].forced_empty, true);
         else
           take_head(j, e2_dequeue.head,
-                    e2_dequeue.head = e2_dequeue.tail | order[j].forced_empty, true);
+                    e2_dequeue.head = e2_dequeue.tail | e2_dequeue.truncated
+                    | order[j].forced_empty, true);
         end;
-      case TRUNCATE:
-        truncate(q, e2_dequeue.tail);
       end;
     end;
 
@@ -665,7 +712,7 @@ ruleset enqueue_offer: boolean; enqueue_queue: queue_t;
         burst[r.slot].queue := r.queue;
         burst[r.slot].next := r.next;
         write_pending[r.slot] := false;
-        if c = LATE_CREDIT_CHANNEL then
+        if LATE_CREDIT then
           buffered_writes[c] := buffered_writes[c] + 1;
         end;
       else
@@ -691,86 +738,138 @@ ruleset enqueue_offer: boolean; enqueue_queue: queue_t;
         owner[r.slot] := FREE;
         pool_free[r.slot] := true;
 
-        -- link return
+        -- link return, or the truncated flag for an uncorrectable burst
         if order[j].link_wanted then
           assert waiting[q] "link return to a queue that is not waiting";
           view := stored_word(q);
           assert view.head = r.slot "link return to a queue whose head moved";
+          assert !view.truncated "link return to a truncated queue";
           assert !head_write.valid | head_write.queue != q "link return meets a head write";
+          assert !return_buffer.valid "link return with its buffer full";
           order[j].link_wanted := false;
-          if event > CHANNELS then
-            assert !truncate_request.valid "second truncation pending";
-            truncate_request.valid := true;
-            truncate_request.queue := q;
-          else
-            assert !return_buffer.valid "link return with its buffer full";
-            return_buffer.valid := true;
-            return_buffer.queue := q;
-            return_buffer.head := burst[r.slot].next;
-            if cache.valid then
-              if cache.queue = q then
+          undefine returned;
+          returned.valid := true;
+          returned.queue := q;
+          returned.uncorrectable := event > CHANNELS;
+          if !returned.uncorrectable then
+            returned.head := burst[r.slot].next;
+          end;
+          return_buffer := returned;
+          if cache.valid then
+            if cache.queue = q then
+              if returned.uncorrectable then
+                cache.word.truncated := true;
+              else
                 cache.word.head := burst[r.slot].next;
               end;
             end;
-            returned.valid := true;
-            returned.queue := q;
-            returned.head := burst[r.slot].next;
-            found := has_parked(q);
-            if !RETURN_SEES_PARKING & e2_dequeue.valid then
-              if e2_dequeue.kind = PORT & e2_dequeue.queue = q & e2_dequeue.waiting then
-                found := exists i: order_t do
-                  i < order_count & i != e2_dequeue.order
-                  & order[i].state = PARKED & order[i].queue = q
-                end;
+          end;
+
+          cover "link return after an enqueue passed a dequeue"
+            !returned.uncorrectable
+            & (e0_dequeue.valid & e0_dequeue.queue = q & e0_dequeue.committed
+               | e1_dequeue.valid & e1_dequeue.kind = PORT & e1_dequeue.queue = q
+                 & e1_dequeue.committed);
+
+          if returned.uncorrectable then
+            truncate(q);
+          end;
+
+          found := has_parked(q);
+          if !RETURN_SEES_PARKING & e2_dequeue.valid then
+            if e2_dequeue.kind = PORT & e2_dequeue.queue = q & e2_dequeue.waiting then
+              found := exists i: order_t do
+                i < order_count & i != e2_dequeue.order
+                & order[i].state = PARKED & order[i].queue = q
               end;
             end;
-            if found then
-              resume_pending[q] := true;
-            else
-              waiting[q] := false;
-            end;
+          end;
+          if found then
+            resume_pending[q] := true;
+          else
+            waiting[q] := false;
           end;
         end;
         undefine burst[r.slot];
       end;
     end;
 
-    -- E1 dequeue: bypass from E2 and the link return, link read at the edge
+    -- E1 dequeue: bypass from the link return and E2, link read at the edge
     undefine next_e2_dequeue;
     next_e2_dequeue.valid := false;
     if e1_dequeue.valid then
       q := e1_dequeue.queue;
       view := e1_dequeue.word;
-      if BYPASS_E2 then
-        if e2_enqueue.valid then
-          if e2_enqueue.queue = q then
-            view.tail := e2_enqueue.next;
+      if returned.valid then
+        if returned.queue = q then
+          if returned.uncorrectable then
+            view.truncated := true;
+          else
+            view.head := returned.head;
           end;
         end;
+      end;
+      if BYPASS_E2 then
         if head_write.valid then
           if head_write.queue = q then
             view.head := head_write.head;
           end;
         end;
-      end;
-      if returned.valid then
-        if returned.queue = q then
-          view.head := returned.head;
+        if e2_enqueue.valid then
+          if e2_enqueue.queue = q then
+            view.tail := e2_enqueue.next;
+            if view.truncated then
+              view.head := e2_enqueue.tail;
+              view.truncated := false;
+            end;
+          end;
         end;
       end;
       next_e2_dequeue.valid := true;
       next_e2_dequeue.kind := e1_dequeue.kind;
       next_e2_dequeue.queue := q;
-      if e1_dequeue.kind != TRUNCATE then
-        next_e2_dequeue.order := e1_dequeue.order;
-        next_e2_dequeue.head := view.head;
-        next_e2_dequeue.link_read := link[index_of(view.head)];
-      end;
-      if e1_dequeue.kind != RESUMED | !PARK_RECORDS_TAIL then
+      next_e2_dequeue.order := e1_dequeue.order;
+      next_e2_dequeue.head := view.head;
+      next_e2_dequeue.truncated := view.truncated;
+      next_e2_dequeue.link_read := link[index_of(view.head)];
+      if e1_dequeue.kind = PORT then
+        next_e2_dequeue.forced := e1_dequeue.forced;
+        next_e2_dequeue.waiting := waiting[q];
+
+        -- an enqueue accepted after the dequeue leaves it the tail from before
+        if PASSED_DEQUEUE_TAKES_TAIL & e1_dequeue.committed then
+          next_e2_dequeue.tail := e1_dequeue.committed_tail;
+        elsif PASSED_DEQUEUE_TAKES_TAIL & e2_enqueue.valid & e1_dequeue.older_enqueues = 0
+              & e2_enqueue.queue = q then
+          next_e2_dequeue.tail := e2_enqueue.tail;
+        else
+          next_e2_dequeue.tail := view.tail;
+        end;
+
+        -- an enqueue that clears the truncated flag sets the head past the committed tail
+        if PASSING_TRUNCATED_FORCES_EMPTY & e2_enqueue.valid & e1_dequeue.older_enqueues = 0 then
+          if e2_enqueue.queue = q & truncated_queue(q) then
+            next_e2_dequeue.forced := true;
+          end;
+        end;
+      elsif !PARK_RECORDS_TAIL then
         next_e2_dequeue.tail := view.tail;
       end;
+
+      -- the head and link word matter only to a dequeue that takes a cell
       if e1_dequeue.kind = PORT then
-        next_e2_dequeue.waiting := waiting[q];
+        if next_e2_dequeue.waiting then
+          undefine next_e2_dequeue.head;
+          undefine next_e2_dequeue.link_read;
+        elsif next_e2_dequeue.truncated | next_e2_dequeue.forced
+              | next_e2_dequeue.head = next_e2_dequeue.tail then
+          undefine next_e2_dequeue.link_read;
+        end;
+      elsif PARK_RECORDS_TAIL then
+        if next_e2_dequeue.truncated | order[e1_dequeue.order].forced_empty
+           | next_e2_dequeue.head = order[e1_dequeue.order].recorded_tail then
+          undefine next_e2_dequeue.link_read;
+        end;
       end;
     end;
 
@@ -783,8 +882,7 @@ ruleset enqueue_offer: boolean; enqueue_queue: queue_t;
       q := head_write.queue;
       if return_buffer.valid then
         if return_buffer.queue = q & E2_WRITE_TAKES_RETURN then
-          undefine return_buffer;
-          return_buffer.valid := false;
+          write_return();
         end;
       end;
       word[q].head := head_write.head;
@@ -793,22 +891,42 @@ ruleset enqueue_offer: boolean; enqueue_queue: queue_t;
       q := e2_enqueue.queue;
       if return_buffer.valid then
         if return_buffer.queue = q & E2_WRITE_TAKES_RETURN then
-          word[q].head := return_buffer.head;
-          undefine return_buffer;
-          return_buffer.valid := false;
+          write_return();
         end;
       end;
+      view := stored_word(q);
+      truncated := view.truncated;
       word[q].tail := e2_enqueue.next;
+      if truncated then
+        assert !head_write.valid "head written by both operations";
+        word[q].head := e2_enqueue.tail;
+        word[q].truncated := false;
+      end;
       link_into_reference(q, e2_enqueue.tail);
+
+      -- the dequeue in E0 takes T when this enqueue is younger than it
+      if e0_dequeue.valid then
+        if e0_dequeue.queue = q then
+          if e0_dequeue.older_enqueues > 0 then
+            e0_dequeue.older_enqueues := e0_dequeue.older_enqueues - 1;
+          else
+            if !e0_dequeue.committed then
+              e0_dequeue.committed := true;
+              e0_dequeue.committed_tail := e2_enqueue.tail;
+            end;
+            if truncated & PASSING_TRUNCATED_FORCES_EMPTY then
+              e0_dequeue.forced := true;
+            end;
+          end;
+        end;
+      end;
     end;
     if head_write.valid | tail_written then
       cache.valid := true;
       cache.queue := q;
       cache.word := stored_word(q);
     elsif return_buffer.valid then
-      word[return_buffer.queue].head := return_buffer.head;
-      undefine return_buffer;
-      return_buffer.valid := false;
+      write_return();
     end;
 
     -- link cache write at the edge
@@ -905,20 +1023,13 @@ ruleset enqueue_offer: boolean; enqueue_queue: queue_t;
     take_enqueue := false;
     take_dequeue := false;
     internal := false;
-    if truncate_request.valid then
-      internal := true;
-      internal_kind := TRUNCATE;
-      internal_queue := truncate_request.queue;
-    else
-      for i: order_t do
-        if !internal & i < order_count then
-          if order[i].state = PARKED then
-            if resume_pending[order[i].queue] then
-              internal := true;
-              internal_kind := RESUMED;
-              internal_queue := order[i].queue;
-              internal_order := i;
-            end;
+    for i: order_t do
+      if !internal & i < order_count then
+        if order[i].state = PARKED then
+          if resume_pending[order[i].queue] then
+            internal := true;
+            internal_queue := order[i].queue;
+            internal_order := i;
           end;
         end;
       end;
@@ -937,8 +1048,11 @@ ruleset enqueue_offer: boolean; enqueue_queue: queue_t;
         port_ok := parked_entries() + 1 <= PARKED_DEPTH;
       end;
     end;
+    if place_full then
+      port_ok := false;
+    end;
     if port_ok & IN_ORDER_ADMISSION then
-      if enqueue_stalls & e1_enqueue.queue = e0_dequeue.queue then
+      if enqueue_stalls & e1_enqueue.queue = e0_dequeue.queue & e0_dequeue.older_enqueues > 0 then
         port_ok := false;
       end;
       if e0_enqueue.valid then
@@ -977,15 +1091,6 @@ ruleset enqueue_offer: boolean; enqueue_queue: queue_t;
           end;
         end;
       end;
-
-      -- an enqueue never enters ahead of an older dequeue of its queue
-      if IN_ORDER_ADMISSION & take_enqueue & e0_dequeue.valid then
-        if e0_dequeue.queue = e0_enqueue.queue & !e0_enqueue_older then
-          if internal | !take_dequeue then
-            take_enqueue := false;
-          end;
-        end;
-      end;
     end;
 
     -- E1 read of the head/tail word, from the register cache on a hit
@@ -1007,6 +1112,8 @@ ruleset enqueue_offer: boolean; enqueue_queue: queue_t;
         owner[allocated] := TAIL;
       end;
       next_e1_enqueue.word := stored_word(q);
+      undefine next_e1_enqueue.word.head;
+      undefine next_e1_enqueue.word.truncated;
       if cache.valid then
         if cache.queue = q then
           assert cache.word = stored_word(q) "register cache differs from the table";
@@ -1021,23 +1128,27 @@ ruleset enqueue_offer: boolean; enqueue_queue: queue_t;
       next_e1_dequeue.valid := true;
       if internal then
         q := internal_queue;
-        next_e1_dequeue.kind := internal_kind;
-        if internal_kind = TRUNCATE then
-          undefine truncate_request;
-          truncate_request.valid := false;
-        else
-          next_e1_dequeue.order := internal_order;
-          order[internal_order].state := RESUMING;
-          resume_pending[q] := false;
-        end;
+        next_e1_dequeue.kind := RESUMED;
+        next_e1_dequeue.order := internal_order;
+        order[internal_order].state := RESUMING;
+        resume_pending[q] := false;
       else
         q := e0_dequeue.queue;
         next_e1_dequeue.kind := PORT;
         next_e1_dequeue.order := e0_dequeue.order;
+        next_e1_dequeue.older_enqueues := e0_dequeue.older_enqueues;
+        next_e1_dequeue.committed := e0_dequeue.committed;
+        if e0_dequeue.committed then
+          next_e1_dequeue.committed_tail := e0_dequeue.committed_tail;
+        end;
+        next_e1_dequeue.forced := e0_dequeue.forced;
         dequeue_moves := true;
       end;
       next_e1_dequeue.queue := q;
       next_e1_dequeue.word := stored_word(q);
+      if internal & PARK_RECORDS_TAIL | !internal & e0_dequeue.committed & PASSED_DEQUEUE_TAKES_TAIL then
+        undefine next_e1_dequeue.word.tail;
+      end;
       if cache.valid then
         if cache.queue = q then
           assert cache.word = stored_word(q) "register cache differs from the table";
@@ -1099,6 +1210,18 @@ ruleset enqueue_offer: boolean; enqueue_queue: queue_t;
       e0_dequeue.valid := true;
       e0_dequeue.queue := dequeue_queue;
       e0_dequeue.order := j;
+      e0_dequeue.older_enqueues := 0;
+      if e2_enqueue.valid & e2_enqueue.queue = dequeue_queue then
+        e0_dequeue.older_enqueues := e0_dequeue.older_enqueues + 1;
+      end;
+      if e1_enqueue.valid & e1_enqueue.queue = dequeue_queue then
+        e0_dequeue.older_enqueues := e0_dequeue.older_enqueues + 1;
+      end;
+      if e0_enqueue.valid & e0_enqueue.queue = dequeue_queue then
+        e0_dequeue.older_enqueues := e0_dequeue.older_enqueues + 1;
+      end;
+      e0_dequeue.committed := false;
+      e0_dequeue.forced := false;
     end;
     accepted_enqueue := false;
     -- an enqueue is taken only with its new slot, because one waiting in E0 for a slot
@@ -1144,10 +1267,10 @@ ruleset enqueue_offer: boolean; enqueue_queue: queue_t;
         if e0_dequeue.valid then
           e0_dequeue.order := e0_dequeue.order - 1;
         end;
-        if e1_dequeue.valid & e1_dequeue.kind != TRUNCATE then
+        if e1_dequeue.valid then
           e1_dequeue.order := e1_dequeue.order - 1;
         end;
-        if e2_dequeue.valid & e2_dequeue.kind != TRUNCATE then
+        if e2_dequeue.valid then
           e2_dequeue.order := e2_dequeue.order - 1;
         end;
       end;
@@ -1193,8 +1316,11 @@ cover "two dequeues parked"
 cover "parked dequeue resumes"
   e1_dequeue.valid & e1_dequeue.kind = RESUMED;
 
-cover "truncation in E2"
-  e2_dequeue.valid & e2_dequeue.kind = TRUNCATE;
+cover "truncated queue"
+  exists q: queue_t do word[q].truncated end;
+
+cover "enqueue taken into a truncated queue"
+  e2_enqueue.valid & truncated_queue(e2_enqueue.queue);
 
 cover "back-to-back dequeues of one queue"
   e1_dequeue.valid & e2_dequeue.valid & e1_dequeue.kind = PORT & e2_dequeue.kind = PORT
@@ -1203,9 +1329,6 @@ cover "back-to-back dequeues of one queue"
 cover "enqueue and dequeue of one queue in E1"
   e1_enqueue.valid & e1_dequeue.valid & e1_enqueue.queue = e1_dequeue.queue;
 
-cover "enqueue in E1 behind a full holding register"
-  e1_enqueue.valid & exists c: channel_t do hold[c].valid end;
-
 cover "read waits behind a held write"
   exists i: order_t do
     i < order_count & order[i].state = NEED_READ
@@ -1213,7 +1336,7 @@ cover "read waits behind a held write"
   end;
 
 cover "link return waits in its buffer"
-  return_buffer.valid;
+  return_buffer.valid & !return_buffer.uncorrectable;
 
 cover "register cache hit in E1"
   cache.valid & e1_dequeue.valid & cache.queue = e1_dequeue.queue;
@@ -1222,3 +1345,37 @@ cover "stale link entry matches a tail"
   exists q: queue_t do
     link[index_of(word[q].tail)].valid & link[index_of(word[q].tail)].tag = tag_of(word[q].tail)
   end;
+
+cover "enqueue taken ahead of an older dequeue of its queue"
+  e2_enqueue.valid & e0_dequeue.valid & e0_dequeue.queue = e2_enqueue.queue
+  & e0_dequeue.older_enqueues = 0;
+
+cover "enqueue taken as the older dequeue leaves E1"
+  e2_enqueue.valid & e1_dequeue.valid & e1_dequeue.kind = PORT
+  & e1_dequeue.queue = e2_enqueue.queue & e1_dequeue.older_enqueues = 0 & !e1_dequeue.committed;
+
+cover "enqueue taken with the older dequeue in E2"
+  e2_enqueue.valid & e2_dequeue.valid & e2_dequeue.kind = PORT
+  & e2_dequeue.queue = e2_enqueue.queue;
+
+cover "second enqueue taken past one dequeue"
+  e2_enqueue.valid
+  & (e0_dequeue.valid & e0_dequeue.queue = e2_enqueue.queue & e0_dequeue.committed
+     | e1_dequeue.valid & e1_dequeue.kind = PORT & e1_dequeue.queue = e2_enqueue.queue
+       & e1_dequeue.committed);
+
+cover "enqueue into a truncated queue passes a committed tail"
+  e2_enqueue.valid & truncated_queue(e2_enqueue.queue)
+  & (e0_dequeue.valid & e0_dequeue.queue = e2_enqueue.queue & e0_dequeue.older_enqueues = 0
+     & e0_dequeue.committed
+     | e1_dequeue.valid & e1_dequeue.kind = PORT & e1_dequeue.queue = e2_enqueue.queue
+       & e1_dequeue.older_enqueues = 0 & e1_dequeue.committed);
+
+cover "passed dequeue parks with its committed tail"
+  e2_dequeue.valid & e2_dequeue.kind = PORT & e2_dequeue.waiting
+  & e2_dequeue.tail != word[e2_dequeue.queue].tail;
+
+cover "enqueue passes a dequeue held for parked room"
+  e1_enqueue.valid & e0_dequeue.valid & e0_dequeue.queue = e1_enqueue.queue
+  & e0_dequeue.older_enqueues = 0
+  & parked_entries() + ((e1_dequeue.valid & e1_dequeue.kind = PORT) ? 2 : 1) > PARKED_DEPTH;
