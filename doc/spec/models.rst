@@ -560,13 +560,18 @@ output against the reference model.
        buffer, and check that the held dequeue returns empty and the
        next dequeue returns the second cell.
 
-On the cut-down pipeline model, ``make -C model faults`` was run for the
-pipeline switches only, with ``PASSING_TRUNCATED_FORCES_EMPTY`` first. It
-found that counterexample in 173 s (405,781 states) and the one of
-``PASSED_DEQUEUE_TAKES_TAIL`` in 6 cycles (6,407 states, 1 s). The run was
-stopped during ``FORWARD_LINK_WRITE``, so the other nine switches have not
-been seen to fail on the cut-down model. The message model is unchanged
-and was not run again.
+On the cut-down pipeline model, ``make -C model faults`` (run
+model-faults-01, one thread, 300 s a switch) found a counterexample for
+every message and one-channel switch and for nine of the eleven pipeline
+switches, ``PASSING_TRUNCATED_FORCES_EMPTY`` in 16 steps and
+``PASSED_DEQUEUE_TAKES_TAIL`` in 6 among them. ``FORWARD_LINK_WRITE`` and
+``READ_WAITS_FOR_HOLD`` timed out. On four threads with 900 s (run
+model-faults-02) ``FORWARD_LINK_WRITE`` gave a counterexample in 15 steps,
+and ``READ_WAITS_FOR_HOLD`` explored the whole space (1,343,797 states in
+265 s) without one: with the late write-buffer credit removed, no read
+can meet a held write at this size, so the pipeline model no longer
+checks that rule. The message model still does (7 steps), and the fault
+target fails on that switch as a listed miss.
 
 What the models leave out
 ~~~~~~~~~~~~~~~~~~~~~~~~~
