@@ -495,10 +495,24 @@ or ``BENCH FAIL``. A watchdog ends every run.
        dequeued; the output released; one cell to every empty queue, and
        the same round on the channel with the most heads, after 100 to 500
        cycles, with the enqueue to a dequeued queue whose cell has had no
-       READ at a random place among the 40
+       READ at a random place among the 40; then three passed dequeue
+       rounds on the channel with the most heads, each after one cell to
+       every empty queue but 24. With ``tm_cell_ready`` low, 36 heads there
+       are dequeued back to back, then six groups of two dequeues of empty
+       queues and one more head, then a second dequeue of each of those 12
+       queues. 300 cycles later, with another channel at ``T_RC`` 31 and
+       ``T_TA`` 15, the 12 queues are enqueued back to back, each after
+       one to three enqueues (by round) to queues whose tail is in the
+       slowed channel, and the output is released
      - in each round all 40 enqueues written within the enqueue stall
        bound while the output stays stalled, and at least one accepted
-       dequeue without its READ when the enqueues are offered
+       dequeue without its READ when the enqueues are offered; in each
+       passed dequeue round every enqueue written while the output stays
+       stalled, and at least one of them written while an empty dequeue of
+       its queue, accepted before it, is among the last two accepted and
+       a later dequeue is still refused, so that it waits in the dequeue
+       buffer (``FIGURE passed_dequeue_cases``). The model requires that
+       dequeue to be answered empty and the second one to take the cell
    * - ``errors``
      - 2000 cells with 6% planned damage of every kind, drained with runs
        of dequeues and output backpressure; one more dequeue of each queue
@@ -1639,6 +1653,23 @@ bench with the fixed limit passed the same fault with a longest count of
 900 cycles (run ``tb6-stall-900-old``). A run in which no output was owed
 with ``tm_cell_ready`` high fails, and ``refresh`` did so on a copy of the
 bench whose count never runs (run ``tb6-never-counted``).
+
+The passed dequeue rounds of ``full`` failed on a copy of
+``tm_ingress.sv``, kept outside the repository, in which an enqueue entry
+that is no longer fresh takes its mask of older dequeues from the other of
+entries 0 and 1 (run ``tbmut-ingress``, ``+test=full +seed=5``). In the
+third round the empty dequeue of queue 37 was not passed, and the bench
+reported "channel 4: READ of cell 6216 in cycle 19096, before its dequeue
+was accepted", "queue 37: empty output due, seen empty 0" and "queue 37:
+cell 6216 due, seen empty 1". The first two rounds passed on that copy.
+So did a first version of the rounds whose other enqueues went to any
+queue (run ``tbmut-first``), because a fresh enqueue is then taken in the
+cycle after its mask is registered, before the fault can change it. The
+slowed channel holds the later enqueues in the buffer for longer. On the
+unchanged RTL every round reached two such cases, with 44 of its 66
+dequeues accepted before the stall (``passed_dequeue_cases`` 6), and all
+twelve runs passed, ``full`` now simulating 19,440 cycles (run
+``tbmut-whole``).
 
 The output stall phase of ``full``, the edge phase of ``resets`` and the
 first-beat phase of ``errors`` were made for three faults of release 1.0.5,

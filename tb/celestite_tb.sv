@@ -2578,7 +2578,177 @@ module celestite_tb;
     return channel;
   endfunction
 
+  // dequeue acceptances seen at the port, with the number of each queue's latest
+  int deq_accepted = 0;
+  int deq_accept_number [512];
+  int deq_accept_cycle [512];
+
+  always @(posedge clk_core) begin
+    if (rst_n === 1'b1 && tm_deq_valid === 1'b1 && tm_deq_ready === 1'b1) begin
+      deq_accept_number[tm_deq_queue] = deq_accepted;
+      deq_accept_cycle[tm_deq_queue] = cycle;
+      deq_accepted++;
+    end
+  end
+
+  localparam int PASS_FIRST_HEADS = 36;
+  localparam int PASS_GROUPS = 6;
+
+  int passed_dequeue_cases = 0;
+
+  // one cell to every empty queue but a few
+  task automatic refill_except_empties();
+    int start;
+    int kept;
+    int queue;
+    start = random.below(512);
+    kept = 0;
+    for (int step = 0; step < 512; step++) begin
+      queue = (start + step) % 512;
+      if (queue_length(queue) == 0) begin
+        if (kept < 4 * PASS_GROUPS) begin
+          kept++;
+        end else begin
+          u_tm.add_step(STEP_ENQUEUE, queue);
+        end
+      end
+    end
+    wait_steps(3000);
+    settle();
+  endtask
+
+  // As in the output stall rounds, heads of one channel are dequeued with
+  // tm_cell_ready low until its read tags run out. Dequeues of empty queues
+  // come in pairs after the first heads, with one more head after each pair,
+  // so that whichever dequeue completes the stall, the next two accepted,
+  // which wait in the dequeue buffer, are of empty queues. Enqueues to those
+  // queues, mixed with others, are then written while the stall holds, and
+  // each must pass its older dequeue, which stays empty. A second dequeue of
+  // each such queue, left at the port, takes the cell after the release.
+  task automatic passed_dequeue_round(string name, int channel, int write_channel, int spacing);
+    int heads [$];
+    int empties [$];
+    int others [$];
+    int enqueues [$];
+    int start;
+    int queue;
+    int first_id;
+    int stalled_count;
+    int written;
+    int waited;
+    int cases;
+    int id;
+    int round_start;
+    bit picked [512];
+
+    // heads of the channel, empty queues and others
+    picked = '{default: 0};
+    start = random.below(512);
+    for (int length = 1; length < 4 && heads.size() < PASS_FIRST_HEADS + PASS_GROUPS; length++) begin
+      for (int step = 0; step < 512 && heads.size() < PASS_FIRST_HEADS + PASS_GROUPS; step++) begin
+        queue = (start + step) % 512;
+        if (queue_length(queue) == length && u_tm.head_in_channels(queue, 1 << channel)) begin
+          heads.push_back(queue);
+          picked[queue] = 1;
+        end
+      end
+    end
+    for (int step = 0; step < 512 && empties.size() < 2 * PASS_GROUPS; step++) begin
+      queue = (start + 5 * step) % 512;
+      if (!picked[queue] && queue_length(queue) == 0 && !doubt[queue] && pending_failures[queue] == 0) begin
+        empties.push_back(queue);
+        picked[queue] = 1;
+      end
+    end
+    for (int step = 0; step < 512 && others.size() < 2 * PASS_GROUPS * spacing; step++) begin
+      queue = (start + 7 * step) % 512;
+      if (!picked[queue] && u_tm.tail_in_channel(queue, write_channel) && !doubt[queue] && pending_failures[queue] == 0) begin
+        others.push_back(queue);
+        picked[queue] = 1;
+      end
+    end
+    if (heads.size() < PASS_FIRST_HEADS + PASS_GROUPS || empties.size() < 2 * PASS_GROUPS || others.size() < 2 * PASS_GROUPS * spacing) begin
+      fail($sformatf("%s: only %0d heads in channel %0d, %0d empty queues and %0d tails in channel %0d for the round",
+                     name, heads.size(), channel, empties.size(), others.size(), write_channel));
+      return;
+    end
+
+    // A fresh enqueue is taken in the cycle after its mask is registered
+    // unless the one ahead waits in E2, so the other enqueues go to a slowed
+    // channel and hold the later ones back for many cycles.
+    write_timing(write_channel, 31, 15, 8);
+
+    // stall, then pairs of empty dequeues, then the second dequeues
+    u_tm.cell_ready_percent = 0;
+    wait_cycles(2);
+    round_start = deq_accepted;
+    for (int index = 0; index < PASS_FIRST_HEADS; index++) begin
+      u_tm.deq_list.push_back(heads[index]);
+    end
+    for (int group = 0; group < PASS_GROUPS; group++) begin
+      u_tm.deq_list.push_back(empties[2 * group]);
+      u_tm.deq_list.push_back(empties[2 * group + 1]);
+      u_tm.deq_list.push_back(heads[PASS_FIRST_HEADS + group]);
+    end
+    foreach (empties[index]) begin
+      u_tm.deq_list.push_back(empties[index]);
+    end
+    wait_cycles(300);
+    stalled_count = deq_accepted;
+
+    // enqueues back to back, spacing others before each empty queue
+    foreach (empties[index]) begin
+      for (int count = 0; count < spacing; count++) begin
+        enqueues.push_back(others[(index * spacing + count) % others.size()]);
+      end
+      enqueues.push_back(empties[index]);
+    end
+    first_id = next_id;
+    foreach (enqueues[index]) begin
+      u_tm.enq_list.push_back(enqueues[index]);
+    end
+    written = 0;
+    waited = 0;
+    while (written < enqueues.size() && waited < enqueue_stall_bound()) begin
+      @(negedge clk_core);
+      waited++;
+      written = 0;
+      for (id = first_id; id < first_id + enqueues.size(); id++) begin
+        written += cell_location.exists(id) ? 1 : 0;
+      end
+    end
+
+    // An empty dequeue among the last two accepted, with a later dequeue
+    // still refused, has not left the dequeue buffer, so an enqueue of its
+    // queue written by then was taken while it waited there.
+    cases = 0;
+    foreach (enqueues[index]) begin
+      queue = enqueues[index];
+      id = first_id + index;
+      if (queue_length(queue) > 0 && head_cell(queue) == id && cell_location.exists(id)
+          && deq_accept_cycle[queue] <= cell_accept_cycle[id] && deq_accept_number[queue] >= deq_accepted - 2
+          && deq_accepted == stalled_count && u_tm.deq_pending && u_tm.deq_list.size() > 0) begin
+        cases++;
+      end
+    end
+    passed_dequeue_cases += cases;
+    $display("%s: channel %0d, spacing %0d, %0d of %0d dequeues accepted before the stall, %0d enqueues written in %0d cycles, %0d passing an empty dequeue held in the buffer",
+             name, channel, spacing, stalled_count - round_start, PASS_FIRST_HEADS + 3 * PASS_GROUPS + empties.size(), written, waited, cases);
+    if (written < enqueues.size()) begin
+      fail($sformatf("%s: %0d of %0d enqueues written within %0d cycles with tm_cell_ready low", name, written, enqueues.size(), waited));
+    end
+    if (cases == 0) begin
+      fail($sformatf("%s: no enqueue was written while an empty dequeue of its queue waited in the dequeue buffer", name));
+    end
+
+    u_tm.cell_ready_percent = 100;
+    wait_outputs();
+    settle();
+    write_timing(write_channel, 10, 2, 8);
+  endtask
+
   task automatic output_stall_phase();
+    int channel;
     all_queues();
     for (int queue = 1; queue < 400; queue++) begin
       u_tm.add_step(STEP_ENQUEUE, queue);
@@ -2596,6 +2766,14 @@ module celestite_tb;
     wait_steps(3000);
     settle();
     output_stall_round("output_stall_variant", busiest_channel(), random.range(100, 500), random.below(STALL_DEQUEUES), 0);
+
+    // enqueues passing empty dequeues held in the dequeue buffer
+    for (int round = 0; round < 3; round++) begin
+      refill_except_empties();
+      channel = busiest_channel();
+      passed_dequeue_round($sformatf("passed_dequeue%0d", round), channel, (channel + 3 + round) % 8, 1 + round);
+    end
+    $display("FIGURE passed_dequeue_cases %0d", passed_dequeue_cases);
   endtask
 
   // rst_n falls at the given point of a clk_core cycle, after an enqueue and
