@@ -96,3 +96,20 @@ tb6-stall-900,2026-12-25,celestite,bench,-,-,-,-,-,-,-,workload on a copy of rob
 tb6-ch-mut,2026-12-25,channel,bench,-,-,-,-,-,-,-,signoff --only lock design bench coverage mutants gatesim on af2c822: all pass in 1152 s; survivors 2 and 13 as before
 tb6-ce-mut,2026-12-25,celestite,bench,-,-,-,-,-,-,-,signoff --only lock design bench coverage mutants gatesim on af2c822: all pass in 1876 s; survivors 7 8 14 90 102 as before
 ci-29,2026-12-25,both,bench,-,-,-,-,-,-,-,.ci/run on a clean clone of 847674a (empty HOME): passes in 1104 s
+rebuild-01,2026-12-25,both,GDS,-,-,-,-,-,-,-,make channel-final channel-views celestite-final on 232f989 on a newly installed machine (4 threads): both DEFs equal releases 1.0.2 to 1.0.5 (72ffc798 and 948cc43d) in about 17 min
+stall-01,2026-12-25,celestite,bench,-,-,-,-,-,-,-,enqueues held by a stalled output: copy of the bench with 40 dequeues of channel 0 then 40 enqueues; release RTL 3 of 40 accepted (q1-base); passed dequeues take the enqueue's T as committed tail: 40 of 40 by cycle 39 (q1-new); rates unchanged
+reset-01,2026-12-25,celestite,bench,-,-,-,-,-,-,-,ports gated by the synchronizer output and bridge resets registered: reset_edges fails on the release RTL (11 of 11 falls open at the first edge) and passes after; apb_regs_tb presetn at 60 points fails 6 on the release RTL; synthesis 55849 to 56117 cells
+lane-02,2026-12-25,channel,unit,-,-,-,-,-,-,-,gap bit per lane entry against the READ spacing and a sticky lane error: with the old PHY models 12 of 13 partition runs fail on their gaps (u1); with gapless PHY models lost passes (tbunit-chan-unit); lost_gap holds the stated limit; partition synthesis 14564 to 14625 cells
+tbtop-after,2026-12-25,celestite,bench,-,-,-,-,-,-,-,top bench with output_stall reset_edges and lane_first_beat on the three mends: 15 of 15 runs pass; on the release RTL 7 of 15 pass (tbtop-before)
+tb7-whole,2026-12-25,celestite,bench,-,-,-,-,-,-,-,top bench on 780f29a (all mends): 15 of 15 runs pass; workload 812/793 and fill3500 773/760 cells per 1000 cycles
+unit-08,2026-12-25,both,unit,-,-,-,-,-,-,-,make unit on 780f29a: every unit bench passes including partition runs lost and lost_gap
+tbmerge-after,2026-12-25,celestite,bench,-,-,-,-,-,-,-,the three new cases folded into full resets and errors (sign-off allows 12 runs): 12 of 12 pass on 527afb1; resets errors and full fail on the release RTL with the phases' messages (tbmerge-before)
+ch-09,2026-12-25,channel,sign-off slack,75.5,0.0,9.6,0,0,-,-,partition layout of 5e96e73 (DEF 50602e40): signoff --only slack electrical pass (so-ch-se)
+top-17a,2026-12-25,celestite,sign-off slack,-650.5,-1942.0,-,0,-,-,-,mended RTL with rst_n on the east edge: rst_n to tm_cell_valid misses by 650.5 ps at SS through 750 ps of shift hold padding; tm input apb_addr[10] without port buffer (so-ce-se)
+top-17b,2026-12-25,celestite,sign-off slack,-361.5,-1063.0,-,0,-,-,-,rst_n beside clk_core on the west edge: -361.5 ps at SS, padding still shared; tm_enq_valid without port buffer (so-ce-se2)
+top-17c,2026-12-25,celestite,GDS,-16.3,-31.8,15.8,0,0,-,-,synchronizer stage recovery and removal left out of shift: flow final -16.3 ps at SS on rst_n to the ports; tm_enq_valid without port buffer
+top-17d,2026-12-25,celestite,sign-off slack,23.7,0.0,15.7,0,0,-,-,clk_core synchronizer clears ahead of the padding and input port buffers kept: signoff --only slack electrical pass (so-ce-se3); rst_n to the ports +140 ps in the flow
+checks-06,2026-12-25,both,checks,25.7,0.0,9.4,-,-,-,-,make checks on the top-17 layouts: every own check passes; clk_core 517.0 to 581.5 ps at SS skew 64.4; outside clock worst +20.5 ps; rqk at most 91.5 ps spread 3.4; formal proof of the synchronizer bypass
+model-01,2026-12-25,celestite,model,-,-,-,-,-,-,-,make model on 4efb9fb (4 threads beside a sign-off run): messages 4311488 states in 112 s; one channel 1348488 in 46 s; cut-down pipeline 1343797 in 220 s; all pass with every cover
+model-faults-01,2026-12-25,celestite,model,-,-,-,-,-,-,-,make -C model faults on 4efb9fb (1 thread 300 s each): every message switch and 9 of 11 pipeline switches give counterexamples; FORWARD_LINK_WRITE and READ_WAITS_FOR_HOLD time out
+model-faults-02,2026-12-25,celestite,model,-,-,-,-,-,-,-,the two timed-out switches on 4 threads with 900 s: FORWARD_LINK_WRITE in 15 steps; READ_WAITS_FOR_HOLD unreachable at the cut-down size (whole space 1343797 states without error); listed miss
