@@ -113,3 +113,7 @@ checks-06,2026-12-25,both,checks,25.7,0.0,9.4,-,-,-,-,make checks on the top-17 
 model-01,2026-12-25,celestite,model,-,-,-,-,-,-,-,make model on 4efb9fb (4 threads beside a sign-off run): messages 4311488 states in 112 s; one channel 1348488 in 46 s; cut-down pipeline 1343797 in 220 s; all pass with every cover
 model-faults-01,2026-12-25,celestite,model,-,-,-,-,-,-,-,make -C model faults on 4efb9fb (1 thread 300 s each): every message switch and 9 of 11 pipeline switches give counterexamples; FORWARD_LINK_WRITE and READ_WAITS_FOR_HOLD time out
 model-faults-02,2026-12-25,celestite,model,-,-,-,-,-,-,-,the two timed-out switches on 4 threads with 900 s: FORWARD_LINK_WRITE in 15 steps; READ_WAITS_FOR_HOLD unreachable at the cut-down size (whole space 1343797 states without error); listed miss
+ch-10,2026-12-25,channel,sign-off,75.5,0.0,9.6,0,0,2945.7,17616,whole sign-off with --record on the top-17 partition (DEF 50602e40) after listing the lane reset through the merged test bypass: SIGNOFF PASS with 27 passed; IR 0.42%; 3.4 mW; the first run (ch-10a) failed crossings only
+top-18,2026-12-25,celestite,sign-off,23.7,0.0,15.7,0,0,16952.6,109527,whole sign-off with --record on top-17d: SIGNOFF FAIL with 26 passed; failed mutants (25 of 30) and levels (the partition report of ch-10a); open size at 55941 logic cells; IR 1.32%; 212.7 mW
+top-18-mut,2026-12-25,celestite,bench,-,-,-,-,-,-,-,signoff --only lock design bench coverage mutants on 2ad2ef4 with the passed-dequeue rounds: all pass; 26 of 30 caught (survivors 7 8 14 29; control 90 91 103)
+ci-30,2026-12-25,both,bench,-,-,-,-,-,-,-,.ci/run on a clean clone of 4efb9fb (empty HOME): fails in 2436 s on the top's mutants (25 of 30 caught); everything else passes; mended by 2ad2ef4 (top-18-mut)

@@ -80,3 +80,57 @@ without one, as on the released layouts.
 The partition (run ch-09, DEF ``50602e40``) passed slack and electrical
 alone before its whole sign-off: +75.5 ps setup, +9.6 ps hold (run
 so-ch-se).
+
+Sign-off
+--------
+
+Both levels then ran the whole sign-off command with ``--record`` on the
+top-17d layouts, one after the other but for an overlap of the partition's
+second run with the end of the top's.
+
+.. code-block:: text
+
+   SIGNOFF PASS channel: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+   FAIL  mutants      1 of 2 items passed, 4296 s
+           fail all: 83.333 % (at least 85), 25 of 30 caught (0 others proved equivalent)
+   FAIL  levels       0 of 1 items passed, 0 s
+           fail channel: build/signoff/channel/report.json says FAIL
+   SIGNOFF FAIL celestite (not signed off): 26 passed; failed: mutants, levels; open: size
+
+Run ch-10 is the partition's second whole run. Its first (ch-10a) failed
+crossings on the lane registers' reset through the merged test bypass,
+which is now listed, and the top's levels check read that first report.
+The top's crossings check found the same merge at the registers behind
+its own synchronizers, listed too (run so-ce-cross). The top's mutants
+left five faults of the main draw alive: the known 7, 8 and 14, the
+initialization gate of the enqueue take (29, not visible at the ports,
+because no enqueue can wait in E2 during initialization), and a fault that
+reads the mask of older dequeues from the wrong enqueue entry. The top
+bench gained rounds for the last one (commit "Top bench: passed dequeues
+of empty queues in the output stall phase of full"), and run top-18-mut
+(``--only lock,design,bench,coverage,mutants`` on the same layouts) then
+passed with 26 of 30 caught; the control draw's survivors are 90, 91 and
+103. The partition's whole run used the bench before those rounds.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - partition (ch-10)
+     - top (top-18)
+   * - setup, hold at the worst corner
+     - +75.5 ps, +9.6 ps
+     - +23.7 ps, +15.7 ps
+   * - logic cells
+     - 14,608
+     - 55,941 (over the bar of 45,000, open)
+   * - static IR drop
+     - 0.42%
+     - 1.32%
+   * - power, sustained workload at TT (estimate)
+     - 3.4 mW
+     - 212.7 mW
+
+Not run: a whole sign-off of the top after the bench's last change, and
+a clean-clone ``make signoff``. The layouts were built in the working
+folder of the repository, from the committed scripts.
