@@ -168,18 +168,18 @@ The Liberty models must be timed with propagated clocks, because their
 clock arcs carry the block's insertion, and with the chip's derates on
 their delay arcs. A test of the views in a wrapper (``make views-test``,
 ``runs/views.rst``) compares each mode's models with flat timing of the
-routed top on the same extraction. In ``func`` (runs top-16,
-release-1.0.2 to release-1.0.5) every port group agreed within 2.3 ps but two. The write
-lanes read 15 to 31 ps pessimistic through the model, which cannot credit
-the common clock path of data and ``wck``. The reset inputs read 67 ps
-(FF) to 199 ps (SS) better through the model, because the flat top's worst
-path from ``rst_n`` and ``presetn`` is the 1111 ps maximum delay into the
-``test_mode`` reset bypass, a gate that the functional mode holds constant
-and the model leaves out. In ``shift`` (runs top-16, release-1.0.3 to release-1.0.5) the
-worst slack of every port group agreed within 2.3 ps but the write lanes,
-12 to 26 ps pessimistic, and the hold checks of the read lane inputs, 13
-to 49 ps pessimistic, and no port read more than 1.4 ps better through
-the model.
+routed top on the same extraction. The table of ``runs/views.rst`` is
+that of the layouts of run top-17 (views of run top-18). In ``func`` the
+reset inputs now agree within 0.4 ps, and the write lanes read
+pessimistic through the model, which cannot credit the common clock path
+of data and ``wck``. In ``shift`` the hold checks of ``rst_n`` and
+``presetn`` read 228 ps (FF) to 386 ps (SS) pessimistic through the
+model, which gives them a hold slack of -144 ps at FF and -206 ps at SS
+where the flat top has +84 ps and +180 ps. The chip's ``shift`` timing
+should therefore take the reset inputs' hold from the flat netlist and
+the hand-off SPEF, not from the Liberty model. The cause in the model
+was not investigated. No port reads more than 10 ps better through the
+model in either mode.
 
 Resets
 ------
