@@ -117,3 +117,4 @@ ch-10,2026-12-25,channel,sign-off,75.5,0.0,9.6,0,0,2945.7,17616,whole sign-off w
 top-18,2026-12-25,celestite,sign-off,23.7,0.0,15.7,0,0,16952.6,109527,whole sign-off with --record on top-17d: SIGNOFF FAIL with 26 passed; failed mutants (25 of 30) and levels (the partition report of ch-10a); open size at 55941 logic cells; IR 1.32%; 212.7 mW
 top-18-mut,2026-12-25,celestite,bench,-,-,-,-,-,-,-,signoff --only lock design bench coverage mutants on 2ad2ef4 with the passed-dequeue rounds: all pass; 26 of 30 caught (survivors 7 8 14 29; control 90 91 103)
 ci-30,2026-12-25,both,bench,-,-,-,-,-,-,-,.ci/run on a clean clone of 4efb9fb (empty HOME): fails in 2436 s on the top's mutants (25 of 30 caught); everything else passes; mended by 2ad2ef4 (top-18-mut)
+ci-31,2026-12-25,both,bench,-,-,-,-,-,-,-,.ci/run on a clean clone of e3598fb (empty HOME): passes in 1570 s; top mutants pass with the passed-dequeue rounds; later commits change only documents and records
