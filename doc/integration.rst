@@ -247,7 +247,7 @@ Open items
 ----------
 
 The items that ``signoff/pending`` lists are open in the delivered block,
-which is therefore not signed off. At this writing it holds three.
+which is therefore not signed off. It holds two.
 
 .. list-table::
    :header-rows: 1
@@ -256,16 +256,9 @@ which is therefore not signed off. At this writing it holds three.
    * - item
      - what is open
    * - ``celestite:size``
-     - The top's size is 55,785 logic cells against the sign-off bar of
-       45,000 (release 1.0.5), after the order buffer grew to all 256
+     - The top's size is 55,941 logic cells against the sign-off bar of
+       45,000 (run top-18), after the order buffer grew to all 256
        reorder words. No function is cut.
    * - ``floorplan_celestite``
      - The placed top's utilization is 72.4% against the floorplan check's
        own range of 60.9 to 71.8%. The outline is the frozen one.
-   * - ``unit_lane_lost_beat``
-     - A read lane that loses the first beat of a burst, with the next
-       burst following at once, is flagged as a lane error only from that
-       lane's next idle cycle. Until then its misaligned bursts are
-       caught only by their code, so a corrupted cell can in principle be
-       delivered as corrected, and LANE_ERRORS rises late. The PHY should
-       not drop beats, and LANE_ERRORS is the block's report when it does.

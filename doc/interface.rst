@@ -235,7 +235,10 @@ between 8 and 16 ``clk_core`` cycles and is the same for both lanes of a
 channel within one cycle. The four beats of one burst are consecutive on
 each lane. Bursts follow each other with no gap when READ commands are four
 cycles apart. A gap on a lane inside a burst, or between the bursts of two
-READs four cycles apart, is taken as a lost beat.
+READs four cycles apart, is taken as a lost beat. A lost beat that leaves
+no such gap (beat 0 of a burst after an idle cycle, or a lane whose later
+beats close up) is flagged only from that lane's next idle cycle; the
+bursts before it are decoded by their code alone.
 
 Command rules
 ~~~~~~~~~~~~~
@@ -258,7 +261,9 @@ the channel's TIMING register.
 
 A READ returns the burst of the last WRITE command to its bank and address
 before it, also when the beats of that WRITE leave the write lanes after
-the READ command.
+the READ command, provided that ``T_WL`` is within the bound that the
+TIMING register gives. Above that bound a READ that follows the WRITE of
+its slot by ``T_RC`` cycles is due before the WRITE's last beat has left.
 
 Traffic behaviour
 -----------------
@@ -407,9 +412,10 @@ While ``rst_n`` is low or initialization is running:
   From then on the lanes take beats again, so a beat during
   initialization would be taken as read data;
 * every APB transfer completes with ``apb_slverr`` high and has no
-  effect, in its first access cycle, or in the next one when its setup
-  edge is the first ``pclk`` edge after ``rst_n`` falls or its setup cycle
-  fell in the last cycle of the ``presetn`` synchronizer.
+  effect, in its first access cycle; in its second when its setup edge is
+  the first ``pclk`` edge after ``rst_n`` falls or the second ``pclk`` edge
+  after ``presetn`` rises; and in its third when its setup edge is the
+  first ``pclk`` edge after ``presetn`` rises.
 
 While ``presetn`` is low, the APB slave accepts no transfer. A transfer that
 starts in the first ``pclk`` cycle after a ``presetn`` reset ends is carried
@@ -472,13 +478,15 @@ over the internal register bus, which adds several ``pclk`` wait states.
      - bursts flagged with a lane error, saturating; any write clears
        it. A burst is flagged when its lanes disagree on the first beat
        or a lane has a gap where the read lane rules allow none, and so
-       is every later burst until the next reset
+       is every later burst until the next reset. A lost beat that leaves
+       no such gap is flagged late, as Read lanes gives
    * - 0x100 + 0x20 * c + 0x0
      - TIMING (channel c)
      - RW
      - 0x0008020A
      - bits 4:0 T_RC (4 to 31), bits 11:8 T_TA (1 to 15), bits 20:16
-       T_WL (4 to 20)
+       T_WL (4 to 20, and at most ``T_RC + L - 4``, where L is the
+       channel's read latency)
    * - 0x100 + 0x20 * c + 0x4
      - BASE (channel c)
      - RW

@@ -617,8 +617,8 @@ or ``BENCH FAIL``. A watchdog ends every run.
 Random ``TIMING`` values keep ``T_WL`` at most ``T_RC + 2``, raising
 ``T_RC`` where needed. With the shortest read latency the PHY model then
 has the data of a WRITE before a READ of the same bank needs it. The
-interface gives the outcome of the other case (a READ returns the last
-WRITE to its address), but no run reaches it. The plusarg ``+write_latency=N``
+interface allows ``T_WL`` up to ``T_RC + L - 4``; no run programs a
+setting from ``T_RC + 3`` up to that bound. The plusarg ``+write_latency=N``
 gives channel c the write latency N + c, counted on from 4 past 20. The
 runs ``mix`` (N = 4 and 12) and ``apb`` (N = 20) so program every value
 from 4 to 20 in some channel, and each channel three of them, and the
