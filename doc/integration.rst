@@ -169,7 +169,7 @@ clock arcs carry the block's insertion, and with the chip's derates on
 their delay arcs. A test of the views in a wrapper (``make views-test``,
 ``runs/views.rst``) compares each mode's models with flat timing of the
 routed top on the same extraction. The table of ``runs/views.rst`` is
-that of the layouts of run top-17 (views of run top-18). In ``func`` the
+that of the layouts of run top-17 (views of run top-19). In ``func`` the
 reset inputs now agree within 0.4 ps, and the write lanes read
 pessimistic through the model, which cannot credit the common clock path
 of data and ``wck``. In ``shift`` the hold checks of ``rst_n`` and
@@ -257,7 +257,7 @@ which is therefore not signed off. It holds two.
      - what is open
    * - ``celestite:size``
      - The top's size is 55,941 logic cells against the sign-off bar of
-       45,000 (run top-18), after the order buffer grew to all 256
+       45,000 (run top-19), after the order buffer grew to all 256
        reorder words. No function is cut.
    * - ``floorplan_celestite``
      - The placed top's utilization is 72.4% against the floorplan check's

@@ -6,14 +6,14 @@ Flat timing
 .. csv-table::
    :header: "level", "mode", "corner", "setup WNS ps", "setup TNS ps", "hold WNS ps", "hold TNS ps", "result"
 
-   "celestite flat", "func", "fast", "66.3", "0.0", "13.1", "0.0", "pass"
-   "celestite flat", "func", "slow", "25.7", "0.0", "34.7", "0.0", "pass"
-   "celestite flat", "shift", "fast", "1658.6", "0.0", "13.1", "0.0", "pass"
-   "celestite flat", "shift", "slow", "1328.4", "0.0", "34.7", "0.0", "pass"
-   "celestite with channel views", "func", "fast", "56.1", "0.0", "15.8", "0.0", "pass"
-   "celestite with channel views", "func", "slow", "8.5", "0.0", "38.8", "0.0", "pass"
-   "celestite with channel views", "shift", "fast", "1656.9", "0.0", "15.8", "0.0", "pass"
-   "celestite with channel views", "shift", "slow", "1327.3", "0.0", "38.8", "0.0", "pass"
+   "celestite flat", "func", "fast", "67.4", "0.0", "13.1", "0.0", "pass"
+   "celestite flat", "func", "slow", "26.5", "0.0", "34.7", "0.0", "pass"
+   "celestite flat", "shift", "fast", "1658.4", "0.0", "13.1", "0.0", "pass"
+   "celestite flat", "shift", "slow", "1329.3", "0.0", "34.7", "0.0", "pass"
+   "celestite with channel views", "func", "fast", "57.2", "0.0", "15.7", "0.0", "pass"
+   "celestite with channel views", "func", "slow", "9.1", "0.0", "39.6", "0.0", "pass"
+   "celestite with channel views", "shift", "fast", "1657.8", "0.0", "15.7", "0.0", "pass"
+   "celestite with channel views", "shift", "slow", "1323.9", "0.0", "39.6", "0.0", "pass"
    "channel alone", "func", "fast", "92.6", "0.0", "13.1", "0.0", "pass"
    "channel alone", "func", "slow", "65.0", "0.0", "34.8", "0.0", "pass"
    "channel alone", "shift", "fast", "4836.3", "0.0", "9.4", "0.0", "pass"
@@ -41,134 +41,134 @@ Worst paths across the partition boundary
    "channel alone", "shift", "slow", "channel inputs", "hold", "40.7", "req_wr_slot[3]", "u_req_in.write_slot[3]$_DFF_P_/D"
    "channel alone", "shift", "slow", "channel outputs", "setup", "5728.3", "u_window.ca_bank[3]$_SDFF_PP0_/QN", "ca_bank[3]"
    "channel alone", "shift", "slow", "channel outputs", "hold", "60.1", "u_wr_lane0.wr_data[32]$_DFF_P_/QN", "wr0_data[32]"
-   "celestite flat", "func", "fast", "u_ch0", "setup", "66.5", "u_ch0/u_wr_lane1.wr_data[14]$_DFF_P_/QN", "ch0_wr1_data[14]"
-   "celestite flat", "func", "fast", "u_ch0", "hold", "26.6", "u_ch0/u_cfg_regs.read_q[11]$_SDFFE_PP0P_/QN", "u_apb_regs.chain[0][11]$_DFF_P_/D"
-   "celestite flat", "func", "fast", "u_ch1", "setup", "67.0", "u_ch1/u_wr_lane1.wr_data[14]$_DFF_P_/QN", "ch1_wr1_data[14]"
-   "celestite flat", "func", "fast", "u_ch1", "hold", "35.5", "u_ch1/u_rsp_out.rsp_next[10]$_DFF_P_/QN", "u_rsp_merge1.column_next[10]$_DFF_P_/D"
-   "celestite flat", "func", "fast", "u_ch2", "setup", "66.4", "u_ch2/u_wr_lane1.wr_data[14]$_DFF_P_/QN", "ch2_wr1_data[14]"
-   "celestite flat", "func", "fast", "u_ch2", "hold", "29.0", "u_ch2/u_cfg_regs.read_q[15]$_SDFFE_PP0P_/QN", "u_apb_regs.chain[2][15]$_DFF_P_/D"
-   "celestite flat", "func", "fast", "u_ch3", "setup", "66.3", "u_ch3/u_wr_lane1.wr_data[14]$_DFF_P_/QN", "ch3_wr1_data[14]"
-   "celestite flat", "func", "fast", "u_ch3", "hold", "27.4", "u_ch3/u_window.bank[0][2]$_DFFE_PP_/QN", "scan_retime13/D"
-   "celestite flat", "func", "fast", "u_ch4", "setup", "66.8", "u_ch4/u_wr_lane1.wr_data[14]$_DFF_P_/QN", "ch4_wr1_data[14]"
-   "celestite flat", "func", "fast", "u_ch4", "hold", "30.9", "u_ch4/u_rsp_out.rsp_data[244]$_DFF_P_/QN", "u_rsp_merge0.column_data[244]$_DFF_P_/D"
-   "celestite flat", "func", "fast", "u_ch5", "setup", "67.6", "u_ch5/u_wr_lane1.wr_data[14]$_DFF_P_/QN", "ch5_wr1_data[14]"
-   "celestite flat", "func", "fast", "u_ch5", "hold", "38.7", "u_ch5/u_rsp_out.rsp_data[101]$_DFF_P_/QN", "u_rsp_merge1.column_data[101]$_DFF_P_/D"
-   "celestite flat", "func", "fast", "u_ch6", "setup", "66.4", "u_ch6/u_wr_lane1.wr_data[14]$_DFF_P_/QN", "ch6_wr1_data[14]"
-   "celestite flat", "func", "fast", "u_ch6", "hold", "30.1", "u_ch6/u_rsp_out.rsp_next[9]$_DFF_P_/QN", "u_rsp_merge2.column_next[9]$_DFF_P_/D"
-   "celestite flat", "func", "fast", "u_ch7", "setup", "66.5", "u_ch7/u_wr_lane1.wr_data[14]$_DFF_P_/QN", "ch7_wr1_data[14]"
-   "celestite flat", "func", "fast", "u_ch7", "hold", "37.1", "u_ch7/u_window.bank[0][2]$_DFFE_PP_/QN", "scan_retime29/D"
-   "celestite flat", "func", "slow", "u_ch0", "setup", "25.9", "u_ch0/u_wr_lane1.wr_data[14]$_DFF_P_/QN", "ch0_wr1_data[14]"
-   "celestite flat", "func", "slow", "u_ch0", "hold", "73.2", "u_ch0/u_cfg_regs.read_q[9]$_SDFFE_PP0P_/QN", "u_apb_regs.chain[0][9]$_DFF_P_/D"
-   "celestite flat", "func", "slow", "u_ch1", "setup", "27.2", "u_ch1/u_wr_lane1.wr_data[14]$_DFF_P_/QN", "ch1_wr1_data[14]"
-   "celestite flat", "func", "slow", "u_ch1", "hold", "78.4", "u_ch1/u_wr_lane1.wr_data[32]$_DFF_P_/QN", "ch1_wr1_data[32]"
-   "celestite flat", "func", "slow", "u_ch2", "setup", "27.8", "u_ch2/u_wr_lane1.wr_data[14]$_DFF_P_/QN", "ch2_wr1_data[14]"
-   "celestite flat", "func", "slow", "u_ch2", "hold", "79.6", "u_ch2/u_wr_lane1.wr_data[32]$_DFF_P_/QN", "ch2_wr1_data[32]"
-   "celestite flat", "func", "slow", "u_ch3", "setup", "25.7", "u_ch3/u_wr_lane1.wr_data[14]$_DFF_P_/QN", "ch3_wr1_data[14]"
-   "celestite flat", "func", "slow", "u_ch3", "hold", "64.7", "u_ch3/u_window.bank[0][2]$_DFFE_PP_/QN", "scan_retime13/D"
-   "celestite flat", "func", "slow", "u_ch4", "setup", "26.2", "u_ch4/u_wr_lane1.wr_data[14]$_DFF_P_/QN", "ch4_wr1_data[14]"
-   "celestite flat", "func", "slow", "u_ch4", "hold", "74.5", "u_ch4/u_rsp_out.rsp_data[244]$_DFF_P_/QN", "u_rsp_merge0.column_data[244]$_DFF_P_/D"
-   "celestite flat", "func", "slow", "u_ch5", "setup", "27.8", "u_ch5/u_wr_lane1.wr_data[14]$_DFF_P_/QN", "ch5_wr1_data[14]"
-   "celestite flat", "func", "slow", "u_ch5", "hold", "77.0", "u_ch5/u_wr_lane1.wr_data[32]$_DFF_P_/QN", "ch5_wr1_data[32]"
-   "celestite flat", "func", "slow", "u_ch6", "setup", "27.4", "u_ch6/u_wr_lane1.wr_data[14]$_DFF_P_/QN", "ch6_wr1_data[14]"
-   "celestite flat", "func", "slow", "u_ch6", "hold", "71.6", "u_ch6/u_rsp_out.rsp_next[9]$_DFF_P_/QN", "u_rsp_merge2.column_next[9]$_DFF_P_/D"
-   "celestite flat", "func", "slow", "u_ch7", "setup", "27.0", "u_ch7/u_wr_lane1.wr_data[14]$_DFF_P_/QN", "ch7_wr1_data[14]"
-   "celestite flat", "func", "slow", "u_ch7", "hold", "77.3", "u_ch7/u_wr_lane1.wr_data[32]$_DFF_P_/QN", "ch7_wr1_data[32]"
-   "celestite flat", "shift", "fast", "u_ch0", "setup", "4504.4", "u_ch0/u_wr_lane1.wr_data[14]$_DFF_P_/QN", "ch0_wr1_data[14]"
-   "celestite flat", "shift", "fast", "u_ch0", "hold", "26.6", "u_ch0/u_cfg_regs.read_q[11]$_SDFFE_PP0P_/QN", "u_apb_regs.chain[0][11]$_DFF_P_/D"
-   "celestite flat", "shift", "fast", "u_ch1", "setup", "4504.9", "u_ch1/u_wr_lane1.wr_data[14]$_DFF_P_/QN", "ch1_wr1_data[14]"
-   "celestite flat", "shift", "fast", "u_ch1", "hold", "35.5", "u_ch1/u_rsp_out.rsp_next[10]$_DFF_P_/QN", "u_rsp_merge1.column_next[10]$_DFF_P_/D"
-   "celestite flat", "shift", "fast", "u_ch2", "setup", "4504.3", "u_ch2/u_wr_lane1.wr_data[14]$_DFF_P_/QN", "ch2_wr1_data[14]"
-   "celestite flat", "shift", "fast", "u_ch2", "hold", "29.0", "u_ch2/u_cfg_regs.read_q[15]$_SDFFE_PP0P_/QN", "u_apb_regs.chain[2][15]$_DFF_P_/D"
-   "celestite flat", "shift", "fast", "u_ch3", "setup", "4504.3", "u_ch3/u_wr_lane1.wr_data[14]$_DFF_P_/QN", "ch3_wr1_data[14]"
-   "celestite flat", "shift", "fast", "u_ch3", "hold", "27.4", "u_ch3/u_window.bank[0][2]$_DFFE_PP_/QN", "scan_retime13/D"
-   "celestite flat", "shift", "fast", "u_ch4", "setup", "4504.7", "u_ch4/u_wr_lane1.wr_data[14]$_DFF_P_/QN", "ch4_wr1_data[14]"
-   "celestite flat", "shift", "fast", "u_ch4", "hold", "30.9", "u_ch4/u_rsp_out.rsp_data[244]$_DFF_P_/QN", "u_rsp_merge0.column_data[244]$_DFF_P_/D"
-   "celestite flat", "shift", "fast", "u_ch5", "setup", "4505.5", "u_ch5/u_wr_lane1.wr_data[14]$_DFF_P_/QN", "ch5_wr1_data[14]"
-   "celestite flat", "shift", "fast", "u_ch5", "hold", "38.7", "u_ch5/u_rsp_out.rsp_data[101]$_DFF_P_/QN", "u_rsp_merge1.column_data[101]$_DFF_P_/D"
-   "celestite flat", "shift", "fast", "u_ch6", "setup", "4504.4", "u_ch6/u_wr_lane1.wr_data[14]$_DFF_P_/QN", "ch6_wr1_data[14]"
-   "celestite flat", "shift", "fast", "u_ch6", "hold", "30.1", "u_ch6/u_rsp_out.rsp_next[9]$_DFF_P_/QN", "u_rsp_merge2.column_next[9]$_DFF_P_/D"
-   "celestite flat", "shift", "fast", "u_ch7", "setup", "4504.4", "u_ch7/u_wr_lane1.wr_data[14]$_DFF_P_/QN", "ch7_wr1_data[14]"
-   "celestite flat", "shift", "fast", "u_ch7", "hold", "37.1", "u_ch7/u_window.bank[0][2]$_DFFE_PP_/QN", "scan_retime29/D"
-   "celestite flat", "shift", "slow", "u_ch0", "setup", "4456.9", "u_ch0/u_wr_lane1.wr_data[14]$_DFF_P_/QN", "ch0_wr1_data[14]"
-   "celestite flat", "shift", "slow", "u_ch0", "hold", "73.2", "u_ch0/u_cfg_regs.read_q[9]$_SDFFE_PP0P_/QN", "u_apb_regs.chain[0][9]$_DFF_P_/D"
-   "celestite flat", "shift", "slow", "u_ch1", "setup", "4458.2", "u_ch1/u_wr_lane1.wr_data[14]$_DFF_P_/QN", "ch1_wr1_data[14]"
-   "celestite flat", "shift", "slow", "u_ch1", "hold", "99.9", "u_ch1/u_rsp_out.rsp_next[10]$_DFF_P_/QN", "u_rsp_merge1.column_next[10]$_DFF_P_/D"
-   "celestite flat", "shift", "slow", "u_ch2", "setup", "4458.9", "u_ch2/u_wr_lane1.wr_data[14]$_DFF_P_/QN", "ch2_wr1_data[14]"
-   "celestite flat", "shift", "slow", "u_ch2", "hold", "83.2", "u_ch2/u_cfg_regs.read_q[15]$_SDFFE_PP0P_/QN", "u_apb_regs.chain[2][15]$_DFF_P_/D"
-   "celestite flat", "shift", "slow", "u_ch3", "setup", "4456.8", "u_ch3/u_wr_lane1.wr_data[14]$_DFF_P_/QN", "ch3_wr1_data[14]"
-   "celestite flat", "shift", "slow", "u_ch3", "hold", "64.7", "u_ch3/u_window.bank[0][2]$_DFFE_PP_/QN", "scan_retime13/D"
-   "celestite flat", "shift", "slow", "u_ch4", "setup", "4457.3", "u_ch4/u_wr_lane1.wr_data[14]$_DFF_P_/QN", "ch4_wr1_data[14]"
-   "celestite flat", "shift", "slow", "u_ch4", "hold", "74.5", "u_ch4/u_rsp_out.rsp_data[244]$_DFF_P_/QN", "u_rsp_merge0.column_data[244]$_DFF_P_/D"
-   "celestite flat", "shift", "slow", "u_ch5", "setup", "4458.9", "u_ch5/u_wr_lane1.wr_data[14]$_DFF_P_/QN", "ch5_wr1_data[14]"
-   "celestite flat", "shift", "slow", "u_ch5", "hold", "98.4", "u_ch5/u_rsp_out.rsp_data[132]$_DFF_P_/QN", "u_rsp_merge1.column_data[132]$_DFF_P_/D"
-   "celestite flat", "shift", "slow", "u_ch6", "setup", "4458.5", "u_ch6/u_wr_lane1.wr_data[14]$_DFF_P_/QN", "ch6_wr1_data[14]"
-   "celestite flat", "shift", "slow", "u_ch6", "hold", "71.6", "u_ch6/u_rsp_out.rsp_next[9]$_DFF_P_/QN", "u_rsp_merge2.column_next[9]$_DFF_P_/D"
-   "celestite flat", "shift", "slow", "u_ch7", "setup", "4458.1", "u_ch7/u_wr_lane1.wr_data[14]$_DFF_P_/QN", "ch7_wr1_data[14]"
-   "celestite flat", "shift", "slow", "u_ch7", "hold", "82.3", "u_ch7/u_window.bank[0][2]$_DFFE_PP_/QN", "scan_retime29/D"
-   "celestite with channel views", "func", "fast", "u_ch0", "setup", "56.4", "u_ch0/wr1_data[14]", "ch0_wr1_data[14]"
-   "celestite with channel views", "func", "fast", "u_ch0", "hold", "27.7", "u_ch0/cfg_rdata[9]", "u_apb_regs.chain[0][9]$_DFF_P_/D"
-   "celestite with channel views", "func", "fast", "u_ch1", "setup", "56.5", "u_ch1/wr1_data[14]", "ch1_wr1_data[14]"
-   "celestite with channel views", "func", "fast", "u_ch1", "hold", "36.2", "u_ch1/rsp_next[10]", "u_rsp_merge1.column_next[10]$_DFF_P_/D"
-   "celestite with channel views", "func", "fast", "u_ch2", "setup", "56.1", "u_ch2/wr1_data[14]", "ch2_wr1_data[14]"
-   "celestite with channel views", "func", "fast", "u_ch2", "hold", "29.9", "u_ch2/cfg_rdata[15]", "u_apb_regs.chain[2][15]$_DFF_P_/D"
-   "celestite with channel views", "func", "fast", "u_ch3", "setup", "56.4", "u_ch3/wr1_data[14]", "ch3_wr1_data[14]"
-   "celestite with channel views", "func", "fast", "u_ch3", "hold", "28.0", "u_ch3/scan_out[1]", "scan_retime13/D"
-   "celestite with channel views", "func", "fast", "u_ch4", "setup", "56.7", "u_ch4/wr1_data[14]", "ch4_wr1_data[14]"
-   "celestite with channel views", "func", "fast", "u_ch4", "hold", "31.4", "u_ch4/rsp_data[244]", "u_rsp_merge0.column_data[244]$_DFF_P_/D"
-   "celestite with channel views", "func", "fast", "u_ch5", "setup", "56.9", "u_ch5/wr1_data[14]", "ch5_wr1_data[14]"
-   "celestite with channel views", "func", "fast", "u_ch5", "hold", "40.1", "u_ch5/rsp_data[101]", "u_rsp_merge1.column_data[101]$_DFF_P_/D"
-   "celestite with channel views", "func", "fast", "u_ch6", "setup", "56.1", "u_ch6/wr1_data[14]", "ch6_wr1_data[14]"
-   "celestite with channel views", "func", "fast", "u_ch6", "hold", "30.7", "u_ch6/rsp_next[9]", "u_rsp_merge2.column_next[9]$_DFF_P_/D"
-   "celestite with channel views", "func", "fast", "u_ch7", "setup", "56.4", "u_ch7/wr1_data[14]", "ch7_wr1_data[14]"
-   "celestite with channel views", "func", "fast", "u_ch7", "hold", "37.8", "u_ch7/scan_out[1]", "scan_retime29/D"
-   "celestite with channel views", "func", "slow", "u_ch0", "setup", "8.5", "u_ch0/wr1_data[14]", "ch0_wr1_data[14]"
-   "celestite with channel views", "func", "slow", "u_ch0", "hold", "64.9", "u_ch0/wr1_data[32]", "ch0_wr1_data[32]"
-   "celestite with channel views", "func", "slow", "u_ch1", "setup", "9.2", "u_ch1/wr1_data[14]", "ch1_wr1_data[14]"
-   "celestite with channel views", "func", "slow", "u_ch1", "hold", "61.7", "u_ch1/wr1_data[32]", "ch1_wr1_data[32]"
-   "celestite with channel views", "func", "slow", "u_ch2", "setup", "9.9", "u_ch2/wr1_data[14]", "ch2_wr1_data[14]"
-   "celestite with channel views", "func", "slow", "u_ch2", "hold", "63.0", "u_ch2/wr1_data[32]", "ch2_wr1_data[32]"
-   "celestite with channel views", "func", "slow", "u_ch3", "setup", "8.5", "u_ch3/wr1_data[14]", "ch3_wr1_data[14]"
-   "celestite with channel views", "func", "slow", "u_ch3", "hold", "63.9", "u_ch3/wr1_data[32]", "ch3_wr1_data[32]"
-   "celestite with channel views", "func", "slow", "u_ch4", "setup", "8.8", "u_ch4/wr1_data[14]", "ch4_wr1_data[14]"
-   "celestite with channel views", "func", "slow", "u_ch4", "hold", "64.2", "u_ch4/wr1_data[32]", "ch4_wr1_data[32]"
-   "celestite with channel views", "func", "slow", "u_ch5", "setup", "9.7", "u_ch5/wr1_data[14]", "ch5_wr1_data[14]"
-   "celestite with channel views", "func", "slow", "u_ch5", "hold", "60.2", "u_ch5/wr1_data[32]", "ch5_wr1_data[32]"
-   "celestite with channel views", "func", "slow", "u_ch6", "setup", "9.5", "u_ch6/wr1_data[14]", "ch6_wr1_data[14]"
-   "celestite with channel views", "func", "slow", "u_ch6", "hold", "62.6", "u_ch6/wr1_data[32]", "ch6_wr1_data[32]"
-   "celestite with channel views", "func", "slow", "u_ch7", "setup", "9.3", "u_ch7/wr1_data[14]", "ch7_wr1_data[14]"
-   "celestite with channel views", "func", "slow", "u_ch7", "hold", "61.0", "u_ch7/wr1_data[32]", "ch7_wr1_data[32]"
-   "celestite with channel views", "shift", "fast", "u_ch0", "setup", "4494.3", "u_ch0/wr1_data[14]", "ch0_wr1_data[14]"
-   "celestite with channel views", "shift", "fast", "u_ch0", "hold", "27.7", "u_ch0/cfg_rdata[9]", "u_apb_regs.chain[0][9]$_DFF_P_/D"
-   "celestite with channel views", "shift", "fast", "u_ch1", "setup", "4494.4", "u_ch1/wr1_data[14]", "ch1_wr1_data[14]"
-   "celestite with channel views", "shift", "fast", "u_ch1", "hold", "36.2", "u_ch1/rsp_next[10]", "u_rsp_merge1.column_next[10]$_DFF_P_/D"
-   "celestite with channel views", "shift", "fast", "u_ch2", "setup", "4494.0", "u_ch2/wr1_data[14]", "ch2_wr1_data[14]"
-   "celestite with channel views", "shift", "fast", "u_ch2", "hold", "29.9", "u_ch2/cfg_rdata[15]", "u_apb_regs.chain[2][15]$_DFF_P_/D"
-   "celestite with channel views", "shift", "fast", "u_ch3", "setup", "4494.3", "u_ch3/wr1_data[14]", "ch3_wr1_data[14]"
-   "celestite with channel views", "shift", "fast", "u_ch3", "hold", "28.0", "u_ch3/scan_out[1]", "scan_retime13/D"
-   "celestite with channel views", "shift", "fast", "u_ch4", "setup", "4494.6", "u_ch4/wr1_data[14]", "ch4_wr1_data[14]"
-   "celestite with channel views", "shift", "fast", "u_ch4", "hold", "31.4", "u_ch4/rsp_data[244]", "u_rsp_merge0.column_data[244]$_DFF_P_/D"
-   "celestite with channel views", "shift", "fast", "u_ch5", "setup", "4494.9", "u_ch5/wr1_data[14]", "ch5_wr1_data[14]"
-   "celestite with channel views", "shift", "fast", "u_ch5", "hold", "40.1", "u_ch5/rsp_data[101]", "u_rsp_merge1.column_data[101]$_DFF_P_/D"
-   "celestite with channel views", "shift", "fast", "u_ch6", "setup", "4494.0", "u_ch6/wr1_data[14]", "ch6_wr1_data[14]"
-   "celestite with channel views", "shift", "fast", "u_ch6", "hold", "30.7", "u_ch6/rsp_next[9]", "u_rsp_merge2.column_next[9]$_DFF_P_/D"
-   "celestite with channel views", "shift", "fast", "u_ch7", "setup", "4494.3", "u_ch7/wr1_data[14]", "ch7_wr1_data[14]"
-   "celestite with channel views", "shift", "fast", "u_ch7", "hold", "37.8", "u_ch7/scan_out[1]", "scan_retime29/D"
-   "celestite with channel views", "shift", "slow", "u_ch0", "setup", "4439.5", "u_ch0/wr1_data[14]", "ch0_wr1_data[14]"
-   "celestite with channel views", "shift", "slow", "u_ch0", "hold", "76.0", "u_ch0/cfg_rdata[9]", "u_apb_regs.chain[0][9]$_DFF_P_/D"
-   "celestite with channel views", "shift", "slow", "u_ch1", "setup", "4440.3", "u_ch1/wr1_data[14]", "ch1_wr1_data[14]"
-   "celestite with channel views", "shift", "slow", "u_ch1", "hold", "101.9", "u_ch1/rsp_next[10]", "u_rsp_merge1.column_next[10]$_DFF_P_/D"
-   "celestite with channel views", "shift", "slow", "u_ch2", "setup", "4441.0", "u_ch2/wr1_data[14]", "ch2_wr1_data[14]"
-   "celestite with channel views", "shift", "slow", "u_ch2", "hold", "85.4", "u_ch2/cfg_rdata[15]", "u_apb_regs.chain[2][15]$_DFF_P_/D"
-   "celestite with channel views", "shift", "slow", "u_ch3", "setup", "4439.5", "u_ch3/wr1_data[14]", "ch3_wr1_data[14]"
-   "celestite with channel views", "shift", "slow", "u_ch3", "hold", "65.9", "u_ch3/scan_out[1]", "scan_retime13/D"
-   "celestite with channel views", "shift", "slow", "u_ch4", "setup", "4439.8", "u_ch4/wr1_data[14]", "ch4_wr1_data[14]"
-   "celestite with channel views", "shift", "slow", "u_ch4", "hold", "75.9", "u_ch4/rsp_data[244]", "u_rsp_merge0.column_data[244]$_DFF_P_/D"
-   "celestite with channel views", "shift", "slow", "u_ch5", "setup", "4440.8", "u_ch5/wr1_data[14]", "ch5_wr1_data[14]"
-   "celestite with channel views", "shift", "slow", "u_ch5", "hold", "100.9", "u_ch5/rsp_data[75]", "u_rsp_merge1.column_data[75]$_DFF_P_/D"
-   "celestite with channel views", "shift", "slow", "u_ch6", "setup", "4440.6", "u_ch6/wr1_data[14]", "ch6_wr1_data[14]"
-   "celestite with channel views", "shift", "slow", "u_ch6", "hold", "73.2", "u_ch6/rsp_next[9]", "u_rsp_merge2.column_next[9]$_DFF_P_/D"
-   "celestite with channel views", "shift", "slow", "u_ch7", "setup", "4440.4", "u_ch7/wr1_data[14]", "ch7_wr1_data[14]"
-   "celestite with channel views", "shift", "slow", "u_ch7", "hold", "83.9", "u_ch7/scan_out[1]", "scan_retime29/D"
+   "celestite flat", "func", "fast", "u_ch0", "setup", "67.4", "u_ch0/u_wr_lane1.wr_data[14]$_DFF_P_/QN", "ch0_wr1_data[14]"
+   "celestite flat", "func", "fast", "u_ch0", "hold", "27.6", "u_ch0/u_cfg_regs.read_q[9]$_SDFFE_PP0P_/QN", "u_apb_regs.chain[0][9]$_DFF_P_/D"
+   "celestite flat", "func", "fast", "u_ch1", "setup", "67.9", "u_ch1/u_wr_lane1.wr_data[14]$_DFF_P_/QN", "ch1_wr1_data[14]"
+   "celestite flat", "func", "fast", "u_ch1", "hold", "35.1", "u_ch1/u_rsp_out.rsp_next[10]$_DFF_P_/QN", "u_rsp_merge1.column_next[10]$_DFF_P_/D"
+   "celestite flat", "func", "fast", "u_ch2", "setup", "67.5", "u_ch2/u_wr_lane1.wr_data[14]$_DFF_P_/QN", "ch2_wr1_data[14]"
+   "celestite flat", "func", "fast", "u_ch2", "hold", "29.1", "u_ch2/u_cfg_regs.read_q[15]$_SDFFE_PP0P_/QN", "u_apb_regs.chain[2][15]$_DFF_P_/D"
+   "celestite flat", "func", "fast", "u_ch3", "setup", "67.5", "u_ch3/u_wr_lane1.wr_data[14]$_DFF_P_/QN", "ch3_wr1_data[14]"
+   "celestite flat", "func", "fast", "u_ch3", "hold", "27.8", "u_ch3/u_window.bank[0][2]$_DFFE_PP_/QN", "scan_retime13/D"
+   "celestite flat", "func", "fast", "u_ch4", "setup", "67.7", "u_ch4/u_wr_lane1.wr_data[14]$_DFF_P_/QN", "ch4_wr1_data[14]"
+   "celestite flat", "func", "fast", "u_ch4", "hold", "32.1", "u_ch4/u_rsp_out.rsp_data[244]$_DFF_P_/QN", "u_rsp_merge0.column_data[244]$_DFF_P_/D"
+   "celestite flat", "func", "fast", "u_ch5", "setup", "68.5", "u_ch5/u_wr_lane1.wr_data[14]$_DFF_P_/QN", "ch5_wr1_data[14]"
+   "celestite flat", "func", "fast", "u_ch5", "hold", "39.3", "u_ch5/u_rsp_out.rsp_data[101]$_DFF_P_/QN", "u_rsp_merge1.column_data[101]$_DFF_P_/D"
+   "celestite flat", "func", "fast", "u_ch6", "setup", "67.7", "u_ch6/u_wr_lane1.wr_data[14]$_DFF_P_/QN", "ch6_wr1_data[14]"
+   "celestite flat", "func", "fast", "u_ch6", "hold", "31.0", "u_ch6/u_rsp_out.rsp_next[9]$_DFF_P_/QN", "u_rsp_merge2.column_next[9]$_DFF_P_/D"
+   "celestite flat", "func", "fast", "u_ch7", "setup", "67.7", "u_ch7/u_wr_lane1.wr_data[14]$_DFF_P_/QN", "ch7_wr1_data[14]"
+   "celestite flat", "func", "fast", "u_ch7", "hold", "36.4", "u_ch7/u_window.bank[0][2]$_DFFE_PP_/QN", "scan_retime29/D"
+   "celestite flat", "func", "slow", "u_ch0", "setup", "26.5", "u_ch0/u_wr_lane1.wr_data[14]$_DFF_P_/QN", "ch0_wr1_data[14]"
+   "celestite flat", "func", "slow", "u_ch0", "hold", "74.8", "u_ch0/u_cfg_regs.read_q[9]$_SDFFE_PP0P_/QN", "u_apb_regs.chain[0][9]$_DFF_P_/D"
+   "celestite flat", "func", "slow", "u_ch1", "setup", "27.8", "u_ch1/u_wr_lane1.wr_data[14]$_DFF_P_/QN", "ch1_wr1_data[14]"
+   "celestite flat", "func", "slow", "u_ch1", "hold", "77.2", "u_ch1/u_wr_lane1.wr_data[32]$_DFF_P_/QN", "ch1_wr1_data[32]"
+   "celestite flat", "func", "slow", "u_ch2", "setup", "28.6", "u_ch2/u_wr_lane1.wr_data[14]$_DFF_P_/QN", "ch2_wr1_data[14]"
+   "celestite flat", "func", "slow", "u_ch2", "hold", "78.5", "u_ch2/u_wr_lane1.wr_data[32]$_DFF_P_/QN", "ch2_wr1_data[32]"
+   "celestite flat", "func", "slow", "u_ch3", "setup", "26.5", "u_ch3/u_wr_lane1.wr_data[14]$_DFF_P_/QN", "ch3_wr1_data[14]"
+   "celestite flat", "func", "slow", "u_ch3", "hold", "65.7", "u_ch3/u_window.bank[0][2]$_DFFE_PP_/QN", "scan_retime13/D"
+   "celestite flat", "func", "slow", "u_ch4", "setup", "26.9", "u_ch4/u_wr_lane1.wr_data[14]$_DFF_P_/QN", "ch4_wr1_data[14]"
+   "celestite flat", "func", "slow", "u_ch4", "hold", "76.5", "u_ch4/u_rsp_out.rsp_data[244]$_DFF_P_/QN", "u_rsp_merge0.column_data[244]$_DFF_P_/D"
+   "celestite flat", "func", "slow", "u_ch5", "setup", "28.5", "u_ch5/u_wr_lane1.wr_data[14]$_DFF_P_/QN", "ch5_wr1_data[14]"
+   "celestite flat", "func", "slow", "u_ch5", "hold", "75.8", "u_ch5/u_wr_lane1.wr_data[32]$_DFF_P_/QN", "ch5_wr1_data[32]"
+   "celestite flat", "func", "slow", "u_ch6", "setup", "28.3", "u_ch6/u_wr_lane1.wr_data[14]$_DFF_P_/QN", "ch6_wr1_data[14]"
+   "celestite flat", "func", "slow", "u_ch6", "hold", "73.4", "u_ch6/u_rsp_out.rsp_next[9]$_DFF_P_/QN", "u_rsp_merge2.column_next[9]$_DFF_P_/D"
+   "celestite flat", "func", "slow", "u_ch7", "setup", "27.9", "u_ch7/u_wr_lane1.wr_data[14]$_DFF_P_/QN", "ch7_wr1_data[14]"
+   "celestite flat", "func", "slow", "u_ch7", "hold", "76.1", "u_ch7/u_wr_lane1.wr_data[32]$_DFF_P_/QN", "ch7_wr1_data[32]"
+   "celestite flat", "shift", "fast", "u_ch0", "setup", "4505.6", "u_ch0/u_wr_lane1.wr_data[14]$_DFF_P_/QN", "ch0_wr1_data[14]"
+   "celestite flat", "shift", "fast", "u_ch0", "hold", "27.6", "u_ch0/u_cfg_regs.read_q[9]$_SDFFE_PP0P_/QN", "u_apb_regs.chain[0][9]$_DFF_P_/D"
+   "celestite flat", "shift", "fast", "u_ch1", "setup", "4506.1", "u_ch1/u_wr_lane1.wr_data[14]$_DFF_P_/QN", "ch1_wr1_data[14]"
+   "celestite flat", "shift", "fast", "u_ch1", "hold", "35.1", "u_ch1/u_rsp_out.rsp_next[10]$_DFF_P_/QN", "u_rsp_merge1.column_next[10]$_DFF_P_/D"
+   "celestite flat", "shift", "fast", "u_ch2", "setup", "4505.7", "u_ch2/u_wr_lane1.wr_data[14]$_DFF_P_/QN", "ch2_wr1_data[14]"
+   "celestite flat", "shift", "fast", "u_ch2", "hold", "29.1", "u_ch2/u_cfg_regs.read_q[15]$_SDFFE_PP0P_/QN", "u_apb_regs.chain[2][15]$_DFF_P_/D"
+   "celestite flat", "shift", "fast", "u_ch3", "setup", "4505.7", "u_ch3/u_wr_lane1.wr_data[14]$_DFF_P_/QN", "ch3_wr1_data[14]"
+   "celestite flat", "shift", "fast", "u_ch3", "hold", "27.8", "u_ch3/u_window.bank[0][2]$_DFFE_PP_/QN", "scan_retime13/D"
+   "celestite flat", "shift", "fast", "u_ch4", "setup", "4506.0", "u_ch4/u_wr_lane1.wr_data[14]$_DFF_P_/QN", "ch4_wr1_data[14]"
+   "celestite flat", "shift", "fast", "u_ch4", "hold", "32.1", "u_ch4/u_rsp_out.rsp_data[244]$_DFF_P_/QN", "u_rsp_merge0.column_data[244]$_DFF_P_/D"
+   "celestite flat", "shift", "fast", "u_ch5", "setup", "4506.7", "u_ch5/u_wr_lane1.wr_data[14]$_DFF_P_/QN", "ch5_wr1_data[14]"
+   "celestite flat", "shift", "fast", "u_ch5", "hold", "39.3", "u_ch5/u_rsp_out.rsp_data[101]$_DFF_P_/QN", "u_rsp_merge1.column_data[101]$_DFF_P_/D"
+   "celestite flat", "shift", "fast", "u_ch6", "setup", "4505.9", "u_ch6/u_wr_lane1.wr_data[14]$_DFF_P_/QN", "ch6_wr1_data[14]"
+   "celestite flat", "shift", "fast", "u_ch6", "hold", "31.0", "u_ch6/u_rsp_out.rsp_next[9]$_DFF_P_/QN", "u_rsp_merge2.column_next[9]$_DFF_P_/D"
+   "celestite flat", "shift", "fast", "u_ch7", "setup", "4505.9", "u_ch7/u_wr_lane1.wr_data[14]$_DFF_P_/QN", "ch7_wr1_data[14]"
+   "celestite flat", "shift", "fast", "u_ch7", "hold", "36.4", "u_ch7/u_window.bank[0][2]$_DFFE_PP_/QN", "scan_retime29/D"
+   "celestite flat", "shift", "slow", "u_ch0", "setup", "4458.2", "u_ch0/u_wr_lane1.wr_data[14]$_DFF_P_/QN", "ch0_wr1_data[14]"
+   "celestite flat", "shift", "slow", "u_ch0", "hold", "74.8", "u_ch0/u_cfg_regs.read_q[9]$_SDFFE_PP0P_/QN", "u_apb_regs.chain[0][9]$_DFF_P_/D"
+   "celestite flat", "shift", "slow", "u_ch1", "setup", "4459.6", "u_ch1/u_wr_lane1.wr_data[14]$_DFF_P_/QN", "ch1_wr1_data[14]"
+   "celestite flat", "shift", "slow", "u_ch1", "hold", "99.2", "u_ch1/u_rsp_out.rsp_next[10]$_DFF_P_/QN", "u_rsp_merge1.column_next[10]$_DFF_P_/D"
+   "celestite flat", "shift", "slow", "u_ch2", "setup", "4460.4", "u_ch2/u_wr_lane1.wr_data[14]$_DFF_P_/QN", "ch2_wr1_data[14]"
+   "celestite flat", "shift", "slow", "u_ch2", "hold", "83.7", "u_ch2/u_cfg_regs.read_q[15]$_SDFFE_PP0P_/QN", "u_apb_regs.chain[2][15]$_DFF_P_/D"
+   "celestite flat", "shift", "slow", "u_ch3", "setup", "4458.3", "u_ch3/u_wr_lane1.wr_data[14]$_DFF_P_/QN", "ch3_wr1_data[14]"
+   "celestite flat", "shift", "slow", "u_ch3", "hold", "65.7", "u_ch3/u_window.bank[0][2]$_DFFE_PP_/QN", "scan_retime13/D"
+   "celestite flat", "shift", "slow", "u_ch4", "setup", "4458.6", "u_ch4/u_wr_lane1.wr_data[14]$_DFF_P_/QN", "ch4_wr1_data[14]"
+   "celestite flat", "shift", "slow", "u_ch4", "hold", "76.5", "u_ch4/u_rsp_out.rsp_data[244]$_DFF_P_/QN", "u_rsp_merge0.column_data[244]$_DFF_P_/D"
+   "celestite flat", "shift", "slow", "u_ch5", "setup", "4460.3", "u_ch5/u_wr_lane1.wr_data[14]$_DFF_P_/QN", "ch5_wr1_data[14]"
+   "celestite flat", "shift", "slow", "u_ch5", "hold", "98.8", "u_ch5/u_rsp_out.rsp_data[75]$_DFF_P_/QN", "u_rsp_merge1.column_data[75]$_DFF_P_/D"
+   "celestite flat", "shift", "slow", "u_ch6", "setup", "4460.0", "u_ch6/u_wr_lane1.wr_data[14]$_DFF_P_/QN", "ch6_wr1_data[14]"
+   "celestite flat", "shift", "slow", "u_ch6", "hold", "73.4", "u_ch6/u_rsp_out.rsp_next[9]$_DFF_P_/QN", "u_rsp_merge2.column_next[9]$_DFF_P_/D"
+   "celestite flat", "shift", "slow", "u_ch7", "setup", "4459.7", "u_ch7/u_wr_lane1.wr_data[14]$_DFF_P_/QN", "ch7_wr1_data[14]"
+   "celestite flat", "shift", "slow", "u_ch7", "hold", "81.2", "u_ch7/u_window.bank[0][2]$_DFFE_PP_/QN", "scan_retime29/D"
+   "celestite with channel views", "func", "fast", "u_ch0", "setup", "57.3", "u_ch0/wr1_data[14]", "ch0_wr1_data[14]"
+   "celestite with channel views", "func", "fast", "u_ch0", "hold", "28.7", "u_ch0/cfg_rdata[9]", "u_apb_regs.chain[0][9]$_DFF_P_/D"
+   "celestite with channel views", "func", "fast", "u_ch1", "setup", "57.4", "u_ch1/wr1_data[14]", "ch1_wr1_data[14]"
+   "celestite with channel views", "func", "fast", "u_ch1", "hold", "35.8", "u_ch1/rsp_next[10]", "u_rsp_merge1.column_next[10]$_DFF_P_/D"
+   "celestite with channel views", "func", "fast", "u_ch2", "setup", "57.2", "u_ch2/wr1_data[14]", "ch2_wr1_data[14]"
+   "celestite with channel views", "func", "fast", "u_ch2", "hold", "30.1", "u_ch2/cfg_rdata[15]", "u_apb_regs.chain[2][15]$_DFF_P_/D"
+   "celestite with channel views", "func", "fast", "u_ch3", "setup", "57.5", "u_ch3/wr1_data[14]", "ch3_wr1_data[14]"
+   "celestite with channel views", "func", "fast", "u_ch3", "hold", "28.3", "u_ch3/scan_out[1]", "scan_retime13/D"
+   "celestite with channel views", "func", "fast", "u_ch4", "setup", "57.7", "u_ch4/wr1_data[14]", "ch4_wr1_data[14]"
+   "celestite with channel views", "func", "fast", "u_ch4", "hold", "32.5", "u_ch4/rsp_data[244]", "u_rsp_merge0.column_data[244]$_DFF_P_/D"
+   "celestite with channel views", "func", "fast", "u_ch5", "setup", "57.9", "u_ch5/wr1_data[14]", "ch5_wr1_data[14]"
+   "celestite with channel views", "func", "fast", "u_ch5", "hold", "40.7", "u_ch5/rsp_data[101]", "u_rsp_merge1.column_data[101]$_DFF_P_/D"
+   "celestite with channel views", "func", "fast", "u_ch6", "setup", "57.3", "u_ch6/wr1_data[14]", "ch6_wr1_data[14]"
+   "celestite with channel views", "func", "fast", "u_ch6", "hold", "31.6", "u_ch6/rsp_next[9]", "u_rsp_merge2.column_next[9]$_DFF_P_/D"
+   "celestite with channel views", "func", "fast", "u_ch7", "setup", "57.6", "u_ch7/wr1_data[14]", "ch7_wr1_data[14]"
+   "celestite with channel views", "func", "fast", "u_ch7", "hold", "37.1", "u_ch7/scan_out[1]", "scan_retime29/D"
+   "celestite with channel views", "func", "slow", "u_ch0", "setup", "9.1", "u_ch0/wr1_data[14]", "ch0_wr1_data[14]"
+   "celestite with channel views", "func", "slow", "u_ch0", "hold", "63.9", "u_ch0/wr1_data[32]", "ch0_wr1_data[32]"
+   "celestite with channel views", "func", "slow", "u_ch1", "setup", "9.9", "u_ch1/wr1_data[14]", "ch1_wr1_data[14]"
+   "celestite with channel views", "func", "slow", "u_ch1", "hold", "60.6", "u_ch1/wr1_data[32]", "ch1_wr1_data[32]"
+   "celestite with channel views", "func", "slow", "u_ch2", "setup", "10.8", "u_ch2/wr1_data[14]", "ch2_wr1_data[14]"
+   "celestite with channel views", "func", "slow", "u_ch2", "hold", "61.9", "u_ch2/wr1_data[32]", "ch2_wr1_data[32]"
+   "celestite with channel views", "func", "slow", "u_ch3", "setup", "9.3", "u_ch3/wr1_data[14]", "ch3_wr1_data[14]"
+   "celestite with channel views", "func", "slow", "u_ch3", "hold", "62.7", "u_ch3/wr1_data[32]", "ch3_wr1_data[32]"
+   "celestite with channel views", "func", "slow", "u_ch4", "setup", "9.5", "u_ch4/wr1_data[14]", "ch4_wr1_data[14]"
+   "celestite with channel views", "func", "slow", "u_ch4", "hold", "63.2", "u_ch4/wr1_data[32]", "ch4_wr1_data[32]"
+   "celestite with channel views", "func", "slow", "u_ch5", "setup", "10.4", "u_ch5/wr1_data[14]", "ch5_wr1_data[14]"
+   "celestite with channel views", "func", "slow", "u_ch5", "hold", "59.1", "u_ch5/wr1_data[32]", "ch5_wr1_data[32]"
+   "celestite with channel views", "func", "slow", "u_ch6", "setup", "10.4", "u_ch6/wr1_data[14]", "ch6_wr1_data[14]"
+   "celestite with channel views", "func", "slow", "u_ch6", "hold", "61.3", "u_ch6/wr1_data[32]", "ch6_wr1_data[32]"
+   "celestite with channel views", "func", "slow", "u_ch7", "setup", "10.2", "u_ch7/wr1_data[14]", "ch7_wr1_data[14]"
+   "celestite with channel views", "func", "slow", "u_ch7", "hold", "59.7", "u_ch7/wr1_data[32]", "ch7_wr1_data[32]"
+   "celestite with channel views", "shift", "fast", "u_ch0", "setup", "4495.6", "u_ch0/wr1_data[14]", "ch0_wr1_data[14]"
+   "celestite with channel views", "shift", "fast", "u_ch0", "hold", "28.7", "u_ch0/cfg_rdata[9]", "u_apb_regs.chain[0][9]$_DFF_P_/D"
+   "celestite with channel views", "shift", "fast", "u_ch1", "setup", "4495.6", "u_ch1/wr1_data[14]", "ch1_wr1_data[14]"
+   "celestite with channel views", "shift", "fast", "u_ch1", "hold", "35.8", "u_ch1/rsp_next[10]", "u_rsp_merge1.column_next[10]$_DFF_P_/D"
+   "celestite with channel views", "shift", "fast", "u_ch2", "setup", "4495.4", "u_ch2/wr1_data[14]", "ch2_wr1_data[14]"
+   "celestite with channel views", "shift", "fast", "u_ch2", "hold", "30.1", "u_ch2/cfg_rdata[15]", "u_apb_regs.chain[2][15]$_DFF_P_/D"
+   "celestite with channel views", "shift", "fast", "u_ch3", "setup", "4495.7", "u_ch3/wr1_data[14]", "ch3_wr1_data[14]"
+   "celestite with channel views", "shift", "fast", "u_ch3", "hold", "28.3", "u_ch3/scan_out[1]", "scan_retime13/D"
+   "celestite with channel views", "shift", "fast", "u_ch4", "setup", "4495.9", "u_ch4/wr1_data[14]", "ch4_wr1_data[14]"
+   "celestite with channel views", "shift", "fast", "u_ch4", "hold", "32.5", "u_ch4/rsp_data[244]", "u_rsp_merge0.column_data[244]$_DFF_P_/D"
+   "celestite with channel views", "shift", "fast", "u_ch5", "setup", "4496.1", "u_ch5/wr1_data[14]", "ch5_wr1_data[14]"
+   "celestite with channel views", "shift", "fast", "u_ch5", "hold", "40.7", "u_ch5/rsp_data[101]", "u_rsp_merge1.column_data[101]$_DFF_P_/D"
+   "celestite with channel views", "shift", "fast", "u_ch6", "setup", "4495.5", "u_ch6/wr1_data[14]", "ch6_wr1_data[14]"
+   "celestite with channel views", "shift", "fast", "u_ch6", "hold", "31.6", "u_ch6/rsp_next[9]", "u_rsp_merge2.column_next[9]$_DFF_P_/D"
+   "celestite with channel views", "shift", "fast", "u_ch7", "setup", "4495.8", "u_ch7/wr1_data[14]", "ch7_wr1_data[14]"
+   "celestite with channel views", "shift", "fast", "u_ch7", "hold", "37.1", "u_ch7/scan_out[1]", "scan_retime29/D"
+   "celestite with channel views", "shift", "slow", "u_ch0", "setup", "4440.8", "u_ch0/wr1_data[14]", "ch0_wr1_data[14]"
+   "celestite with channel views", "shift", "slow", "u_ch0", "hold", "77.6", "u_ch0/cfg_rdata[9]", "u_apb_regs.chain[0][9]$_DFF_P_/D"
+   "celestite with channel views", "shift", "slow", "u_ch1", "setup", "4441.6", "u_ch1/wr1_data[14]", "ch1_wr1_data[14]"
+   "celestite with channel views", "shift", "slow", "u_ch1", "hold", "101.2", "u_ch1/rsp_next[10]", "u_rsp_merge1.column_next[10]$_DFF_P_/D"
+   "celestite with channel views", "shift", "slow", "u_ch2", "setup", "4442.5", "u_ch2/wr1_data[14]", "ch2_wr1_data[14]"
+   "celestite with channel views", "shift", "slow", "u_ch2", "hold", "85.9", "u_ch2/cfg_rdata[15]", "u_apb_regs.chain[2][15]$_DFF_P_/D"
+   "celestite with channel views", "shift", "slow", "u_ch3", "setup", "4441.0", "u_ch3/wr1_data[14]", "ch3_wr1_data[14]"
+   "celestite with channel views", "shift", "slow", "u_ch3", "hold", "66.9", "u_ch3/scan_out[1]", "scan_retime13/D"
+   "celestite with channel views", "shift", "slow", "u_ch4", "setup", "4441.2", "u_ch4/wr1_data[14]", "ch4_wr1_data[14]"
+   "celestite with channel views", "shift", "slow", "u_ch4", "hold", "77.8", "u_ch4/rsp_data[244]", "u_rsp_merge0.column_data[244]$_DFF_P_/D"
+   "celestite with channel views", "shift", "slow", "u_ch5", "setup", "4442.2", "u_ch5/wr1_data[14]", "ch5_wr1_data[14]"
+   "celestite with channel views", "shift", "slow", "u_ch5", "hold", "100.7", "u_ch5/rsp_data[75]", "u_rsp_merge1.column_data[75]$_DFF_P_/D"
+   "celestite with channel views", "shift", "slow", "u_ch6", "setup", "4442.1", "u_ch6/wr1_data[14]", "ch6_wr1_data[14]"
+   "celestite with channel views", "shift", "slow", "u_ch6", "hold", "74.9", "u_ch6/rsp_next[9]", "u_rsp_merge2.column_next[9]$_DFF_P_/D"
+   "celestite with channel views", "shift", "slow", "u_ch7", "setup", "4442.0", "u_ch7/wr1_data[14]", "ch7_wr1_data[14]"
+   "celestite with channel views", "shift", "slow", "u_ch7", "hold", "82.8", "u_ch7/scan_out[1]", "scan_retime29/D"
 
 Cell output valid against its ready
 -----------------------------------
@@ -190,10 +190,10 @@ Timing paths, constrained or not, from the ready input to the valid output of th
 Sessions
 --------
 
-* celestite flat at the fast corner: 6_final.v with 6_final.spef, partition signoff/channel/parasitics/FF.spef
-* celestite flat at the slow corner: 6_final.v with 6_final.spef, partition signoff/channel/parasitics/SS.spef
-* celestite with channel views at the fast corner: 6_final.v with 6_final.spef, partition asap7/channel/base/channel_fast.lib
-* celestite with channel views at the slow corner: 6_final.v with 6_final.spef, partition asap7/channel/base/channel_slow.lib
+* celestite flat at the fast corner: 6_final.v with FF.spef, partition signoff/channel/parasitics/FF.spef
+* celestite flat at the slow corner: 6_final.v with SS.spef, partition signoff/channel/parasitics/SS.spef
+* celestite with channel views at the fast corner: 6_final.v with FF.spef, partition asap7/channel/base/channel_fast.lib
+* celestite with channel views at the slow corner: 6_final.v with SS.spef, partition asap7/channel/base/channel_slow.lib
 * channel alone at the fast corner: 6_final.v with FF.spef
 * channel alone at the slow corner: 6_final.v with SS.spef
 
@@ -203,11 +203,11 @@ Sessions
    flat_timing: PASS, channel alone func slow: setup 65.0 ps (TNS 0.0), hold 34.8 ps (TNS 0.0), boundary setup 65.0 hold 43.3
    flat_timing: PASS, channel alone shift fast: setup 4836.3 ps (TNS 0.0), hold 9.4 ps (TNS 0.0), boundary setup 5728.5 hold 9.4
    flat_timing: PASS, channel alone shift slow: setup 4714.8 ps (TNS 0.0), hold 34.8 ps (TNS 0.0), boundary setup 5491.3 hold 40.7
-   flat_timing: PASS, celestite flat func fast: setup 66.3 ps (TNS 0.0), hold 13.1 ps (TNS 0.0), boundary setup 66.3 hold 26.6
-   flat_timing: PASS, celestite flat func slow: setup 25.7 ps (TNS 0.0), hold 34.7 ps (TNS 0.0), boundary setup 25.7 hold 64.7
-   flat_timing: PASS, celestite flat shift fast: setup 1658.6 ps (TNS 0.0), hold 13.1 ps (TNS 0.0), boundary setup 4504.3 hold 26.6
-   flat_timing: PASS, celestite flat shift slow: setup 1328.4 ps (TNS 0.0), hold 34.7 ps (TNS 0.0), boundary setup 4456.8 hold 64.7
-   flat_timing: PASS, celestite with channel views func fast: setup 56.1 ps (TNS 0.0), hold 15.8 ps (TNS 0.0), boundary setup 56.1 hold 27.7
-   flat_timing: PASS, celestite with channel views func slow: setup 8.5 ps (TNS 0.0), hold 38.8 ps (TNS 0.0), boundary setup 8.5 hold 60.2
-   flat_timing: PASS, celestite with channel views shift fast: setup 1656.9 ps (TNS 0.0), hold 15.8 ps (TNS 0.0), boundary setup 4494.0 hold 27.7
-   flat_timing: PASS, celestite with channel views shift slow: setup 1327.3 ps (TNS 0.0), hold 38.8 ps (TNS 0.0), boundary setup 4439.5 hold 65.9
+   flat_timing: PASS, celestite flat func fast: setup 67.4 ps (TNS 0.0), hold 13.1 ps (TNS 0.0), boundary setup 67.4 hold 27.6
+   flat_timing: PASS, celestite flat func slow: setup 26.5 ps (TNS 0.0), hold 34.7 ps (TNS 0.0), boundary setup 26.5 hold 65.7
+   flat_timing: PASS, celestite flat shift fast: setup 1658.4 ps (TNS 0.0), hold 13.1 ps (TNS 0.0), boundary setup 4505.6 hold 27.6
+   flat_timing: PASS, celestite flat shift slow: setup 1329.3 ps (TNS 0.0), hold 34.7 ps (TNS 0.0), boundary setup 4458.2 hold 65.7
+   flat_timing: PASS, celestite with channel views func fast: setup 57.2 ps (TNS 0.0), hold 15.7 ps (TNS 0.0), boundary setup 57.2 hold 28.3
+   flat_timing: PASS, celestite with channel views func slow: setup 9.1 ps (TNS 0.0), hold 39.6 ps (TNS 0.0), boundary setup 9.1 hold 59.1
+   flat_timing: PASS, celestite with channel views shift fast: setup 1657.8 ps (TNS 0.0), hold 15.7 ps (TNS 0.0), boundary setup 4495.4 hold 28.3
+   flat_timing: PASS, celestite with channel views shift slow: setup 1323.9 ps (TNS 0.0), hold 39.6 ps (TNS 0.0), boundary setup 4440.8 hold 66.9

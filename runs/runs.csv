@@ -118,3 +118,11 @@ top-18,2026-12-25,celestite,sign-off,23.7,0.0,15.7,0,0,16952.6,109527,whole sign
 top-18-mut,2026-12-25,celestite,bench,-,-,-,-,-,-,-,signoff --only lock design bench coverage mutants on 2ad2ef4 with the passed-dequeue rounds: all pass; 26 of 30 caught (survivors 7 8 14 29; control 90 91 103)
 ci-30,2026-12-25,both,bench,-,-,-,-,-,-,-,.ci/run on a clean clone of 4efb9fb (empty HOME): fails in 2436 s on the top's mutants (25 of 30 caught); everything else passes; mended by 2ad2ef4 (top-18-mut)
 ci-31,2026-12-25,both,bench,-,-,-,-,-,-,-,.ci/run on a clean clone of e3598fb (empty HOME): passes in 1570 s; top mutants pass with the passed-dequeue rounds; later commits change only documents and records
+rebuild-02,2026-12-25,both,GDS,-,-,-,-,-,-,-,make channel-final channel-views celestite-final on e9d8b62 in a new checkout (4 threads): 890 s; synthesis netlists and both DEFs (50602e40 and b4fa6061) equal the top-17d build to the byte
+ch-13,2026-12-26,channel,sign-off,75.5,0.0,9.6,0,0,2945.7,17616,whole sign-off with --record on the rebuilt top-17 partition with the committed bench: SIGNOFF PASS with 27 passed; mutants 28 of 30 and 20 of 20; IR 0.42%; 3.4 mW; 1774 s
+checks-07,2026-12-26,both,checks,24.5,0.0,10.3,-,-,-,-,make checks on the rebuilt top-17 layouts: every own check passes; its timing tables took the flow's SPEF of both levels (no sign-off extraction existed yet) and were replaced by checks-08
+top-19,2026-12-26,celestite,sign-off,23.7,0.0,15.7,0,0,16952.6,109527,whole sign-off with --record on the rebuilt top-17d after ch-13: SIGNOFF OPEN with 28 passed; open size at 55941 logic cells; mutants 26 of 30 and 17 of 20; IR 1.32%; 212.7 mW; 6619 s
+checks-08,2026-12-26,both,checks,26.5,0.0,9.4,-,-,-,-,make checks-timing after top-19 on sign-off's extraction of both DEFs: all pass; clk_core 525.8 to 589.7 ps at SS skew 64.0; outside clock worst +28.1 ps; rqk at most 91.5 ps spread 3.4; wck 3.4 to 28.3 ps; SLVT 6.6%
+ci-32,2026-12-26,both,bench,-,-,-,-,-,-,-,.ci/run on a clean clone of c5b33a4 (empty HOME): passes in 1552 s
+handoff-08,2026-12-26,both,hand-off,-,-,-,-,-,-,-,make handoff HANDOFF_RUNS="ch-13 top-19" on the rebuilt top-17 layouts: 30 manifest lines; 533 MB
+views-09,2026-12-26,celestite,views,-,-,-,-,-,-,-,make views-test after handoff-08: passes; runs/views.rst unchanged; shift hold of rst_n and presetn 228 to 386 ps pessimistic in the model; a first try (views-08) failed for want of the hand-off LEF

@@ -34,6 +34,7 @@ celestite,bench_one_queue_deq_per_kcycle,864
 celestite,bench_one_queue_enq_per_kcycle,1000
 celestite,bench_output_stall_enqueue_cycles,58
 celestite,bench_output_stall_variant_enqueue_cycles,61
+celestite,bench_passed_dequeue_cases,6
 celestite,bench_refresh_gap_interval20,327
 celestite,bench_refresh_gap_interval32,521
 celestite,bench_reset_cut_write_busy_rounds,8
@@ -108,6 +109,7 @@ channel,bench_one_queue_deq_per_kcycle,864
 channel,bench_one_queue_enq_per_kcycle,1000
 channel,bench_output_stall_enqueue_cycles,58
 channel,bench_output_stall_variant_enqueue_cycles,61
+channel,bench_passed_dequeue_cases,6
 channel,bench_refresh_gap_interval20,327
 channel,bench_refresh_gap_interval32,521
 channel,bench_reset_cut_write_busy_rounds,8
