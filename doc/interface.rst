@@ -262,8 +262,9 @@ the channel's TIMING register.
 A READ returns the burst of the last WRITE command to its bank and address
 before it, also when the beats of that WRITE leave the write lanes after
 the READ command, provided that ``T_WL`` is within the bound that the
-TIMING register gives. Above that bound a READ that follows the WRITE of
-its slot by ``T_RC`` cycles is due before the WRITE's last beat has left.
+TIMING register gives. Above that bound the first beat of a READ that
+follows the WRITE of its slot by ``T_RC`` cycles is due no later than the
+cycle in which that WRITE's last beat leaves.
 
 Traffic behaviour
 -----------------
