@@ -126,3 +126,4 @@ checks-08,2026-12-26,both,checks,26.5,0.0,9.4,-,-,-,-,make checks-timing after t
 ci-32,2026-12-26,both,bench,-,-,-,-,-,-,-,.ci/run on a clean clone of c5b33a4 (empty HOME): passes in 1552 s
 handoff-08,2026-12-26,both,hand-off,-,-,-,-,-,-,-,make handoff HANDOFF_RUNS="ch-13 top-19" on the rebuilt top-17 layouts: 30 manifest lines; 533 MB
 views-09,2026-12-26,celestite,views,-,-,-,-,-,-,-,make views-test after handoff-08: passes; runs/views.rst unchanged; shift hold of rst_n and presetn 228 to 386 ps pessimistic in the model; a first try (views-08) failed for want of the hand-off LEF
+ci-33,2026-12-26,both,bench,-,-,-,-,-,-,-,.ci/run on a clean clone of 0b37a0a (empty HOME): passes in 1595 s; the commits after it change only documents and records
