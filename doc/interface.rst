@@ -116,7 +116,9 @@ AMBA APB3 slave on ``pclk``: ``apb_sel``, ``apb_enable``, ``apb_write``,
 inserted with ``apb_ready`` low. Byte strobes are not supported. A
 transfer starts in the setup cycle, on ``apb_sel`` alone, and ``apb_enable``
 is not read, because an APB3 master always follows the setup cycle with the
-access cycle of the same transfer.
+access cycle of the same transfer. The setup edge of a transfer is the
+``pclk`` edge that ends its setup cycle, the first edge that samples its
+``apb_sel`` high.
 
 RLDRAM3 PHY, for each channel N (0 to 7)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -414,9 +416,11 @@ While ``rst_n`` is low or initialization is running:
   initialization would be taken as read data;
 * every APB transfer completes with ``apb_slverr`` high and has no
   effect, in its first access cycle; in its second when its setup edge is
-  the first ``pclk`` edge after ``rst_n`` falls or the second ``pclk`` edge
+  the first ``pclk`` edge after ``rst_n`` falls or the third ``pclk`` edge
   after ``presetn`` rises; and in its third when its setup edge is the
-  first ``pclk`` edge after ``presetn`` rises.
+  second ``pclk`` edge after ``presetn`` rises. A master that ``presetn``
+  resets begins no setup cycle before ``presetn`` rises, so no setup edge
+  is the first ``pclk`` edge after it rises.
 
 While ``presetn`` is low, the APB slave accepts no transfer. A transfer that
 starts in the first ``pclk`` cycle after a ``presetn`` reset ends is carried
