@@ -127,3 +127,4 @@ ci-32,2026-12-26,both,bench,-,-,-,-,-,-,-,.ci/run on a clean clone of c5b33a4 (e
 handoff-08,2026-12-26,both,hand-off,-,-,-,-,-,-,-,make handoff HANDOFF_RUNS="ch-13 top-19" on the rebuilt top-17 layouts: 30 manifest lines; 533 MB
 views-09,2026-12-26,celestite,views,-,-,-,-,-,-,-,make views-test after handoff-08: passes; runs/views.rst unchanged; shift hold of rst_n and presetn 228 to 386 ps pessimistic in the model; a first try (views-08) failed for want of the hand-off LEF
 ci-33,2026-12-26,both,bench,-,-,-,-,-,-,-,.ci/run on a clean clone of 0b37a0a (empty HOME): passes in 1595 s; the commits after it change only documents and records
+ci-34,2026-12-26,both,bench,-,-,-,-,-,-,-,.ci/run on a clean clone of efe45dd (empty HOME): passes in 1473 s
